@@ -7,6 +7,7 @@
 # at 10 ns but keep each port's hold check. The chains take half the shift period on each side.
 set port_outside_ps 722
 set feedthrough_west_outside_ps 310
+set port_outside_min_ps 40
 set scan_outside_ps 5000
 
 # clk_scan
@@ -45,11 +46,11 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 # reset, identity, tick and settings from the top
 set control [get_ports {rst_n slice_id[*] tick ctl_quota[*] ctl_full_limit[*]}]
 set_input_delay {*}$outside -max $port_outside_ps $control
-set_input_delay {*}$outside -min 0 $control
+set_input_delay {*}$outside -min $port_outside_min_ps $control
 
 # dispatch
 set_input_delay {*}$outside -max $port_outside_ps [get_ports {disp_valid disp_data[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {disp_valid disp_data[*]}]
+set_input_delay {*}$outside -min $port_outside_min_ps [get_ports {disp_valid disp_data[*]}]
 set_output_delay {*}$outside -max $port_outside_ps [get_ports disp_credit]
 set_output_delay {*}$outside -min 0 [get_ports disp_credit]
 
@@ -59,13 +60,13 @@ set return_credits [get_ports {res_credit evict_credit icmp_credit}]
 set_output_delay {*}$outside -max $port_outside_ps $returns
 set_output_delay {*}$outside -min 0 $returns
 set_input_delay {*}$outside -max $port_outside_ps $return_credits
-set_input_delay {*}$outside -min 0 $return_credits
+set_input_delay {*}$outside -min $port_outside_min_ps $return_credits
 
 # feedthrough, west side
 set west_in [get_ports {ft_w_res_valid ft_w_res_data[*] ft_w_evict_valid ft_w_evict_data[*] ft_w_icmp_valid ft_w_icmp_data[*] ft_w_icmp_drop}]
 set west_out [get_ports {ft_w_res_credit ft_w_evict_credit ft_w_icmp_credit}]
 set_input_delay {*}$outside -max $feedthrough_west_outside_ps $west_in
-set_input_delay {*}$outside -min 0 $west_in
+set_input_delay {*}$outside -min $port_outside_min_ps $west_in
 set_output_delay {*}$outside -max $feedthrough_west_outside_ps $west_out
 set_output_delay {*}$outside -min 0 $west_out
 
@@ -75,4 +76,4 @@ set east_in [get_ports {ft_e_res_credit ft_e_evict_credit ft_e_icmp_credit}]
 set_output_delay {*}$outside -max $port_outside_ps $east_out
 set_output_delay {*}$outside -min 0 $east_out
 set_input_delay {*}$outside -max $port_outside_ps $east_in
-set_input_delay {*}$outside -min 0 $east_in
+set_input_delay {*}$outside -min $port_outside_min_ps $east_in

@@ -314,9 +314,9 @@ removal that freed it has finished.
      - the train's last flag
    * - 26:19
      - source slot
-   * - 35:27
+   * - 33:27
      - arrival tick
-   * - 63:36
+   * - 63:34
      - 0
 
 A timeout eviction of a train whose first flag is set also requests an ICMP time-exceeded
@@ -340,8 +340,10 @@ dropped and counted in ``ICMP_DROP_COUNT``. Quota and full-limit evictions send 
      - generation
    * - 38:31
      - source slot
-   * - 47:39
+   * - 45:39
      - arrival tick
+   * - 47:46
+     - 0
    * - 91:48
      - partial tag, ``key[51:8]``
    * - 95:92

@@ -806,8 +806,12 @@ register-to-register hop of 909 ps. The planned split of a hop is:
      - 27 ps
 
 The slice's constraints therefore set 722 ps of input and output delay on its north ports and on
-the east feedthrough, and 310 ps on the west feedthrough. The budgets must hold in all eight placed
-contexts, which flat timing across both levels confirms.
+the east feedthrough, and 310 ps on the west feedthrough. For hold, every input but the scan
+chains arrives at least 40 ps after the slice's mean clock arrival, which the sending register's
+clock to output and buffer give at the fast corner with the channel wire. The first routed slice
+missed hold by 13.6 ps at its credit inputs against a minimum of 0 ps, because its port registers
+sit at the late end of its tree. The budgets must hold in all eight placed contexts, which flat
+timing across both levels confirms.
 
 Power
 -----

@@ -28,28 +28,65 @@ repair_clock_inverters
 clock_tree_synthesis -root_buf [lindex $clock_buffers 0] -buf_list $clock_buffers \
     -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
-# Each SRAM clock pin joins the register tree at the nearest leaf buffer that drives flops.
-set leaves {}
-foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} continue
-    set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
-    set net [$output getNet]
-    if {$net eq "NULL"} continue
-    set flops [lmap iterm [$net getITerms] { expr {[string match SDFH* [[[$iterm getInst] getMaster] getName]] ? 1 : [continue]} }]
-    if {[llength $flops]} {
-        lappend leaves [list $net {*}[$inst getLocation]]
+# Each SRAM clock pin gets a leaf buffer of its own beside the pin, driven from the nearest branch
+# of the register tree. Hung on an existing leaf, the wire down to the macro's pin slowed the
+# clock edge at that leaf's flops past the clock slew limit.
+set tree_nets [list $root_net]
+set branches {}
+for {set index 0} {$index < [llength $tree_nets]} {incr index} {
+    set net [lindex $tree_nets $index]
+    set drives_leaf 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+        set output [$inst findITerm Y]
+        if {[$output getNet] eq "NULL"} continue
+        lappend tree_nets [$output getNet]
+        foreach load [[$output getNet] getITerms] {
+            if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
+                set drives_leaf 1
+            }
+        }
+    }
+    if {$drives_leaf} {
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} {
+            lappend branches [list $net {*}[[$driver getInst] getLocation]]
+        }
     }
 }
+puts "cts: [llength $branches] branch nets above the register leaves"
+
+set leaf_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+set index 0
 foreach iterm $late_sinks {
     lassign [$iterm getAvgXY] found x y
-    set nearest [lindex [lsort -integer -index 1 [lmap leaf $leaves {
-        list [lindex $leaf 0] [expr {abs([lindex $leaf 1] - $x) + abs([lindex $leaf 2] - $y)}]
+    set nearest [lindex [lsort -integer -index 1 [lmap branch $branches {
+        list [lindex $branch 0] [expr {abs([lindex $branch 1] - $x) + abs([lindex $branch 2] - $y)}]
     }]] 0]
-    lassign $nearest net distance
-    $iterm connect $net
-    puts [format "cts: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
-        [[$iterm getMTerm] getName] [$net getName] [expr {$distance / double($unit)}]]
+    lassign $nearest branch distance
+
+    # beside the pin, outside the macro; detailed placement makes it legal
+    set macro [$iterm getInst]
+    set macro_box [$macro getBBox]
+    set side [expr {$x - [$macro_box xMin] < [$macro_box xMax] - $x ? -1 : 1}]
+    set buffer_x [expr {$side < 0 ? [$macro_box xMin] - 2 * $unit : [$macro_box xMax] + $unit}]
+    set core [$block getCoreArea]
+    set buffer_x [expr {min(max($buffer_x, [$core xMin]), [$core xMax] - 2 * $unit)}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - $unit)}]
+    set buffer [odb::dbInst_create $block $leaf_master clkbuf_sram_$index]
+    $buffer setLocation $buffer_x $y
+    $buffer setPlacementStatus PLACED
+    set leaf_net [odb::dbNet_create $block clknet_sram_$index]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm A] connect $branch
+    [$buffer findITerm Y] connect $leaf_net
+    $iterm connect $leaf_net
+    puts [format "cts: %s/%s on %s through %s, %.1f um from the branch driver" [$macro getName] \
+        [[$iterm getMTerm] getName] [$branch getName] [$buffer getName] [expr {$distance / double($unit)}]]
+    incr index
 }
+global_connect
 
 # The port budgets count from the registers' mean arrival, which exists only now.
 set ::clock_tree_built 1

@@ -55,10 +55,10 @@ module fte_slice_input
     end
   end
 
+  // The word register loads every cycle, so that disp_valid drives a single flop and meets its
+  // port budget. in_word is only read while in_valid is set.
   always_ff @(posedge clk) begin
-    if (disp_valid) begin
-      in_word <= port_word;
-    end
+    in_word <= port_word;
   end
 
   // FIFO entries
