@@ -1,0 +1,73 @@
+# The final block against the targets that sign-off does not measure: SLVT share, utilization, and
+# the clock tree's insertion delay and skew at the slow and fast corners. Exits 1 on a miss.
+# openroad -exit flow/check_final.tcl, with FLOW_SETUP and FLOW_OUT set (FLOW_CHECK_SLVT_CASE=1 swaps
+# cells to SLVT first, to show the share check failing)
+set ::clock_tree_built 1
+source flow/lib/stage.tcl
+set block_name $design
+set misses 0
+
+proc check {ok text} {
+    global misses
+    puts [format "%-4s %s" [expr {$ok ? "ok" : "MISS"}] $text]
+    if {!$ok} { incr misses }
+}
+
+read_db $out/6_final.odb
+set block [ord::get_db_block]
+
+# Cells are counted without fillers, taps and macros, which carry no logic.
+proc logic_cells {} {
+    lmap inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isFiller] || [string match TAPCELL* [$master getName]]} continue
+        set inst
+    }
+}
+
+if {[info exists ::env(FLOW_CHECK_SLVT_CASE)] && $::env(FLOW_CHECK_SLVT_CASE)} {
+    set swapped 0
+    foreach inst [logic_cells] {
+        if {$swapped % 3 == 0} {
+            set name [regsub {_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] _ASAP7_75t_SL]
+            set master [[ord::get_db] findMaster $name]
+            if {$master ne "NULL"} { $inst swapMaster $master }
+        }
+        incr swapped
+    }
+    puts "case: every third cell swapped to SLVT where the flavour has it"
+}
+
+# SLVT share
+set cells [logic_cells]
+set slvt [llength [lsearch -all -inline -regexp [lmap inst $cells {[$inst getMaster] getName}] {_ASAP7_75t_SL$}]]
+set share [expr {100.0 * $slvt / [llength $cells]}]
+check [expr {$share <= 25.0}] [format "SLVT %d of %d cells, %.1f%% (at most 25%%)" $slvt [llength $cells] $share]
+
+# utilization of the core: cells and macros, fillers left out
+set area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller]} continue
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+}
+set core [$block getCoreArea]
+puts [format "     utilization %.1f%% of the core, fillers aside" [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]]
+
+# Insertion delay and skew of the tree, on the final extraction at each repair corner
+read_corner_views $repair_corners
+read_sdc $sdc(func)
+source $platform_dir/setRC.tcl
+set_propagated_clock [all_clocks]
+foreach corner $repair_corners {
+    read_spef -corner $corner $out/6_final.spef
+}
+foreach corner $repair_corners {
+    puts "clock tree at $corner"
+    report_clock_latency -scenes $corner -digits 1
+    report_clock_skew -setup -scenes $corner -digits 1
+    report_clock_skew -hold -scenes $corner -digits 1
+}
+
+puts "check_final $block_name: $misses misses"
+exit [expr {$misses ? 1 : 0}]
