@@ -2,7 +2,11 @@
 # extracted parasitics
 set ::clock_tree_built 1
 source flow/lib/stage.tcl
-open_stage 5_2_route.odb $repair_corners
+if {[info exists eco_stage] && $eco_stage} {
+    open_stage 5_3_eco.odb $repair_corners
+} else {
+    open_stage 5_2_route.odb $repair_corners
+}
 
 # Plain fillers only, since decap cells placed after routing can break spacing to the wires. Each
 # flavour needs its own fillers (DPL-0050).

@@ -1,5 +1,5 @@
 # Flow stages of one block (make synth|floorplan|tapcell|power|global_place|place|cts|global_route|
-# detail_route|final|gds|views BLOCK=fte_slice) and their CI checks.
+# detail_route|eco|final|gds|views BLOCK=fte_slice) and their CI checks.
 # A stage is redone when the content of its inputs changes: each stage has a stamp holding the hash of
 # its inputs, rewritten only when that hash changes, and the stage's output depends on the stamp.
 
@@ -30,7 +30,11 @@ place_settings = $(if $(filter 0,$(FLOW_PLACE_REPAIR)),place_repair=0)
 cts_inputs = $(FLOW_OUT)/3_place.odb flow/cts.tcl flow/$(BLOCK)/clock.tcl constraints/$(BLOCK).func.sdc $(flow_common)
 global_route_inputs = $(FLOW_OUT)/4_cts.odb flow/global_route.tcl constraints/$(BLOCK).func.sdc $(flow_common)
 detail_route_inputs = $(FLOW_OUT)/5_1_grt.odb flow/detail_route.tcl $(flow_common)
-final_inputs = $(FLOW_OUT)/5_2_route.odb flow/final.tcl constraints/$(BLOCK).func.sdc $(flow_common)
+# Blocks whose setup sets eco_stage go through the ECO stage between routing and the final stage.
+flow_eco = $(shell printf 'source $(FLOW_SETUP); puts [expr {[info exists eco_stage] ? $$eco_stage : 0}]' | tclsh)
+eco_inputs = $(FLOW_OUT)/5_2_route.odb flow/eco.tcl flow/$(BLOCK)/eco.tcl constraints/$(BLOCK).func.sdc $(flow_common)
+final_source = $(if $(filter 1,$(flow_eco)),$(FLOW_OUT)/5_3_eco.odb,$(FLOW_OUT)/5_2_route.odb)
+final_inputs = $(final_source) flow/final.tcl constraints/$(BLOCK).func.sdc $(flow_common)
 gds_inputs = $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def $(flow_common)
 
 # views of a hardened block, from its routed database once there is one
@@ -41,7 +45,7 @@ view_corners = slow typical fast
 # platform files for the GDS, as the Tcl setup names them
 flow_tcl = $(shell printf 'source flow/lib/platform.tcl; source $(FLOW_SETUP); puts [$(1)]' | tclsh)
 
-.PHONY: synth floorplan tapcell power global_place place cts global_route detail_route final gds views image \
+.PHONY: synth floorplan tapcell power global_place place cts global_route detail_route eco final gds views image \
 	check-place ci-place ci-early ci-check-placed flow-force
 
 # The top's stages, grid and views are in mk/flow_top.mk.
@@ -59,6 +63,7 @@ place: $(FLOW_OUT)/3_place.odb
 cts: $(FLOW_OUT)/4_cts.odb
 global_route: $(FLOW_OUT)/5_1_grt.odb
 detail_route: $(FLOW_OUT)/5_2_route.odb
+eco: $(FLOW_OUT)/5_3_eco.odb
 final: $(FLOW_OUT)/6_final.odb
 gds: $(FLOW_OUT)/6_final.gds
 image: $(FLOW_OUT)/final.png
@@ -125,7 +130,11 @@ $(FLOW_OUT)/stamps/detail_route.hash: $(FLOW_OUT)/5_1_grt.odb
 $(FLOW_OUT)/5_2_route.odb: $(FLOW_OUT)/stamps/detail_route.hash
 	$(call flow_stage,5_2_route,$(flow_openroad) flow/detail_route.tcl)
 
-$(FLOW_OUT)/stamps/final.hash: $(FLOW_OUT)/5_2_route.odb
+$(FLOW_OUT)/stamps/eco.hash: $(FLOW_OUT)/5_2_route.odb
+$(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/stamps/eco.hash
+	$(call flow_stage,5_3_eco,$(flow_openroad) flow/eco.tcl)
+
+$(FLOW_OUT)/stamps/final.hash: $(final_source)
 $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/stamps/final.hash
 	$(call flow_stage,6_final,$(flow_openroad) flow/final.tcl)
 $(FLOW_OUT)/6_final.def: $(FLOW_OUT)/6_final.odb
@@ -210,4 +219,23 @@ ci-check-placed:
 		echo "case outline_2to1: check_placed failed on the outline, as expected"; \
 	else \
 		echo "case outline_2to1: check_placed did not fail on the outline"; exit 1; \
+	fi
+
+# The final block against the targets that sign-off does not measure, and the same check shown
+# failing on a copy of the block with every third cell swapped to SLVT
+.PHONY: check-final check-final-case
+check-final:
+	@mkdir -p $(FLOW_OUT)/logs
+	@$(flow_env) $(flow_openroad) flow/check_final.tcl > $(FLOW_OUT)/logs/check_final.log 2>&1; \
+	status=$$?; grep -E '^(ok|MISS|check_final| )' $(FLOW_OUT)/logs/check_final.log; \
+	sed -n '/^clock tree at/,$$p' $(FLOW_OUT)/logs/check_final.log | grep -E '^clock tree|latency$$|skew$$'; exit $$status
+
+check-final-case:
+	@mkdir -p $(FLOW_OUT)/logs
+	@$(flow_env) FLOW_CHECK_SLVT_CASE=1 $(flow_openroad) flow/check_final.tcl > $(FLOW_OUT)/logs/check_final_case.log 2>&1; \
+	status=$$?; grep -E '^(case|MISS)' $(FLOW_OUT)/logs/check_final_case.log; \
+	if [ $$status -eq 1 ] && grep -q '^MISS SLVT' $(FLOW_OUT)/logs/check_final_case.log; then \
+		echo "case slvt_share: check_final failed on the SLVT share, as expected"; \
+	else \
+		echo "case slvt_share: check_final did not fail on the SLVT share"; exit 1; \
 	fi

@@ -43,3 +43,6 @@ set route_repair_iterations 600
 set scan_chain_count 4
 # first stages of fte_sync and fte_reset_sync, on which no chain may end
 set scan_end_excluded {*.stage_1}
+
+# The routed slice goes through an ECO stage (flow/eco.tcl) before the final one.
+set eco_stage 1
