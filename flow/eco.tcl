@@ -39,6 +39,51 @@ foreach {layer adjustment} $route_layer_adjustments {
 set_routing_layers -signal M2-$max_routing_layer -clock M2-$max_routing_layer
 global_route -start_incremental
 unset_dont_use $eco_hold_cells
+# Slew: drivers of nets whose loads see more than the Liberty limit on extracted wires move up a
+# buffer size, for up to three rounds. Buffering them anew is not possible here (see below).
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+for {set round 0} {$round < 3} {incr round} {
+    set drivers {}
+    foreach pin [slew_violators] {
+        set found [get_pins -quiet $pin]
+        if {![llength $found]} continue
+        foreach net [get_nets -quiet -of_objects $found] {
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+            }
+        }
+    }
+    if {![dict size $drivers]} break
+    foreach name [dict keys $drivers] {
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUFx\w+)_ASAP7_75t_(\w+)$} $master -> size flavour]} {
+            puts "eco: slew at a load of $name ($master), not a buffer, left"
+            continue
+        }
+        set index [lsearch $eco_slew_buffers $size]
+        if {$index < 0 || $index == [llength $eco_slew_buffers] - 1} {
+            puts "eco: slew at a load of $name ($master), no larger buffer"
+            continue
+        }
+        set larger [lindex $eco_slew_buffers [expr {$index + 1}]]_ASAP7_75t_$flavour
+        replace_cell $name $larger
+        puts "eco: $name $master to $larger for slew"
+    }
+}
+puts "eco: [llength [slew_violators]] pins over the slew limit left"
+
 # Setup by sizes and flavours only: rebuffering a routed net failed here to rebuild its tree from
 # the global routes (RSZ-0074).
 repair_timing -setup -setup_margin $setup_margin_ps -max_iterations $eco_setup_iterations \
@@ -86,6 +131,11 @@ foreach net [$block getNets] {
 }
 detailed_route -output_drc $out/reports/5_3_eco.drc.rpt -verbose 1
 
+# Saved before extraction, which drops the router's patches: without them the database lost
+# thousands of minimum-area and enclosure patches.
+report_design_area
+save_stage 5_3_eco
+
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/5_3_eco.spef
 foreach corner $repair_corners {
@@ -93,5 +143,3 @@ foreach corner $repair_corners {
 }
 report_timing_summary 5_3_eco
 report_clock_slew 5_3_eco
-report_design_area
-save_stage 5_3_eco

@@ -29,7 +29,11 @@ puts "grt: overflow $overflow after the first route"
 estimate_parasitics -global_routing
 report_timing_summary 5_1_grt_unrepaired
 
-repair_design
+# Slews with a margin, so that the extracted wires of long nets stay under the limit
+if {![info exists route_slew_margin_pct]} {
+    set route_slew_margin_pct 0
+}
+repair_design -slew_margin $route_slew_margin_pct
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/5_1_grt.congestion.rpt

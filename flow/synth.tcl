@@ -41,7 +41,9 @@ abc -script $::env(FLOW_HOME)/scripts/abc_speed.script -D $clock_period_ps -cons
 setundef -zero
 splitnets
 opt_clean -purge
-hilomap -singleton -hicell [cell_name TIEHIx1 $vts] H -locell [cell_name TIELOx1 $vts] L
+# A tie cell for each constant bit: one cell for all 65 fixed output bits of the slice broke the
+# slew limit on its net.
+hilomap -hicell [cell_name TIEHIx1 $vts] H -locell [cell_name TIELOx1 $vts] L
 insbuf -buf [cell_name BUFx2 $vts] A Y
 check -assert -mapped
 

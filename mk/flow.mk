@@ -35,7 +35,7 @@ flow_eco = $(shell printf 'source $(FLOW_SETUP); puts [expr {[info exists eco_st
 eco_inputs = $(FLOW_OUT)/5_2_route.odb flow/eco.tcl flow/$(BLOCK)/eco.tcl constraints/$(BLOCK).func.sdc $(flow_common)
 final_source = $(if $(filter 1,$(flow_eco)),$(FLOW_OUT)/5_3_eco.odb,$(FLOW_OUT)/5_2_route.odb)
 final_inputs = $(final_source) flow/final.tcl constraints/$(BLOCK).func.sdc $(flow_common)
-gds_inputs = $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def $(flow_common)
+gds_inputs = $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def flow/lib/def_short_ends.py $(flow_common)
 
 # views of a hardened block, from its routed database once there is one
 views_source = $(or $(wildcard $(FLOW_OUT)/6_final.odb),$(FLOW_OUT)/3_place.odb)
@@ -147,10 +147,14 @@ $(FLOW_OUT)/klayout.lyt: $(FLOW_SETUP) flow/lib/platform.tcl
 		--output $@ --reference-dir $(FLOW_OUT) \
 		--lef-files $(call flow_tcl,concat $$tech_lef [cell_lefs $$vts] [macro_lefs $$macros])
 
+# KLayout reads a wire end whose last segment is shorter than half the wire width and has no
+# extension differently from OpenROAD, and the GDS then missed metal of the database at such
+# ends. They are streamed from a copy of the DEF that gives them the default extension.
 $(FLOW_OUT)/stamps/gds.hash: $(FLOW_OUT)/6_final.odb
-$(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/stamps/gds.hash $(FLOW_OUT)/klayout.lyt
+$(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/stamps/gds.hash $(FLOW_OUT)/klayout.lyt flow/lib/def_short_ends.py
+	python3 flow/lib/def_short_ends.py $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.stream.def
 	$(call flow_stage,6_final_gds,GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(BLOCK) \
-		-rd in_def=$(FLOW_OUT)/6_final.def -rd in_files="$(call flow_tcl,cell_gds $$vts)" -rd seal_file= \
+		-rd in_def=$(FLOW_OUT)/6_final.stream.def -rd in_files="$(call flow_tcl,cell_gds $$vts)" -rd seal_file= \
 		-rd out_file=$(FLOW_OUT)/6_final.gds -rd tech_file=$(FLOW_OUT)/klayout.lyt -rd layer_map= \
 		-r $(FLOW_HOME)/util/def2stream.py)
 

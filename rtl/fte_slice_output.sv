@@ -173,6 +173,7 @@ module fte_slice_output
   logic        icmp_send;
   logic        icmp_enqueue;
   logic [ICMP_WORD_BITS-1:0] icmp_head;
+  logic [95:16]        icmp_fields;
 
   assign icmp_head = icmp_queue[icmp_read];
   assign icmp_send = icmp_credits != 3'd0 && icmp_fill != 2'd0;
@@ -206,18 +207,20 @@ module fte_slice_output
     end
   end
 
+  // The type and code are fixed, so only the fields above them are registered. As register bits
+  // they had no reset value and synthesis tied them off, which the netlist-to-RTL check rejects.
   always_ff @(posedge clk) begin
     if (icmp_send) begin
-      icmp_data <= '0;
-      icmp_data[ICMP_TYPE_LSB +: 8] <= ICMP_TYPE_TIME_EXCEEDED;
-      icmp_data[ICMP_CODE_LSB +: 8] <= ICMP_CODE_REASSEMBLY;
-      icmp_data[ICMP_INDEX_LSB +: 10] <= icmp_head[9:0];
-      icmp_data[ICMP_SLICE_LSB +: 3] <= slice_id;
-      icmp_data[ICMP_GEN_LSB +: GEN_BITS] <= icmp_head[11:10];
-      icmp_data[ICMP_SLOT_LSB +: 8] <= icmp_head[19:12];
-      icmp_data[ICMP_TICK_LSB +: TICK_BITS] <= icmp_head[20 +: TICK_BITS];
-      icmp_data[ICMP_TAG_LSB +: TAG_BITS] <= icmp_head[20 + TICK_BITS +: TAG_BITS];
+      icmp_fields <= '0;
+      icmp_fields[ICMP_INDEX_LSB +: 10] <= icmp_head[9:0];
+      icmp_fields[ICMP_SLICE_LSB +: 3] <= slice_id;
+      icmp_fields[ICMP_GEN_LSB +: GEN_BITS] <= icmp_head[11:10];
+      icmp_fields[ICMP_SLOT_LSB +: 8] <= icmp_head[19:12];
+      icmp_fields[ICMP_TICK_LSB +: TICK_BITS] <= icmp_head[20 +: TICK_BITS];
+      icmp_fields[ICMP_TAG_LSB +: TAG_BITS] <= icmp_head[20 + TICK_BITS +: TAG_BITS];
     end
   end
+
+  assign icmp_data = {icmp_fields, ICMP_CODE_REASSEMBLY, ICMP_TYPE_TIME_EXCEEDED};
 
 endmodule

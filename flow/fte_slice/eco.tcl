@@ -9,3 +9,6 @@ set eco_hold_cells [list [cell_name HB1xp67 $vts] [cell_name HB2xp67 $vts] [cell
 set eco_hold_margin_ps 10
 set eco_hold_buffer_pct 5
 set eco_setup_iterations 300
+
+# Buffer sizes, from small to large, for drivers whose loads miss the slew limit
+set eco_slew_buffers {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
