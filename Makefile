@@ -18,8 +18,8 @@ help:
 
 # function checks of both levels, each in its own folder
 function:
-	signoff run signoff/fte_slice.toml --only lock,design,bench,mutants -j $(THREADS) --out build/ci/fte_slice.function
-	signoff run signoff/fte_top.toml --only lock,design,bench,mutants -j $(THREADS) --out build/ci/fte_top.function
+	signoff run signoff/fte_slice.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/fte_slice.function
+	signoff run signoff/fte_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/fte_top.function
 
 # the top's constraints on its synthesized netlist, with the slices as black boxes
 ci-early-top: top-synth

@@ -236,7 +236,6 @@ module fte_tb;
 
   // counts since the last core reset
   longint desc_sent = 0;
-  bit quota_write_done;
   longint res_by_code [4];
   longint notice_by_reason [4];
   longint icmp_seen_total = 0;
@@ -1153,10 +1152,9 @@ module fte_tb;
     first = word[17];
     last = word[18];
     slot = int'(word[26:19]);
-    tick = int'(word[35:27]);
-    if (word[63:36] != 0) fail($sformatf("notice %016h: bits 63:36 not 0", word));
+    tick = int'(word[27 +: TICK_BITS]);
+    if ((word >> (27 + TICK_BITS)) != 0) fail($sformatf("notice %016h: bits 63:%0d not 0", word, 27 + TICK_BITS));
     if (reason == 3) fail($sformatf("notice %016h: reason 3", word));
-    if (tick >= TICK_MOD) fail($sformatf("notice %016h: arrival tick %0d out of range", word, tick));
     notice_by_reason[reason]++;
 
     if (trace) $display("TRACE cycle %0d notice %s slice %0d index %0d gen %0d slot %0d tick %0d", cycle,
@@ -1242,10 +1240,11 @@ module fte_tb;
     s = int'(word[28:26]);
     gen = int'(word[30:29]);
     slot = int'(word[38:31]);
-    tick = int'(word[47:39]);
+    tick = int'(word[39 +: TICK_BITS]);
     if (word[7:0] != 8'd11 || word[15:8] != 8'd1)
       fail($sformatf("ICMP request type %0d code %0d", word[7:0], word[15:8]));
     if ((word >> (48 + TAG_BITS)) != 0) fail($sformatf("ICMP request: bits 95:%0d not 0", 48 + TAG_BITS));
+    if (word[47:39 + TICK_BITS] != 0) fail($sformatf("ICMP request: bits 47:%0d not 0", 39 + TICK_BITS));
     if (trace) $display("TRACE cycle %0d icmp slice %0d index %0d gen %0d tick %0d", cycle, s, index, gen, tick);
     t = find_train(s, index, gen, 1'b1);
     if (t < 0) begin
@@ -1612,37 +1611,60 @@ module fte_tb;
     end
   end
 
-  task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
-                            output logic [31:0] read_data, output bit done);
+  task automatic reg_start(input bit write, input logic [15:0] address, input logic [31:0] data);
     wait (!reg_go);
     reg_cmd_write = write;
     reg_cmd_address = address;
     reg_cmd_data = data;
     reg_go = 1'b1;
+  endtask
+
+  task automatic reg_finish(output logic [31:0] read_data, output bit done);
     wait (!reg_go);
     read_data = reg_cmd_result;
     done = reg_cmd_done;
   endtask
 
-  task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
+  task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit done);
+    reg_start(write, address, data);
+    reg_finish(read_data, done);
+  endtask
+
+  // a write can be started and finished apart, with other steps in between
+  int write_which = -1;
+  int write_resets = 0;
+  int write_at = 0;
+  logic [15:0] write_address = '0;
+  logic [31:0] write_data = '0;
+
+  task automatic reg_write_start(input logic [15:0] address, input logic [31:0] data);
+    write_which = hist_of(address);
+    write_resets = reset_count;
+    write_address = address;
+    write_data = data;
+    if (write_which >= 0) begin
+      hist[write_which].push_back('{cycle, NEVER, effective(write_which, data)});
+      write_at = hist[write_which].size() - 1;
+      if (write_which == H_TICK || write_which == H_ENABLE) bump_epoch();
+    end
+    reg_start(1'b1, address, data);
+  endtask
+
+  task automatic reg_write_finish();
     logic [31:0] read_data;
     bit done;
-    int which;
-    int resets;
-    int at;
-    which = hist_of(address);
-    resets = reset_count;
-    if (which >= 0) begin
-      hist[which].push_back('{cycle, NEVER, effective(which, data)});
-      at = hist[which].size() - 1;
-      if (which == H_TICK || which == H_ENABLE) bump_epoch();
+    reg_finish(read_data, done);
+    if (!done) fail($sformatf("write of %08h to %04h not completed", write_data, write_address));
+    if (write_which >= 0 && write_resets == reset_count) begin
+      hist[write_which][write_at].settle_cycle = cfg_ack_cycle + 16;
+      if (write_which == H_TICK || write_which == H_ENABLE) epoch_bump_at = cfg_ack_cycle + 17;
     end
-    reg_access(1'b1, address, data, read_data, done);
-    if (!done) fail($sformatf("write of %08h to %04h not completed", data, address));
-    if (which >= 0 && resets == reset_count) begin
-      hist[which][at].settle_cycle = cfg_ack_cycle + 16;
-      if (which == H_TICK || which == H_ENABLE) epoch_bump_at = cfg_ack_cycle + 17;
-    end
+  endtask
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
+    reg_write_start(address, data);
+    reg_write_finish();
   endtask
 
   task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
@@ -1710,14 +1732,66 @@ module fte_tb;
     rst_cfg_n = 1'b1;
   endtask
 
+  // Resets that overlap another step run in their own processes, because Verilator 5.046 fails
+  // to build fork blocks under --output-split-cfuncs.
+  bit core_job_go = 1'b0;
+  int core_job_delay = 0;
+  int core_job_length = 16;
+  bit cfg_job_go = 1'b0;
+  int cfg_job_delay = 0;
+  int cfg_job_length = 4;
+  bit cfg_job_now = 1'b0;
+
+  initial begin
+    forever begin
+      wait (core_job_go);
+      repeat (core_job_delay) @(posedge clk_cfg);
+      core_reset(core_job_length);
+      core_job_go = 1'b0;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (cfg_job_go);
+      repeat (cfg_job_delay) @(posedge clk_cfg);
+      if (cfg_job_now) begin
+        rst_cfg_n = 1'b0;
+        repeat (cfg_job_length) @(negedge clk_cfg);
+        rst_cfg_n = 1'b1;
+      end else begin
+        cfg_reset(cfg_job_length);
+      end
+      cfg_job_go = 1'b0;
+    end
+  end
+
+  task automatic core_reset_start(int delay, int length);
+    wait (!core_job_go);
+    core_job_delay = delay;
+    core_job_length = length;
+    core_job_go = 1'b1;
+  endtask
+
+  task automatic cfg_reset_start(int delay, int length, bit now);
+    wait (!cfg_job_go);
+    cfg_job_delay = delay;
+    cfg_job_length = length;
+    cfg_job_now = now;
+    cfg_job_go = 1'b1;
+  endtask
+
+  task automatic resets_finish();
+    wait (!core_job_go && !cfg_job_go);
+  endtask
+
   task automatic boot_body(string what);
     gen_on = 1'b0;
     send_q.delete();
     cfg_req = 1'b0;
-    fork
-      core_reset(40);
-      cfg_reset(8);
-    join
+    cfg_reset_start(0, 8, 1'b0);
+    core_reset(40);
+    resets_finish();
     wait_credits_body(what);
     wait_status_body(what);
   endtask
@@ -2233,6 +2307,168 @@ module fte_tb;
     reg_write(A_FULL_LIMIT, FULL_LIMIT_RESET);
     drain("shared sets storm");
     case_end();
+
+    // Creates of two or three source slots at full rate, each slot at its quota, so that the list
+    // unit holds named evictions of different slots while lookups of the same slots pass.
+    case_begin("quota_evictions_interleaved");
+    reg_write(A_TICK_PERIOD, 32'd4096);
+    begin
+      int round_quota [4] = '{1, 1, 2, 1};
+      int round_slots [4] = '{2, 3, 2, 2};
+      logic [31:0] round_source [3];
+      int round_tags [$];
+      int evictions_before;
+      int slot_pick;
+      foreach (round_quota[round]) begin
+        reg_write(A_QUOTA, 32'(round_quota[round]));
+        wait_cycles(20);
+        for (int i = 0; i < round_slots[round]; i++) begin
+          round_source[i] = source_for(5, 160 + 4 * round + i, $urandom());
+          for (int k = 0; k < round_quota[round]; k++) send_wait(random_key(), round_source[i], 1'b1, 1'b0, tag);
+        end
+        evictions_before = int'(notice_by_reason[REASON_QUOTA]);
+        round_tags.delete();
+        for (int i = 0; i < 90; i++) begin
+          slot_pick = (round == 3) ? (i / 2) % 2 : i % round_slots[round];
+          round_tags.push_back(send_tagged(random_key(), round_source[slot_pick], 1'b1, 1'b0));
+        end
+        wait_quiet(2000, "interleaved quota evictions");
+        wait_cycles(60);
+        foreach (round_tags[i]) expect_result(round_tags[i], CREATED, $sformatf("round %0d create %0d", round, i));
+        if (int'(notice_by_reason[REASON_QUOTA]) - evictions_before != 90)
+          fail($sformatf("round %0d: %0d quota notices for 90 creates at the quota", round,
+                         int'(notice_by_reason[REASON_QUOTA]) - evictions_before));
+      end
+    end
+    reg_write(A_QUOTA, 32'd32);
+    drain("interleaved quota evictions");
+    case_end();
+
+    // Middle fragments of a train, which change no flag and write nothing, run back to back
+    // while the train is evicted for quota, so its removal follows one of them by one cycle. The
+    // notice must carry the train's own flags, which differ from those of every other write.
+    // Trains in the lower ways of the set put the train in each way in turn.
+    case_begin("fragments_ahead_of_removal");
+    reg_write(A_TICK_PERIOD, 32'd4096);
+    reg_write(A_QUOTA, 32'd1);
+    wait_cycles(20);
+    for (int round = 0; round < 16; round++) begin
+      source = source_for(4, 180 + round, $urandom());
+      for (int way = 0; way < round % 4; way++)
+        send_wait(key_for_sets(120 + round, 120 + round, 120 + round, 120 + round, 8'($urandom()), 24'($urandom())),
+                  source_for(4, 200 + 3 * round + way, $urandom()), 1'b0, 1'b0, tag);
+      key = key_for_sets(120 + round, 120 + round, 120 + round, 120 + round, 8'($urandom()), 24'($urandom()));
+      send_wait(key, source, 1'b1, 1'b0, tags[0]);
+      if (tag_code.exists(tags[0]) && tag_index[tags[0]] != (round % 4) * 256 + 120 + round)
+        fail($sformatf("round %0d: train at index %0d, expected way %0d", round, tag_index[tags[0]], round % 4));
+      for (int gap = 0; gap < round % 4; gap++) void'(send_tagged(random_key(), source_for(3, 40, $urandom()), 1'b0, 1'b1));
+      tags[1] = send_tagged(random_key(), source, 1'b0, 1'b1);
+      for (int i = 0; i < 5; i++) void'(send_tagged(key, source, 1'b0, 1'b0));
+      wait_quiet(400, "fragments ahead of the removal");
+      wait_cycles(40);
+      expect_result(tags[1], CREATED, "create that evicts the train");
+      expect_notice(tags[0], REASON_QUOTA, "train evicted under its middle fragments");
+    end
+    reg_write(A_QUOTA, 32'd32);
+    drain("fragments ahead of the removal");
+    case_end();
+
+    // A source slot at its quota of two, whose older train falls due just as two creates of the
+    // slot arrive two to five cycles apart, so that the sweep's removal of that train can take over
+    // the first create's quota request while the second create is looked up. The second create must
+    // still evict the younger train for quota. Rounds start 45 cycles apart, which meets every phase
+    // of the tick and keeps the sweep of earlier rounds' creates away from each round's creates.
+    case_begin("sweep_takes_quota_request");
+    reg_write(A_TICK_PERIOD, 32'd16);
+    reg_write(A_QUOTA, 32'd2);
+    wait_cycles(20);
+    begin
+      localparam int ROUNDS = 64;
+      logic [31:0] round_source [ROUNDS];
+      int young_tag [ROUNDS];
+      int second_tag [ROUNDS];
+      int start;
+      int offset;
+      for (int r = 0; r < ROUNDS; r++) round_source[r] = source_for(5, 40 + r, $urandom());
+      for (int c = 0; c < 45 * ROUNDS + 620; c++) begin
+        for (int r = 0; r < ROUNDS; r++) begin
+          start = 45 * r;
+          offset = c - start;
+          if (offset == 0) void'(send_tagged(random_key(), round_source[r], 1'b1, 1'b0));
+          if (offset == 64) young_tag[r] = send_tagged(random_key(), round_source[r], 1'b1, 1'b0);
+          if (offset == 516) void'(send_tagged(random_key(), round_source[r], 1'b1, 1'b0));
+          if (offset == 518 + (r / 16) % 4) second_tag[r] = send_tagged(random_key(), round_source[r], 1'b1, 1'b0);
+        end
+        @(posedge clk);
+      end
+      wait_quiet(2000, "sweep against quota requests");
+      wait_cycles(60);
+      for (int r = 0; r < ROUNDS; r++) begin
+        expect_result(second_tag[r], CREATED, $sformatf("round %0d second create", r));
+        expect_notice(young_tag[r], REASON_QUOTA, $sformatf("round %0d younger train", r));
+      end
+    end
+    reg_write(A_QUOTA, 32'd32);
+    drain("sweep against quota requests");
+    case_end();
+
+    // A slice sweeps many trains while updates that set flags of other trains arrive at full rate,
+    // so that the banks of the swept trains are read in nearly every cycle and posted writes queue
+    // deep. The updated trains come in pairs on one set number, one in way 0 and one in way 1, and
+    // the updates of a pair are close together, so that a write finds a write to the other way of
+    // its set still waiting in the buffer. Slice 7 sweeps trains of ways 0 and 1 and updates one
+    // way of a pair six updates after the other. Slice 6 sweeps trains of way 0 and updates the
+    // way 0 trains, then each way 1 train followed by its way 0 partner, then the way 1 trains.
+    case_begin("posted_writes_under_sweep");
+    reg_write(A_TICK_PERIOD, 32'd16);
+    wait_cycles(20);
+    for (int variant = 0; variant < 2; variant++) begin
+      logic [63:0] target_key [48][2];
+      logic [31:0] target_source [48];
+      longint swept_from;
+      int slice;
+      int set_1;
+      slice = 7 - variant;
+      for (int set = 0; set < 64; set++) begin
+        for (int i = 0; i < 2 - variant; i++) begin
+          set_1 = (variant == 0) ? set : 64 + $urandom_range(63);
+          void'(send_tagged(key_for_sets(set, set_1, 64 + $urandom_range(63), 64 + $urandom_range(63), 8'($urandom()),
+                                         24'($urandom())), source_for(slice, set, $urandom()), 1'b0, 1'b0));
+        end
+      end
+      swept_from = cycle;
+      wait_quiet(1000, "trains to sweep");
+      for (int target = 0; target < 48; target++) begin
+        target_source[target] = source_for(slice, 100 + target, $urandom());
+        for (int i = 0; i < 2; i++) begin
+          target_key[target][i] = key_for_sets(128 + target, 128 + target, 128 + target, 128 + target, 8'($urandom()),
+                                               24'($urandom()));
+          void'(send_tagged(target_key[target][i], target_source[target], 1'b0, 1'b0));
+        end
+      end
+      wait_quiet(1000, "updated trains");
+      while (cycle < swept_from + 16 * WHEEL_SLOTS + 8) @(posedge clk);
+      for (int pass = 0; pass < 2; pass++) begin
+        if (variant == 0) begin
+          for (int step = 0; step < 54; step++) begin
+            if (step < 48) push_desc(target_key[step][pass], target_source[step], pass == 0, pass == 1, 0, 0);
+            if (step >= 6) push_desc(target_key[step - 6][1 - pass], target_source[step - 6], pass == 0, pass == 1, 0, 0);
+          end
+        end else begin
+          for (int target = 0; target < 48; target++) begin
+            if (pass == 1) push_desc(target_key[target][1], target_source[target], 1'b1, 1'b0, 0, 0);
+            push_desc(target_key[target][0], target_source[target], pass == 0, pass == 1, 0, 0);
+          end
+        end
+      end
+      if (variant == 1) begin
+        for (int target = 0; target < 48; target++) push_desc(target_key[target][1], target_source[target], 1'b0, 1'b1, 0, 0);
+      end
+      wait_quiet(2000, "updates under the sweep");
+      wait_left(16 * WHEEL_SLOTS + 1000, "updates under the sweep");
+    end
+    drain("updates under the sweep");
+    case_end();
   endtask
 
   // wheel timing, back-pressure across ticks, smallest tick period
@@ -2367,19 +2603,13 @@ module fte_tb;
     expect_result(tags[13], CREATED, "create at the lowered quota");
     expect_notice(tags[5], REASON_QUOTA, "train 5 of the slot");
     // a write while this slot's creates are in flight; either value may apply
-    quota_write_done = 1'b0;
-    fork
-      begin
-        reg_write(A_QUOTA, 32'd2);
-        quota_write_done = 1'b1;
-      end
-    join_none
+    reg_write_start(A_QUOTA, 32'd2);
     wait_cycles(10);
     for (int i = 0; i < 3; i++) begin
       void'(send_tagged(random_key(), source, 1'b1, 1'b0));
       wait_cycles(6);
     end
-    wait (quota_write_done);
+    reg_write_finish();
     gen_on = 1'b0;
     gen_rate = 100;
     gen_slices = 8'hff;
@@ -3062,13 +3292,10 @@ module fte_tb;
     case_end();
 
     case_begin("core_reset_pending_request");
-    fork
-      core_reset(40);
-      begin
-        wait_cycles(6);
-        reg_write(A_QUOTA, 32'd7);
-      end
-    join
+    core_reset_start(0, 40);
+    wait_cycles(6);
+    reg_write(A_QUOTA, 32'd7);
+    resets_finish();
     reg_expect(A_QUOTA, 32'd7, "write pending during rst_n");
     hist_set(H_QUOTA, 7);
     check_core_fresh("after a pending write");
@@ -3146,16 +3373,11 @@ module fte_tb;
     traffic_setup(32);
     gen_on = 1'b1;
     wait_cycles(1500);
-    fork
-      begin
-        reg_access(1'b0, A_ID, 32'h0, data, done);
-        if (done && data !== ID_VALUE) fail($sformatf("read under rst_cfg_n returns %08h", data));
-      end
-      begin
-        repeat (2) @(posedge clk_cfg);
-        cfg_reset(6);
-      end
-    join
+    reg_start(1'b0, A_ID, 32'h0);
+    repeat (2) @(posedge clk_cfg);
+    cfg_reset(6);
+    reg_finish(data, done);
+    if (done && data !== ID_VALUE) fail($sformatf("read under rst_cfg_n returns %08h", data));
     wait_cycles(1500);
     reg_expect(A_ID, ID_VALUE, "ID after rst_cfg_n");
     reg_expect(A_QUOTA, 32'd20, "QUOTA kept through rst_cfg_n");
@@ -3197,13 +3419,10 @@ module fte_tb;
     case_begin("cfg_reset_min_length");
     cfg_reset(4);
     reg_expect(A_ID, ID_VALUE, "ID after rst_cfg_n of 4 cycles");
-    fork
-      reg_access(1'b1, A_QUOTA, 32'd13, data, done);
-      begin
-        repeat (3) @(posedge clk_cfg);
-        cfg_reset(4);
-      end
-    join
+    reg_start(1'b1, A_QUOTA, 32'd13);
+    repeat (3) @(posedge clk_cfg);
+    cfg_reset(4);
+    reg_finish(data, done);
     reg_write(A_QUOTA, 32'd13);
     reg_expect(A_QUOTA, 32'd13, "write repeated after rst_cfg_n of 4 cycles");
     reg_write(A_QUOTA, 32'd32);
@@ -3259,16 +3478,11 @@ module fte_tb;
     case_begin("core_reset_each_cycle_write");
     for (int k = 0; k <= length + 2; k++) begin
       value = 32'(100 + k);
-      fork
-        begin
-          reg_access(1'b1, A_QUOTA, value, data, done);
-          if (!done) fail($sformatf("cycle %0d: write under rst_n not completed", k));
-        end
-        begin
-          repeat (k) @(posedge clk_cfg);
-          core_reset(16);
-        end
-      join
+      reg_start(1'b1, A_QUOTA, value);
+      repeat (k) @(posedge clk_cfg);
+      core_reset(16);
+      reg_finish(data, done);
+      if (!done) fail($sformatf("cycle %0d: write under rst_n not completed", k));
       wait_credits("write under rst_n");
       reg_read(A_QUOTA, data);
       if (data !== value && data !== QUOTA_RESET)
@@ -3280,31 +3494,21 @@ module fte_tb;
 
     case_begin("core_reset_each_cycle_read");
     for (int k = 0; k <= length + 2; k++) begin
-      fork
-        begin
-          reg_access(1'b0, A_ID, 32'h0, data, done);
-          if (!done) fail($sformatf("cycle %0d: read under rst_n not completed", k));
-          else if (data !== ID_VALUE) fail($sformatf("cycle %0d: ID read under rst_n returns %08h", k, data));
-        end
-        begin
-          repeat (k) @(posedge clk_cfg);
-          core_reset(16);
-        end
-      join
+      reg_start(1'b0, A_ID, 32'h0);
+      repeat (k) @(posedge clk_cfg);
+      core_reset(16);
+      reg_finish(data, done);
+      if (!done) fail($sformatf("cycle %0d: read under rst_n not completed", k));
+      else if (data !== ID_VALUE) fail($sformatf("cycle %0d: ID read under rst_n returns %08h", k, data));
       wait_credits("read under rst_n");
       reg_write(A_FULL_LIMIT, 32'd300);
-      fork
-        begin
-          reg_access(1'b0, A_FULL_LIMIT, 32'h0, data, done);
-          if (!done) fail($sformatf("cycle %0d: read under rst_n not completed", k));
-          else if (data !== 32'd300 && data !== FULL_LIMIT_RESET)
-            fail($sformatf("cycle %0d: FULL_LIMIT read under rst_n returns %08h", k, data));
-        end
-        begin
-          repeat (k) @(posedge clk_cfg);
-          core_reset(16);
-        end
-      join
+      reg_start(1'b0, A_FULL_LIMIT, 32'h0);
+      repeat (k) @(posedge clk_cfg);
+      core_reset(16);
+      reg_finish(data, done);
+      if (!done) fail($sformatf("cycle %0d: read under rst_n not completed", k));
+      else if (data !== 32'd300 && data !== FULL_LIMIT_RESET)
+        fail($sformatf("cycle %0d: FULL_LIMIT read under rst_n returns %08h", k, data));
 
       // An acknowledge ahead of the end of rst_n was served before the reset, and the read-data
       // register keeps its word through the reset.
@@ -3318,13 +3522,10 @@ module fte_tb;
     case_begin("cfg_reset_each_cycle_write");
     for (int k = 0; k <= length + 2; k++) begin
       value = 32'(200 + k);
-      fork
-        reg_access(1'b1, A_QUOTA, value, data, done);
-        begin
-          repeat (k) @(posedge clk_cfg);
-          cfg_reset(4);
-        end
-      join
+      reg_start(1'b1, A_QUOTA, value);
+      repeat (k) @(posedge clk_cfg);
+      cfg_reset(4);
+      reg_finish(data, done);
       if (!done) begin
         reg_access(1'b1, A_QUOTA, value, data, done);
         if (!done) fail($sformatf("cycle %0d: repeated write not completed", k));
@@ -3339,16 +3540,12 @@ module fte_tb;
     case_begin("both_resets_each_cycle_write");
     for (int k = 0; k <= length + 2; k++) begin
       value = 32'(300 + k);
-      fork
-        reg_access(1'b1, A_QUOTA, value, data, done);
-        begin
-          repeat (k) @(posedge clk_cfg);
-          fork
-            core_reset(16);
-            cfg_reset(4);
-          join
-        end
-      join
+      reg_start(1'b1, A_QUOTA, value);
+      repeat (k) @(posedge clk_cfg);
+      cfg_reset_start(0, 4, 1'b0);
+      core_reset(16);
+      resets_finish();
+      reg_finish(data, done);
       wait_credits("write under both resets");
       reg_read(A_QUOTA, data);
       if (data !== value && data !== QUOTA_RESET)
@@ -3383,47 +3580,37 @@ module fte_tb;
       gen_on = 1'b1;
       wait_cycles(300 + $urandom_range(900));
       delay_ps = $urandom_range(900);
-      fork
-        begin
-          reg_access(1'b0, A_DESC_COUNT, 32'h0, data, done);
+      reg_start(1'b0, A_DESC_COUNT, 32'h0);
+      repeat ($urandom_range(6)) @(posedge clk_cfg);
+      #(real'(delay_ps) / 1000.0);
+      case (order)
+        0: begin
+          cfg_reset_start(0, 4, 1'b1);
+          rst_n = 1'b0;
+          repeat (16) @(negedge clk);
+          rst_n = 1'b1;
+          resets_finish();
         end
-        begin
-          repeat ($urandom_range(6)) @(posedge clk_cfg);
-          #(real'(delay_ps) / 1000.0);
-          case (order)
-            0: fork
-                 begin
-                   rst_n = 1'b0;
-                   repeat (16) @(negedge clk);
-                   rst_n = 1'b1;
-                 end
-                 begin
-                   rst_cfg_n = 1'b0;
-                   repeat (4) @(negedge clk_cfg);
-                   rst_cfg_n = 1'b1;
-                 end
-               join
-            1: begin
-                 rst_n = 1'b0;
-                 repeat (5) @(negedge clk);
-                 rst_cfg_n = 1'b0;
-                 repeat (11) @(negedge clk);
-                 rst_n = 1'b1;
-                 repeat (4) @(negedge clk_cfg);
-                 rst_cfg_n = 1'b1;
-               end
-            default: begin
-                 rst_cfg_n = 1'b0;
-                 @(negedge clk_cfg);
-                 rst_n = 1'b0;
-                 repeat (3) @(negedge clk_cfg);
-                 rst_cfg_n = 1'b1;
-                 repeat (16) @(negedge clk);
-                 rst_n = 1'b1;
-               end
-          endcase
+        1: begin
+          rst_n = 1'b0;
+          repeat (5) @(negedge clk);
+          rst_cfg_n = 1'b0;
+          repeat (11) @(negedge clk);
+          rst_n = 1'b1;
+          repeat (4) @(negedge clk_cfg);
+          rst_cfg_n = 1'b1;
         end
-      join
+        default: begin
+          rst_cfg_n = 1'b0;
+          @(negedge clk_cfg);
+          rst_n = 1'b0;
+          repeat (3) @(negedge clk_cfg);
+          rst_cfg_n = 1'b1;
+          repeat (16) @(negedge clk);
+          rst_n = 1'b1;
+        end
+      endcase
+      reg_finish(data, done);
       gen_on = 1'b0;
       send_q.delete();
       set_ready(100, 100);
