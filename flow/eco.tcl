@@ -6,9 +6,7 @@ source flow/$design/eco.tcl
 open_stage 5_2_route.odb $repair_corners
 set block [ord::get_db_block]
 
-# extracted parasitics at each corner
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/5_3_eco.before.spef
+# parasitics of the routed block at each corner, extracted in a session of their own (flow/extract.tcl)
 foreach corner $repair_corners {
     read_spef -corner $corner $out/5_3_eco.before.spef
 }
@@ -40,7 +38,7 @@ set_routing_layers -signal M2-$max_routing_layer -clock M2-$max_routing_layer
 global_route -start_incremental
 unset_dont_use $eco_hold_cells
 # Slew: drivers of nets whose loads see more than the Liberty limit on extracted wires move up a
-# buffer size, for up to three rounds. Buffering them anew is not possible here (see below).
+# buffer size, for a few rounds. Buffering them anew is not possible here (see below).
 proc slew_violators {} {
     sta::redirect_string_begin
     report_check_types -max_slew -violators
@@ -53,7 +51,7 @@ proc slew_violators {} {
     }
     return $pins
 }
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < $eco_slew_rounds} {incr round} {
     set drivers {}
     foreach pin [slew_violators] {
         set found [get_pins -quiet $pin]
@@ -85,9 +83,10 @@ for {set round 0} {$round < 3} {incr round} {
 puts "eco: [llength [slew_violators]] pins over the slew limit left"
 
 # Setup by sizes and flavours only: rebuffering a routed net failed here to rebuild its tree from
-# the global routes (RSZ-0074).
+# the global routes (RSZ-0074), and swapped pins lose their nets' extracted parasitics, so that
+# one round judged a path 44 ps better than its extraction afterwards.
 repair_timing -setup -setup_margin $setup_margin_ps -max_iterations $eco_setup_iterations \
-    -skip_buffering -skip_buffer_removal -skip_gate_cloning -verbose
+    -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -verbose
 repair_timing -hold -setup_margin $setup_margin_ps -hold_margin $eco_hold_margin_ps \
     -max_buffer_percent $eco_hold_buffer_pct -verbose
 
@@ -106,29 +105,26 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# Nets whose cells, pins or masters changed get new guides from the incremental route.
+# Nets whose cells, pins or masters changed lose their wires and get new guides from the
+# incremental route, and the router draws only them again. Routing from the old wires had
+# stopped on connectivity breaks while this session extracted the parasitics itself, which
+# drops the router's patches.
 set changed 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
-        incr changed
-    }
-}
-puts "eco: $changed nets changed"
-global_route -end_incremental
-check_placement -verbose
-global_connect
-
-# The router then draws every net again from its guides. Routed from the old wires with only the
-# changed nets cleared, it stopped on connectivity breaks in nets that the ECO had not touched.
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
+    if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
+    incr changed
 }
+puts "eco: $changed nets to route again"
+global_route -end_incremental
+check_placement -verbose
+global_connect
+
 detailed_route -output_drc $out/reports/5_3_eco.drc.rpt -verbose 1
 
 # Saved before extraction, which drops the router's patches: without them the database lost

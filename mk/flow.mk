@@ -32,7 +32,7 @@ global_route_inputs = $(FLOW_OUT)/4_cts.odb flow/global_route.tcl constraints/$(
 detail_route_inputs = $(FLOW_OUT)/5_1_grt.odb flow/detail_route.tcl $(flow_common)
 # Blocks whose setup sets eco_stage go through the ECO stage between routing and the final stage.
 flow_eco = $(shell printf 'source $(FLOW_SETUP); puts [expr {[info exists eco_stage] ? $$eco_stage : 0}]' | tclsh)
-eco_inputs = $(FLOW_OUT)/5_2_route.odb flow/eco.tcl flow/$(BLOCK)/eco.tcl constraints/$(BLOCK).func.sdc $(flow_common)
+eco_inputs = $(FLOW_OUT)/5_2_route.odb flow/extract.tcl flow/eco.tcl flow/$(BLOCK)/eco.tcl constraints/$(BLOCK).func.sdc $(flow_common)
 final_source = $(if $(filter 1,$(flow_eco)),$(FLOW_OUT)/5_3_eco.odb,$(FLOW_OUT)/5_2_route.odb)
 final_inputs = $(final_source) flow/final.tcl constraints/$(BLOCK).func.sdc $(flow_common)
 gds_inputs = $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def flow/lib/def_short_ends.py $(flow_common)
@@ -132,7 +132,8 @@ $(FLOW_OUT)/5_2_route.odb: $(FLOW_OUT)/stamps/detail_route.hash
 
 $(FLOW_OUT)/stamps/eco.hash: $(FLOW_OUT)/5_2_route.odb
 $(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/stamps/eco.hash
-	$(call flow_stage,5_3_eco,$(flow_openroad) flow/eco.tcl)
+	$(call flow_stage,5_3_eco,FLOW_EXTRACT_DB=$(FLOW_OUT)/5_2_route.odb FLOW_EXTRACT_SPEF=$(FLOW_OUT)/5_3_eco.before.spef \
+		$(flow_openroad) flow/extract.tcl && $(flow_env) $(flow_openroad) flow/eco.tcl)
 
 $(FLOW_OUT)/stamps/final.hash: $(final_source)
 $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/stamps/final.hash

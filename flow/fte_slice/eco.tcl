@@ -12,3 +12,4 @@ set eco_setup_iterations 300
 
 # Buffer sizes, from small to large, for drivers whose loads miss the slew limit
 set eco_slew_buffers {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+set eco_slew_rounds 7
