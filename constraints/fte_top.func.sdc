@@ -36,6 +36,10 @@ set_case_analysis 0 [get_ports clk_scan]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 3 [all_outputs]
 
+# The slices' timing views carry no transition limit at their pins, so the cells' own limit is set
+# for the whole design: without it, repair left a 1.4 ns edge at the dispatch pins of slice 3.
+set_max_transition 320 [current_design]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

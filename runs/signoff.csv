@@ -1,0 +1,17 @@
+name,figure,value
+fte_slice,bench_insert_latency_cycles,11
+fte_slice,bench_slice_insert_permille,500
+fte_slice,bench_slice_insert_worst_permille,151
+fte_slice,bench_top_desc_permille,1000
+fte_slice,cell_area_um2,5655.89
+fte_slice,core_area_um2,17553.6
+fte_slice,die_area_um2,18742.2
+fte_slice,excepted_endpoints,0
+fte_slice,exceptions,2
+fte_slice,hold_slack_ns,0.010353
+fte_slice,period_ns,0.909
+fte_slice,power_mw,58.8528
+fte_slice,setup_slack_ns,0.010602
+fte_slice,synth_cells,37074
+fte_slice,timed_endpoints,21988
+fte_slice,wire_length_um,356065
