@@ -62,12 +62,19 @@ set_propagated_clock [all_clocks]
 foreach corner $repair_corners {
     read_spef -corner $corner $out/6_final.spef
 }
+set channel [open $out/reports/check_final.clock.txt w]
 foreach corner $repair_corners {
-    puts "clock tree at $corner"
+    sta::redirect_string_begin
     report_clock_latency -scenes $corner -digits 1
-    report_clock_skew -setup -scenes $corner -digits 1
-    report_clock_skew -hold -scenes $corner -digits 1
+    set text [sta::redirect_string_end]
+    puts $channel "clock tree at $corner\n$text"
+    if {![regexp {rise -> rise.*?\n\s*([0-9.]+)\s+([0-9.]+) latency\n\s*([0-9.]+) skew} $text -> low high skew]} {
+        check 0 "clock tree at $corner: no latency in the report"
+        continue
+    }
+    check 1 "clock tree at $corner: insertion $low to $high ps at the clock pins, spread $skew ps (report in $out/reports/check_final.clock.txt)"
 }
+close $channel
 
 puts "check_final $block_name: $misses misses"
 exit [expr {$misses ? 1 : 0}]

@@ -232,8 +232,7 @@ ci-check-placed:
 check-final:
 	@mkdir -p $(FLOW_OUT)/logs
 	@$(flow_env) $(flow_openroad) flow/check_final.tcl > $(FLOW_OUT)/logs/check_final.log 2>&1; \
-	status=$$?; grep -E '^(ok|MISS|check_final| )' $(FLOW_OUT)/logs/check_final.log; \
-	sed -n '/^clock tree at/,$$p' $(FLOW_OUT)/logs/check_final.log | grep -E '^clock tree|latency$$|skew$$'; exit $$status
+	status=$$?; grep -E '^(ok|MISS|check_final| )' $(FLOW_OUT)/logs/check_final.log; exit $$status
 
 check-final-case:
 	@mkdir -p $(FLOW_OUT)/logs
