@@ -43,7 +43,7 @@ without a test says so.
        plan (Bank accesses), the throughput is claimed for the stated workload, and the
        create-and-evict rate is measured and listed as a limit of the memory set.
      - run ``workload``, cases ``workload_one_slice`` (``slice_insert_permille`` 500, target at
-       least 500) and ``workload_create_evict`` (``slice_insert_worst_permille`` 154, reported)
+       least 500) and ``workload_create_evict`` (``slice_insert_worst_permille`` 151, reported)
    * - 3
      - With one set index for all ways, many sets are full long before 1,024 trains, and a new
        train in a full set can be neither created nor given room.

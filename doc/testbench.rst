@@ -233,6 +233,23 @@ Directed cases
      - the sweep kept busy in slice 2 (tick period 16, a create every sixth cycle), 94 pairs of
        fragments (first then last, and last then first) back to back
      - every pair's notice has both flags and comes with an ICMP request
+   * - ``quota_evictions_interleaved``
+     - creates at the full descriptor rate from two or three source slots in turn, each slot at its
+       quota
+     - the common checks: each create evicts the oldest train of its own slot
+   * - ``fragments_ahead_of_removal``
+     - middle fragments of a train sent just ahead of the create that evicts it for quota, with
+       the train in each way in turn
+     - the common checks: each fragment either joins the train before it leaves or is treated as
+       a new key
+   * - ``sweep_takes_quota_request``
+     - a train whose timeout removal starts while a create of its slot asks for a quota eviction
+       and a second create of the slot is looked up
+     - the train leaves once, with reason timeout, and the slot's count falls by one
+   * - ``posted_writes_under_sweep``
+     - slices 6 and 7 kept sweeping while paired updates of trains in ways 0 and 1 of one set
+       fill the posted-write buffer
+     - the common checks: every update sees the flags of the fragments before it
    * - ``full_limit_each_slice``
      - tick period 4096, full limit 37 and then 26, that many creates plus one in every slice,
        each from its own slot
