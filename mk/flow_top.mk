@@ -1,18 +1,32 @@
 # Flow stages of the top with the slices as hardened blocks (make top-synth|top-floorplan|top-tapcell|
-# top-power|top-global-place|top-place|top-image), and the slice's views for it (make slice-views).
+# top-power|top-global-place|top-place|top-image|top-cts|top-global-route|top-detail-route|top-final|
+# top-gds|top-final-image), and the slice's views for it (make slice-views).
 # A stage is redone when the content of its inputs changes, by the stamps of mk/flow.mk.
+#
+# TOP_OUT, SLICE_VIEWS and SLICE_GDS move the top's folder and the slice's views and layout, e.g.
+# make top-gds TOP_OUT=build/top_work/fte_top SLICE_VIEWS=build/top_work/slice/views \
+#     SLICE_GDS=build/top_work/slice/6_final.gds
 
-top_out := build/fte_top
 slice_out := build/fte_slice
-slice_views_dir := $(slice_out)/views
+TOP_OUT ?= build/fte_top
+SLICE_VIEWS ?= $(slice_out)/views
+SLICE_GDS ?= $(slice_out)/6_final.gds
+top_out := $(TOP_OUT)
+slice_views_dir := $(SLICE_VIEWS)
 
-# Every stage of the top runs as block fte_top, through the stage rule of mk/flow.mk. The setting is
-# private so that it never reaches the slice's own stages.
+# Every stage of the top runs as block fte_top in the top's folder, through the stage rule of
+# mk/flow.mk. The settings are private so that they never reach the slice's own stages.
 $(top_out)/%: private BLOCK = fte_top
+$(top_out)/%: private FLOW_OUT = $(top_out)
+$(top_out)/%: private FLOW_SETUP = flow/fte_top/setup.tcl
 
 # Until the slice has placed and its views are written, a provisional abstract stands in for them.
 slice_views = $(if $(wildcard $(slice_views_dir)/fte_slice.lef),$(slice_views_dir),$(top_out)/provisional)
-slice_view_files = $(slice_views)/fte_slice.lef $(slice_views)/fte_slice_slow.lib
+slice_view_files = $(slice_views)/fte_slice.lef $(wildcard $(slice_views)/fte_slice_*.lib)
+
+# the slice's views reach the setup through the environment
+top_env = FLOW_SLICE_VIEWS=$(slice_views)
+top_openroad = $(top_env) $(flow_openroad)
 
 top_common = flow/fte_top/setup.tcl $(wildcard flow/lib/*.tcl)
 top_rtl = $(shell printf 'source flow/fte_top/setup.tcl; puts $$rtl_files' | tclsh)
@@ -24,9 +38,16 @@ top_tapcell_inputs = $(top_out)/2_1_floorplan.odb flow/tapcell.tcl $(top_common)
 top_power_inputs = $(top_out)/2_2_tapcell.odb flow/fte_top/power.tcl $(top_common)
 top_global_place_inputs = $(top_out)/2_3_power.odb flow/global_place.tcl constraints/fte_top.func.sdc $(top_common)
 top_place_inputs = $(top_out)/3_1_global_place.odb flow/place.tcl constraints/fte_top.func.sdc $(top_common)
+top_cts_inputs = $(top_out)/3_place.odb flow/fte_top/cts.tcl flow/fte_top/clock.tcl constraints/fte_top.func.sdc \
+	$(top_common) $(slice_view_files)
+top_global_route_inputs = $(top_out)/4_cts.odb flow/fte_top/global_route.tcl constraints/fte_top.func.sdc $(top_common)
+top_detail_route_inputs = $(top_out)/5_1_grt.odb flow/detail_route.tcl $(top_common)
+top_final_inputs = $(top_out)/5_2_route.odb flow/final.tcl constraints/fte_top.func.sdc $(top_common)
+top_gds_inputs = $(top_out)/6_final.odb $(top_out)/6_final.def $(SLICE_GDS) $(top_common)
 top_provisional_inputs = rtl/fte_pkg.sv rtl/fte_slice.sv flow/fte_top/provisional.tcl flow/lib/platform.tcl flow/lib/floorplan.tcl
 
-.PHONY: top-synth top-floorplan top-tapcell top-power top-global-place top-place top-image slice-views
+.PHONY: top-synth top-floorplan top-tapcell top-power top-global-place top-place top-cts top-global-route \
+	top-detail-route top-final top-gds top-image top-final-image slice-views
 
 top-synth: $(top_out)/1_synth.v
 top-floorplan: $(top_out)/2_1_floorplan.odb
@@ -34,7 +55,13 @@ top-tapcell: $(top_out)/2_2_tapcell.odb
 top-power: $(top_out)/2_3_power.odb
 top-global-place: $(top_out)/3_1_global_place.odb
 top-place: $(top_out)/3_place.odb
+top-cts: $(top_out)/4_cts.odb
+top-global-route: $(top_out)/5_1_grt.odb
+top-detail-route: $(top_out)/5_2_route.odb
+top-final: $(top_out)/6_final.odb
+top-gds: $(top_out)/6_final.gds
 top-image: $(top_out)/place.png
+top-final-image: $(top_out)/final.png
 
 $(top_out)/stamps/%.hash: flow-force
 	@mkdir -p $(@D)
@@ -49,36 +76,74 @@ $(top_out)/provisional/fte_slice.lef: $(top_out)/stamps/provisional.hash
 	echo endmodule >> $(@D)/fte_slice_ports.sv
 	TMPDIR=/tmp yosys -q -l $(@D)/ports.log -p "read_slang --top fte_slice rtl/fte_pkg.sv $(@D)/fte_slice_ports.sv; \
 		blackbox fte_slice; write_verilog -blackboxes $(@D)/fte_slice_ports.v"
-	$(call flow_stage,provisional,$(flow_openroad) flow/fte_top/provisional.tcl)
+	$(call flow_stage,provisional,$(top_openroad) flow/fte_top/provisional.tcl)
 $(top_out)/provisional/fte_slice_slow.lib: $(top_out)/provisional/fte_slice.lef
 
 $(top_out)/1_synth.v: $(top_out)/stamps/synth.hash
-	$(call flow_stage,1_synth,yosys -c flow/synth.tcl)
+	$(call flow_stage,1_synth,$(top_env) yosys -c flow/synth.tcl)
 
 $(top_out)/stamps/synth.hash: $(if $(wildcard $(slice_views_dir)/fte_slice.lef),,$(top_out)/provisional/fte_slice.lef)
 $(top_out)/stamps/floorplan.hash: $(top_out)/1_synth.v
 $(top_out)/2_1_floorplan.odb: $(top_out)/stamps/floorplan.hash
-	$(call flow_stage,2_1_floorplan,$(flow_openroad) flow/floorplan.tcl)
+	$(call flow_stage,2_1_floorplan,$(top_openroad) flow/floorplan.tcl)
 
 $(top_out)/stamps/tapcell.hash: $(top_out)/2_1_floorplan.odb
 $(top_out)/2_2_tapcell.odb: $(top_out)/stamps/tapcell.hash
-	$(call flow_stage,2_2_tapcell,$(flow_openroad) flow/tapcell.tcl)
+	$(call flow_stage,2_2_tapcell,$(top_openroad) flow/tapcell.tcl)
 
 $(top_out)/stamps/power.hash: $(top_out)/2_2_tapcell.odb
 $(top_out)/2_3_power.odb: $(top_out)/stamps/power.hash
-	$(call flow_stage,2_3_power,$(flow_openroad) flow/fte_top/power.tcl)
+	$(call flow_stage,2_3_power,$(top_openroad) flow/fte_top/power.tcl)
 
 $(top_out)/stamps/global_place.hash: $(top_out)/2_3_power.odb
 $(top_out)/3_1_global_place.odb: $(top_out)/stamps/global_place.hash
-	$(call flow_stage,3_1_global_place,$(flow_openroad) flow/global_place.tcl)
+	$(call flow_stage,3_1_global_place,$(top_openroad) flow/global_place.tcl)
 
 $(top_out)/stamps/place.hash: $(top_out)/3_1_global_place.odb
 $(top_out)/3_place.odb: $(top_out)/stamps/place.hash
-	$(call flow_stage,3_place,$(flow_openroad) flow/place.tcl)
+	$(call flow_stage,3_place,$(top_openroad) flow/place.tcl)
 
-# the layout picture, drawn without a display
+$(top_out)/stamps/cts.hash: $(top_out)/3_place.odb
+$(top_out)/4_cts.odb: $(top_out)/stamps/cts.hash
+	$(call flow_stage,4_cts,$(top_openroad) flow/fte_top/cts.tcl)
+
+$(top_out)/stamps/global_route.hash: $(top_out)/4_cts.odb
+$(top_out)/5_1_grt.odb: $(top_out)/stamps/global_route.hash
+	$(call flow_stage,5_1_grt,$(top_openroad) flow/fte_top/global_route.tcl)
+
+$(top_out)/stamps/detail_route.hash: $(top_out)/5_1_grt.odb
+$(top_out)/5_2_route.odb: $(top_out)/stamps/detail_route.hash
+	$(call flow_stage,5_2_route,$(top_openroad) flow/detail_route.tcl)
+
+$(top_out)/stamps/final.hash: $(top_out)/5_2_route.odb
+$(top_out)/6_final.odb: $(top_out)/stamps/final.hash
+	$(call flow_stage,6_final,$(top_openroad) flow/final.tcl)
+$(top_out)/6_final.def: $(top_out)/6_final.odb
+
+# The slice's layout is merged in by name. klayout finds the LEFs from the DEF's folder, so the
+# technology file is written next to the DEF.
+top_tcl = $(shell printf 'source flow/lib/platform.tcl; source flow/fte_top/setup.tcl; puts [$(1)]' | $(top_env) tclsh)
+
+$(top_out)/klayout.lyt: flow/fte_top/setup.tcl flow/lib/platform.tcl $(slice_view_files)
+	@mkdir -p $(@D)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+		--output $@ --reference-dir $(top_out) \
+		--lef-files $(call top_tcl,concat $$tech_lef [cell_lefs $$vts] [macro_lefs $$macros])
+
+$(top_out)/stamps/gds.hash: $(top_out)/6_final.odb
+$(top_out)/6_final.gds: $(top_out)/stamps/gds.hash $(top_out)/klayout.lyt
+	$(call flow_stage,6_final_gds,GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=fte_top \
+		-rd in_def=$(top_out)/6_final.def -rd in_files="$(call top_tcl,cell_gds $$vts) $(SLICE_GDS)" -rd seal_file= \
+		-rd out_file=$(top_out)/6_final.gds -rd tech_file=$(top_out)/klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py)
+
+# layout pictures, drawn without a display
 $(top_out)/place.png: $(top_out)/3_place.odb flow/fte_top/image.tcl
-	$(call flow_stage,image,QT_QPA_PLATFORM=offscreen $(flow_openroad) flow/fte_top/image.tcl)
+	$(call flow_stage,image,QT_QPA_PLATFORM=offscreen $(top_openroad) flow/fte_top/image.tcl)
+
+$(top_out)/final.png: $(top_out)/6_final.odb flow/image.tcl
+	$(call flow_stage,final_image,QT_QPA_PLATFORM=offscreen $(top_openroad) flow/image.tcl)
+	convert $(top_out)/final_full.png -colors 32 PNG8:$@
 
 # Slice views, each corner in a session of its own, by the views rule of mk/flow.mk. They come from
 # the slice's routed database once there is one, else from its placement.

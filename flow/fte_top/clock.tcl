@@ -1,12 +1,27 @@
-# fte_top clock tree: clk from the south pin through the clock mux to a root in the spine, then to
-# the top's registers and the slices' clock pins
+# fte_top clock tree settings
 
-# Clock wires are estimated on M5, which has about a third of the resistance that the platform
-# assumes for clock nets.
-set_wire_rc -clock -layer M5
+# outputs of the two clock muxes, by their names in the netlist
+set clock_mux_nets {clk_core clk_port}
 
-# Once the slice's views come from its built tree, they give its clock pin the slice's insertion
-# delay, and the tree reaches the slices that much earlier than the top's own registers.
-set clock_buffers [lmap base {BUFx4 BUFx8 BUFx12f} { cell_name $base $vts }]
-clock_tree_synthesis -root_buf [cell_name BUFx12f $vts] -buf_list $clock_buffers \
-    -sink_clustering_enable
+# The register trees start at the clock muxes' outputs, with BUFx12f stages and wires estimated on
+# M5 (19 ohm/um) rather than the platform's clock default.
+set clock_buffers [lmap base {BUFx12f BUFx8 BUFx4} { cell_name $base $vts }]
+set clock_wire_layer M5
+
+# The slices' clock pins get a tree of their own, an H-tree in the spine from its middle to a
+# leaf buffer beside each pin. Its buffers by level, from the root to the leaves.
+set slice_tree_buffers [lmap base {BUFx12f BUFx12f BUFx12f BUFx4} { cell_name $base $vts }]
+
+# The slice tree and the register tree are aligned by delay buffers in front of the earlier one,
+# until the slices' registers (pin arrival plus the insertion delay of their view) and the top's
+# registers are clocked within this much of each other at the slow corner.
+set clock_delay_buffer [cell_name BUFx4 $vts]
+set clock_alignment_ps 8
+set clock_delay_buffers_max 16
+
+# Hold buffers are bounded at this share of the instances in each repair.
+set hold_buffer_percent 10
+
+# Only the function-mode SDC is read again once the tree exists, with clock_tree_built set. The
+# shift SDC would replace its clocks and budgets, and sign-off reads it in a mode of its own.
+set clock_tree_built_sdc [list $sdc(func)]

@@ -27,11 +27,16 @@ set monitor_centre {0.6 0.5}
 set scan_chain_count 8
 set scan_end_excluded {*.stage_1}
 
-# The slice's views are the ones written from its own database. Before the slice has placed, a
-# provisional abstract of the slice's floorplan size stands in for them, with a slow view only.
-set slice_views build/fte_slice/views
+# The slice's views are the ones written from its own database, or those that make names in
+# FLOW_SLICE_VIEWS. Before the slice has placed, a provisional abstract of the slice's floorplan
+# size stands in for them, with a slow view only.
+if {[info exists ::env(FLOW_SLICE_VIEWS)]} {
+    set slice_views $::env(FLOW_SLICE_VIEWS)
+} else {
+    set slice_views build/fte_slice/views
+}
 if {![file exists $slice_views/fte_slice.lef]} {
-    set slice_views build/fte_top/provisional
+    set slice_views [expr {[info exists ::env(FLOW_OUT)] ? $::env(FLOW_OUT) : "build/fte_top"}]/provisional
 }
 set block_view(fte_slice) $slice_views
 
@@ -40,3 +45,9 @@ set repair_corners [expr {[file exists $slice_views/fte_slice_fast.lib] ? {slow 
 set setup_margin_ps 10
 set hold_margin_ps 15
 set repair_free_ports {scan_en}
+
+# Global route reserves more of the lower layers, which the cell pins and rails of the spine crowd.
+# Over the slices only M7 is free, and the slices' own obstructions already take M1 to M6 there.
+set route_layer_adjustments {M2 0.5 M3 0.35 M4 0.2 M5 0.15 M6 0.15 M7 0.1}
+set route_repair_iterations 600
+set route_setup_floor_ps 50

@@ -1,0 +1,77 @@
+# fte_top global route stage: routing guides, repair on their parasitics, overflow count
+# (5_1_grt.odb). It follows the slice's stage, but repairs and reports under the function mode's
+# case analysis as sign-off times it, and bounds the hold buffers.
+set ::clock_tree_built 1
+source flow/lib/stage.tcl
+open_stage 4_cts.odb $repair_corners
+
+foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set_routing_layers -signal M2-$max_routing_layer -clock M2-$max_routing_layer
+
+# total overflow, the last figure of the Total line in the router's last congestion table
+proc route_overflow {messages} {
+    set overflow -1
+    foreach line [split $messages \n] {
+        if {[regexp {^Total\s+\d+\s+\d+\s+\S+%.*\s(\d+)$} [string trim $line] -> total]} {
+            set overflow $total
+        }
+    }
+    return $overflow
+}
+
+pin_access
+tee -variable messages "global_route -congestion_iterations 50 -allow_congestion \
+    -congestion_report_file $out/reports/5_1_grt.congestion.rpt -verbose"
+set overflow [route_overflow $messages]
+puts "grt: overflow $overflow after the first route"
+
+estimate_parasitics -global_routing
+report_timing_summary 5_1_grt_unrepaired
+
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/5_1_grt.congestion.rpt
+
+# The SI pins keep their checks with scan_en held low, so the shift paths get hold buffers without
+# freeing it.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin_ps -max_iterations $route_repair_iterations -verbose
+
+# Hold repair on the routing guides' parasitics took some 30 s for every ten buffers here, so it
+# is bounded more tightly than after the tree.
+set route_hold_buffer_percent 2
+if {[catch {repair_timing -hold -setup_margin $setup_margin_ps -hold_margin $hold_margin_ps \
+        -max_buffer_percent $route_hold_buffer_percent -verbose} message]} {
+    puts "grt: hold repair stopped: $message"
+}
+
+# The router writes its congestion report only where overflow is left, with one item a gcell, so
+# the last incremental route's report gives the overflow that detailed routing would meet. A route
+# from scratch to count it took 14 minutes on the top.
+file delete $out/reports/5_1_grt.congestion.rpt
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/5_1_grt.congestion.rpt
+check_placement -verbose
+global_connect
+
+set overflow 0
+if {[file exists $out/reports/5_1_grt.congestion.rpt]} {
+    set file [open $out/reports/5_1_grt.congestion.rpt]
+    set overflow [regexp -all {<item>} [read $file]]
+    close $file
+}
+
+estimate_parasitics -global_routing
+report_timing_summary 5_1_grt
+set channel [open $out/reports/5_1_grt.overflow.txt w]
+puts $channel "overflow $overflow"
+puts $channel "wns_ps [sta::worst_slack -max]"
+puts $channel "hold_ps [sta::worst_slack -min]"
+close $channel
+puts "grt: overflow $overflow"
+report_design_area
+save_stage 5_1_grt
