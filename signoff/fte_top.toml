@@ -106,3 +106,78 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
+
+# Scan links between the clock domains: a chain runs from clk_cfg registers into a slice's chain
+# or to scan_out. Both domains take clk_scan in shift, and in function mode scan_en holds every
+# scan input off, so these paths never carry data between the clocks.
+[[crossing]]
+scheme = "other"
+from = ["port_addr", "port_wdata", "u_cfg_port.cfg_rdata"]
+to = ["u_slice_*.scan_in", "scan_out"]
+reason = "scan links, which only shift on clk_scan with scan_en high and are held off in function mode"
+
+# register port handshake between clk_cfg and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["port_req", "port_ack"]
+reason = "request and acknowledge of the register port, each through a two-flop synchroniser (fte_sync)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["port_we", "port_addr", "port_wdata"]
+reason = "request fields, held by the clk_cfg side from before port_req rises until the acknowledge returns, and read only after the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["port_rdata"]
+reason = "read data, held by the core side while port_ack is high, and sampled only after the synchronised acknowledge"
+
+# resets, each into its own reset synchroniser
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_tree.u_sync.stage_1"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously and released through its reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n"]
+to = ["u_port_reset_sync.stage_1"]
+modes = ["func"]
+reason = "register port reset, asserted asynchronously and released through its reset synchroniser"
+
+# Fields of the output words that the interface fixes: the ICMP type (11) and code (1), the zero
+# bits above the 7-bit arrival tick and at the top of each word, and bit 2 of the result code.
+[[allow]]
+what = "constant_output"
+names = [
+    "res_data[33]", "res_data[36]", "res_data[37]", "res_data[38]", "res_data[39]", "res_data[40]",
+    "res_data[41]", "res_data[42]", "res_data[43]", "res_data[44]", "res_data[45]", "res_data[46]",
+    "res_data[47]", "evict_data[34]", "evict_data[35]", "evict_data[36]", "evict_data[37]", "evict_data[38]",
+    "evict_data[39]", "evict_data[40]", "evict_data[41]", "evict_data[42]", "evict_data[43]", "evict_data[44]",
+    "evict_data[45]", "evict_data[46]", "evict_data[47]", "evict_data[48]", "evict_data[49]", "evict_data[50]",
+    "evict_data[51]", "evict_data[52]", "evict_data[53]", "evict_data[54]", "evict_data[55]", "evict_data[56]",
+    "evict_data[57]", "evict_data[58]", "evict_data[59]", "evict_data[60]", "evict_data[61]", "evict_data[62]",
+    "evict_data[63]", "icmp_data[0]", "icmp_data[1]", "icmp_data[2]", "icmp_data[3]", "icmp_data[4]",
+    "icmp_data[5]", "icmp_data[6]", "icmp_data[7]", "icmp_data[8]", "icmp_data[9]", "icmp_data[10]",
+    "icmp_data[11]", "icmp_data[12]", "icmp_data[13]", "icmp_data[14]", "icmp_data[15]", "icmp_data[46]",
+    "icmp_data[47]", "icmp_data[92]", "icmp_data[93]", "icmp_data[94]", "icmp_data[95]",
+]
+reason = "fixed fields of the result, eviction notice and ICMP request words (interface, result word, eviction notice and ICMP request tables)"
+
+# Descriptor bits that no level reads (key[63:52], the source digest between the slice and slot
+# fields, the fragment length) and the byte offset within a register word.
+[[allow]]
+what = "unread_input"
+names = [
+    "desc_data[52]", "desc_data[53]", "desc_data[54]", "desc_data[55]", "desc_data[56]", "desc_data[57]",
+    "desc_data[58]", "desc_data[59]", "desc_data[60]", "desc_data[61]", "desc_data[62]", "desc_data[63]",
+    "desc_data[75]", "desc_data[76]", "desc_data[77]", "desc_data[78]", "desc_data[79]", "desc_data[80]",
+    "desc_data[81]", "desc_data[82]", "desc_data[83]", "desc_data[84]", "desc_data[85]", "desc_data[86]",
+    "desc_data[87]", "desc_data[88]", "desc_data[89]", "desc_data[90]", "desc_data[91]", "desc_data[92]",
+    "desc_data[98]", "desc_data[99]", "desc_data[100]", "desc_data[101]", "desc_data[102]", "desc_data[103]",
+    "desc_data[104]", "desc_data[105]", "desc_data[106]", "desc_data[107]", "desc_data[108]", "desc_data[109]",
+    "desc_data[110]", "desc_data[111]", "cfg_addr[0]", "cfg_addr[1]",
+]
+reason = "descriptor bits that neither level uses and the two low bits of the word-aligned register address (interface, descriptor word and register port tables)"
