@@ -14,6 +14,7 @@ top-scan-stitching, chain ends slice  3d1bd7a, RTL of 12:43  place          -196
 top-scan-stitching, chain ends top    3d1bd7a, RTL of 12:43  place          11.4    0        2.2    --        --   143,228
 slice-route, LVT RVT SLVT             3d1bd7a, RTL of 12:20  final, routed  -100.2  -22,407  -5.9   0         0    10,144
 slice-route, current RTL              RTL of 14:00           clock tree     -32.3   -1,453   -18.0  0         --   --
+top-route, first routed top           f324345, slice 12:20   final, GDS     -489    -1,074   -153   0         0    --
 slice-signoff, sign-off run           c687032 RTL, f76bccc   final, GDS     10.5    0        10.4   0         0    10,232
 slice-eco, ECO stage                  b0df16c                eco, final     7.1     0        8.8    0         6    10,258
 slice-place-64, before repair         RTL of 12:05           place          -216.9  -162151  --     --        --   9,614
