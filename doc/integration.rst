@@ -127,7 +127,50 @@ All scan and test pins are on the south edge. ``test_mode`` is static: the chip 
 clocks start and never changes it while they run, because the clock mux behind it has no glitch
 protection. Shift runs at the 10 ns of ``clk_scan``, and capture uses the same clock with
 ``scan_en`` low. A chain may invert, since the kit's scan flip-flop has only an inverted output,
-and the parity of each chain is given with the pin order.
+and the parity of each chain is given below. Each chain is measured by ``make scan-flush`` on the
+first routed top's netlist with the signed-off slice netlist in every slice (run *Top through
+clock tree, routing and GDS*); the stitching places the top's flip-flops around the four chains of
+one slice, so lengths and slices follow the stitching and will change with a new placement.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chain
+     - Flip-flops
+     - Slice
+     - ``scan_out`` against ``scan_in``
+   * - 0
+     - 5,926
+     - 0
+     - not inverted
+   * - 1
+     - 5,926
+     - 4
+     - not inverted
+   * - 2
+     - 5,927
+     - 1
+     - inverted
+   * - 3
+     - 5,926
+     - 5
+     - not inverted
+   * - 4
+     - 5,926
+     - 2
+     - not inverted
+   * - 5
+     - 5,927
+     - 6
+     - inverted
+   * - 6
+     - 5,926
+     - 3
+     - not inverted
+   * - 7
+     - 5,927
+     - 7
+     - inverted
 
 Monitor keep-out
 ----------------

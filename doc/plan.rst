@@ -843,10 +843,10 @@ Full scan uses the kit's scan flip-flops (SDFHx1, which has only an inverted out
 invert). A slice has four chains, balanced within one flip-flop. The top stitches the slices' 32
 chains with its own flip-flops into the eight chains at its ports, in balanced lengths, each top
 chain taking four slice chains and an eighth of the top's flip-flops. No chain ends on a
-synchronizer's first stage. In *Top placement with the slices on the scan chains* each top chain
-held 953 or 954 of the top's 7,641 flip-flops and four slice chains of 1,234 or 1,235, about 5,890
-flip-flops, so a load takes about 59 us at 10 ns (measured on the slice netlist of 4,938
-flip-flops; the 32-slot slice has 4,973).
+synchronizer's first stage. On the first routed top (run *Top through clock tree, routing and
+GDS*) each top chain holds 953 or 954 of the top's 7,627 flip-flops, split around four slice
+chains of 1,243 or 1,244 of the slice's 4,973, which gives 5,926 or 5,927 flip-flops, so a load
+takes about 59 us at 10 ns. ``make scan-flush`` traced and flushed every chain.
 
 Margins
 -------
