@@ -15,4 +15,5 @@ eight hardened slices in one top level, in ASAP7 at 1.1 GHz.
    models
    testbench
    design_review
+   bus_plan
    integration

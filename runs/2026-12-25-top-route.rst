@@ -102,9 +102,14 @@ constrained, design, bench, coverage, gatesim and power passed. It failed on:
      - the slice's sign-off report did not exist yet
      - it exists now (the slice passes)
 
-The run was repeated with the slice views of the signed-off slice (167.67 x 111.78 um) and the
-SDC's transition limit; its first global route spent over an hour in the router's extra
-iterations against overflow, and its results are not part of this record.
+The run was repeated in ``build/fte_top`` with the views of the signed-off slice (167.67 x
+111.78 um) and the SDC's transition limit. Placement came out alike (+11.0 ps, 62%), but the
+first global route ended far from this run's, and the run was stopped there::
+
+    Total         13536688       1045630            7.72%             0 /  0 /  0      (this run)
+    Total         13952732       1264280            9.06%            25 / 26 / 58499  (repeat)
+
+The cause has not been found.
 
 .. image:: 2026-12-25-top-route.png
    :alt: Routed top: eight slices in two rows, the spine with the top logic and the monitor keep-out

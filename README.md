@@ -13,62 +13,93 @@ The design is built as eight hardened slices (`fte_slice`, nine SRAM macros each
 level (`fte_top`), in ASAP7 at 1.1 GHz (909 ps). The specification is in `doc/` (start at
 `doc/index.rst`; the ports, formats and ordering rules are in `doc/interface.rst`).
 
-![Top level placed: eight slices in two rows, the spine with the top logic and the monitor keep-out](runs/2026-12-25-top-place.png)
+![Slice at sign-off: SRAMs along the south edge, logic above them, ports on the north edge](runs/2026-12-25-slice-signoff.png)
 
-The picture is the placed top of run "Top placement with the slices on the scan chains"
-(`runs/2026-12-25-top-scan-stitching.rst`).
+The picture is the routed slice of run "Slice to sign-off" (`runs/2026-12-25-slice-signoff.rst`).
 
 ## Status
 
-Not signed off. The slice has been routed once, from an earlier netlist (12:20 RTL), and its whole
-`signoff run` gives SIGNOFF FAIL: DRC, LVS, routing, macros, grid, IR drop and placement pass;
-slack, electrical, clocks, structure, rtl, gatesim, coverage, mutants and record fail (each stands in
-`signoff/pending` with its figure). The top is placed, not routed. The function
-checks pass at both levels. Figures below come from commit `a536c5c` unless a run record names
-another state.
+`fte_slice` is signed off: `signoff run signoff/fte_slice.toml` gives SIGNOFF PASS (29 checks
+passed, 5 not applicable) on the slice built from the RTL of commit `c687032` with the flow of
+commit `f76bccc`, with the sign-off configuration of commit `a7c7df0`. `fte_top` is not signed
+off. It has been routed to GDS once (flow of commit `f324345`), with the views of an earlier
+routed slice, and its open items stand in `signoff/pending` with their figures. The RTL is frozen at commit `c687032`: a later RTL change needs a reason from
+a report, a review or a failing test. Figures below come from the runs they name.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slice, slow corner | 909 ps | placed, ideal clock: worst slack +9 ps, 0 failing endpoints | runs/2026-12-25-slice-place-32.rst |
-| Core clock, top, slow corner | 909 ps | placed, ideal clock: worst slack +11 ps (64-slot slice views) | runs/2026-12-25-top-scan-stitching.rst |
-| Core clock, routed slice, sign-off | 909 ps | setup -89 ps at SS, hold -13.6 ps at FF (12:20 netlist) | runs/2026-12-25-slice-route.rst |
-| Hold at FF, top | met | not measured after a clock tree | |
-| Descriptors at the top | 1000 per 1000 cycles | 1000 (`bench_top_desc_permille`) | signoff `--only design,bench`, fte_top |
+| Core clock, slice, sign-off | 909 ps | setup +10.6 ps at SS, hold +10.4 ps at FF, every mode | runs/2026-12-25-slice-signoff.rst |
+| Core clock, top, sign-off | 909 ps | first routed top: setup -517.5 ps at SS (a chain into the `clk_cfg` domain), hold -153 ps at SS to -138 ps at FF over up to 2,365 endpoints | runs/2026-12-25-top-route.rst |
+| Descriptors at the top | 1000 per 1000 cycles | 1000 (`bench_top_desc_permille`) | slice sign-off run, bench |
 | Inserts in one slice | 500 per 1000 cycles | 500 (`bench_slice_insert_permille`) | same |
-| Inserts when each creates and evicts | reported | 151 (154 in `make bench`) | same |
-| Insert latency, any slice | at most 12 cycles | 11 (`bench_insert_latency_cycles`) | same |
-| Slice cells | planned 25,000 (limit 50,000) | 36,917 at synthesis, 32 wheel slots | runs/2026-12-25-slice-place-32.rst |
-| Top cells | planned 15,000 (limit 30,000) | 24,115 at synthesis | runs/2026-12-25-top-place.rst |
-| Slice outline | 1.5:1 at 54% | 1.5:1, 56% placed | runs/2026-12-25-slice-place-32.rst |
-| Top outline | 2:1 | 682.992 x 341.550 um | runs/2026-12-25-top-place.rst |
-| Mutants, top draw | 26 of 30, 14 of 20 | passes (bars met) | signoff `--only mutants`, fte_top, commit `8130ae6` |
-| Mutants, slice draw | 26 of 30, 14 of 20 | 22 of 30; control draw passes | signoff `--only mutants`, fte_slice, commit `8130ae6` |
-| SLVT share | at most 25% a level | not measured | |
-| Static IR drop | 1.0% slice, 2.0% top | slice 0.97% (estimate: SRAM power as specified, typical-only views); top not measured | runs/2026-12-25-slice-route.rst |
-| DRC, LVS | clean | clean on the routed slice; top not routed | runs/2026-12-25-slice-route.rst |
+| Inserts when each creates and evicts | reported | 151 | same |
+| Insert latency, any slice | at most 12 cycles | 11 in every slice, in RTL and in the slice's synthesized and routed netlists | same, bench and gatesim |
+| Slice cells | planned 25,000 (limit 50,000) | 37,074 at synthesis, 41,944 in the routed block (fill and taps aside) | runs/2026-12-25-slice-signoff.rst |
+| Top cells | planned 15,000 (limit 30,000) | 23,743 at synthesis, 32,037 in the routed block (fill and taps aside) | runs/2026-12-25-top-route.rst |
+| Slice outline | 1.5:1 at 54% | 167.67 x 111.78 um (1.5:1), 54% at the floorplan, 58.3% routed | runs/2026-12-25-slice-signoff.rst |
+| Top outline | 2:1 | 695.844 x 348.030 um with the earlier slice views; the signed-off slice (3.24 um wider) widens it | runs/2026-12-25-top-route.rst |
+| Mutants, slice | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | slice sign-off run |
+| Mutants, top | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `signoff run --only mutants`, fte_top, commit `e043910` |
+| Coverage | as the command judges | slice lines 99.6%, branches 98.9%; top lines 99.7%, branches 99.0% | same runs |
+| SLVT share | at most 25% a level | slice 2.9% (1,236 of 41,944 cells); top 0.0% (0 of 32,037 cells, first routed top) | `make check-final` |
+| Static IR drop | 1.0% slice, 2.0% top | slice passes its 1.0% (estimate: SRAM power as specified, typical-only views); top not yet judged | sign-off runs |
+| Clock-pin slew at TT | 60 ps (ASAP7) | slice passes; top 134 ps, 89 pins over (first routed top) | sign-off runs |
+| DRC, LVS | clean | slice clean; top: router 0 markers and LVS passed, sign-off DRC not yet run | sign-off runs |
+| Scan chains | every chain flushes | slice: 4 chains of 1,243 to 1,244 flops pass on the routed netlist; top: 8 chains of 5,926 to 5,927 flops through the slices pass on the first routed top's netlist with the signed-off slice netlist | `make scan-flush` |
+| Flat timing and port budgets | met in all eight contexts | not met: on the first routed top, setup -563 ps and hold -153 ps flat; the late-side budgets hold except the west feedthrough of slice 2 (4.8 ps over) and one scan input (7.4 ps); the early side misses by up to 67 ps with the top's tree | doc/bus_plan.rst, `make flat-timing` |
+
+The SRAMs have typical-only Liberty, so every figure that rests on them (paths to and from the
+SRAMs, power, IR drop) is an estimate.
 
 ### Closed
 - Specification and review tables: `doc/interface.rst`, `doc/plan.rst`, `doc/design_review.rst`.
 - Protocol models (`make model`, outside CI): both Murphi models pass, and each plan-era rule
   switched back makes its model fail (`make model-faults`). See `doc/models.rst`.
-- Full RTL of both levels at full size; the bench passes all twelve runs on it, and the four-state
-  check in Icarus finds no unknown control output after reset.
-- Both levels placed through the project's own flow, with scan chains stitched by location.
+- Full RTL of both levels at full size, frozen at `c687032`; the bench passes all twelve runs, the
+  four-state check in Icarus finds no unknown control output after reset, coverage passes at
+  both levels without exclusions, and both mutation draws meet their bars.
+- `fte_slice` signed off (above), with its GDS, views (one corner a session), netlist and
+  parasitics from `make gds views BLOCK=fte_slice`.
+- The project's own checks of what sign-off does not measure: scan flush (`make scan-flush`,
+  failing on `make scan-flush-case`), SLVT share, utilization and the tree's insertion and spread
+  (`make check-final`, failing on `make check-final-case`), flat timing with the port budgets in
+  all eight contexts (`make flat-timing`, failing on `make flat-timing-case`).
 
 ### Open
-- The slice's mutation bar (22 of 30 against 26); the survivors sit in the
-  posted-write buffer, peek, takeover and list-job logic and need directed tests.
+- `fte_top` timing and clocks, open in `signoff/pending`. The top's own register tree is built
+  with its 108 clock gates on a tree of their own and the registers balanced against them, which
+  puts the registers at 522 to 825 ps at SS (302 ps of spread, `make check-final`), and that
+  spread gives the hold misses, the port skew and the clock-pin slew. The scan chains are
+  stitched across the `clk` and `clk_cfg` domains, which gives the worst setup path. One attempt
+  at the tree, rebalancing its leaves, narrowed the spread but raised the hold misses from 2,871 to
+  4,360 and is not used; the stitching has not yet been changed.
+- `fte_top` equiv and rtl: the slices' `scan_in` pins are rewired by stitching and
+  `[[inserted]]` names only the top's own ports, so the chain order through the slices must be
+  declared in the RTL (a change after the freeze, with this finding as its reason).
+- `fte_top` exceptions: 3 of 14 exceptions have no reason next to them and 8 of 22 match no
+  path in the routed top (the reset bounds and the register port's crossing bounds). The check
+  passes on the synthesized netlist, so it has no pending row, which would fail CI's early run.
+- `fte_top` electrical: the top's `scan_en` net to the slices is left unrepaired at global route
+  under its case analysis. DRC and IR drop of the top have not yet been judged by sign-off.
+- The top has not yet been routed with the signed-off slice's views (167.67 x 111.78 um against
+  164.43 x 109.62 um) and the SDC's transition limit. That run's first global route ended with
+  58,499 overflow (at most 25 horizontal and 26 vertical in one place, 9.06% of the resources
+  used, against 0 and 7.72% in the first routed top) after over an hour of the router's overflow
+  iterations, and was stopped. The cause has not been found. The first routed top, on which the
+  top's figures rest, therefore carries the earlier slice views.
 - Found by the bench's probes and not yet settled: under sustained quota evictions into one slice, a
   fragment up to seven descriptors behind the create that evicts its train still joined that train
   (the bench allows four; the interface page says only "a few cycles"), and one faster variant of
   the `shared_sets_storm` case gave `REFUSED_QUOTA` where the bench's model expected an update or a
   set-full refusal; that variant is not in the bench and the cause is not known. The bench matches
   ICMP requests by slice, index and generation, which can mismatch after a dropped request.
-- The slice's routed timing (input ports `disp_valid` and `rst_n` against the 160 ps that the port
-  budget leaves inside the slice), the unbuffered `scan_en` in the routed database, and a rebuild of
-  the routed slice from the current RTL.
-- The top's clock tree, routing and GDS, abstracts from the routed slice, flat timing, the bus plan
-  and the port budgets checked in all eight contexts, power and IR drop at the top.
+- Four of the slice's general mutants survive (2, 14, 16, 17 of the draw): two need a removal's
+  unlink to finish before its own peek, or a third peek while one is consumed, which the bench
+  never produced; one only moves a removal by up to two cycles, which the specification leaves
+  free; one looks redundant with the older-job check. None is proved equivalent.
+- Under the sweep with full-rate updates, the posted-write buffer drains the lowest entry of each
+  bank first, so entries can wait for hundreds of cycles and the buffer fills to six entries,
+  which holds back new inserts (a slowdown, not a wrong result).
 - `doc/models.rst` tables were computed at 64 wheel slots and a full limit of 640; the reference
   model now defaults to 32 and 512.
 - Cell counts above the plan at both levels (nothing was padded or cut; the plan's sizes are
@@ -76,21 +107,27 @@ another state.
 - Weaknesses found by reasoning and not yet fixed, listed in `doc/design_review.rst`: the 2-bit
   generation can wrap while notices wait, and a full-limit create right after a sweep removal can
   evict one train more than needed.
+- The SDC sets no slew limit on clock paths, so the project measures no clock-path slew of its
+  own; sign-off's clock-pin slew check at TT stands.
 
 ## Building and testing
 
 The test command is `make ci` (run by `.ci/run`). It runs the sign-off command's function checks
-on both levels, the four-state check, the flow through global placement of `fte_slice`, the early
-sign-off on the placed slice and on the top's synthesized netlist, and the placed-slice target check
-with its failing case.
+(bench, coverage and mutants) on both levels, the four-state check, the flow through placement of
+`fte_slice`, the early sign-off on the placed slice and on the top's synthesized netlist, and the
+placed-slice target check with its failing case.
 
 | Command | What it does |
 |---|---|
 | `make bench` | the testbench's twelve runs on the RTL (Verilator) |
 | `make xcheck` | the four-state reset check (Icarus) |
 | `make model` | the two Murphi models (about six minutes, outside CI) |
-| `make place BLOCK=fte_slice` | the slice from RTL through placement |
-| `make top-place` | the top through placement, with the slices' views |
+| `make gds views BLOCK=fte_slice` | the slice from RTL to GDS and its views, one corner a session |
+| `make top-gds` | the top from RTL to GDS, on the slice's views and GDS |
+| `make check-final BLOCK=...` | SLVT share, utilization, clock insertion and spread of a final block |
+| `make scan-flush` | the scan flush through every chain of both levels' netlists |
+| `make flat-timing` | flat timing of both levels in both modes at SS and FF, and the port budgets |
+| `make signoff` | every level from RTL to GDS, the sign-off runs and the checks above (hours) |
 
 Tools the project needs, as installed on the build machine: the `signoff` command (the project's
 sign-off; only SIGNOFF PASS is signed off), Yosys with read_slang, OpenROAD, Verilator, Icarus
