@@ -88,14 +88,14 @@ set_output_delay {*}$port -min 0 [get_ports {cfg_ack cfg_rdata[*]}]
 # stage, so the pin-to-synchronizer wire is bounded to one core cycle and has no hold check.
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$port 0 [get_ports rst_cfg_n]
-set_max_delay $crossing_ps -ignore_clock_latency -from [get_ports {rst_n rst_cfg_n}]
-set_false_path -hold -from [get_ports {rst_n rst_cfg_n}]
+set_max_delay $crossing_ps -ignore_clock_latency -comment "asynchronous resets into their synchronizers, wire bounded to one core cycle" -from [get_ports {rst_n rst_cfg_n}]
+set_false_path -hold -comment "asynchronous resets have no hold check" -from [get_ports {rst_n rst_cfg_n}]
 
 # Register port handshake: the request and the held address and data cross from clk_cfg to clk,
 # and the acknowledge and read data back, each through a two-flop synchronizer on the request or
 # acknowledge, with the data stable while it is sampled. Only the wire is bounded, to one core
 # cycle, so that the data settles before the synchronized request can use it. Hold is not checked.
-set_max_delay $crossing_ps -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk]
-set_max_delay $crossing_ps -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_cfg]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_cfg]
+set_max_delay $crossing_ps -ignore_clock_latency -comment "register port request and held fields, synchronized in the core" -from [get_clocks clk_cfg] -to [get_clocks clk]
+set_false_path -hold -comment "register port request and held fields, no hold across the clocks" -from [get_clocks clk_cfg] -to [get_clocks clk]
+set_max_delay $crossing_ps -ignore_clock_latency -comment "register port acknowledge and held read data, synchronized on clk_cfg" -from [get_clocks clk] -to [get_clocks clk_cfg]
+set_false_path -hold -comment "register port acknowledge and read data, no hold across the clocks" -from [get_clocks clk] -to [get_clocks clk_cfg]

@@ -82,5 +82,5 @@ set_output_delay {*}$shift -min 0 [get_ports {cfg_ack cfg_rdata[*]}]
 # Both resets are asynchronous at the pins and are sampled only by their synchronizers' first
 # stage, so the pin-to-synchronizer wire is bounded to one core cycle and has no hold check.
 set_input_delay {*}$shift 0 [get_ports {rst_n rst_cfg_n}]
-set_max_delay $crossing_ps -ignore_clock_latency -from [get_ports {rst_n rst_cfg_n}]
-set_false_path -hold -from [get_ports {rst_n rst_cfg_n}]
+set_max_delay $crossing_ps -ignore_clock_latency -comment "asynchronous resets into their synchronizers, wire bounded to one core cycle" -from [get_ports {rst_n rst_cfg_n}]
+set_false_path -hold -comment "asynchronous resets have no hold check" -from [get_ports {rst_n rst_cfg_n}]

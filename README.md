@@ -76,9 +76,11 @@ SRAMs, power, IR drop) is an estimate.
 - `fte_top` equiv and rtl: the slices' `scan_in` pins are rewired by stitching and
   `[[inserted]]` names only the top's own ports, so the chain order through the slices must be
   declared in the RTL (a change after the freeze, with this finding as its reason).
-- `fte_top` exceptions: 3 of 14 exceptions have no reason next to them and 8 of 22 match no
-  path in the routed top (the reset bounds and the register port's crossing bounds). The check
-  passes on the synthesized netlist, so it has no pending row, which would fail CI's early run.
+- `fte_top` exceptions: on the first routed top, 3 of 14 exceptions had no reason next to them
+  and 8 of 22 matched no path (the reset bounds and the register port's crossing bounds). Every
+  exception of the top now carries its reason with `-comment`, which the check has not yet judged
+  on a routed top; the paths that match nothing are not yet explained. The check passes on the
+  synthesized netlist, so it has no pending row, which would fail CI's early run.
 - `fte_top` electrical: the top's `scan_en` net to the slices is left unrepaired at global route
   under its case analysis. DRC and IR drop of the top have not yet been judged by sign-off.
 - The top has not yet been routed with the signed-off slice's views (167.67 x 111.78 um against
