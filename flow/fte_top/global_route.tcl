@@ -8,7 +8,8 @@ open_stage 4_cts.odb $repair_corners
 foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-set_routing_layers -signal M2-$max_routing_layer -clock M2-$max_routing_layer
+source flow/fte_top/route_layers.tcl
+global_route_layers_begin
 
 # total overflow, the last figure of the Total line in the router's last congestion table
 proc route_overflow {messages} {
@@ -57,6 +58,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/5_1_grt.congestion.rpt
 check_placement -verbose
 global_connect
+global_route_layers_end
 
 set overflow 0
 if {[file exists $out/reports/5_1_grt.congestion.rpt]} {

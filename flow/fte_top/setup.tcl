@@ -55,6 +55,8 @@ set repair_free_ports {scan_en}
 # Global route reserves more of the lower layers, which the cell pins and rails of the spine crowd.
 # Over the slices only M7 is free, and the slices' own obstructions already take M1 to M6 there.
 set route_layer_adjustments {M2 0.5 M3 0.35 M4 0.2 M5 0.15 M6 0.15 M7 0.1}
+# The global router sees M7 over the slices only with a layer above it (flow/fte_top/route_layers.tcl).
+set route_free_top_layer 1
 set route_repair_iterations 600
 set route_setup_floor_ps 50
 
