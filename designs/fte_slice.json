@@ -34,6 +34,7 @@
       "rtl/fte_reset_sync.sv",
       "rtl/fte_clock_mux.sv",
       "rtl/fte_top_replica.sv",
+      "rtl/fte_top_late_select.sv",
       "rtl/fte_top_round_robin.sv",
       "rtl/fte_top_credit_fifo.sv",
       "rtl/fte_top_notice_fifo.sv",

@@ -2,7 +2,7 @@
 
 SIM_BUILD := build/sim
 SIM_RTL := rtl/fte_pkg.sv $(filter-out rtl/fte_pkg.sv,$(wildcard rtl/*.sv)) $(wildcard rtl/models/*.sv)
-SIM_CELLS := tb/ICGx1_ASAP7_75t_R.sv tb/DFFHQNx1_ASAP7_75t_R.sv
+SIM_CELLS := tb/ICGx1_ASAP7_75t_R.sv tb/DFFHQNx1_ASAP7_75t_R.sv tb/AO22x1_ASAP7_75t_R.sv
 SIM_BENCH := tb/fte_tb_pkg.sv tb/fte_tb.sv
 SIM_PERIOD_NS := 0.909
 SIM_TESTS := workload latency hazards wheel limits second_review backpressure registers \
