@@ -36,3 +36,10 @@ set clock_gate_stretch_um 80
 set clock_leaf_quantile 0.95
 set clock_leaf_step_ps 25
 set clock_leaf_buffers_max 10
+
+# A clock gate whose registers come this much later than the median leaf of its domain takes its
+# clock from an earlier net of the tree above it.
+set clock_gate_late_ps 40
+
+# A clock sink farther than this from its leaf's buffer gets a buffer of its own.
+set clock_sink_radius_um 40

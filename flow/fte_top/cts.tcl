@@ -99,18 +99,29 @@ puts "cts: $clones clock gate copies"
 # 698 against 531 to 637 ps), which the leaves' delay buffers below then take up.
 set free_registers {}
 set gated_registers {}
-foreach iterm [$core_net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-        lappend free_registers "[$inst getName]/CLK"
-    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
-        foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
-            if {[string match SDFH* [[[$sink getInst] getMaster] getName]]} {
-                lappend gated_registers "[[$sink getInst] getName]/CLK"
+set domain_registers [dict create]
+set domain_gates [dict create]
+foreach name $clock_mux_nets {
+    set registers {}
+    set gates {}
+    foreach iterm [[$block findNet $name] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            lappend registers "[$inst getName]/CLK"
+            if {$name eq [$core_net getName]} { lappend free_registers "[$inst getName]/CLK" }
+        } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend gates $inst
+            foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
+                if {[string match SDFH* [[[$sink getInst] getMaster] getName]]} {
+                    lappend registers "[[$sink getInst] getName]/CLK"
+                    if {$name eq [$core_net getName]} { lappend gated_registers "[[$sink getInst] getName]/CLK" }
+                }
             }
         }
     }
+    dict set domain_registers $name $registers
+    dict set domain_gates $name $gates
 }
 puts "cts: [llength $free_registers] free and [llength $gated_registers] gated registers on [$core_net getName]"
 
@@ -220,7 +231,7 @@ proc clock_arrival_ps {pin corner} {
         set paths [$vertex path_iterator rise $side]
         while {[$paths has_next]} {
             set path [$paths next]
-            if {[regexp {^\S+ (\S+) \S+ clk \^ \(clock prop\)} [$path tag] -> path_corner] && $path_corner eq $corner} {
+            if {[regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop\)} [$path tag] -> path_corner] && $path_corner eq $corner} {
                 lappend times [expr {[$path arrival] * 1e12}]
             }
         }
@@ -266,7 +277,9 @@ proc leaf_means {registers corner} {
     set block [ord::get_db_block]
     set leaves [dict create]
     foreach pin $registers {
-        dict lappend leaves [[$block findITerm $pin] getNet] $pin
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL"} { error "cts: no register pin $pin" }
+        dict lappend leaves [$iterm getNet] $pin
     }
     set means [dict create]
     dict for {net pins} $leaves {
@@ -282,7 +295,9 @@ proc pad_early_leaves {registers quantile step_ps most corner} {
     set ordered [lsort -real [dict values $means]]
     set target [lindex $ordered [expr {int($quantile * ([llength $ordered] - 1))}]]
     set inserted [dict create]
-    set serial 0
+    # numbered across calls, one for each clock domain
+    upvar #0 clock_pad_serial serial
+    if {![info exists serial]} { set serial 0 }
     foreach pass {1 2} {
         set buffers 0
         dict for {net arrival} $means {
@@ -328,7 +343,176 @@ proc pad_early_leaves {registers quantile step_ps most corner} {
             $pass [dict size $inserted] $target $buffers [lindex $ordered 0] [lindex $ordered end]]
     }
 }
-pad_early_leaves [concat $free_registers $gated_registers] $clock_leaf_quantile $clock_leaf_step_ps $clock_leaf_buffers_max slow
+# Late clock gates
+#
+# With -no_insertion_delay the builder counts a clock gate as a sink, so the registers behind a gate
+# come late by the gate and its subtree: the register block's access registers by up to 200 ps at
+# the slow corner. A gate whose registers come later than the domain's median leaf by more than the
+# threshold takes its clock from the net above it in the tree whose arrival lies earlier by about
+# that lateness. The leaves' delay buffers below then take up what is left early.
+proc gate_registers {gate} {
+    set registers {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master]} {
+                lappend registers "[$inst getName]/CLK"
+            } elseif {[string match BUF* $master]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $registers
+}
+proc sample_mean_ps {pins corner} {
+    set sample [lsort -unique [lmap index {0 1 2 3 4 5 6 7} { lindex $pins [expr {$index * [llength $pins] / 8}] }]]
+    mean [lmap pin $sample { clock_arrival_ps $pin $corner }]
+}
+proc driver_pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+proc hoist_late_gates {gates target_ps threshold_ps corner} {
+    set moved 0
+    foreach gate $gates {
+        set registers [gate_registers $gate]
+        if {![llength $registers]} continue
+        set late [expr {[sample_mean_ps $registers $corner] - $target_ps}]
+        if {$late < $threshold_ps} continue
+        set clock_pin [$gate findITerm CLK]
+        set here [clock_arrival_ps "[$gate getName]/CLK" $corner]
+        set best ""
+        set best_gain 0.0
+        set net [$clock_pin getNet]
+        while {1} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+            set net [[[$driver getInst] findITerm A] getNet]
+            set above [$net getFirstOutput]
+            if {$above eq "NULL"} break
+            set gain [expr {$here - [clock_arrival_ps [driver_pin_name $above] $corner]}]
+            if {$gain > $late + 10.0} break
+            set best $net
+            set best_gain $gain
+        }
+        if {$best eq ""} {
+            puts [format "cts: gate %s is %.1f ps late and has no earlier net above it" [$gate getName] $late]
+            continue
+        }
+        $clock_pin disconnect
+        $clock_pin connect $best
+        incr moved
+        puts [format "cts: gate %s %.1f ps late, now clocked from %s, %.1f ps earlier" [$gate getName] $late \
+            [$best getName] $best_gain]
+    }
+    return $moved
+}
+# tree buffers that a move left without loads
+proc remove_idle_clock_buffers {} {
+    set block [ord::get_db_block]
+    set removed 0
+    set found 1
+    while {$found} {
+        set found 0
+        foreach inst [$block getInsts] {
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            set output [[$inst findITerm Y] getNet]
+            if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+            set loads [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+            if {[llength $loads] || [llength [$output getBTerms]]} continue
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            incr removed
+            set found 1
+        }
+    }
+    return $removed
+}
+proc median {values} {
+    set ordered [lsort -real $values]
+    lindex $ordered [expr {[llength $ordered] / 2}]
+}
+estimate_parasitics -placement
+foreach name $clock_mux_nets {
+    set target [median [dict values [leaf_means [dict get $domain_registers $name] slow]]]
+    set moved [hoist_late_gates [dict get $domain_gates $name] $target $clock_gate_late_ps slow]
+    puts [format "cts: %d gates of %s clocked earlier, toward the median leaf at %.1f ps" $moved $name $target]
+}
+puts "cts: [remove_idle_clock_buffers] idle clock buffers removed"
+
+# Far sinks
+#
+# The builder leaves some sinks far from their leaf's buffer (one register 176 um away, with 210 ps
+# of clock slew at the typical corner). Sinks farther than the radius from their leaf's buffer get
+# buffers of their own, each among a group of them, on the net that feeds the leaf's buffer.
+proc split_far_sinks {radius_um master} {
+    set block [ord::get_db_block]
+    set unit [$block getDbUnitsPerMicron]
+    set radius [expr {$radius_um * $unit}]
+    set added 0
+    set serial 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set driver_inst [$driver getInst]
+        if {![string match BUF* [[$driver_inst getMaster] getName]]} continue
+        set feed [[$driver_inst findITerm A] getNet]
+        lassign [pin_center $driver] driver_x driver_y
+        set far {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {![regexp {^(SDFH|ICG|DLL)} [[[$iterm getInst] getMaster] getName]]} continue
+            lassign [pin_center $iterm] x y
+            if {abs($x - $driver_x) + abs($y - $driver_y) > $radius} { lappend far [list $iterm $x $y] }
+        }
+        while {[llength $far]} {
+            # the farthest sink and every far sink within the radius of it
+            set seed [lindex [lsort -integer -decreasing -index 3 [lmap entry $far {
+                lassign $entry iterm x y
+                list $iterm $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+            }]] 0]
+            lassign $seed - seed_x seed_y
+            set group {}
+            set rest {}
+            foreach entry $far {
+                lassign $entry iterm x y
+                if {abs($x - $seed_x) + abs($y - $seed_y) <= $radius} { lappend group $entry } else { lappend rest $entry }
+            }
+            set far $rest
+            set name clkbuf_far_$serial
+            incr serial
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+            set output [odb::dbNet_create $block ${name}_net]
+            $output setSigType CLOCK
+            [$buffer findITerm A] connect $feed
+            [$buffer findITerm Y] connect $output
+            set sum_x 0
+            set sum_y 0
+            foreach entry $group {
+                lassign $entry iterm x y
+                incr sum_x $x
+                incr sum_y $y
+                $iterm disconnect
+                $iterm connect $output
+            }
+            $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+            $buffer setPlacementStatus PLACED
+            incr added
+        }
+    }
+    return $added
+}
+puts "cts: [split_far_sinks $clock_sink_radius_um [lindex $clock_buffers 1]] buffers for far sinks"
+detailed_placement
+
+foreach name $clock_mux_nets {
+    pad_early_leaves [dict get $domain_registers $name] $clock_leaf_quantile $clock_leaf_step_ps $clock_leaf_buffers_max slow
+}
 detailed_placement
 
 # Then the slices against all of the top's registers
