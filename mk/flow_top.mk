@@ -38,9 +38,9 @@ top_tapcell_inputs = $(top_out)/2_1_floorplan.odb flow/tapcell.tcl $(top_common)
 top_power_inputs = $(top_out)/2_2_tapcell.odb flow/fte_top/power.tcl $(top_common)
 top_global_place_inputs = $(top_out)/2_3_power.odb flow/global_place.tcl constraints/fte_top.func.sdc $(top_common)
 top_place_inputs = $(top_out)/3_1_global_place.odb flow/place.tcl constraints/fte_top.func.sdc $(top_common)
-top_cts_inputs = $(top_out)/3_place.odb flow/fte_top/cts.tcl flow/fte_top/clock.tcl constraints/fte_top.func.sdc \
+top_cts_inputs = $(top_out)/3_place.odb flow/fte_top/cts.tcl flow/fte_top/clock.tcl flow/fte_top/clock_procs.tcl constraints/fte_top.func.sdc \
 	$(top_common) $(slice_view_files)
-top_global_route_inputs = $(top_out)/4_cts.odb flow/fte_top/global_route.tcl flow/fte_top/route_layers.tcl constraints/fte_top.func.sdc $(top_common)
+top_global_route_inputs = $(top_out)/4_cts.odb flow/fte_top/global_route.tcl flow/fte_top/route_layers.tcl flow/fte_top/clock.tcl flow/fte_top/clock_procs.tcl constraints/fte_top.func.sdc $(top_common)
 top_detail_route_inputs = $(top_out)/5_1_grt.odb flow/detail_route.tcl $(top_common)
 top_final_inputs = $(top_out)/5_2_route.odb flow/final.tcl constraints/fte_top.func.sdc $(top_common)
 top_gds_inputs = $(top_out)/6_final.odb $(top_out)/6_final.def $(SLICE_GDS) $(top_common)

@@ -17,6 +17,12 @@ set slice_tree_buffers [lmap base {BUFx12f BUFx12f BUFx12f BUFx4} { cell_name $b
 # registers are clocked within this much of each other at the slow corner.
 set clock_delay_buffer [cell_name BUFx4 $vts]
 set clock_alignment_ps 8
+
+# Target of that alignment on placement parasitics: the slices' registers this much after the top's.
+# On the routing guides (clock nets from M4 up) the slices came 26.9 ps before the top's registers
+# when aligned to +0.8 ps on placement (run r8): the register tree reads slower on the guides than
+# the slices' H-tree does.
+set clock_slice_offset_ps 25
 set clock_delay_buffers_max 16
 
 # Hold buffers are bounded at this share of the instances in each repair.

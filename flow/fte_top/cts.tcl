@@ -3,6 +3,7 @@
 source flow/lib/stage.tcl
 source flow/lib/scan.tcl
 source flow/fte_top/clock.tcl
+source flow/fte_top/clock_procs.tcl
 open_stage 3_place.odb $repair_corners
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
@@ -156,9 +157,6 @@ proc clock_buffer {name master x y input} {
     return $net
 }
 
-proc mean {values} {
-    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
-}
 
 set pin_x {}
 set pin_y {}
@@ -206,65 +204,6 @@ foreach file $clock_tree_built_sdc {
     read_sdc $file
 }
 set_propagated_clock [all_clocks]
-
-# insertion delay of the slice's view at a corner: midway between its early and late clock tree
-# paths, for a rising clock
-proc slice_insertion_ps {corner} {
-    global block_view
-    set file [open $block_view(fte_slice)/fte_slice_$corner.lib]
-    set text [read $file]
-    close $file
-    set pattern {timing_type : (min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.eE+-]+)"\)}
-    set times [lmap {match side time} [regexp -all -inline $pattern $text] { set time }]
-    if {[llength $times] != 2} {
-        error "cts: no early and late clock tree path in the slice's $corner view"
-    }
-    mean $times
-}
-
-# rising clock at a pin at one corner, midway between early and late (the timer gives seconds)
-proc clock_arrival_ps {pin corner} {
-    sta::worst_slack_cmd max
-    set vertex [lindex [[sta::find_pin $pin] vertices] 0]
-    set times {}
-    foreach side {min max} {
-        set paths [$vertex path_iterator rise $side]
-        while {[$paths has_next]} {
-            set path [$paths next]
-            if {[regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop\)} [$path tag] -> path_corner] && $path_corner eq $corner} {
-                lappend times [expr {[$path arrival] * 1e12}]
-            }
-        }
-        $paths finish
-    }
-    if {![llength $times]} { error "cts: no clock arrival at $pin at $corner" }
-    expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}
-}
-
-proc slice_offset_ps {slices corner} {
-    set pins [mean [lmap name $slices { clock_arrival_ps $name/clk $corner }]]
-    expr {$pins + [slice_insertion_ps $corner] - [mean_clock_arrival clk $corner]}
-}
-
-# A delay buffer goes in front of the earlier tree, beside that tree's first buffer, until the
-# slices' registers and the top's are within the alignment of each other at the slow corner.
-proc delay_buffer {name master loads} {
-    set block [ord::get_db_block]
-    set net [[lindex $loads 0] getNet]
-    set anchor [[lindex $loads 0] getInst]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    $buffer setLocation {*}[$anchor getLocation]
-    $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block ${name}_net]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $output
-    }
-    return [list [$buffer findITerm A]]
-}
 
 # Then every leaf that clocks the top's registers early is held back: delay buffers go in front of
 # the leaf net's driver, or behind it where the leaf also clocks clock gates, one for each step of
@@ -519,11 +458,13 @@ detailed_placement
 set top_roots [lmap iterm [$core_net getITerms] {
     expr {[$iterm isInputSignal] && $iterm ne $slice_root_input ? $iterm : [continue]}
 }]
+# The offset is taken from the target: on placement parasitics the slices' registers are put this
+# much after the top's, which brings them level on the routing guides (see the setup).
 estimate_parasitics -placement
-set offset [slice_offset_ps $slices slow]
+set offset [expr {[slice_offset_ps $slices slow] - $clock_slice_offset_ps}]
 set first_offset $offset
 set delays 0
-puts [format "cts: slices' registers %+.1f ps from the top's at the slow corner" $offset]
+puts [format "cts: slices' registers %+.1f ps from their target at the slow corner" $offset]
 set late_tree [expr {$offset > 0 ? "register" : "slice"}]
 set loads [expr {$offset > 0 ? $top_roots : [list $slice_root_input]}]
 while {abs($offset) > $clock_alignment_ps && $delays < $clock_delay_buffers_max} {
@@ -531,8 +472,8 @@ while {abs($offset) > $clock_alignment_ps && $delays < $clock_delay_buffers_max}
     incr delays
     estimate_parasitics -placement
     set last $offset
-    set offset [slice_offset_ps $slices slow]
-    puts [format "cts: %d delay buffers before the %s tree, slices %+.1f ps" $delays $late_tree $offset]
+    set offset [expr {[slice_offset_ps $slices slow] - $clock_slice_offset_ps}]
+    puts [format "cts: %d delay buffers before the %s tree, slices %+.1f ps from their target" $delays $late_tree $offset]
     if {$offset * $last < 0} break
 }
 detailed_placement

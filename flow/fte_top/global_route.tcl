@@ -28,7 +28,17 @@ tee -variable messages "global_route -congestion_iterations 50 -allow_congestion
 set overflow [route_overflow $messages]
 puts "grt: overflow $overflow after the first route"
 
+# The slices' offset from the top's registers on the guides' parasitics, for the record. The tree
+# stage aligns them on placement parasitics toward a target that stands for the difference. Delay
+# buffers added here stopped the resizer afterwards (EST-0104).
+source flow/fte_top/clock.tcl
+source flow/fte_top/clock_procs.tcl
+set block [ord::get_db_block]
+set slices [lsort -dictionary [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] eq "fte_slice" ? [$inst getName] : [continue]}
+}]]
 estimate_parasitics -global_routing
+puts [format "grt: slices' registers %+.1f ps from the top's at the slow corner" [slice_offset_ps $slices slow]]
 report_timing_summary 5_1_grt_unrepaired
 
 repair_design

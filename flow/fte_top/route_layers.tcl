@@ -10,7 +10,8 @@
 # an obstruction over the whole die on that extra layer, so the top layer is free over the blocks
 # and the extra layer has no capacity (a layer adjustment of 1.0 is not applied to it).
 # global_route_layers_end takes both back, so that the saved database and detailed routing keep M2
-# to the block's own top layer. Without route_free_top_layer in the setup both are plain
+# to the block's own top layer. Clock nets start at route_clock_bottom_layer where the setup names
+# one. Without route_free_top_layer in the setup both are plain
 # set_routing_layers calls. The top sources this file in its global route stage.
 
 proc global_route_layers_begin {} {
@@ -32,8 +33,9 @@ proc global_route_layers_begin {} {
     set die [$block getDieArea]
     set ::global_route_extra_obstruction [odb::dbObstruction_create $block $extra \
         [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
-    set_routing_layers -signal M2-[$extra getName] -clock M2-[$extra getName]
-    puts "route layers: global routing on M2-[$extra getName], [$extra getName] obstructed over the die"
+    set clock_bottom [expr {[info exists ::route_clock_bottom_layer] ? $::route_clock_bottom_layer : "M2"}]
+    set_routing_layers -signal M2-[$extra getName] -clock $clock_bottom-[$extra getName]
+    puts "route layers: global routing on M2-[$extra getName] (clocks from $clock_bottom), [$extra getName] obstructed over the die"
 }
 
 proc global_route_layers_end {} {

@@ -57,6 +57,9 @@ set repair_free_ports {scan_en}
 set route_layer_adjustments {M2 0.5 M3 0.35 M4 0.2 M5 0.15 M6 0.15 M7 0.1}
 # The global router sees M7 over the slices only with a layer above it (flow/fte_top/route_layers.tcl).
 set route_free_top_layer 1
+# Clock nets are routed from M4 up, as the tree stage estimates them (on M5). With M2 and M3 open
+# to them, the guides' parasitics read setup 30 ps and hold 60 ps worse than with M4 up (run r8).
+set route_clock_bottom_layer M4
 set route_repair_iterations 600
 set route_setup_floor_ps 50
 
