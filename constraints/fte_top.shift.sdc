@@ -82,5 +82,8 @@ set_output_delay {*}$shift -min 0 [get_ports {cfg_ack cfg_rdata[*]}]
 # Both resets are asynchronous at the pins and are sampled only by their synchronizers' first
 # stage, so the pin-to-synchronizer wire is bounded to one core cycle and has no hold check.
 set_input_delay {*}$shift 0 [get_ports {rst_n rst_cfg_n}]
-set_max_delay $crossing_ps -ignore_clock_latency -comment "asynchronous resets into their synchronizers, wire bounded to one core cycle" -from [get_ports {rst_n rst_cfg_n}]
+# The pins' input delay counts from the registers' mean clock arrival, so the bound keeps the
+# synchronizer's clock latency as well. With -ignore_clock_latency the tree's latency (778 ps at
+# the slow corner) counted against the wire, which crosses a slice from the pin, and left it 131 ps.
+set_max_delay $crossing_ps -comment "asynchronous resets into their synchronizers, wire bounded to one core cycle" -from [get_ports {rst_n rst_cfg_n}]
 set_false_path -hold -comment "asynchronous resets have no hold check" -from [get_ports {rst_n rst_cfg_n}]
