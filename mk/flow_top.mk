@@ -1,5 +1,5 @@
 # Flow stages of the top with the slices as hardened blocks (make top-synth|top-floorplan|top-tapcell|
-# top-power|top-global-place|top-place|top-image|top-cts|top-global-route|top-detail-route|top-final|
+# top-power|top-global-place|top-place|top-image|top-cts|top-global-route|top-detail-route|top-eco|top-final|
 # top-gds|top-final-image), and the slice's views for it (make slice-views).
 # A stage is redone when the content of its inputs changes, by the stamps of mk/flow.mk.
 #
@@ -42,12 +42,14 @@ top_cts_inputs = $(top_out)/3_place.odb flow/fte_top/cts.tcl flow/fte_top/clock.
 	$(top_common) $(slice_view_files)
 top_global_route_inputs = $(top_out)/4_cts.odb flow/fte_top/global_route.tcl flow/fte_top/route_layers.tcl flow/fte_top/clock.tcl flow/fte_top/clock_procs.tcl constraints/fte_top.func.sdc $(top_common)
 top_detail_route_inputs = $(top_out)/5_1_grt.odb flow/detail_route.tcl $(top_common)
-top_final_inputs = $(top_out)/5_2_route.odb flow/final.tcl constraints/fte_top.func.sdc $(top_common)
+top_eco_inputs = $(top_out)/5_2_route.odb flow/extract.tcl flow/fte_top/eco.tcl flow/fte_top/route_layers.tcl \
+	constraints/fte_top.func.sdc $(top_common)
+top_final_inputs = $(top_out)/5_3_eco.odb flow/fte_top/final.tcl flow/final.tcl constraints/fte_top.func.sdc $(top_common)
 top_gds_inputs = $(top_out)/6_final.odb $(top_out)/6_final.def $(SLICE_GDS) $(top_common)
 top_provisional_inputs = rtl/fte_pkg.sv rtl/fte_slice.sv flow/fte_top/provisional.tcl flow/lib/platform.tcl flow/lib/floorplan.tcl
 
 .PHONY: top-synth top-floorplan top-tapcell top-power top-global-place top-place top-cts top-global-route \
-	top-detail-route top-final top-gds top-image top-final-image slice-views
+	top-detail-route top-eco top-final top-gds top-image top-final-image slice-views
 
 top-synth: $(top_out)/1_synth.v
 top-floorplan: $(top_out)/2_1_floorplan.odb
@@ -58,6 +60,7 @@ top-place: $(top_out)/3_place.odb
 top-cts: $(top_out)/4_cts.odb
 top-global-route: $(top_out)/5_1_grt.odb
 top-detail-route: $(top_out)/5_2_route.odb
+top-eco: $(top_out)/5_3_eco.odb
 top-final: $(top_out)/6_final.odb
 top-gds: $(top_out)/6_final.gds
 top-image: $(top_out)/place.png
@@ -115,16 +118,24 @@ $(top_out)/stamps/detail_route.hash: $(top_out)/5_1_grt.odb
 $(top_out)/5_2_route.odb: $(top_out)/stamps/detail_route.hash
 	$(call flow_stage,5_2_route,$(top_openroad) flow/detail_route.tcl)
 
-$(top_out)/stamps/final.hash: $(top_out)/5_2_route.odb
+# ECO round on the routed top, on parasitics extracted in a session of their own
+$(top_out)/stamps/eco.hash: $(top_out)/5_2_route.odb
+$(top_out)/5_3_eco.odb: $(top_out)/stamps/eco.hash
+	$(call flow_stage,5_3_eco,FLOW_EXTRACT_DB=$(top_out)/5_2_route.odb FLOW_EXTRACT_SPEF=$(top_out)/5_3_eco.before.spef \
+		$(top_openroad) flow/extract.tcl && $(flow_env) $(top_openroad) flow/fte_top/eco.tcl)
+
+$(top_out)/stamps/final.hash: $(top_out)/5_3_eco.odb
 $(top_out)/6_final.odb: $(top_out)/stamps/final.hash
-	$(call flow_stage,6_final,$(top_openroad) flow/final.tcl)
+	$(call flow_stage,6_final,$(top_openroad) flow/fte_top/final.tcl)
 $(top_out)/6_final.def: $(top_out)/6_final.odb
 
 # The slice's layout is merged in by name. klayout finds the LEFs from the DEF's folder, so the
 # technology file is written next to the DEF.
 top_tcl = $(shell printf 'source flow/lib/platform.tcl; source flow/fte_top/setup.tcl; puts [$(1)]' | $(top_env) tclsh)
 
-$(top_out)/klayout.lyt: flow/fte_top/setup.tcl flow/lib/platform.tcl $(slice_view_files)
+# The slice's views are named here, not made: as prerequisites they sent make back through the
+# slice's own stages whenever a shared flow file had changed since the slice was built.
+$(top_out)/klayout.lyt: flow/fte_top/setup.tcl flow/lib/platform.tcl
 	@mkdir -p $(@D)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 		--output $@ --reference-dir $(top_out) \

@@ -41,7 +41,7 @@ set clock_gate_stretch_um 80
 # this many a leaf, toward the arrival that this share of the leaves reaches at the slow corner.
 set clock_leaf_quantile 0.95
 set clock_leaf_step_ps 25
-set clock_leaf_buffers_max 10
+set clock_leaf_buffers_max 14
 
 # A clock gate whose registers come this much later than the median leaf of its domain takes its
 # clock from an earlier net of the tree above it.

@@ -227,12 +227,14 @@ proc leaf_means {registers corner} {
     }
     return $means
 }
-proc pad_early_leaves {registers quantile step_ps most corner} {
+proc pad_early_leaves {registers quantile step_ps most corner {target ""}} {
     set block [ord::get_db_block]
     estimate_parasitics -placement
     set means [leaf_means $registers $corner]
     set ordered [lsort -real [dict values $means]]
-    set target [lindex $ordered [expr {int($quantile * ([llength $ordered] - 1))}]]
+    if {$target eq ""} {
+        set target [lindex $ordered [expr {int($quantile * ([llength $ordered] - 1))}]]
+    }
     set inserted [dict create]
     # numbered across calls, one for each clock domain
     upvar #0 clock_pad_serial serial
@@ -281,6 +283,7 @@ proc pad_early_leaves {registers quantile step_ps most corner} {
         puts [format "cts: pass %d held back %d leaves toward %.1f ps by %d delay buffers; leaf means now %.1f to %.1f ps" \
             $pass [dict size $inserted] $target $buffers [lindex $ordered 0] [lindex $ordered end]]
     }
+    return $target
 }
 # Late clock gates
 #
@@ -449,8 +452,13 @@ proc split_far_sinks {radius_um master} {
 puts "cts: [split_far_sinks $clock_sink_radius_um [lindex $clock_buffers 1]] buffers for far sinks"
 detailed_placement
 
-foreach name $clock_mux_nets {
-    pad_early_leaves [dict get $domain_registers $name] $clock_leaf_quantile $clock_leaf_step_ps $clock_leaf_buffers_max slow
+# Both domains are held back toward the core's target. In shift mode both take clk_scan, and with
+# the register port's leaves on their own target (about 500 ps at the slow corner against the
+# core's 709) its registers' paths into the core's missed hold by up to 211 ps (run r8).
+set target ""
+foreach name [concat [$core_net getName] [lsearch -all -inline -not -exact $clock_mux_nets [$core_net getName]]] {
+    set target [pad_early_leaves [dict get $domain_registers $name] $clock_leaf_quantile $clock_leaf_step_ps \
+        $clock_leaf_buffers_max slow $target]
 }
 detailed_placement
 

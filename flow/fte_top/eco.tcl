@@ -1,21 +1,254 @@
-# fte_top ECO round on the routed database, timed with sign-off's parasitics of each corner
+# fte_top ECO stage on the routed top: setup, hold and slew repair on extracted parasitics, the new
+# and resized cells placed among locked ones, and the changed nets routed again (5_3_eco.odb). It
+# follows the slice's stage (flow/eco.tcl), with the top's global routing layers
+# (flow/fte_top/route_layers.tcl) for the changed nets' guides.
+set ::clock_tree_built 1
+source flow/lib/stage.tcl
+source flow/fte_top/route_layers.tcl
 
+# Hold fixes use the buffers of the stages before, whose pins the router reached throughout the
+# routed top. With the HB delay cells freed, as in the slice's stage, the round on run r8 stopped
+# three times on a pin without an access point (DRT-1231) beside its new cells.
+set eco_hold_cells {}
+
+# The ECO repairs on extracted parasitics, the same that sign-off reads, so it needs less hold
+# margin than the stages before it.
+set eco_hold_margin_ps 10
+set eco_hold_buffer_pct 5
+set eco_setup_iterations 300
+
+# Buffer sizes, from small to large, for drivers whose loads miss the slew limit
+set eco_slew_buffers {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+set eco_slew_rounds 7
+
+open_stage 5_2_route.odb $repair_corners
 set block [ord::get_db_block]
-set masters [dict create]
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} { dict set masters $inst [[$inst getMaster] getName] }
+
+# parasitics of the routed block at each corner, extracted in a session of their own (flow/extract.tcl)
+foreach corner $repair_corners {
+    read_spef -corner $corner $out/5_3_eco.before.spef
+}
+free_ports $repair_free_ports
+report_timing_summary 5_3_eco_unrepaired
+
+# connections and masters before the repair, to find the nets it touches
+proc net_signature {net} {
+    lsort [lmap iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        string cat [$inst getName] / [[$iterm getMTerm] getName] / [[$inst getMaster] getName]
+    }]
+}
+set before [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set before [$net getName] [net_signature $net]
 }
 
-global_route -start_incremental
-repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 5
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 
-# Cells that the repair left alone are locked around the legalization, so that only new and
-# resized cells move and the routing of the rest stays valid.
-set unchanged [dict keys [dict filter $masters script {inst master} {
-    expr {[[$inst getMaster] getName] eq $master}
-}]]
-foreach inst $unchanged { $inst setPlacementStatus LOCKED }
+foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route_layers_begin
+global_route -start_incremental
+if {[llength $eco_hold_cells]} { unset_dont_use $eco_hold_cells }
+# Slew: drivers of nets whose loads see more than the Liberty limit on extracted wires move up a
+# buffer size, for a few rounds. Buffering them anew is not possible here (see below).
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+for {set round 0} {$round < $eco_slew_rounds} {incr round} {
+    set drivers {}
+    foreach pin [slew_violators] {
+        set found [get_pins -quiet $pin]
+        if {![llength $found]} continue
+        foreach net [get_nets -quiet -of_objects $found] {
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+            }
+        }
+    }
+    if {![dict size $drivers]} break
+    foreach name [dict keys $drivers] {
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUFx\w+)_ASAP7_75t_(\w+)$} $master -> size flavour]} {
+            puts "eco: slew at a load of $name ($master), not a buffer, left"
+            continue
+        }
+        set index [lsearch $eco_slew_buffers $size]
+        if {$index < 0 || $index == [llength $eco_slew_buffers] - 1} {
+            puts "eco: slew at a load of $name ($master), no larger buffer"
+            continue
+        }
+        set larger [lindex $eco_slew_buffers [expr {$index + 1}]]_ASAP7_75t_$flavour
+        replace_cell $name $larger
+        puts "eco: $name $master to $larger for slew"
+    }
+}
+puts "eco: [llength [slew_violators]] pins over the slew limit left"
+
+# Setup by sizes and flavours only: rebuffering a routed net failed here to rebuild its tree from
+# the global routes (RSZ-0074), and swapped pins lose their nets' extracted parasitics, so that
+# one round judged a path 44 ps better than its extraction afterwards.
+repair_timing -setup -setup_margin $setup_margin_ps -max_iterations $eco_setup_iterations \
+    -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -verbose
+repair_timing -hold -setup_margin $setup_margin_ps -hold_margin $eco_hold_margin_ps \
+    -max_buffer_percent $eco_hold_buffer_pct -verbose
+
+# Only new and resized cells may move: the others are locked while the legalizer runs.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+            && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
-foreach inst $unchanged { $inst setPlacementStatus PLACED }
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Nets whose cells, pins or masters changed lose their wires and get new guides from the
+# incremental route, and the router draws only them again. Routing from the old wires had
+# stopped on connectivity breaks while this session extracted the parasitics itself, which
+# drops the router's patches.
+set changed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr changed
+}
+puts "eco: $changed nets to route again"
+
+# Nets that the detailed router left with violations are drawn again as well: the routed top kept
+# eight M6 shorts against the slices' obstructions at their edges (run r8).
+set marked 0
+if {[file exists $out/reports/5_2_route.drc.rpt]} {
+    set file [open $out/reports/5_2_route.drc.rpt]
+    set report [read $file]
+    close $file
+    foreach name [lsort -unique [regexp -all -inline {net:\S+} $report]] {
+        set net [$block findNet [string range $name 4 end]]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr marked
+        }
+    }
+}
+puts "eco: $marked nets with routing violations to route again"
+
+# Cells beside a new or resized cell lose the wires of their nets too: the router stopped on a
+# pin without an access point (DRT-1231) at a flip-flop next to the ECO's cells, on a net that the
+# repair had not touched (run r8).
+proc neighbour_nets {block masters halo_um} {
+    set unit [$block getDbUnitsPerMicron]
+    set halo [expr {round($halo_um * $unit)}]
+    set bin [expr {5 * $unit}]
+    set bins [dict create]
+    set moved {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        dict lappend bins "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $inst
+        set name [$inst getName]
+        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+            lappend moved $inst
+        }
+    }
+    set nets [dict create]
+    foreach inst $moved {
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - $halo}]
+        set y0 [expr {[$box yMin] - $halo}]
+        set x1 [expr {[$box xMax] + $halo}]
+        set y1 [expr {[$box yMax] + $halo}]
+        for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
+            for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
+                if {![dict exists $bins "$bx,$by"]} continue
+                foreach other [dict get $bins "$bx,$by"] {
+                    set obox [$other getBBox]
+                    if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} continue
+                    foreach iterm [$other getITerms] {
+                        set net [$iterm getNet]
+                        if {$net eq "NULL" || [$net isSpecial]} continue
+                        dict set nets [$net getName] $net
+                    }
+                }
+            }
+        }
+    }
+    return [dict values $nets]
+}
+set neighbours 0
+foreach net [neighbour_nets $block $masters 1.0] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr neighbours
+    }
+}
+puts "eco: $neighbours nets of the new and resized cells' neighbours to route again"
 global_route -end_incremental
+global_route_layers_end
+check_placement -verbose
+global_connect
+
+# A pin without an access point (DRT-1231) stops the router: its instance's nets lose their wires
+# and the router runs again, a few times at most. The pin is read from the stage's log.
+for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $out/reports/5_3_eco.drc.rpt -verbose 1} message]} break
+    set pin ""
+    if {[file exists $out/logs/5_3_eco.log]} {
+        set file [open $out/logs/5_3_eco.log]
+        foreach line [split [read $file] \n] {
+            regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin
+        }
+        close $file
+    }
+    if {$attempt >= 4 || $pin eq ""} { error "eco: detailed route stopped: $message" }
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} { error "eco: detailed route stopped at $pin, which is not found" }
+    set cleared 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+    }
+    puts "eco: detailed route stopped at $pin without an access point; $cleared of its nets to route again"
+}
+
+# Saved before extraction, which drops the router's patches: without them the database lost
+# thousands of minimum-area and enclosure patches.
+report_design_area
+save_stage 5_3_eco
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/5_3_eco.spef
+foreach corner $repair_corners {
+    read_spef -corner $corner $out/5_3_eco.spef
+}
+report_timing_summary 5_3_eco
+report_clock_slew 5_3_eco

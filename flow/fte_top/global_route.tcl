@@ -41,7 +41,11 @@ estimate_parasitics -global_routing
 puts [format "grt: slices' registers %+.1f ps from the top's at the slow corner" [slice_offset_ps $slices slow]]
 report_timing_summary 5_1_grt_unrepaired
 
+# test_mode is held by case analysis, so the resizer would leave its nets alone: on the routed top
+# they reached 1.07 ns of slew at the slow corner (run r8). It is freed for the electrical repair.
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/5_1_grt.congestion.rpt

@@ -22,40 +22,44 @@ The picture is the routed slice of run "Slice to sign-off" (`runs/2026-12-25-sli
 `fte_slice` is signed off: `signoff run signoff/fte_slice.toml` gives SIGNOFF PASS (29 checks
 passed, 5 not applicable) on the slice built from the RTL of commit `c687032` with the flow of
 commit `f76bccc`, with the sign-off configuration of commit `a7c7df0`. `fte_top` is not signed
-off. It has been routed to GDS once (flow of commit `f324345`), with the views of an earlier
-routed slice; its sign-off figures below come from that run. Since then the top has been taken
-through placement, clock tree and global route with the signed-off slice's views (run "Top with
-shared ties, chains through the slices and the new clock tree", `runs/2026-12-26-top-tree.rst`,
-flow of commits `1d16d1e` to `dd8fc0a`), and its open items stand in `signoff/pending`.
+off. It is routed to GDS with the signed-off slice's views (run r8 of "Top routed with the
+signed-off slice's views", `runs/2026-12-26-top-routed.rst`, RTL of commit `25091e1`, tree stage
+of commit `c29783e`): global route with no overflow, detailed route with 8 shorts against the
+slices' edges, setup met in every mode and corner, and sign-off (every check but drc) failing on
+hold, electrical, clocks and IR drop. The figures for the top below come from r8 unless they name
+another run; the open items stand in `signoff/pending`.
 
-The RTL was frozen at commit `c687032`. Two changes came after it, each from a report: the top's
+The RTL was frozen at commit `c687032`. Three changes came after it, each from a report: the top's
 scan chains now run through the slices in the RTL (commit `3f2c203`; sign-off's equiv and rtl
-found the slices' scan pins rewired by stitching), and the output queues' skid and pin registers
+found the slices' scan pins rewired by stitching), the output queues' skid and pin registers
 hold their word by multiplexer instead of a clock gate (commit `7c9f783`; the ready pins missed
-the gates' enables by up to 218 ps on the top's clock tree). The RTL is frozen at `7c9f783`; a later
-change needs a reason from a report, a review or a failing test. Figures below come from the runs
+the gates' enables by up to 218 ps on the top's clock tree), and the ready pin selects between
+next values computed from registers alone in one AND-OR cell in front of each of those registers
+(commit `25091e1`; synthesis had folded `icmp_ready` into merged enables six gates deep, setup
+-111.1 ps after the tree in run r5). The RTL is frozen at `25091e1`; a later change needs a reason
+from a report, a review or a failing test. Figures below come from the runs
 they name.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice, sign-off | 909 ps | setup +10.6 ps at SS, hold +10.4 ps at FF, every mode | runs/2026-12-25-slice-signoff.rst |
-| Core clock, top, sign-off | 909 ps | first routed top: setup -517.5 ps at SS, hold -153 ps at SS to -138 ps at FF over up to 2,365 endpoints; after the new tree with the signed-off slice views (not routed, run r5): setup -111.1 ps, hold -26.8 ps at 49 endpoints | runs/2026-12-25-top-route.rst, runs/2026-12-26-top-tree.rst |
+| Core clock, top, sign-off | 909 ps | routed top (r8): setup met in every mode and corner; hold -32.4 ps at FF in function mode (138 endpoints, the slices' dispatch and settings inputs) and -210.9 ps at SS in shift mode (51 endpoints, the register port's registers into the core's) | runs/2026-12-26-top-routed.rst |
 | Descriptors at the top | 1000 per 1000 cycles | 1000 (`bench_top_desc_permille`) | slice sign-off run, bench |
 | Inserts in one slice | 500 per 1000 cycles | 500 (`bench_slice_insert_permille`) | same |
 | Inserts when each creates and evicts | reported | 151 | same |
 | Insert latency, any slice | at most 12 cycles | 11 in every slice, in RTL and in the slice's synthesized and routed netlists | same, bench and gatesim |
 | Slice cells | planned 25,000 (limit 50,000) | 37,074 at synthesis, 41,944 in the routed block (fill and taps aside) | runs/2026-12-25-slice-signoff.rst |
-| Top cells | planned 15,000 (limit 30,000) | 23,743 at synthesis, 32,037 in the routed block (fill and taps aside) | runs/2026-12-25-top-route.rst |
+| Top cells | planned 15,000 (limit 30,000) | 26,847 at synthesis (RTL `25091e1`), 39,994 in the routed block (fill and taps aside, r8) | runs/2026-12-26-top-routed.rst, `make check-final` |
 | Slice outline | 1.5:1 at 54% | 167.67 x 111.78 um (1.5:1), 54% at the floorplan, 58.3% routed | runs/2026-12-25-slice-signoff.rst |
 | Top outline | 2:1 | 708.912 x 354.510 um (2:1) with the signed-off slice views | runs/2026-12-26-top-tree.rst |
 | Mutants, slice | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | slice sign-off run |
-| Mutants, top | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `signoff run --only mutants`, fte_top, commit `e043910` |
+| Mutants, top | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `signoff run --only mutants`, fte_top, commit `25091e1` |
 | Coverage | as the command judges | slice lines 99.6%, branches 98.9%; top lines 99.7%, branches 99.0% | same runs |
-| SLVT share | at most 25% a level | slice 2.9% (1,236 of 41,944 cells); top 0.0% (0 of 32,037 cells, first routed top) | `make check-final` |
-| Static IR drop | 1.0% slice, 2.0% top | slice passes its 1.0% (estimate: SRAM power as specified, typical-only views); top not yet judged | sign-off runs |
-| Clock-pin slew at TT | 60 ps (ASAP7) | slice passes; top 134 ps, 89 pins over (first routed top) | sign-off runs |
-| DRC, LVS | clean | slice clean; top: router 0 markers and LVS passed, sign-off DRC not yet run | sign-off runs |
-| Scan chains | every chain flushes | slice: 4 chains of 1,243 to 1,244 flops pass on the routed netlist; top: 8 chains of 5,926 to 5,927 flops, each through one slice's four chains in RTL order, pass on the placed top of run top-tree (r2) with the signed-off slice netlist | `make scan-flush` |
+| SLVT share | at most 25% a level | slice 2.9% (1,236 of 41,944 cells); top 0.0% (0 of 39,994 cells, r8) | `make check-final` |
+| Static IR drop | 1.0% slice, 2.0% top | slice passes its 1.0% (estimate: SRAM power as specified, typical-only views); top 4.05% on VDD and 3.82% on VSS (r8, estimate), worst in slice 4 | sign-off runs |
+| Clock-pin slew at TT | 60 ps (ASAP7) | slice passes; top passes (r8; 44.9 ps worst over the corners in the flow's own report) | sign-off runs |
+| DRC, LVS | clean | slice clean; top: LVS passes (r8, metal traced to the cells' pins), the router left 8 M6 shorts against the slices' edges, sign-off DRC not yet run | sign-off runs |
+| Scan chains | every chain flushes | slice: 4 chains of 1,243 to 1,244 flops pass on the routed netlist; top: 8 chains of 5,926 to 5,927 flops, each through one slice's four chains in RTL order, pass on the routed top (r8) with the signed-off slice netlist | `make scan-flush` |
 | Flat timing and port budgets | met in all eight contexts | not met: on the first routed top, setup -563 ps and hold -153 ps flat; the late-side budgets hold except the west feedthrough of slice 2 (4.8 ps over) and one scan input (7.4 ps); the early side misses by up to 67 ps with the top's tree | doc/bus_plan.rst, `make flat-timing` |
 
 The SRAMs have typical-only Liberty, so every figure that rests on them (paths to and from the
@@ -65,7 +69,7 @@ SRAMs, power, IR drop) is an estimate.
 - Specification and review tables: `doc/interface.rst`, `doc/plan.rst`, `doc/design_review.rst`.
 - Protocol models (`make model`, outside CI): both Murphi models pass, and each plan-era rule
   switched back makes its model fail (`make model-faults`). See `doc/models.rst`.
-- Full RTL of both levels at full size, frozen at `7c9f783`; the bench passes all twelve runs, the
+- Full RTL of both levels at full size, frozen at `25091e1`; the bench passes all twelve runs, the
   four-state check in Icarus finds no unknown control output after reset, coverage passes at
   both levels without exclusions, and both mutation draws meet their bars.
 - `fte_slice` signed off (above), with its GDS, views (one corner a session), netlist and
