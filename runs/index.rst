@@ -24,4 +24,8 @@ top-tree r2, tree of 1d16d1e          1d16d1e, RTL 7c9f783   clock tree     -122
 top-tree r3, hold bound 20%           r2's placement         clock tree     -122.0  -15,733  -71.3  --        --   155,782
 top-tree r4, pins off straps          0d13051                clock tree     -139.5  -19,028  -71.3  --        --   --
 top-tree r5, pins clear of straps     dd8fc0a                clock tree     -111.1  -14,561  -26.8  --        --   155,768
+top-routed r5b, M7 over the slices    fa21b1c, r5's tree     global route   --      --       --     0         --   --
+top-routed r7, AND-OR ready select    fa21b1c, RTL 25091e1   clock tree     8.2     0        -64.8  --        --   --
+top-routed r8, late gates, far sinks  c29783e, r7's place    final, GDS     7.8     0        -32.4  0         8    156,014
+top-routed r9, through make           4aec890, RTL 25091e1   global route   10.1    0        -35.9  0         --   --
 ====================================  =====================  =============  ======  =======  =====  ========  ===  ==========

@@ -108,17 +108,30 @@ repair_timing -setup -setup_margin $setup_margin_ps -max_iterations $eco_setup_i
 repair_timing -hold -setup_margin $setup_margin_ps -hold_margin $eco_hold_margin_ps \
     -max_buffer_percent $eco_hold_buffer_pct -verbose
 
-# Only new and resized cells may move: the others are locked while the legalizer runs.
+# Only new and resized cells may move: the others are locked while the legalizer runs. The new
+# and resized cells keep a site clear on either side, so that they do not abut a routed cell's
+# pins (see the router's retries below).
 set locked {}
+set moving {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
             && [dict get $masters $name] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
+    } elseif {![[$inst getMaster] isBlock]} {
+        lappend moving [$inst getName]
     }
 }
+if {[llength $moving]} {
+    set_placement_padding -instances [get_cells $moving] -left 1 -right 1
+}
 detailed_placement
+# The padding is the legalizer's aim only; where locked neighbours leave no room it is not met, and
+# the placement check afterwards judges overlaps and sites alone.
+if {[llength $moving]} {
+    set_placement_padding -instances [get_cells $moving] -left 0 -right 0
+}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
@@ -237,7 +250,25 @@ for {set attempt 1} {1} {incr attempt} {
         odb::dbWire_destroy [$net getWire]
         incr cleared
     }
-    puts "eco: detailed route stopped at $pin without an access point; $cleared of its nets to route again"
+    # The cell is moved by the legalizer, a site clear of its neighbours, with every other cell locked.
+    set others {}
+    foreach other [$block getInsts] {
+        if {$other ne $inst && [$other getPlacementStatus] eq "PLACED"} {
+            $other setPlacementStatus LOCKED
+            lappend others $other
+        }
+    }
+    set_placement_padding -instances [get_cells [$inst getName]] -left 1 -right 1
+    global_route_layers_begin
+    global_route -start_incremental
+    detailed_placement
+    set_placement_padding -instances [get_cells [$inst getName]] -left 0 -right 0
+    global_route -end_incremental
+    global_route_layers_end
+    foreach other $others {
+        $other setPlacementStatus PLACED
+    }
+    puts "eco: detailed route stopped at $pin without an access point; $cleared of its nets to route again, the cell moved to [$inst getLocation]"
 }
 
 # Saved before extraction, which drops the router's patches: without them the database lost

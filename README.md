@@ -21,7 +21,9 @@ The picture is the routed slice of run "Slice to sign-off" (`runs/2026-12-25-sli
 
 `fte_slice` is signed off: `signoff run signoff/fte_slice.toml` gives SIGNOFF PASS (29 checks
 passed, 5 not applicable) on the slice built from the RTL of commit `c687032` with the flow of
-commit `f76bccc`, with the sign-off configuration of commit `a7c7df0`. `fte_top` is not signed
+commit `f76bccc`, with the sign-off configuration of commit `a7c7df0`. Run again on the same build
+with the configuration of commit `41dc0a6`, whose bench reads the top's changed output queue, it
+gives SIGNOFF PASS (28 passed, 6 not applicable, its figures unchanged in `runs/signoff.csv`). `fte_top` is not signed
 off. It is routed to GDS with the signed-off slice's views (run r8 of "Top routed with the
 signed-off slice's views", `runs/2026-12-26-top-routed.rst`, RTL of commit `25091e1`, tree stage
 of commit `c29783e`): global route with no overflow, detailed route with 8 shorts against the
@@ -74,35 +76,36 @@ SRAMs, power, IR drop) is an estimate.
   both levels without exclusions, and both mutation draws meet their bars.
 - `fte_slice` signed off (above), with its GDS, views (one corner a session), netlist and
   parasitics from `make gds views BLOCK=fte_slice`.
+- `fte_top` routed to GDS with the signed-off slice's views (run r8): global route with no overflow
+  (the router had seen no M7 capacity over the slices, `flow/fte_top/route_layers.tcl`), setup met
+  in every mode and corner, and size, structure, equiv, rtl, gatesim, crossings, grid, macros,
+  lvs, placement, power, corners, parasitics, sdc, exceptions and constrained pass on it. Scan
+  flush passes on its routed netlist.
 - The project's own checks of what sign-off does not measure: scan flush (`make scan-flush`,
   failing on `make scan-flush-case`), SLVT share, utilization and the tree's insertion and spread
   (`make check-final`, failing on `make check-final-case`), flat timing with the port budgets in
   all eight contexts (`make flat-timing`, failing on `make flat-timing-case`).
 
 ### Open
-- `fte_top` is not routed with the signed-off slice's views. The first global route with those
-  views overflowed by 58,499 because synthesis had come to give each of the slices' 1,894 fixed
-  inputs a tie cell of its own; shared by slice edge (139 ties), the overflow fell to 2,863.
-  What is left lies on M2 to M6 over the upper third of the north-row slices, which those layers
-  cannot cross, while M7, the one layer free there, is 0.39% used; moving the north pins clear of
-  the M7 straps (commits `0d13051`, `dd8fc0a`) left 3,056 and 3,334. Why the router sees no M7
-  capacity in cells over those slices is not yet found (run "Top with shared ties, chains through
-  the slices and the new clock tree").
-- `fte_top` timing and clocks, open in `signoff/pending`. The new tree (one tree with the gates
-  as sinks, wide gates copied, early leaves held back, commit `1d16d1e`) puts the leaf means
-  within 670 to 735 ps at SS (run r5), against 640 to 869 ps for the builder's own tree on the
-  same kind of placement. After the stage's repair: setup -111.1 ps at 253 endpoints, nearly all
-  from `icmp_ready` into the ICMP output registers (the port's 500 ps budget, its 190 ps input
-  edge, the fanout to 96 multiplexers and 5% OCV on a 670 ps tree), and hold -26.8 ps at 49
-  endpoints with the hold repair bound of 20% reached. Clock-pin slews up to 161.5 ps at SS
-  remain on a few leaves and are not yet addressed.
-- `fte_top` equiv and rtl: with the chain order through the slices in the RTL, both pass on the
-  clock-tree database (a copy of the configuration pointed at it, `--only equiv,rtl`); not yet
-  judged on a routed top.
-- `fte_top` exceptions: on the first routed top, 8 of 22 exceptions matched no path (the reset
-  bounds and the register port's crossing bounds); not yet explained. The check passes on the
-  synthesized netlist, so it has no pending row, which would fail CI's early run.
-- `fte_top` electrical, DRC and IR drop: not yet judged with the current flow.
+- `fte_top` is not signed off. On the routed top (run r8 of "Top routed with the signed-off
+  slice's views") the sign-off command, every check but drc, fails on:
+  - slack: hold -32.4 ps at FF in function mode (138 endpoints on the slices' dispatch and
+    settings inputs) and -210.9 ps at SS in shift mode (51 endpoints, the register port's registers
+    into the core's, whose trees were 200 ps apart at the slow corner); setup is met everywhere;
+  - electrical: 83 pins over the 320 ps slew limit at SS, all on the `test_mode` nets, which the
+    resizer leaves alone under case analysis;
+  - clocks: 27 of 349 port registers more than 45.5 ps from the mean at SS (worst 51.5 ps);
+  - routing: 8 M6 shorts of signal nets against the slices' obstructions at their west and east
+    edges, left by the detailed router;
+  - ir: static drop 4.05% on VDD and 3.82% on VSS against 2.0% (estimate), worst inside slices
+    4 and 3; the top's grid has not been changed since;
+  - levels: the slice's sign-off report then predated the output queue change that the slice's
+    bench reads; the slice's whole run since passes.
+  Run r10 carries fixes for the first two (the register port's leaves held back to the core's
+  target; `test_mode` freed for the electrical repair) and a bounded hold repair; see the run
+  record for how far it came. An ECO round on the routed top (`make top-eco`) stopped on a pin
+  without an access point (DRT-1231) on r8.
+- `fte_top` drc: not yet run by the sign-off command on a routed top.
 - Flat timing and the port budgets in all eight contexts rest on the first routed top.
 - Found by the bench's probes and not yet settled: under sustained quota evictions into one slice, a
   fragment up to seven descriptors behind the create that evicts its train still joined that train
