@@ -130,9 +130,23 @@ slack                 FAIL    setup met in every mode and corner; hold func FF -
                               core's), output hold shift FF -10.8 ps (6 endpoints)
 ====================  ======  ==================================================================
 
-An ECO round on r8 (``flow/fte_top/eco.tcl``) stopped in detailed routing three times on a pin
-without an access point (DRT-1231, ``u_icmp_merger.g_slice[7].u_fifo.entry[2]/SE``), also after
-the wires of the nets of every cell beside a new or resized cell were taken away.
+The levels check failed because the slice's sign-off report predated the output queue change,
+which the slice's bench reads. The slice's whole sign-off run, on the same build with the
+configuration of commit ``41dc0a6``, then gave ``SIGNOFF PASS fte_slice: 28 passed`` with its
+figures unchanged in ``runs/signoff.csv``.
+
+The drc check was run on r8 alone, on 2 cores, and stopped after 12 of its 512 windows (about 20
+minutes; some 13 hours for the whole die at that rate). Those windows held 9,449 markers, mostly
+via rules (V4.M5.AUX.2 2,092, V6.M7.AUX.2 1,506, V7.M8.AUX.2 1,260, V2.M3.AUX.2 1,046,
+V5.M6.AUX.2 644), LIG.S.4-5 (1,149) and M4.S.5 (236); the deck's V4.M5.AUX.2 reads "V4 must
+exactly be the same width as M5 along the direction perpendicular to the M5 length". Their cause
+was not looked at in this session.
+
+An ECO round on r8 (``flow/fte_top/eco.tcl``) first stopped in detailed routing three times on a
+pin without an access point (DRT-1231, ``u_icmp_merger.g_slice[7].u_fifo.entry[2]/SE``), with and
+without the HB delay cells, and also after the wires of the nets of every cell beside a new or
+resized cell were taken away. With the new and resized cells legalized a site clear of their
+neighbours (commit ``168a3c6``), the router passed pin access and routed.
 
 r10
 ---
