@@ -146,12 +146,35 @@ An ECO round on r8 (``flow/fte_top/eco.tcl``) first stopped in detailed routing 
 pin without an access point (DRT-1231, ``u_icmp_merger.g_slice[7].u_fifo.entry[2]/SE``), with and
 without the HB delay cells, and also after the wires of the nets of every cell beside a new or
 resized cell were taken away. With the new and resized cells legalized a site clear of their
-neighbours (commit ``168a3c6``), the router passed pin access and routed.
+neighbours (commit ``168a3c6``) it stopped once more at the same pin; the stage then moved that
+cell a site clear of its neighbours, and the router ran on (48 hold buffers, 859 changed nets,
+5,374 neighbours' nets redrawn; 10,253 violations after its first pass, 2,100 after its twelfth).
+It was stopped there at the session's end, so the ECO round has not yet produced a database.
 
 r10
 ---
 
 r10 carries the fixes for r8's misses that a new tree can bring: the register port's leaves are
-held back toward the core's target (about 700 ps at the slow corner), so that both domains take
-``clk_scan`` level in shift mode, and the global route stage frees ``test_mode`` for the
-electrical repair.
+held back toward the core's target (709 ps at the slow corner; its leaf means came to 687 to 708
+ps, against 488 to 515 ps in r8), so that both domains take ``clk_scan`` level in shift mode, and
+the global route stage frees ``test_mode`` for the electrical repair (commit ``41dc0a6``).
+
+- tree stage: setup -3.7 ps, hold +5.7 ps, clock-pin slew 45.2 ps;
+- global route stage: slices' registers 3.5 ps before the top's on the guides; before repair setup
+  -60.0 ps and hold -22.3 ps at 417 endpoints; after it setup +10.2 ps and hold -9.8 ps at 40
+  endpoints (r8: -35.9 ps at 229), no overflow, 932 s;
+- detailed route: 3,465 s, 10 M6 shorts against the west-column slices' edges (slices 0, 1, 4, 5);
+- final stage (extracted, both corners, function mode): setup +8.5 ps, hold -35.4 ps at 68
+  endpoints, clock-pin slew 45.5 ps; 39,582 cells (fill and taps aside), 62.6% of the core, no SLVT.
+
+The sign-off command on r10, slack, clocks, electrical, routing and ir only
+(``build/exp/top_r10.toml``):
+
+- electrical: 4 pins over the 320 ps slew limit at SS (worst ``_40673_/B``, the register port's
+  clock multiplexer's test input, 416 ps, and the ``cfg_rdata[23]`` pin, 367 ps), against 83 pins
+  and 1.066 ns in r8;
+- slack: setup met in every mode and corner; hold in function mode -35.4 ps at FF (68 endpoints,
+  worst from the dispatch station's tick register into ``u_slice_0/tick``) and -17.6 ps at TT (18);
+  in shift mode -22.9 ps at SS (14 endpoints, ``port_addr`` into the core's access registers,
+  against -210.9 ps at 51 in r8) and -35.4 ps at FF (97); output hold passes in both modes.
+

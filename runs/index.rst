@@ -28,4 +28,5 @@ top-routed r5b, M7 over the slices    fa21b1c, r5's tree     global route   --  
 top-routed r7, AND-OR ready select    fa21b1c, RTL 25091e1   clock tree     8.2     0        -64.8  --        --   --
 top-routed r8, late gates, far sinks  c29783e, r7's place    final, GDS     7.8     0        -32.4  0         8    156,014
 top-routed r9, through make           4aec890, RTL 25091e1   global route   10.1    0        -35.9  0         --   --
+top-routed r10, both domains level    41dc0a6, r8's place    final, GDS     8.5     0        -35.4  0         10   155,993
 ====================================  =====================  =============  ======  =======  =====  ========  ===  ==========

@@ -24,12 +24,12 @@ passed, 5 not applicable) on the slice built from the RTL of commit `c687032` wi
 commit `f76bccc`, with the sign-off configuration of commit `a7c7df0`. Run again on the same build
 with the configuration of commit `41dc0a6`, whose bench reads the top's changed output queue, it
 gives SIGNOFF PASS (28 passed, 6 not applicable, its figures unchanged in `runs/signoff.csv`). `fte_top` is not signed
-off. It is routed to GDS with the signed-off slice's views (run r8 of "Top routed with the
-signed-off slice's views", `runs/2026-12-26-top-routed.rst`, RTL of commit `25091e1`, tree stage
-of commit `c29783e`): global route with no overflow, detailed route with 8 shorts against the
-slices' edges, setup met in every mode and corner, and sign-off (every check but drc) failing on
-hold, electrical, clocks and IR drop. The figures for the top below come from r8 unless they name
-another run; the open items stand in `signoff/pending`.
+off. It is routed to GDS with the signed-off slice's views (runs r8 and r10 of "Top routed with
+the signed-off slice's views", `runs/2026-12-26-top-routed.rst`, RTL of commit `25091e1`; r10 with
+the tree and route stages of commit `41dc0a6`): global route with no overflow, detailed route with
+8 and 10 M6 shorts against the slices' edges, setup met in every mode and corner, and the sign-off
+command failing on hold, electrical, clocks, routing, drc and IR drop. The figures for the top
+below name their run; the open items stand in `signoff/pending`.
 
 The RTL was frozen at commit `c687032`. Three changes came after it, each from a report: the top's
 scan chains now run through the slices in the RTL (commit `3f2c203`; sign-off's equiv and rtl
@@ -45,22 +45,22 @@ they name.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice, sign-off | 909 ps | setup +10.6 ps at SS, hold +10.4 ps at FF, every mode | runs/2026-12-25-slice-signoff.rst |
-| Core clock, top, sign-off | 909 ps | routed top (r8): setup met in every mode and corner; hold -32.4 ps at FF in function mode (138 endpoints, the slices' dispatch and settings inputs) and -210.9 ps at SS in shift mode (51 endpoints, the register port's registers into the core's) | runs/2026-12-26-top-routed.rst |
+| Core clock, top, sign-off | 909 ps | routed top (r10): setup met in every mode and corner; hold -35.4 ps at FF in function mode (68 endpoints, the stations' registers into the slices) and -22.9 ps at SS in shift mode (14 endpoints; -210.9 ps at 51 in r8) | runs/2026-12-26-top-routed.rst |
 | Descriptors at the top | 1000 per 1000 cycles | 1000 (`bench_top_desc_permille`) | slice sign-off run, bench |
 | Inserts in one slice | 500 per 1000 cycles | 500 (`bench_slice_insert_permille`) | same |
 | Inserts when each creates and evicts | reported | 151 | same |
 | Insert latency, any slice | at most 12 cycles | 11 in every slice, in RTL and in the slice's synthesized and routed netlists | same, bench and gatesim |
 | Slice cells | planned 25,000 (limit 50,000) | 37,074 at synthesis, 41,944 in the routed block (fill and taps aside) | runs/2026-12-25-slice-signoff.rst |
-| Top cells | planned 15,000 (limit 30,000) | 26,847 at synthesis (RTL `25091e1`), 39,994 in the routed block (fill and taps aside, r8) | runs/2026-12-26-top-routed.rst, `make check-final` |
+| Top cells | planned 15,000 (limit 30,000) | 26,847 at synthesis (RTL `25091e1`), 39,582 in the routed block (fill and taps aside, r10) | runs/2026-12-26-top-routed.rst, `make check-final` |
 | Slice outline | 1.5:1 at 54% | 167.67 x 111.78 um (1.5:1), 54% at the floorplan, 58.3% routed | runs/2026-12-25-slice-signoff.rst |
 | Top outline | 2:1 | 708.912 x 354.510 um (2:1) with the signed-off slice views | runs/2026-12-26-top-tree.rst |
 | Mutants, slice | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | slice sign-off run |
 | Mutants, top | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `signoff run --only mutants`, fte_top, commit `25091e1` |
 | Coverage | as the command judges | slice lines 99.6%, branches 98.9%; top lines 99.7%, branches 99.0% | same runs |
-| SLVT share | at most 25% a level | slice 2.9% (1,236 of 41,944 cells); top 0.0% (0 of 39,994 cells, r8) | `make check-final` |
+| SLVT share | at most 25% a level | slice 2.9% (1,236 of 41,944 cells); top 0.0% (0 of 39,582 cells, r10) | `make check-final` |
 | Static IR drop | 1.0% slice, 2.0% top | slice passes its 1.0% (estimate: SRAM power as specified, typical-only views); top 4.05% on VDD and 3.82% on VSS (r8, estimate), worst in slice 4 | sign-off runs |
 | Clock-pin slew at TT | 60 ps (ASAP7) | slice passes; top passes (r8; 44.9 ps worst over the corners in the flow's own report) | sign-off runs |
-| DRC, LVS | clean | slice clean; top: LVS passes (r8, metal traced to the cells' pins), the router left 8 M6 shorts against the slices' edges, sign-off DRC not yet run | sign-off runs |
+| DRC, LVS | clean | slice clean; top: LVS passes (r8, metal traced to the cells' pins); the router left 10 M6 shorts against the slices' edges (r10); sign-off drc stopped after 12 of 512 windows with 9,449 markers (r8) | sign-off runs |
 | Scan chains | every chain flushes | slice: 4 chains of 1,243 to 1,244 flops pass on the routed netlist; top: 8 chains of 5,926 to 5,927 flops, each through one slice's four chains in RTL order, pass on the routed top (r8) with the signed-off slice netlist | `make scan-flush` |
 | Flat timing and port budgets | met in all eight contexts | not met: on the first routed top, setup -563 ps and hold -153 ps flat; the late-side budgets hold except the west feedthrough of slice 2 (4.8 ps over) and one scan input (7.4 ps); the early side misses by up to 67 ps with the top's tree | doc/bus_plan.rst, `make flat-timing` |
 
@@ -87,25 +87,20 @@ SRAMs, power, IR drop) is an estimate.
   all eight contexts (`make flat-timing`, failing on `make flat-timing-case`).
 
 ### Open
-- `fte_top` is not signed off. On the routed top (run r8 of "Top routed with the signed-off
-  slice's views") the sign-off command, every check but drc, fails on:
-  - slack: hold -32.4 ps at FF in function mode (138 endpoints on the slices' dispatch and
-    settings inputs) and -210.9 ps at SS in shift mode (51 endpoints, the register port's registers
-    into the core's, whose trees were 200 ps apart at the slow corner); setup is met everywhere;
-  - electrical: 83 pins over the 320 ps slew limit at SS, all on the `test_mode` nets, which the
-    resizer leaves alone under case analysis;
-  - clocks: 27 of 349 port registers more than 45.5 ps from the mean at SS (worst 51.5 ps);
-  - routing: 8 M6 shorts of signal nets against the slices' obstructions at their west and east
-    edges, left by the detailed router;
-  - ir: static drop 4.05% on VDD and 3.82% on VSS against 2.0% (estimate), worst inside slices
-    4 and 3; the top's grid has not been changed since;
-  - levels: the slice's sign-off report then predated the output queue change that the slice's
-    bench reads; the slice's whole run since passes.
-  Run r10 carries fixes for the first two (the register port's leaves held back to the core's
-  target; `test_mode` freed for the electrical repair) and a bounded hold repair; see the run
-  record for how far it came. An ECO round on the routed top (`make top-eco`) stopped on a pin
-  without an access point (DRT-1231) on r8.
-- `fte_top` drc: not yet run by the sign-off command on a routed top.
+- `fte_top` is not signed off. On the routed top the sign-off command fails on (r10 unless named):
+  - slack: hold -35.4 ps at FF in function mode (68 endpoints, the stations' tick, dispatch and
+    settings registers into the slices) and -22.9 ps at SS in shift mode (14 endpoints); setup is
+    met everywhere. The ECO stage that would repair them (`make top-eco`) had not finished its
+    detailed route when the session ended (run on r8);
+  - electrical: 4 pins over the 320 ps slew limit at SS (worst 416 ps; r8 had 83 on the
+    `test_mode` nets before the route stage freed it for the repair);
+  - clocks (r8): 27 of 349 port registers more than 45.5 ps from the mean at SS (worst 51.5 ps);
+  - routing: 10 M6 shorts of signal nets against the west-column slices' edges;
+  - drc (r8): the deck was stopped after 12 of its 512 windows with 9,449 markers, mostly via
+    width rules (V2 to V7, AUX.2), LIG.S.4-5 and M4.S.5; at that rate the whole die would take
+    some 13 hours on 2 cores; the cause is not yet looked at;
+  - ir (r8): static drop 4.05% on VDD and 3.82% on VSS against 2.0% (estimate), worst inside
+    slices 4 and 3; the top's grid has not been changed since.
 - Flat timing and the port budgets in all eight contexts rest on the first routed top.
 - Found by the bench's probes and not yet settled: under sustained quota evictions into one slice, a
   fragment up to seven descriptors behind the create that evicts its train still joined that train
