@@ -25,4 +25,4 @@ function:
 ci-early-top: top-synth
 	signoff run signoff/fte_top.toml --early build/fte_top/1_synth.v --out build/ci/fte_top.early
 
-ci: function xcheck ci-place ci-early ci-early-top ci-check-placed
+ci: function xcheck ci-place ci-early ci-early-top ci-check-placed check-merge-gds

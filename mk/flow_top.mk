@@ -45,7 +45,7 @@ top_detail_route_inputs = $(top_out)/5_1_grt.odb flow/detail_route.tcl $(top_com
 top_eco_inputs = $(top_out)/5_2_route.odb flow/extract.tcl flow/fte_top/eco.tcl flow/fte_top/route_layers.tcl \
 	constraints/fte_top.func.sdc $(top_common)
 top_final_inputs = $(top_out)/5_3_eco.odb flow/fte_top/final.tcl flow/final.tcl constraints/fte_top.func.sdc $(top_common)
-top_gds_inputs = $(top_out)/6_final.odb $(top_out)/6_final.def $(SLICE_GDS) $(top_common)
+top_gds_inputs = $(top_out)/6_final.odb $(top_out)/6_final.def $(SLICE_GDS) flow/lib/merge_gds.py $(top_common)
 top_provisional_inputs = rtl/fte_pkg.sv rtl/fte_slice.sv flow/fte_top/provisional.tcl flow/lib/platform.tcl flow/lib/floorplan.tcl
 
 .PHONY: top-synth top-floorplan top-tapcell top-power top-global-place top-place top-cts top-global-route \
@@ -129,7 +129,7 @@ $(top_out)/6_final.odb: $(top_out)/stamps/final.hash
 	$(call flow_stage,6_final,$(top_openroad) flow/fte_top/final.tcl)
 $(top_out)/6_final.def: $(top_out)/6_final.odb
 
-# The slice's layout is merged in by name. klayout finds the LEFs from the DEF's folder, so the
+# The slice's layout is merged in by flow/lib/merge_gds.py. klayout finds the LEFs from the DEF's folder, so the
 # technology file is written next to the DEF.
 top_tcl = $(shell printf 'source flow/lib/platform.tcl; source flow/fte_top/setup.tcl; puts [$(1)]' | $(top_env) tclsh)
 
@@ -143,10 +143,10 @@ $(top_out)/klayout.lyt: flow/fte_top/setup.tcl flow/lib/platform.tcl
 
 $(top_out)/stamps/gds.hash: $(top_out)/6_final.odb
 $(top_out)/6_final.gds: $(top_out)/stamps/gds.hash $(top_out)/klayout.lyt
-	$(call flow_stage,6_final_gds,GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=fte_top \
-		-rd in_def=$(top_out)/6_final.def -rd in_files="$(call top_tcl,cell_gds $$vts) $(SLICE_GDS)" -rd seal_file= \
-		-rd out_file=$(top_out)/6_final.gds -rd tech_file=$(top_out)/klayout.lyt -rd layer_map= \
-		-r $(FLOW_HOME)/util/def2stream.py)
+	$(call flow_stage,6_final_gds,klayout -zz -rd design_name=fte_top \
+		-rd in_def=$(top_out)/6_final.def -rd cell_files="$(call top_tcl,cell_gds $$vts)" \
+		-rd block_files="$(SLICE_GDS)" -rd allow_empty='fake.*' \
+		-rd out_file=$(top_out)/6_final.gds -rd tech_file=$(top_out)/klayout.lyt -r flow/lib/merge_gds.py)
 
 # layout pictures, drawn without a display
 $(top_out)/place.png: $(top_out)/3_place.odb flow/fte_top/image.tcl
@@ -160,3 +160,9 @@ $(top_out)/final.png: $(top_out)/6_final.odb flow/image.tcl
 # the slice's routed database once there is one, else from its placement.
 slice-views:
 	$(MAKE) views BLOCK=fte_slice FLOW_OUT=$(slice_out)
+
+# the top's GDS merge, tested on small layouts drawn by the test (tests/cases/merge_gds)
+PYTHON_EXE ?= /opt/eda/bin/python3
+.PHONY: check-merge-gds
+check-merge-gds:
+	$(PYTHON_EXE) tests/cases/merge_gds/check.py
