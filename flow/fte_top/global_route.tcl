@@ -9,6 +9,7 @@ foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 source flow/fte_top/route_layers.tcl
+slice_edge_blockages $slice_edge_blockage_um
 global_route_layers_begin
 
 # total overflow, the last figure of the Total line in the router's last congestion table

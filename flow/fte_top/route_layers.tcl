@@ -46,3 +46,62 @@ proc global_route_layers_end {} {
     }
     set_routing_layers -signal M2-$max_routing_layer -clock M2-$max_routing_layer
 }
+
+# M7 beside the blocks' west and east edges
+#
+# A net that reaches a block's edge pins from the channel came down from M7 over the block's
+# outermost tracks: the via to M6 there put M6 metal into the block's M6 obstruction, and the
+# detailed router left those shorts (8 in run r8, 10 in run r10, all within 0.2 um of a west or
+# east edge). A strip of M7 obstruction on each side of every such edge keeps those vias clear of
+# the block; the strips leave out the M7 supply straps with the spacing of the layer, since M7 is
+# where the top's grid meets the blocks. They are made once, in the global route stage from the
+# tree's database, and stay in the database for detailed routing and the ECO's routing.
+proc slice_edge_blockages {half_width_um} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set unit [$block getDbUnitsPerMicron]
+    set m7 [$tech findLayer M7]
+    set half [expr {round($half_width_um * $unit)}]
+    set clearance [expr {[$m7 getSpacing]}]
+    set straps {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [$box getTechLayer] ne $m7} continue
+                lappend straps [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]]
+            }
+        }
+    }
+    set straps [lsort -unique -integer -index 0 $straps]
+    set made 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        foreach edge [list [$box xMin] [$box xMax]] {
+            set spans [list [list [expr {$edge - $half}] [expr {$edge + $half}]]]
+            foreach strap $straps {
+                set kept {}
+                foreach span $spans {
+                    lassign $span x0 x1
+                    lassign $strap s0 s1
+                    if {$s1 <= $x0 || $s0 >= $x1} {
+                        lappend kept $span
+                        continue
+                    }
+                    if {$s0 > $x0} { lappend kept [list $x0 $s0] }
+                    if {$s1 < $x1} { lappend kept [list $s1 $x1] }
+                }
+                set spans $kept
+            }
+            foreach span $spans {
+                lassign $span x0 x1
+                if {$x1 - $x0 < [$m7 getWidth]} continue
+                odb::dbObstruction_create $block $m7 $x0 [$box yMin] $x1 [$box yMax]
+                incr made
+            }
+        }
+    }
+    puts "route layers: $made M7 strips beside the blocks' west and east edges"
+    return $made
+}

@@ -60,6 +60,8 @@ set route_free_top_layer 1
 # Clock nets are routed from M4 up, as the tree stage estimates them (on M5). With M2 and M3 open
 # to them, the guides' parasitics read setup 30 ps and hold 60 ps worse than with M4 up (run r8).
 set route_clock_bottom_layer M4
+# M7 obstruction on each side of the slices' west and east edges (flow/fte_top/route_layers.tcl)
+set slice_edge_blockage_um 0.32
 set route_repair_iterations 600
 set route_setup_floor_ps 50
 
