@@ -4,7 +4,10 @@
 # (flow/fte_top/route_layers.tcl) for the changed nets' guides.
 set ::clock_tree_built 1
 source flow/lib/stage.tcl
+source flow/lib/scan.tcl
 source flow/fte_top/route_layers.tcl
+source flow/fte_top/clock.tcl
+source flow/fte_top/clock_procs.tcl
 
 # Hold fixes use the buffers of the stages before, whose pins the router reached throughout the
 # routed top. With the HB delay cells freed, as in the slice's stage, the round on run r8 stopped
@@ -16,6 +19,10 @@ set eco_hold_cells {}
 set eco_hold_margin_ps 10
 set eco_hold_buffer_pct 5
 set eco_setup_iterations 300
+
+# A port leaf this much before its domain's port registers' mean gets a delay buffer (see below);
+# sign-off allows 5% of the period, 45 ps for clk.
+set eco_port_early_ps 30
 
 # Buffer sizes, from small to large, for drivers whose loads miss the slew limit
 set eco_slew_buffers {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
@@ -31,11 +38,127 @@ foreach corner $repair_corners {
 free_ports $repair_free_ports
 report_timing_summary 5_3_eco_unrepaired
 
+# Port registers' clock
+#
+# Sign-off holds each port register's clock within 5% of the period of its clock's mean over the
+# port registers. The tree stage balances on placement parasitics, which on this top read the
+# clock 134 ps slower than the routed wires do and do not keep the leaves' order: the dispatcher's
+# input registers by the west edge came 9 ps late on placement and 53 ps early when routed (run
+# r10, 23 of 349 port registers over at the slow corner). On the extracted parasitics, each leaf
+# whose port registers' mean lies more than eco_port_early_ps before the mean of its domain's port
+# registers gets delay buffers in front of its driver, one at a time, until it lies within that.
+# Port registers are the flip-flops that a top-level input reaches, or that reach an output,
+# through logic alone.
+proc port_registers {} {
+    set block [ord::get_db_block]
+    set registers [dict create]
+    set nets {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [regexp {^(clk|rst|scan_en$|test_mode$)} [$bterm getName]]} continue
+        lappend nets [$bterm getNet]
+    }
+    set seen [dict create]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL" || [dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[[$inst getMaster] isBlock] || [regexp {^(ICG|DLL)} $master]} continue
+            if {[string match SDFH* $master]} {
+                if {[[$iterm getMTerm] getName] eq "D"} { dict set registers $inst 1 }
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} { lappend nets [$output getNet] }
+            }
+        }
+    }
+    set nets {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT" || [string match scan_out* [$bterm getName]]} continue
+        lappend nets [$bterm getNet]
+    }
+    set seen [dict create]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL" || [dict exists $seen $net]} continue
+        dict set seen $net 1
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] || [regexp {^(ICG|DLL)} $master]} continue
+        if {[string match SDFH* $master]} {
+            dict set registers $inst 1
+            continue
+        }
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal]} { lappend nets [$input getNet] }
+        }
+    }
+    return [dict keys $registers]
+}
+proc port_leaves {registers corner} {
+    set leaves [dict create]
+    set domains [dict create]
+    foreach inst $registers {
+        set net [[$inst findITerm CLK] getNet]
+        set arrival [clock_arrival_ps "[$inst getName]/CLK" $corner]
+        dict lappend leaves $net $arrival
+        dict lappend domains [clock_root $net] $arrival
+    }
+    return [list $leaves $domains]
+}
+proc pad_early_port_leaves {early_ps step_limit corner} {
+    set registers [port_registers]
+    set padded 0
+    for {set step 0} {$step < $step_limit} {incr step} {
+        lassign [port_leaves $registers $corner] leaves domains
+        set inserted 0
+        dict for {net arrivals} $leaves {
+            set domain [mean [dict get $domains [clock_root $net]]]
+            set leaf [mean $arrivals]
+            if {$leaf >= $domain - $early_ps} continue
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set loads [lmap iterm [[$driver getInst] getITerms] {
+                expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" ? $iterm : [continue]}
+            }]
+            if {[llength $loads] != 1} {
+                puts "eco: port leaf [$net getName] is driven by [[$driver getInst] getName] with [llength $loads] clock inputs, left"
+                continue
+            }
+            puts [format "eco: port leaf %s at %.1f ps, %.1f ps before its domain's mean of %.1f ps" \
+                [$net getName] $leaf [expr {$domain - $leaf}] $domain]
+            delay_buffer clkbuf_port_$::eco_port_serial [cell_name BUFx4 $::vts] $loads
+            incr ::eco_port_serial
+            incr inserted
+        }
+        if {!$inserted} break
+        incr padded $inserted
+        estimate_parasitics -placement
+        foreach corner_name $::repair_corners {
+            read_spef -corner $corner_name $::out/5_3_eco.before.spef
+        }
+    }
+    return $padded
+}
+set eco_port_serial 0
+puts "eco: [pad_early_port_leaves $eco_port_early_ps 3 slow] delay buffers in front of early port leaves"
+
 # connections and masters before the repair, to find the nets it touches
+#
+# A change of threshold flavour alone keeps the cell's layout and pins (the kit draws each cell
+# alike in every flavour), so the masters are compared without their flavour and such nets keep
+# their wires. In the round on run r8, 859 nets were drawn again for 48 hold buffers and the
+# repair's resizes.
 proc net_signature {net} {
     lsort [lmap iterm [$net getITerms] {
         set inst [$iterm getInst]
-        string cat [$inst getName] / [[$iterm getMTerm] getName] / [[$inst getMaster] getName]
+        string cat [$inst getName] / [[$iterm getMTerm] getName] / [regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] {}]
     }]
 }
 set before [dict create]
@@ -172,57 +295,9 @@ if {[file exists $out/reports/5_2_route.drc.rpt]} {
 }
 puts "eco: $marked nets with routing violations to route again"
 
-# Cells beside a new or resized cell lose the wires of their nets too: the router stopped on a
-# pin without an access point (DRT-1231) at a flip-flop next to the ECO's cells, on a net that the
-# repair had not touched (run r8).
-proc neighbour_nets {block masters halo_um} {
-    set unit [$block getDbUnitsPerMicron]
-    set halo [expr {round($halo_um * $unit)}]
-    set bin [expr {5 * $unit}]
-    set bins [dict create]
-    set moved {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        dict lappend bins "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $inst
-        set name [$inst getName]
-        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-            lappend moved $inst
-        }
-    }
-    set nets [dict create]
-    foreach inst $moved {
-        set box [$inst getBBox]
-        set x0 [expr {[$box xMin] - $halo}]
-        set y0 [expr {[$box yMin] - $halo}]
-        set x1 [expr {[$box xMax] + $halo}]
-        set y1 [expr {[$box yMax] + $halo}]
-        for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
-            for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
-                if {![dict exists $bins "$bx,$by"]} continue
-                foreach other [dict get $bins "$bx,$by"] {
-                    set obox [$other getBBox]
-                    if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} continue
-                    foreach iterm [$other getITerms] {
-                        set net [$iterm getNet]
-                        if {$net eq "NULL" || [$net isSpecial]} continue
-                        dict set nets [$net getName] $net
-                    }
-                }
-            }
-        }
-    }
-    return [dict values $nets]
-}
-set neighbours 0
-foreach net [neighbour_nets $block $masters 1.0] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr neighbours
-    }
-}
-puts "eco: $neighbours nets of the new and resized cells' neighbours to route again"
+# The neighbours of new and resized cells keep their wires. Drawing their nets again too (5,374
+# nets for 48 hold buffers on run r8) gave the router some 10,000 violations to clear, and it still
+# stopped on a pin without an access point; such a pin is handled by the retries below.
 global_route -end_incremental
 global_route_layers_end
 check_placement -verbose
@@ -240,7 +315,7 @@ for {set attempt 1} {1} {incr attempt} {
         }
         close $file
     }
-    if {$attempt >= 4 || $pin eq ""} { error "eco: detailed route stopped: $message" }
+    if {$attempt >= 6 || $pin eq ""} { error "eco: detailed route stopped: $message" }
     set inst [$block findInst [file dirname $pin]]
     if {$inst eq "NULL"} { error "eco: detailed route stopped at $pin, which is not found" }
     set cleared 0
