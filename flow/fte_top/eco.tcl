@@ -133,21 +133,24 @@ proc pad_early_port_leaves {early_ps step_limit corner} {
             }
             puts [format "eco: port leaf %s at %.1f ps, %.1f ps before its domain's mean of %.1f ps" \
                 [$net getName] $leaf [expr {$domain - $leaf}] $domain]
-            delay_buffer clkbuf_port_$::eco_port_serial [cell_name BUFx4 $::vts] $loads
+            # The resizer's own command keeps its parasitics in step with the database: buffers
+            # made by odb calls here stopped the repair below on EST-0104. The new nets have no
+            # extracted parasitics until the stage ends.
+            set name clkbuf_port_$::eco_port_serial
+            set load [lindex $loads 0]
+            lassign [pin_center $load] x y
+            set unit [[ord::get_db_block] getDbUnitsPerMicron]
+            insert_buffer -buffer_cell [cell_name BUFx4 $::vts] \
+                -load_pins [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"] \
+                -buffer_name $name -net_name ${name}_net -location [list [expr {$x / double($unit)}] [expr {$y / double($unit)}]]
             incr ::eco_port_serial
             incr inserted
         }
         if {!$inserted} break
         incr padded $inserted
-        estimate_parasitics -placement
-        foreach corner_name $::repair_corners {
-            read_spef -corner $corner_name $::out/5_3_eco.before.spef
-        }
     }
     return $padded
 }
-set eco_port_serial 0
-puts "eco: [pad_early_port_leaves $eco_port_early_ps 3 slow] delay buffers in front of early port leaves"
 
 # connections and masters before the repair, to find the nets it touches
 #
@@ -178,6 +181,11 @@ foreach {layer adjustment} $route_layer_adjustments {
 global_route_layers_begin
 global_route -start_incremental
 if {[llength $eco_hold_cells]} { unset_dont_use $eco_hold_cells }
+
+# the port leaves' delay buffers, after the record above and inside the incremental route, so that
+# they are placed and routed as new cells
+set eco_port_serial 0
+puts "eco: [pad_early_port_leaves $eco_port_early_ps 3 slow] delay buffers in front of early port leaves"
 # Slew: drivers of nets whose loads see more than the Liberty limit on extracted wires move up a
 # buffer size, for a few rounds. Buffering them anew is not possible here (see below).
 proc slew_violators {} {
@@ -191,6 +199,28 @@ proc slew_violators {} {
         }
     }
     return $pins
+}
+# the next stronger master of a gate's function and flavour (AND2x2 to AND2x4), or ""
+proc next_drive {master} {
+    if {![regexp {^(\w+?)x(p?)(\d+)(f?)_(ASAP7_75t_\w+)$} $master -> base point size suffix flavour]} { return "" }
+    set own [expr {$point eq "p" ? "0.$size" : $size}]
+    set best ""
+    set best_size 1e9
+    foreach lib [[ord::get_db] getLibs] {
+        foreach other [$lib getMasters] {
+            if {![regexp {^(\w+?)x(p?)(\d+)(f?)_(ASAP7_75t_\w+)$} [$other getName] -> other_base other_point other_size - other_flavour]} continue
+            if {$other_base ne $base || $other_flavour ne $flavour} continue
+            set barred 0
+            foreach pattern $::dont_use_cells { if {[string match $pattern [$other getName]]} { set barred 1 } }
+            if {$barred} continue
+            set value [expr {$other_point eq "p" ? "0.$other_size" : $other_size}]
+            if {$value > $own && $value < $best_size} {
+                set best [$other getName]
+                set best_size $value
+            }
+        }
+    }
+    return $best
 }
 for {set round 0} {$round < $eco_slew_rounds} {incr round} {
     set drivers {}
@@ -207,16 +237,21 @@ for {set round 0} {$round < $eco_slew_rounds} {incr round} {
     foreach name [dict keys $drivers] {
         set inst [$block findInst $name]
         set master [[$inst getMaster] getName]
-        if {![regexp {^(BUFx\w+)_ASAP7_75t_(\w+)$} $master -> size flavour]} {
-            puts "eco: slew at a load of $name ($master), not a buffer, left"
-            continue
+        if {[regexp {^(BUFx\w+)_ASAP7_75t_(\w+)$} $master -> size flavour]} {
+            set index [lsearch $eco_slew_buffers $size]
+            if {$index < 0 || $index == [llength $eco_slew_buffers] - 1} {
+                puts "eco: slew at a load of $name ($master), no larger buffer"
+                continue
+            }
+            set larger [lindex $eco_slew_buffers [expr {$index + 1}]]_ASAP7_75t_$flavour
+        } else {
+            # another gate: the next drive strength of the same function and flavour
+            set larger [next_drive $master]
+            if {$larger eq ""} {
+                puts "eco: slew at a load of $name ($master), no stronger cell"
+                continue
+            }
         }
-        set index [lsearch $eco_slew_buffers $size]
-        if {$index < 0 || $index == [llength $eco_slew_buffers] - 1} {
-            puts "eco: slew at a load of $name ($master), no larger buffer"
-            continue
-        }
-        set larger [lindex $eco_slew_buffers [expr {$index + 1}]]_ASAP7_75t_$flavour
         replace_cell $name $larger
         puts "eco: $name $master to $larger for slew"
     }
