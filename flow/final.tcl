@@ -2,8 +2,9 @@
 # extracted parasitics
 set ::clock_tree_built 1
 source flow/lib/stage.tcl
-if {[info exists eco_stage] && $eco_stage} {
-    open_stage 5_3_eco.odb $repair_corners
+# A block with ECO rounds names the database of its last one (final_from).
+if {[info exists final_from]} {
+    open_stage $final_from.odb $repair_corners
 } else {
     open_stage 5_2_route.odb $repair_corners
 }

@@ -17,6 +17,9 @@ set eco_hold_cells {}
 # The ECO repairs on extracted parasitics, the same that sign-off reads, so it needs less hold
 # margin than the stages before it.
 set eco_hold_margin_ps 10
+# Hold buffers go only where setup keeps this much, since their new nets are judged without wires
+# until the round is routed (see the rounds below).
+set eco_hold_setup_margin_ps 40
 set eco_hold_buffer_pct 5
 set eco_setup_iterations 300
 
@@ -28,15 +31,50 @@ set eco_port_early_ps 30
 set eco_slew_buffers {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
 set eco_slew_rounds 7
 
-open_stage 5_2_route.odb $repair_corners
+# Rounds
+#
+# The first round repairs the routed database on parasitics extracted in a session of their own
+# (flow/extract.tcl) and writes 5_3_eco.odb with its extracted parasitics. Its new cells' nets have
+# no extracted parasitics while it repairs, and their routed wires can cost setup: on run r10 the
+# round's hold buffers on the icmp_ready paths, judged without their wires, took setup from +8.5 to
+# -68.4 ps once routed. A second round (FLOW_ECO_ROUND=2) repairs 5_3_eco.odb on the first round's
+# extracted parasitics and writes 5_4_eco.odb.
+set eco_round [expr {[info exists ::env(FLOW_ECO_ROUND)] ? $::env(FLOW_ECO_ROUND) : 1}]
+if {$eco_round == 1} {
+    set eco_from 5_2_route
+    set eco_spef $out/5_3_eco.before.spef
+} else {
+    set eco_from 5_[expr {$eco_round + 1}]_eco
+    set eco_spef $out/$eco_from.spef
+}
+set eco_stage_name 5_[expr {$eco_round + 2}]_eco
+
+# Modes
+#
+# A round repairs the function mode's setup, hold and slews, or with FLOW_ECO_MODE=shift the shift
+# mode's hold alone. In shift mode both clock domains take clk_scan, and the register port's
+# registers reach the core's access registers within one cycle of it: on run r11 before its ECO
+# those paths missed hold by up to 72.5 ps at SS (50 endpoints) in shift mode only, since in
+# function mode they cross between clk_cfg and clk, with no hold check. The shift round keeps the
+# shift SDC's case analysis and leaves setup, slews and the clock alone.
+set eco_mode [expr {[info exists ::env(FLOW_ECO_MODE)] ? $::env(FLOW_ECO_MODE) : "func"}]
+if {$eco_mode eq "func"} {
+    open_stage $eco_from.odb $repair_corners
+} else {
+    read_db $out/$eco_from.odb
+    read_corner_views $repair_corners
+    read_sdc $sdc($eco_mode)
+    source $platform_dir/setRC.tcl
+    set_dont_use $dont_use_cells
+    set_propagated_clock [all_clocks]
+}
 set block [ord::get_db_block]
 
-# parasitics of the routed block at each corner, extracted in a session of their own (flow/extract.tcl)
 foreach corner $repair_corners {
-    read_spef -corner $corner $out/5_3_eco.before.spef
+    read_spef -corner $corner $eco_spef
 }
-free_ports $repair_free_ports
-report_timing_summary 5_3_eco_unrepaired
+if {$eco_mode eq "func"} { free_ports $repair_free_ports }
+report_timing_summary ${eco_stage_name}_unrepaired
 
 # Port registers' clock
 #
@@ -185,7 +223,9 @@ if {[llength $eco_hold_cells]} { unset_dont_use $eco_hold_cells }
 # the port leaves' delay buffers, after the record above and inside the incremental route, so that
 # they are placed and routed as new cells
 set eco_port_serial 0
-puts "eco: [pad_early_port_leaves $eco_port_early_ps 3 slow] delay buffers in front of early port leaves"
+if {$eco_mode eq "func"} {
+    puts "eco: [pad_early_port_leaves $eco_port_early_ps 3 slow] delay buffers in front of early port leaves"
+}
 # Slew: drivers of nets whose loads see more than the Liberty limit on extracted wires move up a
 # buffer size, for a few rounds. Buffering them anew is not possible here (see below).
 proc slew_violators {} {
@@ -222,6 +262,7 @@ proc next_drive {master} {
     }
     return $best
 }
+if {$eco_mode ne "func"} { set eco_slew_rounds 0 }
 for {set round 0} {$round < $eco_slew_rounds} {incr round} {
     set drivers {}
     foreach pin [slew_violators] {
@@ -261,9 +302,11 @@ puts "eco: [llength [slew_violators]] pins over the slew limit left"
 # Setup by sizes and flavours only: rebuffering a routed net failed here to rebuild its tree from
 # the global routes (RSZ-0074), and swapped pins lose their nets' extracted parasitics, so that
 # one round judged a path 44 ps better than its extraction afterwards.
-repair_timing -setup -setup_margin $setup_margin_ps -max_iterations $eco_setup_iterations \
-    -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -verbose
-repair_timing -hold -setup_margin $setup_margin_ps -hold_margin $eco_hold_margin_ps \
+if {$eco_mode eq "func"} {
+    repair_timing -setup -setup_margin $setup_margin_ps -max_iterations $eco_setup_iterations \
+        -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -verbose
+}
+repair_timing -hold -setup_margin $eco_hold_setup_margin_ps -hold_margin $eco_hold_margin_ps \
     -max_buffer_percent $eco_hold_buffer_pct -verbose
 
 # Only new and resized cells may move: the others are locked while the legalizer runs. The new
@@ -314,8 +357,8 @@ puts "eco: $changed nets to route again"
 # Nets that the detailed router left with violations are drawn again as well: the routed top kept
 # eight M6 shorts against the slices' obstructions at their edges (run r8).
 set marked 0
-if {[file exists $out/reports/5_2_route.drc.rpt]} {
-    set file [open $out/reports/5_2_route.drc.rpt]
+if {[file exists $out/reports/$eco_from.drc.rpt]} {
+    set file [open $out/reports/$eco_from.drc.rpt]
     set report [read $file]
     close $file
     foreach name [lsort -unique [regexp -all -inline {net:\S+} $report]] {
@@ -341,10 +384,10 @@ global_connect
 # A pin without an access point (DRT-1231) stops the router: its instance's nets lose their wires
 # and the router runs again, a few times at most. The pin is read from the stage's log.
 for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $out/reports/5_3_eco.drc.rpt -verbose 1} message]} break
+    if {![catch {detailed_route -output_drc $out/reports/$eco_stage_name.drc.rpt -verbose 1} message]} break
     set pin ""
-    if {[file exists $out/logs/5_3_eco.log]} {
-        set file [open $out/logs/5_3_eco.log]
+    if {[file exists $out/logs/$eco_stage_name.log]} {
+        set file [open $out/logs/$eco_stage_name.log]
         foreach line [split [read $file] \n] {
             regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin
         }
@@ -384,12 +427,12 @@ for {set attempt 1} {1} {incr attempt} {
 # Saved before extraction, which drops the router's patches: without them the database lost
 # thousands of minimum-area and enclosure patches.
 report_design_area
-save_stage 5_3_eco
+save_stage $eco_stage_name
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/5_3_eco.spef
+write_spef $out/$eco_stage_name.spef
 foreach corner $repair_corners {
-    read_spef -corner $corner $out/5_3_eco.spef
+    read_spef -corner $corner $out/$eco_stage_name.spef
 }
-report_timing_summary 5_3_eco
-report_clock_slew 5_3_eco
+report_timing_summary $eco_stage_name
+report_clock_slew $eco_stage_name
