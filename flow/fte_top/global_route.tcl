@@ -58,13 +58,14 @@ repair_timing -setup -setup_margin $setup_margin_ps -max_iterations $route_repai
 
 # Hold repair on the routing guides' parasitics took some 30 s for every ten buffers here, so it
 # is bounded more tightly than after the tree.
-# It is bounded by iterations too: on run r11 it took 2,218 endpoints from -12,761 ps of hold TNS
-# to -3,815 ps in its first 900 iterations and then stood at that TNS for over 130 iterations and
-# 15 minutes, the worst endpoint unchanged; what is left goes to the ECO stage.
-set route_hold_buffer_percent 2
-set route_hold_iterations 600
+# On run r11 it took 2,218 endpoints from -12,761 ps of hold TNS to -3,815 ps in its first 900
+# iterations and then stood at that TNS for over 15 minutes, the worst endpoint unchanged, twice
+# (-max_iterations does not bound the hold repair). It is bounded at 1% of the instances, which
+# it reached after about 400 iterations there; what is left goes to the ECO stage, which repairs
+# on extracted parasitics.
+set route_hold_buffer_percent 1
 if {[catch {repair_timing -hold -setup_margin $setup_margin_ps -hold_margin $hold_margin_ps \
-        -max_buffer_percent $route_hold_buffer_percent -max_iterations $route_hold_iterations -verbose} message]} {
+        -max_buffer_percent $route_hold_buffer_percent -verbose} message]} {
     puts "grt: hold repair stopped: $message"
 }
 
