@@ -51,14 +51,14 @@ set eco_stage_name 5_[expr {$eco_round + 2}]_eco
 
 # Modes
 #
-# A round repairs the function mode's setup, hold and slews, or with FLOW_ECO_MODE=shift the shift
-# mode's hold alone. In shift mode both clock domains take clk_scan, and the register port's
+# A round repairs the function mode's setup, hold and slews, with FLOW_ECO_MODE=shift the shift
+# mode's hold alone, and with FLOW_ECO_MODE=slew the function mode's slews alone. In shift mode both clock domains take clk_scan, and the register port's
 # registers reach the core's access registers within one cycle of it: on run r11 before its ECO
 # those paths missed hold by up to 72.5 ps at SS (50 endpoints) in shift mode only, since in
 # function mode they cross between clk_cfg and clk, with no hold check. The shift round keeps the
 # shift SDC's case analysis and leaves setup, slews and the clock alone.
 set eco_mode [expr {[info exists ::env(FLOW_ECO_MODE)] ? $::env(FLOW_ECO_MODE) : "func"}]
-if {$eco_mode eq "func"} {
+if {$eco_mode in {func slew}} {
     open_stage $eco_from.odb $repair_corners
 } else {
     read_db $out/$eco_from.odb
@@ -73,7 +73,7 @@ set block [ord::get_db_block]
 foreach corner $repair_corners {
     read_spef -corner $corner $eco_spef
 }
-if {$eco_mode eq "func"} { free_ports $repair_free_ports }
+if {$eco_mode in {func slew}} { free_ports $repair_free_ports }
 report_timing_summary ${eco_stage_name}_unrepaired
 
 # Port registers' clock
@@ -262,15 +262,42 @@ proc next_drive {master} {
     }
     return $best
 }
-if {$eco_mode ne "func"} { set eco_slew_rounds 0 }
+#
+# A port among the violators stands for the net that it ends (r11: cfg_ack, 343 ps, driven by a
+# BUFx2 in the spine 233 um from its north pin). A load on a net that an input port drives cannot
+# get a stronger driver: its cell moves under the port, in its own row, which shortens the wire by
+# the distance along the edge (r11: cfg_wdata[1]'s input buffer, 93 um along the north edge from
+# its pin, 326 ps); the moved cells are placed and routed again like new ones.
+set eco_moved {}
+if {$eco_mode ni {func slew}} { set eco_slew_rounds 0 }
 for {set round 0} {$round < $eco_slew_rounds} {incr round} {
     set drivers {}
     foreach pin [slew_violators] {
         set found [get_pins -quiet $pin]
-        if {![llength $found]} continue
-        foreach net [get_nets -quiet -of_objects $found] {
+        if {![llength $found]} {
+            # a port: the net of its name, as the netlist connects ports
+            if {![llength [get_ports -quiet $pin]]} continue
+            set nets [get_nets -quiet $pin]
+        } else {
+            set nets [get_nets -quiet -of_objects $found]
+        }
+        foreach net $nets {
             foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
                 dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+            }
+            set db_net [$block findNet [get_full_name $net]]
+            if {$db_net eq "NULL"} continue
+            foreach bterm [$db_net getBTerms] {
+                if {[$bterm getIoType] ne "INPUT" || [llength [get_pins -quiet $pin]] == 0} continue
+                set inst [$block findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]]
+                if {[lsearch -exact $eco_moved [$inst getName]] >= 0} continue
+                lassign [pin_center $bterm] port_x -
+                set core [$block getCoreArea]
+                set x [expr {max([$core xMin], min([$core xMax] - [[$inst getMaster] getWidth], $port_x))}]
+                lassign [$inst getLocation] old_x old_y
+                $inst setLocation $x $old_y
+                lappend eco_moved [$inst getName]
+                puts "eco: [$inst getName] moved from x [expr {$old_x / 1000.0}] to [expr {$x / 1000.0}] um, under [$bterm getName]"
             }
         }
     }
@@ -306,8 +333,10 @@ if {$eco_mode eq "func"} {
     repair_timing -setup -setup_margin $setup_margin_ps -max_iterations $eco_setup_iterations \
         -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -verbose
 }
-repair_timing -hold -setup_margin $eco_hold_setup_margin_ps -hold_margin $eco_hold_margin_ps \
-    -max_buffer_percent $eco_hold_buffer_pct -verbose
+if {$eco_mode ne "slew"} {
+    repair_timing -hold -setup_margin $eco_hold_setup_margin_ps -hold_margin $eco_hold_margin_ps \
+        -max_buffer_percent $eco_hold_buffer_pct -verbose
+}
 
 # Only new and resized cells may move: the others are locked while the legalizer runs. The new
 # and resized cells keep a site clear on either side, so that they do not abut a routed cell's
@@ -317,7 +346,7 @@ set moving {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-            && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            && [dict get $masters $name] eq [[$inst getMaster] getName] && [lsearch -exact $eco_moved $name] < 0} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     } elseif {![[$inst getMaster] isBlock]} {
@@ -351,6 +380,14 @@ foreach net [$block getNets] {
         odb::dbWire_destroy $wire
     }
     incr changed
+}
+foreach name $eco_moved {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr changed
+    }
 }
 puts "eco: $changed nets to route again"
 
