@@ -135,7 +135,7 @@ $(top_out)/stamps/eco2.hash: $(top_out)/5_3_eco.odb
 $(top_out)/5_4_eco.odb: $(top_out)/stamps/eco2.hash
 	$(call flow_stage,5_4_eco,FLOW_ECO_ROUND=2 FLOW_ECO_MODE=shift $(top_openroad) flow/fte_top/eco.tcl)
 
-# third ECO round, the function mode's slews alone, on the second round's database
+# third ECO round, the function mode's slews and setup by sizes alone, on the second round's database
 $(top_out)/stamps/eco3.hash: $(top_out)/5_4_eco.odb
 $(top_out)/5_5_eco.odb: $(top_out)/stamps/eco3.hash
 	$(call flow_stage,5_5_eco,FLOW_ECO_ROUND=3 FLOW_ECO_MODE=slew $(top_openroad) flow/fte_top/eco.tcl)

@@ -52,7 +52,10 @@ set eco_stage_name 5_[expr {$eco_round + 2}]_eco
 # Modes
 #
 # A round repairs the function mode's setup, hold and slews, with FLOW_ECO_MODE=shift the shift
-# mode's hold alone, and with FLOW_ECO_MODE=slew the function mode's slews alone. In shift mode both clock domains take clk_scan, and the register port's
+# mode's hold alone, and with FLOW_ECO_MODE=slew the function mode's slews and setup, by sizes
+# only, without hold buffers. The shift round's hold buffers can cost function-mode setup, since
+# the shift mode's clock reaches the registers through the other input of the clock multiplexers:
+# on run r11 its 8 buffers left the icmp_ready paths 5.7 ps short at SS in function mode. In shift mode both clock domains take clk_scan, and the register port's
 # registers reach the core's access registers within one cycle of it: on run r11 before its ECO
 # those paths missed hold by up to 72.5 ps at SS (50 endpoints) in shift mode only, since in
 # function mode they cross between clk_cfg and clk, with no hold check. The shift round keeps the
@@ -329,7 +332,7 @@ puts "eco: [llength [slew_violators]] pins over the slew limit left"
 # Setup by sizes and flavours only: rebuffering a routed net failed here to rebuild its tree from
 # the global routes (RSZ-0074), and swapped pins lose their nets' extracted parasitics, so that
 # one round judged a path 44 ps better than its extraction afterwards.
-if {$eco_mode eq "func"} {
+if {$eco_mode in {func slew}} {
     repair_timing -setup -setup_margin $setup_margin_ps -max_iterations $eco_setup_iterations \
         -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -verbose
 }
