@@ -29,4 +29,6 @@ top-routed r7, AND-OR ready select    fa21b1c, RTL 25091e1   clock tree     8.2 
 top-routed r8, late gates, far sinks  c29783e, r7's place    final, GDS     7.8     0        -32.4  0         8    156,014
 top-routed r9, through make           4aec890, RTL 25091e1   global route   10.1    0        -35.9  0         --   --
 top-routed r10, both domains level    41dc0a6, r8's place    final, GDS     8.5     0        -35.4  0         10   155,993
+top-grid r11, grid, strips, ECO        bb1efed, RTL 25091e1   final, GDS     -5.7    -20      1.5    0         0    156,043
+top-grid r11b, third round again       19906fe, r11 round 2   final, GDS     13.2    0        1.5    0         0    156,043
 ====================================  =====================  =============  ======  =======  =====  ========  ===  ==========

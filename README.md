@@ -24,12 +24,17 @@ passed, 5 not applicable) on the slice built from the RTL of commit `c687032` wi
 commit `f76bccc`, with the sign-off configuration of commit `a7c7df0`. Run again on the same build
 with the configuration of commit `41dc0a6`, whose bench reads the top's changed output queue, it
 gives SIGNOFF PASS (28 passed, 6 not applicable, its figures unchanged in `runs/signoff.csv`). `fte_top` is not signed
-off. It is routed to GDS with the signed-off slice's views (runs r8 and r10 of "Top routed with
-the signed-off slice's views", `runs/2026-12-26-top-routed.rst`, RTL of commit `25091e1`; r10 with
-the tree and route stages of commit `41dc0a6`): global route with no overflow, detailed route with
-8 and 10 M6 shorts against the slices' edges, setup met in every mode and corner, and the sign-off
-command failing on hold, electrical, clocks, routing, drc and IR drop. The figures for the top
-below name their run; the open items stand in `signoff/pending`.
+off. Its latest layout is run r11b of "Top with the merged GDS, the denser grid and the edge
+strips" (`runs/2026-12-26-top-grid.rst`): RTL of commit `25091e1`, the flow of commit `19906fe`,
+stages called directly in a folder of the run's own and the results copied into `build/fte_top`.
+The whole `signoff run signoff/fte_top.toml --record -j 10` on it (at commit `19906fe`) ends
+SIGNOFF FAIL with 23 groups passed. Slack is open: one output is 12.7 ps short of its budget at SS,
+and shift-mode hold misses by up to 83.6 ps on the register port's paths into the core's access
+registers. Electrical, clocks, drc, ir, routing and record failed only on their rows in
+`signoff/pending`, which named misses that are gone; those rows are taken out with this record,
+which leaves slack as the one open group (the run was not repeated). The run wrote the top's
+first figures to `runs/signoff.csv`. The figures for the top below name their run;
+the open items stand in `signoff/pending`.
 
 The RTL was frozen at commit `c687032`. Three changes came after it, each from a report: the top's
 scan chains now run through the slices in the RTL (commit `3f2c203`; sign-off's equiv and rtl
@@ -45,24 +50,24 @@ they name.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice, sign-off | 909 ps | setup +10.6 ps at SS, hold +10.4 ps at FF, every mode | runs/2026-12-25-slice-signoff.rst |
-| Core clock, top, sign-off | 909 ps | routed top (r10): setup met in every mode and corner; hold -35.4 ps at FF in function mode (68 endpoints, the stations' registers into the slices) and -22.9 ps at SS in shift mode (14 endpoints; -210.9 ps at 51 in r8) | runs/2026-12-26-top-routed.rst |
+| Core clock, top, sign-off | 909 ps | routed top (r11b): function mode met at every corner but one output (`icmp_carried[64]` to `icmp_data[85]`, 12.7 ps short of its budget at SS); hold met at every corner in function mode; in shift mode setup met, hold -83.6 ps at SS (39 endpoints), -65.4 ps at TT (41) and -61.1 ps at FF (45), all from the register port's registers into the core's access registers | runs/2026-12-26-top-grid.rst |
 | Descriptors at the top | 1000 per 1000 cycles | 1000 (`bench_top_desc_permille`) | slice sign-off run, bench |
 | Inserts in one slice | 500 per 1000 cycles | 500 (`bench_slice_insert_permille`) | same |
 | Inserts when each creates and evicts | reported | 151 | same |
 | Insert latency, any slice | at most 12 cycles | 11 in every slice, in RTL and in the slice's synthesized and routed netlists | same, bench and gatesim |
 | Slice cells | planned 25,000 (limit 50,000) | 37,074 at synthesis, 41,944 in the routed block (fill and taps aside) | runs/2026-12-25-slice-signoff.rst |
-| Top cells | planned 15,000 (limit 30,000) | 26,847 at synthesis (RTL `25091e1`), 39,582 in the routed block (fill and taps aside, r10) | runs/2026-12-26-top-routed.rst, `make check-final` |
+| Top cells | planned 15,000 (limit 30,000) | 26,847 at synthesis (RTL `25091e1`), 40,327 in the routed block (fill and taps aside, r11) | runs/2026-12-26-top-grid.rst, `make check-final` |
 | Slice outline | 1.5:1 at 54% | 167.67 x 111.78 um (1.5:1), 54% at the floorplan, 58.3% routed | runs/2026-12-25-slice-signoff.rst |
 | Top outline | 2:1 | 708.912 x 354.510 um (2:1) with the signed-off slice views | runs/2026-12-26-top-tree.rst |
 | Mutants, slice | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | slice sign-off run |
 | Mutants, top | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `signoff run --only mutants`, fte_top, commit `25091e1` |
 | Coverage | as the command judges | slice lines 99.6%, branches 98.9%; top lines 99.7%, branches 99.0% | same runs |
-| SLVT share | at most 25% a level | slice 2.9% (1,236 of 41,944 cells); top 0.0% (0 of 39,582 cells, r10) | `make check-final` |
-| Static IR drop | 1.0% slice, 2.0% top | slice passes its 1.0% (estimate: SRAM power as specified, typical-only views); top 4.05% on VDD and 3.82% on VSS (r8, estimate), worst in slice 4 | sign-off runs |
-| Clock-pin slew at TT | 60 ps (ASAP7) | slice passes; top passes (r8; 44.9 ps worst over the corners in the flow's own report) | sign-off runs |
-| DRC, LVS | clean | slice clean; top: LVS passes (r8, metal traced to the cells' pins); the router left 10 M6 shorts against the slices' edges (r10); sign-off drc stopped after 12 of 512 windows with 9,449 markers (r8) | sign-off runs |
-| Scan chains | every chain flushes | slice: 4 chains of 1,243 to 1,244 flops pass on the routed netlist; top: 8 chains of 5,926 to 5,927 flops, each through one slice's four chains in RTL order, pass on the routed top (r8) with the signed-off slice netlist | `make scan-flush` |
-| Flat timing and port budgets | met in all eight contexts | not met: on the first routed top, setup -563 ps and hold -153 ps flat; the late-side budgets hold except the west feedthrough of slice 2 (4.8 ps over) and one scan input (7.4 ps); the early side misses by up to 67 ps with the top's tree | doc/bus_plan.rst, `make flat-timing` |
+| SLVT share | at most 25% a level | slice 2.9% (1,236 of 41,944 cells); top 0.0% (0 of 40,327 cells, r11) | `make check-final` |
+| Static IR drop | 1.0% slice, 2.0% top | slice passes its 1.0% (estimate: SRAM power as specified, typical-only views); top 1.48% on VDD and 1.36% on VSS (r11b, estimate), worst at the slices' centre columns | sign-off runs, runs/2026-12-26-top-grid.rst |
+| Clock-pin slew at TT | 60 ps (ASAP7) | slice passes; top passes (r11b, sign-off's clocks; 35.9 ps worst in the flow's own report) | sign-off runs |
+| DRC, LVS | clean | slice clean; top: drc and LVS pass (r11b; drc on 512 of 2,556 windows, markers of stock rules not judged), the router and sign-off's routing check left no violation (r11, r11b) | sign-off runs |
+| Scan chains | every chain flushes | slice: 4 chains of 1,243 to 1,244 flops pass on the routed netlist; top: 8 chains, each through one slice's four chains in RTL order, pass on the routed top (r11b) with the signed-off slice netlist | `make scan-flush` |
+| Flat timing and port budgets | met in all eight contexts | not met on r11b: setup -67.3 ps (function mode, SS, out of slice 6's east feedthrough), hold -50.8 ps (FF, the stations into the slices), 70 budget and 18 crossing items over; hold inside each slice 10.3 ps flat, as alone | runs/2026-12-26-top-grid.rst, `make flat-timing` |
 
 The SRAMs have typical-only Liberty, so every figure that rests on them (paths to and from the
 SRAMs, power, IR drop) is an estimate.
@@ -76,32 +81,42 @@ SRAMs, power, IR drop) is an estimate.
   both levels without exclusions, and both mutation draws meet their bars.
 - `fte_slice` signed off (above), with its GDS, views (one corner a session), netlist and
   parasitics from `make gds views BLOCK=fte_slice`.
-- `fte_top` routed to GDS with the signed-off slice's views (run r8): global route with no overflow
-  (the router had seen no M7 capacity over the slices, `flow/fte_top/route_layers.tcl`), setup met
-  in every mode and corner, and size, structure, equiv, rtl, gatesim, crossings, grid, macros,
-  lvs, placement, power, corners, parasitics, sdc, exceptions and constrained pass on it. Scan
-  flush passes on its routed netlist.
+- `fte_top` routed to GDS with the signed-off slice's views (run r11b): global route with no
+  overflow (the router had seen no M7 capacity over the slices, `flow/fte_top/route_layers.tcl`),
+  detailed route and three ECO rounds with no router violation (M7 strips beside the slices'
+  west and east edges ended the M6 shorts of r8 and r10), and the whole sign-off run passes
+  lock, size, structure, design, bench, equiv, rtl, coverage, gatesim, crossings, mutants,
+  placement, lvs, grid, macros, parasitics, corners, exceptions, constrained, sdc and power, and
+  the checks of electrical, clocks (port skew and clock-pin slew), drc and ir. Scan flush passes on
+  its routed netlist.
+- Top drc: the markers of the stopped run on r8 were in rules that stock blocks break too; the
+  top's GDS now merges the slice's layout without doubling the shared cells
+  (`flow/lib/merge_gds.py`, tested in `make ci` by `tests/cases/merge_gds`), and drc passes on
+  r10 and r11b.
+- Top static drop: 1.48% on VDD and 1.36% on VSS against 2.0% (r11b, estimate), with M7 and M8
+  straps every 5.4 um and M9 every 10.8 um (`flow/fte_top/grid_study.tcl`).
 - The project's own checks of what sign-off does not measure: scan flush (`make scan-flush`,
   failing on `make scan-flush-case`), SLVT share, utilization and the tree's insertion and spread
   (`make check-final`, failing on `make check-final-case`), flat timing with the port budgets in
   all eight contexts (`make flat-timing`, failing on `make flat-timing-case`).
 
 ### Open
-- `fte_top` is not signed off. On the routed top the sign-off command fails on (r10 unless named):
-  - slack: hold -35.4 ps at FF in function mode (68 endpoints, the stations' tick, dispatch and
-    settings registers into the slices) and -22.9 ps at SS in shift mode (14 endpoints); setup is
-    met everywhere. The ECO stage that would repair them (`make top-eco`) had not finished its
-    detailed route when the session ended (run on r8);
-  - electrical: 4 pins over the 320 ps slew limit at SS (worst 416 ps; r8 had 83 on the
-    `test_mode` nets before the route stage freed it for the repair);
-  - clocks (r8): 27 of 349 port registers more than 45.5 ps from the mean at SS (worst 51.5 ps);
-  - routing: 10 M6 shorts of signal nets against the west-column slices' edges;
-  - drc (r8): the deck was stopped after 12 of its 512 windows with 9,449 markers, mostly via
-    width rules (V2 to V7, AUX.2), LIG.S.4-5 and M4.S.5; at that rate the whole die would take
-    some 13 hours on 2 cores; the cause is not yet looked at;
-  - ir (r8): static drop 4.05% on VDD and 3.82% on VSS against 2.0% (estimate), worst inside
-    slices 4 and 3; the top's grid has not been changed since.
-- Flat timing and the port budgets in all eight contexts rest on the first routed top.
+- `fte_top` is not signed off. On r11b the whole sign-off run (commit `19906fe`) fails on:
+  - slack: one output (`icmp_carried[64]` to `icmp_data[85]`) 12.7 ps short of its budget at SS
+    in function mode; shift-mode hold -83.6 ps at SS (39 endpoints), -65.4 ps at TT (41) and
+    -61.1 ps at FF (45), all from the register port's registers into the core's access
+    registers behind their clock gates. The flow's shift-mode ECO round read +7.4 ps there; the
+    likely cause, not yet checked, is that OpenSTA in the flow passes no edge through a clock
+    gate whose test enable is held at 1, where sign-off times the registers behind it;
+  - electrical, clocks, drc, ir, routing and record pass their checks on r11b; their groups failed
+    in this run only on their `signoff/pending` rows, which are taken out with this record.
+- Flat timing and the port budgets (r11b): setup -67.3 ps and hold -50.8 ps flat, 70 budget and 18
+  crossing items over, where the sign-off command, timing the slices by their views, reads the
+  same top within its slack figures above. The views and the flat model disagree by some 50 ps at
+  the slices' boundary; not yet looked into.
+- The top's layout came from stages called by hand (r11 and r11b); `make signoff` from a clean
+  checkout has not been run with this flow, and the cached slice folder's stamps are older than
+  the shared flow files, so a clean run would also rebuild the slice with the current flow.
 - Found by the bench's probes and not yet settled: under sustained quota evictions into one slice, a
   fragment up to seven descriptors behind the create that evicts its train still joined that train
   (the bench allows four; the interface page says only "a few cycles"), and one faster variant of
