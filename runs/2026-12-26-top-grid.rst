@@ -215,7 +215,10 @@ The static drop was 1.48% on VDD and 1.36% on VSS (``ir/VDD.log``, ``ir/VSS.log`
 study gave. The rows of ``signoff/pending`` under which nothing failed are taken out with this
 record; slack stays open. The shift-mode hold paths all pass through the register port's and the
 access registers' clock gates (``u_cfg_port.u_hold_gate.u_icg_clone2``,
-``u_registers.u_access_gate.u_icg_clone2``), where the ECO's shift round had read +7.4 ps; the
-likely cause, not yet checked, is that OpenSTA in the flow passes no edge through a clock gate whose
-test enable is held at 1. The one output is ``icmp_carried[64]`` to ``icmp_data[85]``, whose budget
+``u_registers.u_access_gate.u_icg_clone2``), where the ECO's shift round had read +7.4 ps. In an
+OpenROAD session on r11b with the shift SDC, its parasitics and the slow views,
+``report_checks -path_delay min -to u_registers.access_wdata[4]/D`` finds no path, also with
+``-unconstrained``, and none passes ``u_cfg_port.u_hold_gate.u_icg_clone2/GCLK``: no clock edge
+passes a clock gate whose test enable the shift SDC's case analysis holds at 1, so the round could
+not see these registers, which sign-off times. The one output is ``icmp_carried[64]`` to ``icmp_data[85]``, whose budget
 the flow's third round read as met.

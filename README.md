@@ -105,9 +105,10 @@ SRAMs, power, IR drop) is an estimate.
   - slack: one output (`icmp_carried[64]` to `icmp_data[85]`) 12.7 ps short of its budget at SS
     in function mode; shift-mode hold -83.6 ps at SS (39 endpoints), -65.4 ps at TT (41) and
     -61.1 ps at FF (45), all from the register port's registers into the core's access
-    registers behind their clock gates. The flow's shift-mode ECO round read +7.4 ps there; the
-    likely cause, not yet checked, is that OpenSTA in the flow passes no edge through a clock
-    gate whose test enable is held at 1, where sign-off times the registers behind it;
+    registers behind their clock gates. The flow's shift-mode ECO round read +7.4 ps there: in an
+    OpenROAD session with the shift SDC no path reaches those registers, not even unconstrained,
+    since no clock edge passes the clock gates whose test enable the case analysis holds at 1
+    (checked on r11b); sign-off times them;
   - electrical, clocks, drc, ir, routing and record pass their checks on r11b; their groups failed
     in this run only on their `signoff/pending` rows, which are taken out with this record.
 - Flat timing and the port budgets (r11b): setup -67.3 ps and hold -50.8 ps flat, 70 budget and 18
