@@ -28,6 +28,9 @@ write_verilog $out/6_final.v
 # The kit has one set of extraction rules, read at each corner.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/6_final.spef
+# This session read its SDC before the parasitics, so its port budgets count from a reference
+# register chosen on the earlier stage's wires; the top's figures of record come from
+# flow/report.tcl, which reads the SPEF first.
 foreach corner $repair_corners {
     read_spef -corner $corner $out/6_final.spef
 }

@@ -39,7 +39,8 @@ gds_inputs = $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def flow/lib/def_short_
 
 # views of a hardened block, from its routed database once there is one
 views_source = $(or $(wildcard $(FLOW_OUT)/6_final.odb),$(FLOW_OUT)/3_place.odb)
-views_inputs = $(views_source) flow/$(BLOCK)/abstract.tcl constraints/$(BLOCK).func.sdc $(flow_common)
+views_parasitics = $(if $(wildcard $(FLOW_OUT)/6_final.odb),$(FLOW_OUT)/6_final.spef)
+views_inputs = $(views_source) $(views_parasitics) flow/$(BLOCK)/abstract.tcl constraints/$(BLOCK).func.sdc $(flow_common)
 view_corners = slow typical fast
 
 # platform files for the GDS, as the Tcl setup names them

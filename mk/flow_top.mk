@@ -45,10 +45,11 @@ top_detail_route_inputs = $(top_out)/5_1_grt.odb flow/detail_route.tcl $(top_com
 top_eco_inputs = $(top_out)/5_2_route.odb flow/extract.tcl flow/fte_top/eco.tcl flow/fte_top/route_layers.tcl \
 	flow/fte_top/clock.tcl flow/fte_top/clock_procs.tcl constraints/fte_top.func.sdc $(top_common)
 top_eco2_inputs = $(top_out)/5_3_eco.odb flow/fte_top/eco.tcl flow/fte_top/route_layers.tcl \
-	flow/fte_top/clock.tcl flow/fte_top/clock_procs.tcl constraints/fte_top.func.sdc $(top_common)
+	flow/fte_top/clock.tcl flow/fte_top/clock_procs.tcl constraints/fte_top.func.sdc constraints/fte_top.shift.sdc $(top_common)
 top_eco3_inputs = $(top_out)/5_4_eco.odb flow/fte_top/eco.tcl flow/fte_top/route_layers.tcl \
 	flow/fte_top/clock.tcl flow/fte_top/clock_procs.tcl constraints/fte_top.func.sdc $(top_common)
-top_final_inputs = $(top_out)/5_5_eco.odb flow/fte_top/final.tcl flow/final.tcl constraints/fte_top.func.sdc $(top_common)
+top_final_inputs = $(top_out)/5_5_eco.odb flow/fte_top/final.tcl flow/final.tcl flow/report.tcl constraints/fte_top.func.sdc \
+	constraints/fte_top.shift.sdc $(top_common)
 top_gds_inputs = $(top_out)/6_final.odb $(top_out)/6_final.def $(SLICE_GDS) flow/lib/merge_gds.py $(top_common)
 top_provisional_inputs = rtl/fte_pkg.sv rtl/fte_slice.sv flow/fte_top/provisional.tcl flow/lib/platform.tcl flow/lib/floorplan.tcl
 
@@ -142,7 +143,9 @@ $(top_out)/5_5_eco.odb: $(top_out)/stamps/eco3.hash
 
 $(top_out)/stamps/final.hash: $(top_out)/5_5_eco.odb
 $(top_out)/6_final.odb: $(top_out)/stamps/final.hash
-	$(call flow_stage,6_final,$(top_openroad) flow/fte_top/final.tcl)
+	$(call flow_stage,6_final,$(top_openroad) flow/fte_top/final.tcl \
+		&& $(flow_env) FLOW_REPORT_STAGE=6_final FLOW_REPORT_MODE=func $(top_openroad) flow/report.tcl \
+		&& $(flow_env) FLOW_REPORT_STAGE=6_final FLOW_REPORT_MODE=shift $(top_openroad) flow/report.tcl)
 $(top_out)/6_final.def: $(top_out)/6_final.odb
 
 # The slice's layout is merged in by flow/lib/merge_gds.py. klayout finds the LEFs from the DEF's folder, so the

@@ -14,6 +14,16 @@ if {$routed} {
 }
 read_timing_views $corner
 
+# The routed slice's parasitics are the final stage's extraction (6_final.spef), read before the
+# SDC, as sign-off reads them. extract_parasitics alone does not annotate the timer: the views
+# written after it until run r12 held no wire parasitics, and the fast view gave the slice's clock
+# tree 84 to 115 ps where the extracted slice reads 112 to 170 ps, and the hold arc at icmp_credit
+# 78.7 ps where the extracted slice needs 144.5 ps. Flat timing of the top found those paths 50.8 ps
+# short, while the top's timing on the views met them.
+if {$routed} {
+    read_spef $out/6_final.spef
+}
+
 # write_timing_model would count the clock port's driving cell into every arc, so the views are
 # written from a copy of the SDC without driving cells.
 set file [open $sdc(func)]
@@ -28,7 +38,6 @@ read_sdc $view_sdc
 source $platform_dir/setRC.tcl
 if {$routed} {
     set_propagated_clock [all_clocks]
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 } else {
     estimate_parasitics -placement
 }

@@ -53,30 +53,32 @@ set eco_stage_name 5_[expr {$eco_round + 2}]_eco
 #
 # A round repairs the function mode's setup, hold and slews, with FLOW_ECO_MODE=shift the shift
 # mode's hold alone, and with FLOW_ECO_MODE=slew the function mode's slews and setup, by sizes
-# only, without hold buffers. The shift round's hold buffers can cost function-mode setup, since
-# the shift mode's clock reaches the registers through the other input of the clock multiplexers:
-# on run r11 its 8 buffers left the icmp_ready paths 5.7 ps short at SS in function mode. In shift mode both clock domains take clk_scan, and the register port's
-# registers reach the core's access registers within one cycle of it: on run r11 before its ECO
-# those paths missed hold by up to 72.5 ps at SS (50 endpoints) in shift mode only, since in
-# function mode they cross between clk_cfg and clk, with no hold check. The shift round keeps the
-# shift SDC's case analysis and leaves setup, slews and the clock alone.
-set eco_mode [expr {[info exists ::env(FLOW_ECO_MODE)] ? $::env(FLOW_ECO_MODE) : "func"}]
-if {$eco_mode in {func slew}} {
-    open_stage $eco_from.odb $repair_corners
+# only, without hold buffers. Without FLOW_ECO_MODE the rounds take the modes of eco_round_modes
+# in turn. The shift round's hold buffers can cost function-mode setup, since the shift mode's
+# clock reaches the registers through the other input of the clock multiplexers: on run r11 its 8
+# buffers left the icmp_ready paths 5.7 ps short at SS in function mode, hence the slew round
+# after it. In shift mode both clock domains take clk_scan, and the register port's registers
+# reach the core's access registers within one cycle of it: on run r11 before its ECO those paths
+# missed hold by up to 72.5 ps at SS (50 endpoints) in shift mode only, since in function mode
+# they cross between clk_cfg and clk, with no hold check. The shift round leaves setup, slews and
+# the clock alone.
+#
+# Every round sets scan_en free (repair_free_ports). OpenSTA passes no rising edge through an ICG
+# whose test enable is held at 1, so with the shift SDC's case analysis the registers behind the
+# clock gates were left untimed in the flow while sign-off times them: on run r11b the shift round
+# read +7.4 ps, and sign-off -83.6 ps at SS on u_registers.access_wdata[4]. With scan_en free the
+# same session reads -83.6 ps there, 45 endpoints in all, the shift paths and the captures at
+# clk_scan together.
+set eco_round_modes {func shift slew}
+if {[info exists ::env(FLOW_ECO_MODE)]} {
+    set eco_mode $::env(FLOW_ECO_MODE)
 } else {
-    read_db $out/$eco_from.odb
-    read_corner_views $repair_corners
-    read_sdc $sdc($eco_mode)
-    source $platform_dir/setRC.tcl
-    set_dont_use $dont_use_cells
-    set_propagated_clock [all_clocks]
+    set eco_mode [lindex $eco_round_modes [expr {($eco_round - 1) % [llength $eco_round_modes]}]]
 }
+set sdc_mode [expr {$eco_mode eq "shift" ? "shift" : "func"}]
+open_stage $eco_from.odb $repair_corners $eco_spef $sdc_mode
 set block [ord::get_db_block]
-
-foreach corner $repair_corners {
-    read_spef -corner $corner $eco_spef
-}
-if {$eco_mode in {func slew}} { free_ports $repair_free_ports }
+free_ports $repair_free_ports
 report_timing_summary ${eco_stage_name}_unrepaired
 
 # Port registers' clock

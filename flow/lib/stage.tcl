@@ -35,10 +35,16 @@ proc read_corner_views {corners} {
     }
 }
 
-# The stage's database with the function-mode constraints, at the slow corner unless more are
-# named. Once the tree is built (::clock_tree_built), the clocks are propagated and the SDC's port
-# budgets count from the registers' mean arrival.
-proc open_stage {odb {corners slow}} {
+# The stage's database with the function-mode constraints (or another mode's), at the slow corner
+# unless more are named. Once the tree is built (::clock_tree_built), the clocks are propagated and
+# the SDC's port budgets count from the registers' mean arrival.
+#
+# The SDC picks its reference register for the budgets (at_mean_arrival) from the arrivals of the
+# session as it reads the SDC, and keeps it. A SPEF named here is therefore read before the SDC,
+# as sign-off reads it. On run r11b the SDC read before the parasitics took a register 684 ps
+# down the tree for the mean, where the extracted mean lies at 660 ps, and the flow read
+# icmp_carried[64] to icmp_data[85] at +11.1 ps where sign-off read -12.7 ps.
+proc open_stage {odb {corners slow} {spef ""} {mode func}} {
     global out sdc platform_dir dont_use_cells
     read_db $out/$odb
     if {[llength $corners] > 1} {
@@ -46,7 +52,16 @@ proc open_stage {odb {corners slow}} {
     } else {
         read_timing_views $corners
     }
-    read_sdc $sdc(func)
+    if {$spef ne ""} {
+        if {[llength $corners] > 1} {
+            foreach corner $corners {
+                read_spef -corner $corner $spef
+            }
+        } else {
+            read_spef $spef
+        }
+    }
+    read_sdc $sdc($mode)
     source $platform_dir/setRC.tcl
     set_dont_use $dont_use_cells
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -130,3 +145,4 @@ proc report_clock_slew {name} {
     close $channel
     puts [format "clock slew $name: %.1f ps at %s" $worst $where]
 }
+
