@@ -187,6 +187,12 @@ suppress_msg 1010
 set ::clock_tree_built 1
 read_sdc constraints/fte_top.$mode.sdc
 set_propagated_clock [all_clocks]
+# OpenSTA passes no edge through an ICG whose test enable is held at 1, so in shift mode the
+# registers behind the clock gates would stay untimed; scan_en is set free there, which adds the
+# captures at clk_scan to the shift paths (as the top's ECO rounds and flow/report.tcl do).
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+}
 puts "flat: constraints read at [elapsed] s"
 
 # The slice's SDC gives its SRAMs twice the derate, since they have a typical view only. The top's

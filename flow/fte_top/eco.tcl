@@ -79,6 +79,7 @@ set sdc_mode [expr {$eco_mode eq "shift" ? "shift" : "func"}]
 open_stage $eco_from.odb $repair_corners $eco_spef $sdc_mode
 set block [ord::get_db_block]
 free_ports $repair_free_ports
+set_timing_derate -early $slice_view_early_derate -cell_delay [get_cells -filter "ref_name == fte_slice" *]
 report_timing_summary ${eco_stage_name}_unrepaired
 
 # Port registers' clock

@@ -51,6 +51,13 @@ set repair_corners [expr {[file exists $slice_views/fte_slice_fast.lib] ? {slow 
 set setup_margin_ps 10
 set hold_margin_ps 15
 set repair_free_ports {scan_en}
+# The slice's views give its clock-to-output arcs one table for the early and the late side, which
+# flat timing finds later than the slice's own cells on the early side: on run r13 the fast view
+# gave u_slice_2/icmp_data[16] 199.7 ps from the clock pin (derated 0.95 by the SDC) where the
+# slice's cells give 189.0 ps flat, and the top read the hold at the return station 10.1 ps met where
+# flat timing reads 1.0 ps short. The ECO's repair times the slices' arcs with this early derate in
+# place of the SDC's 0.95 (5% more, about 10 ps on those arcs), and sign-off keeps the SDC's.
+set slice_view_early_derate 0.90
 
 # Global route reserves more of the lower layers, which the cell pins and rails of the spine crowd.
 # Over the slices only M7 is free, and the slices' own obstructions already take M1 to M6 there.
