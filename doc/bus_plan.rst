@@ -64,12 +64,13 @@ Buses and stations
 Segment slack
 -------------
 
-The figures come from ``make flat-timing`` on the first routed top (run *Top through clock tree,
-routing and GDS*, which still carries the earlier slice views and outline) with the signed-off
-slice's netlist and parasitics in all eight slices. They are the worst path that crosses each
-slice's boundary, in either direction, at the slow corner for setup and the fast corner for hold.
+The figures come from ``make flat-timing`` on run r13b of *Top closed on slice views with their
+parasitics* (``FLAT_OUT=build/flat_r13b``), with the signed-off slice's netlist and parasitics in
+all eight slices. They are the worst path that crosses each slice's boundary, in either direction,
+at the slow corner for setup and the fast corner for hold. A path that leaves a slice and enters it
+again (the scan chains, stitched through the top) counts on both sides.
 
-.. list-table:: Worst flat-timing slack across each slice's boundary, function mode (ps)
+.. list-table:: Worst flat-timing slack across each slice's boundary, function mode, run r13b (ps)
    :header-rows: 1
 
    * - Slice
@@ -78,56 +79,53 @@ slice's boundary, in either direction, at the slow corner for setup and the fast
      - into the slice, hold at FF
      - out of the slice, hold at FF
    * - 0
-     - 336.9
-     - 123.6
-     - 12.7
-     - 59.5
+     - 140.3
+     - 141.9
+     - 5.3
+     - 146.3
    * - 1
-     - 294.2
-     - 295.1
-     - -31.6
-     - 98.0
+     - 251.4
+     - 251.4
+     - 9.9
+     - 122.5
    * - 2
-     - 241.2
-     - 4.7
-     - -3.9
-     - -26.0
+     - 228.6
+     - 69.9
+     - 30.0
+     - 11.0
    * - 3
-     - 164.7
-     - 114.0
-     - -0.3
-     - -12.6
+     - 121.7
+     - 243.9
+     - 15.8
+     - 19.6
    * - 4
-     - 294.5
-     - 143.2
-     - -21.7
-     - 65.9
+     - 171.5
+     - 146.9
+     - 3.5
+     - 100.2
    * - 5
-     - 289.5
-     - 311.3
-     - -35.8
-     - 75.8
+     - 177.0
+     - 214.7
+     - 5.5
+     - 81.2
    * - 6
-     - 291.1
-     - -17.8
-     - -18.0
-     - -15.3
+     - 235.7
+     - 55.2
+     - 22.5
+     - 9.3
    * - 7
-     - 165.5
-     - 130.8
-     - -11.4
-     - -3.5
+     - 112.1
+     - 205.5
+     - 21.5
+     - 18.2
 
-Setup holds on every segment but one. The return bundle of slice 6 misses by 17.8 ps at the
-result merger's clock gate enable (``u_result_merger.u_merge_gate``), where the feedthrough's
-valid from slice 6's east edge arrives late in the cycle. Hold misses by up to 35.8 ps on the
-dispatch, settings and credit segments, and by up to 26.0 ps on the return segments. Both come
-from the top's register tree, which reaches the stations 522 to 825 ps after the clock pin at the
-slow corner (*Top through clock tree, routing and GDS*), so that a station and the slice port
-registers facing it are skewed against each other. The repeaters on each segment are placed by
-the top's repair, and their count will change with the tree.
+Every segment meets setup and hold. The closest are the dispatch and settings segments into
+slices 0, 4 and 5 at FF (3.5 to 5.5 ps of hold), and the feedthrough returns of slices 2 and 6 to
+the result merger at SS (55.2 and 69.9 ps of setup). Shift mode gives the same hold figures, and
+setup in shift has over 4 ns to spare. The repeaters on each segment are placed by the top's
+repair.
 
-.. list-table:: Port budgets in the eight contexts, worst place of each group, function mode (ps)
+.. list-table:: Port budgets in the eight contexts, worst place of each group, function mode, run r13b (ps)
    :header-rows: 1
 
    * - Group
@@ -136,36 +134,49 @@ the top's repair, and their count will change with the tree.
      - Early side (FF)
      - Minimum
    * - dispatch
-     - 596.2 (slice 7, ``disp_credit``)
+     - 677.4 (slice 3, ``disp_data[124]``)
      - 722
-     - -27.1 (slice 5, ``disp_valid``)
+     - -2.1 (slice 0, ``disp_valid``)
      - 40
    * - returns
-     - 563.5 (slice 0, ``res_data[18]``)
+     - 551.6 (slice 0, ``res_data[35]``)
      - 722
-     - -41.8 (slice 2, ``evict_data[2]``)
+     - -17.2 (slice 2, ``icmp_data[18]``)
      - 0
    * - credits
-     - 405.7 (slice 5, ``evict_credit``)
+     - 388.1 (slice 5, ``icmp_credit``)
      - 722
-     - -15.6 (slice 6, ``evict_credit``)
+     - 14.1 (slice 4, ``evict_credit``)
+     - 40
+   * - control
+     - 614.4 (slice 3, ``ctl_full_limit[3]``)
+     - 722
+     - -0.8 (slice 4, ``tick``)
      - 40
    * - feedthrough west
-     - 314.8 (slice 2, ``ft_w_evict_data[1]``)
+     - 323.5 (slice 2, ``ft_w_res_data[19]``)
      - 310
-     - 47.8 (slice 6)
-     - 40
+     - 9.6 (slice 2, ``ft_w_icmp_credit``)
+     - 0
    * - feedthrough east
-     - 696.7 (slice 6, ``ft_e_res_valid``)
+     - 638.3 (slice 6, ``ft_e_res_valid``)
      - 722
-     - -26.9 (slice 2, ``ft_e_icmp_valid``)
+     - -8.2 (slice 6, ``ft_e_evict_data[23]``)
+     - 0
+   * - scan
+     - 557.4 (slice 7, ``scan_in[0]``)
+     - 455
+     - -30.0 (slice 6, ``scan_out[3]``)
      - 0
 
-The late side holds everywhere except the west feedthrough of slice 2, by 4.8 ps, and a scan
-input of slice 2, by 7.4 ps against its 455 ps in function mode. The early side misses in most
-contexts for the same reason as hold above. ``make flat-timing`` fails on these until the top's
-tree is rebuilt, and it runs again on every routed top. Its full table is ``budgets.csv`` in its
-output folder.
+The late side holds everywhere except the west feedthrough of slice 2, by 13.5 ps, and the scan
+inputs, whose 455 ps in function mode (5,000 ps in shift) is less than the top's own input delay on
+``scan_in`` plus its wires. The early side misses in most contexts: the slices' SDC expects inputs
+40 ps after the slice's mean clock, and the top delivers them up to 44.6 ps before it. The slices'
+views carry each port's real hold requirement, which the top meets, and every such crossing meets
+hold in flat timing (above), so these are misses against the budget and not against the paths. 74
+places miss in all (both modes). ``make flat-timing`` fails on them; its full table is
+``budgets.csv`` in its output folder.
 
 Latency
 -------

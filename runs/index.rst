@@ -31,4 +31,6 @@ top-routed r9, through make           4aec890, RTL 25091e1   global route   10.1
 top-routed r10, both domains level    41dc0a6, r8's place    final, GDS     8.5     0        -35.4  0         10   155,993
 top-grid r11, grid, strips, ECO        bb1efed, RTL 25091e1   final, GDS     -5.7    -20      1.5    0         0    156,043
 top-grid r11b, third round again       19906fe, r11 round 2   final, GDS     13.2    0        1.5    0         0    156,043
+top-views r13, views with wires       de89521, r11 place     final, GDS     15.7    0        3.0    0         --   156,012
+top-views r13b, slice early derate    9fa5220, r13 round 3   final, GDS     15.9    0        3.0    0         0    156,019
 ====================================  =====================  =============  ======  =======  =====  ========  ===  ==========

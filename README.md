@@ -23,18 +23,17 @@ The picture is the routed slice of run "Slice to sign-off" (`runs/2026-12-25-sli
 passed, 5 not applicable) on the slice built from the RTL of commit `c687032` with the flow of
 commit `f76bccc`, with the sign-off configuration of commit `a7c7df0`. Run again on the same build
 with the configuration of commit `41dc0a6`, whose bench reads the top's changed output queue, it
-gives SIGNOFF PASS (28 passed, 6 not applicable, its figures unchanged in `runs/signoff.csv`). `fte_top` is not signed
-off. Its latest layout is run r11b of "Top with the merged GDS, the denser grid and the edge
-strips" (`runs/2026-12-26-top-grid.rst`): RTL of commit `25091e1`, the flow of commit `19906fe`,
-stages called directly in a folder of the run's own and the results copied into `build/fte_top`.
-The whole `signoff run signoff/fte_top.toml --record -j 10` on it (at commit `19906fe`) ends
-SIGNOFF FAIL with 23 groups passed. Slack is open: one output is 12.7 ps short of its budget at SS,
-and shift-mode hold misses by up to 83.6 ps on the register port's paths into the core's access
-registers. Electrical, clocks, drc, ir, routing and record failed only on their rows in
-`signoff/pending`, which named misses that are gone; those rows are taken out with this record,
-which leaves slack as the one open group (the run was not repeated). The run wrote the top's
-first figures to `runs/signoff.csv`. The figures for the top below name their run;
-the open items stand in `signoff/pending`.
+gives SIGNOFF PASS (28 passed, 6 not applicable, its figures unchanged in `runs/signoff.csv`). Its
+views for the top were written again from the same database with commit `de89521`, which reads
+the slice's extracted parasitics into them (the earlier views had no wires; see the record below).
+
+`fte_top` is signed off: the whole `signoff run signoff/fte_top.toml --record -j 12` gives
+SIGNOFF PASS (29 passed, 5 not applicable) on run r13b of "Top closed on slice views with their parasitics"
+(`runs/2026-12-26-top-views.rst`): RTL of commit `25091e1`, r11's placement, then the tree,
+routing and four ECO rounds with the flow of commits `de89521` and `9fa5220`, stages called
+directly in a folder of the run's own and the results copied into `build/fte_top`. The run wrote
+the top's figures to `runs/signoff.csv`. The layout was not built by `make` from a clean checkout
+(see Open).
 
 The RTL was frozen at commit `c687032`. Three changes came after it, each from a report: the top's
 scan chains now run through the slices in the RTL (commit `3f2c203`; sign-off's equiv and rtl
@@ -50,24 +49,24 @@ they name.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice, sign-off | 909 ps | setup +10.6 ps at SS, hold +10.4 ps at FF, every mode | runs/2026-12-25-slice-signoff.rst |
-| Core clock, top, sign-off | 909 ps | routed top (r11b): function mode met at every corner but one output (`icmp_carried[64]` to `icmp_data[85]`, 12.7 ps short of its budget at SS); hold met at every corner in function mode; in shift mode setup met, hold -83.6 ps at SS (39 endpoints), -65.4 ps at TT (41) and -61.1 ps at FF (45), all from the register port's registers into the core's access registers | runs/2026-12-26-top-grid.rst |
+| Core clock, top, sign-off | 909 ps | setup +10.8 ps at SS (function mode), hold +3.0 ps at FF (shift mode) and +9.8 ps at FF in function mode, every mode and corner met (r13b) | runs/2026-12-26-top-views.rst |
 | Descriptors at the top | 1000 per 1000 cycles | 1000 (`bench_top_desc_permille`) | slice sign-off run, bench |
 | Inserts in one slice | 500 per 1000 cycles | 500 (`bench_slice_insert_permille`) | same |
 | Inserts when each creates and evicts | reported | 151 | same |
 | Insert latency, any slice | at most 12 cycles | 11 in every slice, in RTL and in the slice's synthesized and routed netlists | same, bench and gatesim |
 | Slice cells | planned 25,000 (limit 50,000) | 37,074 at synthesis, 41,944 in the routed block (fill and taps aside) | runs/2026-12-25-slice-signoff.rst |
-| Top cells | planned 15,000 (limit 30,000) | 26,847 at synthesis (RTL `25091e1`), 40,327 in the routed block (fill and taps aside, r11) | runs/2026-12-26-top-grid.rst, `make check-final` |
+| Top cells | planned 15,000 (limit 30,000) | 26,839 at synthesis (RTL `25091e1`), 39,998 in the routed block (fill and taps aside, r13b) | runs/2026-12-26-top-views.rst, `make check-final` |
 | Slice outline | 1.5:1 at 54% | 167.67 x 111.78 um (1.5:1), 54% at the floorplan, 58.3% routed | runs/2026-12-25-slice-signoff.rst |
 | Top outline | 2:1 | 708.912 x 354.510 um (2:1) with the signed-off slice views | runs/2026-12-26-top-tree.rst |
 | Mutants, slice | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | slice sign-off run |
 | Mutants, top | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `signoff run --only mutants`, fte_top, commit `25091e1` |
 | Coverage | as the command judges | slice lines 99.6%, branches 98.9%; top lines 99.7%, branches 99.0% | same runs |
-| SLVT share | at most 25% a level | slice 2.9% (1,236 of 41,944 cells); top 0.0% (0 of 40,327 cells, r11) | `make check-final` |
-| Static IR drop | 1.0% slice, 2.0% top | slice passes its 1.0% (estimate: SRAM power as specified, typical-only views); top 1.48% on VDD and 1.36% on VSS (r11b, estimate), worst at the slices' centre columns | sign-off runs, runs/2026-12-26-top-grid.rst |
-| Clock-pin slew at TT | 60 ps (ASAP7) | slice passes; top passes (r11b, sign-off's clocks; 35.9 ps worst in the flow's own report) | sign-off runs |
-| DRC, LVS | clean | slice clean; top: drc and LVS pass (r11b; drc on 512 of 2,556 windows, markers of stock rules not judged), the router and sign-off's routing check left no violation (r11, r11b) | sign-off runs |
-| Scan chains | every chain flushes | slice: 4 chains of 1,243 to 1,244 flops pass on the routed netlist; top: 8 chains, each through one slice's four chains in RTL order, pass on the routed top (r11b) with the signed-off slice netlist | `make scan-flush` |
-| Flat timing and port budgets | met in all eight contexts | not met on r11b: setup -67.3 ps (function mode, SS, out of slice 6's east feedthrough), hold -50.8 ps (FF, the stations into the slices), 70 budget and 18 crossing items over; hold inside each slice 10.3 ps flat, as alone | runs/2026-12-26-top-grid.rst, `make flat-timing` |
+| SLVT share | at most 25% a level | slice 2.9% (1,236 of 41,944 cells); top 0.0% (0 of 39,998 cells, r13b) | `make check-final` |
+| Static IR drop | 1.0% slice, 2.0% top | slice passes its 1.0% (estimate: SRAM power as specified, typical-only views); top 1.48% (10.4 mV, r13b, estimate), worst at the slices' centre columns | sign-off runs, runs/2026-12-26-top-grid.rst |
+| Clock-pin slew at TT | 60 ps (ASAP7) | slice passes; top 30.7 ps (r13b, sign-off's clocks) | sign-off runs |
+| DRC, LVS | clean | slice clean; top: drc and LVS pass (r13b; drc on 512 of 2,556 windows, 728,645 markers in 17 rules that stock blocks break too, not judged), the router and sign-off's routing check left no violation (r13b) | sign-off runs |
+| Scan chains | every chain flushes | slice: 4 chains of 1,243 to 1,244 flops pass on the routed netlist; top: 8 chains of 5,926 to 5,927 flops, each through one slice's four chains in RTL order, pass on the routed top (r13b) with the signed-off slice netlist | `make scan-flush` |
+| Flat timing and port budgets | met in all eight contexts | paths across every slice boundary met flat in both modes (r13b: worst crossing hold +3.5 ps at FF, setup +55.2 ps at SS); two top paths from `icmp_ready` read -6.0 ps flat, whose budget counts there from the mean over the slices' registers too (sign-off, over the top's registers, reads them met); 74 port budget places over (the inputs' early side, the west feedthrough by 13.5 ps, the scan pins) | runs/2026-12-26-top-views.rst, `make flat-timing`, doc/bus_plan.rst |
 
 The SRAMs have typical-only Liberty, so every figure that rests on them (paths to and from the
 SRAMs, power, IR drop) is an estimate.
@@ -81,43 +80,49 @@ SRAMs, power, IR drop) is an estimate.
   both levels without exclusions, and both mutation draws meet their bars.
 - `fte_slice` signed off (above), with its GDS, views (one corner a session), netlist and
   parasitics from `make gds views BLOCK=fte_slice`.
-- `fte_top` routed to GDS with the signed-off slice's views (run r11b): global route with no
-  overflow (the router had seen no M7 capacity over the slices, `flow/fte_top/route_layers.tcl`),
-  detailed route and three ECO rounds with no router violation (M7 strips beside the slices'
-  west and east edges ended the M6 shorts of r8 and r10), and the whole sign-off run passes
-  lock, size, structure, design, bench, equiv, rtl, coverage, gatesim, crossings, mutants,
-  placement, lvs, grid, macros, parasitics, corners, exceptions, constrained, sdc and power, and
-  the checks of electrical, clocks (port skew and clock-pin slew), drc and ir. Scan flush passes on
-  its routed netlist.
+- `fte_top` signed off (above) on run r13b: global route with no overflow (the router had seen no
+  M7 capacity over the slices, `flow/fte_top/route_layers.tcl`), detailed route and four ECO rounds
+  with no router violation left (M7 strips beside the slices' west and east edges ended the M6
+  shorts of r8 and r10), GDS merged with the slice's, scan flush passes on its routed netlist.
+- Three causes of the top's last misses, found on r11b and fixed in the flow (commit `de89521`):
+  the slice views had no wire parasitics (the fast view's clock tree read 84 to 115 ps against
+  112 to 170 ps extracted, and flat timing found the top's hold 50.8 ps short); the stages read the
+  SDC before the parasitics, so the port budgets counted from a register chosen without wires
+  (the flow read `icmp_data[85]` +11.1 ps, sign-off -12.7 ps); and OpenSTA passes no edge through
+  an ICG whose test enable is held at 1, so the shift round could not see the access registers'
+  hold (-83.6 ps at sign-off). See `runs/2026-12-26-top-views.rst`.
 - Top drc: the markers of the stopped run on r8 were in rules that stock blocks break too; the
   top's GDS now merges the slice's layout without doubling the shared cells
   (`flow/lib/merge_gds.py`, tested in `make ci` by `tests/cases/merge_gds`), and drc passes on
-  r10 and r11b.
-- Top static drop: 1.48% on VDD and 1.36% on VSS against 2.0% (r11b, estimate), with M7 and M8
-  straps every 5.4 um and M9 every 10.8 um (`flow/fte_top/grid_study.tcl`).
+  r10, r11b and r13b.
+- Top static drop: 1.48% on VDD and 1.36% on VSS against 2.0% (r11b, estimate; 1.48% on r13b),
+  with M7 and M8 straps every 5.4 um and M9 every 10.8 um (`flow/fte_top/grid_study.tcl`).
 - The project's own checks of what sign-off does not measure: scan flush (`make scan-flush`,
   failing on `make scan-flush-case`), SLVT share, utilization and the tree's insertion and spread
   (`make check-final`, failing on `make check-final-case`), flat timing with the port budgets in
   all eight contexts (`make flat-timing`, failing on `make flat-timing-case`).
 
 ### Open
-- `fte_top` is not signed off. On r11b the whole sign-off run (commit `19906fe`) fails on:
-  - slack: one output (`icmp_carried[64]` to `icmp_data[85]`) 12.7 ps short of its budget at SS
-    in function mode; shift-mode hold -83.6 ps at SS (39 endpoints), -65.4 ps at TT (41) and
-    -61.1 ps at FF (45), all from the register port's registers into the core's access
-    registers behind their clock gates. The flow's shift-mode ECO round read +7.4 ps there: in an
-    OpenROAD session with the shift SDC no path reaches those registers, not even unconstrained,
-    since no clock edge passes the clock gates whose test enable the case analysis holds at 1
-    (checked on r11b); sign-off times them;
-  - electrical, clocks, drc, ir, routing and record pass their checks on r11b; their groups failed
-    in this run only on their `signoff/pending` rows, which are taken out with this record.
-- Flat timing and the port budgets (r11b): setup -67.3 ps and hold -50.8 ps flat, 70 budget and 18
-  crossing items over, where the sign-off command, timing the slices by their views, reads the
-  same top within its slack figures above. The views and the flat model disagree by some 50 ps at
-  the slices' boundary; not yet looked into.
-- The top's layout came from stages called by hand (r11 and r11b); `make signoff` from a clean
-  checkout has not been run with this flow, and the cached slice folder's stamps are older than
-  the shared flow files, so a clean run would also rebuild the slice with the current flow.
+- The top's layout came from stages called directly (r13 from r11's placement, and r13b's fourth
+  round); `make signoff` from a clean checkout has not been run with this flow. The committed
+  flow runs three ECO rounds with the slices' early derate from the first, which r13b reached in
+  four; a clean run would also rebuild the slice, whose cached folder's stamps are older than the
+  shared flow files.
+- Flat timing (`make flat-timing`, r13b) fails on 74 port budget places, in both modes: the early
+  side of the dispatch, credit, control and return groups (inputs that the slice's SDC expects
+  40 ps after its mean clock arrive up to 44.6 ps before it; the views carry each port's real hold
+  requirement, and every crossing meets hold flat), the west feedthrough of slice 2 by 13.5 ps on
+  its 310 ps, and the scan pins, whose budgets (455 ps in function mode, 5,000 ps in shift) are
+  below the top's own input delay on `scan_in` plus its wires. The budgets and the top's delays
+  have not been reconciled.
+- Flat timing counts the top's own port budgets from the mean over every register, the slices'
+  included (679.1 ps on r13b against the top's 662.3 ps), so two `icmp_ready` paths read -6.0 ps
+  flat that sign-off reads met; the flat check does not judge them, since they cross no slice
+  boundary.
+- The slice views' clock-to-output arcs are about 5% late on their early side against the slice's
+  cells flat (199.7 against 189.0 ps at `u_slice_2/icmp_data[16]`, r13); the top's ECO times them
+  with an early derate of 0.90 (`slice_view_early_derate`), and the cause inside
+  `write_timing_model` is not known.
 - Found by the bench's probes and not yet settled: under sustained quota evictions into one slice, a
   fragment up to seven descriptors behind the create that evicts its train still joined that train
   (the bench allows four; the interface page says only "a few cycles"), and one faster variant of
