@@ -5,9 +5,18 @@ Leros-FTE is handed over as one hardened top level (``fte_top``) that contains e
 slices (``fte_slice``). The chip places two copies of the top, one for each packet pipeline, and
 connects each to its parser, buffer manager, exception queue and register host. The ports, formats
 and ordering rules are specified in *Leros-FTE interface*, and the sizes and the floorplan in
-*Leros-FTE plan*. Every item below is produced by ``make signoff`` and is not yet available. The
-top has been placed once, with views of the slice at 64 wheel slots, and the slice is now built
-at 32, so the sizes quoted here will still change with the slice outline.
+*Leros-FTE plan*. The items below come from the flow's build folders
+(``build/fte_top``, ``build/fte_slice``) and are not kept in the repository. Both levels are signed
+off: the slice on run *Slice to sign-off*, the top on run r13b of *Top closed on slice views with
+their parasitics*. The top's layout of that run came from stages called directly, and ``make
+signoff`` from a clean checkout has not been run with the present flow.
+
+The top's views (``make top-views``, ``flow/fte_top/abstract.tcl``) were written once, from r13b,
+and are not fit for use yet: their clock tree arcs for ``clk`` give a smaller late than early
+insertion (385.8 against 464.1 ps at the slow corner, 252.9 against 293.9 ps at the fast one),
+where the top's registers are clocked 484.7 to 650.0 ps and 294.5 to 383.6 ps after the clock pin
+(``make check-final``). The cause is not known, and the views have not been compared with flat
+timing.
 
 Hand-over
 ---------

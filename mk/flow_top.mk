@@ -54,7 +54,7 @@ top_gds_inputs = $(top_out)/6_final.odb $(top_out)/6_final.def $(SLICE_GDS) flow
 top_provisional_inputs = rtl/fte_pkg.sv rtl/fte_slice.sv flow/fte_top/provisional.tcl flow/lib/platform.tcl flow/lib/floorplan.tcl
 
 .PHONY: top-synth top-floorplan top-tapcell top-power top-global-place top-place top-cts top-global-route \
-	top-detail-route top-eco top-eco2 top-eco3 top-final top-gds top-image top-final-image slice-views
+	top-detail-route top-eco top-eco2 top-eco3 top-final top-gds top-image top-final-image top-views slice-views
 
 top-synth: $(top_out)/1_synth.v
 top-floorplan: $(top_out)/2_1_floorplan.odb
@@ -72,6 +72,7 @@ top-final: $(top_out)/6_final.odb
 top-gds: $(top_out)/6_final.gds
 top-image: $(top_out)/place.png
 top-final-image: $(top_out)/final.png
+top-views: $(top_out)/views/fte_top.lef
 
 $(top_out)/stamps/%.hash: flow-force
 	@mkdir -p $(@D)
@@ -147,6 +148,20 @@ $(top_out)/6_final.odb: $(top_out)/stamps/final.hash
 		&& $(flow_env) FLOW_REPORT_STAGE=6_final FLOW_REPORT_MODE=func $(top_openroad) flow/report.tcl \
 		&& $(flow_env) FLOW_REPORT_STAGE=6_final FLOW_REPORT_MODE=shift $(top_openroad) flow/report.tcl)
 $(top_out)/6_final.def: $(top_out)/6_final.odb
+
+# The top's views for chip integration, each corner in a session of its own, from the final
+# database and its extraction (flow/fte_top/abstract.tcl)
+top_views_inputs = $(top_out)/6_final.odb $(top_out)/6_final.spef flow/fte_top/abstract.tcl constraints/fte_top.func.sdc \
+	$(top_common) $(slice_view_files)
+$(top_out)/stamps/views.hash: $(top_out)/6_final.odb
+$(top_out)/views/fte_top.lef: $(top_out)/stamps/views.hash
+	@mkdir -p $(@D)
+	@for corner in $(view_corners); do \
+		echo "flow: view $$corner of fte_top"; \
+		$(flow_env) FLOW_CORNER=$$corner FLOW_VIEWS=$(@D) $(top_openroad) flow/fte_top/abstract.tcl \
+			> $(@D)/abstract_$$corner.log 2>&1 || { tail -20 $(@D)/abstract_$$corner.log; rm -f $@; exit 1; }; \
+	done
+	@touch $@
 
 # The slice's layout is merged in by flow/lib/merge_gds.py. klayout finds the LEFs from the DEF's folder, so the
 # technology file is written next to the DEF.

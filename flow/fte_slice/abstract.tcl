@@ -16,7 +16,7 @@ read_timing_views $corner
 
 # The routed slice's parasitics are the final stage's extraction (6_final.spef), read before the
 # SDC, as sign-off reads them. extract_parasitics alone does not annotate the timer: the views
-# written after it until run r12 held no wire parasitics, and the fast view gave the slice's clock
+# written after it before commit de89521 held no wire parasitics, and the fast view gave the slice's clock
 # tree 84 to 115 ps where the extracted slice reads 112 to 170 ps, and the hold arc at icmp_credit
 # 78.7 ps where the extracted slice needs 144.5 ps. Flat timing of the top found those paths 50.8 ps
 # short, while the top's timing on the views met them.

@@ -123,6 +123,10 @@ SRAMs, power, IR drop) is an estimate.
   cells flat (199.7 against 189.0 ps at `u_slice_2/icmp_data[16]`, r13); the top's ECO times them
   with an early derate of 0.90 (`slice_view_early_derate`), and the cause inside
   `write_timing_model` is not known.
+- The top's own views for chip integration (`make top-views`) were written once from r13b and are
+  not fit for use: their clock tree arcs for `clk` give a smaller late than early insertion (385.8
+  against 464.1 ps at SS) where the top's registers are clocked 484.7 to 650.0 ps after the clock
+  pin. The cause is not known (`doc/integration.rst`).
 - Found by the bench's probes and not yet settled: under sustained quota evictions into one slice, a
   fragment up to seven descriptors behind the create that evicts its train still joined that train
   (the bench allows four; the interface page says only "a few cycles"), and one faster variant of
@@ -160,6 +164,7 @@ placed-slice target check with its failing case.
 | `make model` | the two Murphi models (about six minutes, outside CI) |
 | `make gds views BLOCK=fte_slice` | the slice from RTL to GDS and its views, one corner a session |
 | `make top-gds` | the top from RTL to GDS, on the slice's views and GDS |
+| `make top-views` | the top's views for chip integration, one corner a session (see Open) |
 | `make check-final BLOCK=...` | SLVT share, utilization, clock insertion and spread of a final block |
 | `make scan-flush` | the scan flush through every chain of both levels' netlists |
 | `make flat-timing` | flat timing of both levels in both modes at SS and FF, and the port budgets |
