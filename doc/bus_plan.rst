@@ -172,11 +172,90 @@ repair.
 The late side holds everywhere except the west feedthrough of slice 2, by 13.5 ps, and the scan
 inputs, whose 455 ps in function mode (5,000 ps in shift) is less than the top's own input delay on
 ``scan_in`` plus its wires. The early side misses in most contexts: the slices' SDC expects inputs
-40 ps after the slice's mean clock, and the top delivers them up to 44.6 ps before it. The slices'
+40 ps after the slice's mean clock, and the top delivers some as early as 4.6 ps before it, 44.6 ps
+short of that minimum. The slices'
 views carry each port's real hold requirement, which the top meets, and every such crossing meets
 hold in flat timing (above), so these are misses against the budget and not against the paths. 74
 places miss in all (both modes). ``make flat-timing`` fails on them; its full table is
 ``budgets.csv`` in its output folder.
+
+The same check now also gives the room for one budget a group as built (*Views and budgets studied
+on r13b*): the slice timed alone with its SDC gives each port's worst slack against its budget, so
+an input takes any outside delay from its minimum less its hold slack (FF) to its budget plus its
+setup slack (SS), and an output leaves the same range outside; against that stands what every
+place of the group gives, late side in function mode, early side in either mode.
+
+.. list-table:: Room for one budget a group, r13b and the signed-off slice (ps)
+   :header-rows: 1
+
+   * - Group
+     - Late: slice takes up to
+     - top gives
+     - room
+     - Early: slice takes from
+     - top gives
+     - room
+   * - dispatch
+     - 743.7 (``disp_valid``)
+     - 677.4
+     - 66.3
+     - 22.2 (``disp_data[25]``)
+     - -4.6
+     - -26.9
+   * - returns
+     - 732.5 (``evict_data[14]``)
+     - 551.6
+     - 180.9
+     - -38.5 (``res_valid``)
+     - -17.2
+     - 21.3
+   * - credits
+     - 749.8 (``res_credit``)
+     - 388.1
+     - 361.6
+     - 23.8 (``icmp_credit``)
+     - 11.6
+     - -12.2
+   * - control
+     - 746.5 (``tick``)
+     - 614.4
+     - 132.1
+     - 19.6 (``rst_n``)
+     - -3.3
+     - -23.0
+   * - feedthrough west
+     - 553.9 (``ft_w_icmp_valid``)
+     - 323.5
+     - 230.4
+     - -1.2 (``ft_w_icmp_data[28]``)
+     - 9.6
+     - 10.8
+   * - feedthrough east
+     - 738.3 (``ft_e_evict_data[6]``)
+     - 638.3
+     - 100.1
+     - 15.3 (``ft_e_res_credit``)
+     - -8.2
+     - -23.5
+   * - scan
+     - 573.6 (``scan_out[2]``)
+     - 557.4
+     - 16.2
+     - -13.3 (``scan_in[1]``)
+     - -30.0
+     - -16.7
+
+Every late side has room: one figure a group would hold on both sides as built, for the west
+feedthrough anywhere from 323.5 to 553.9 ps in place of 310 ps, and for the chains in function
+mode from 557.4 to 573.6 ps in place of 455 ps. The chains' shift-mode budget was not studied (the
+slice alone is timed in function mode only). Five early sides have none: the slice was repaired
+for hold against the 40 ps minimum (0 ps at the chains and outputs), with 13 to 25 ps to spare at
+its binding ports, while the top,
+repaired against the slices' views, delivers some ports earlier than that. A minimum that both
+sides meet needs one of them rebuilt against it, for example the slices against about -10 ps
+(their hold repair would then add about 32 ps at the binding dispatch port), with the
+top checked against the same figure. That has not been done; every one of these crossings meets
+hold in flat timing, port by port.
 
 Latency
 -------

@@ -11,12 +11,52 @@ off: the slice on run *Slice to sign-off*, the top on run r13b of *Top closed on
 their parasitics*. The top's layout of that run came from stages called directly, and ``make
 signoff`` from a clean checkout has not been run with the present flow.
 
-The top's views (``make top-views``, ``flow/fte_top/abstract.tcl``) were written once, from r13b,
-and are not fit for use yet: their clock tree arcs for ``clk`` give a smaller late than early
-insertion (385.8 against 464.1 ps at the slow corner, 252.9 against 293.9 ps at the fast one),
-where the top's registers are clocked 484.7 to 650.0 ps and 294.5 to 383.6 ps after the clock pin
-(``make check-final``). The cause is not known, and the views have not been compared with flat
-timing.
+The top's views (``make top-views``, ``flow/fte_top/abstract.tcl``) were written from r13b, once
+with commit ``765b169`` and again with the commit of *Views and budgets studied on r13b*, which
+writes each clock's clock tree arcs again. ``write_timing_model`` picks the earliest and latest
+register clock pin by their whole latency, the slices' own clock tree arcs included, but writes only
+the top's network part of it; the latest pin of ``clk`` is a slice's clock pin, so the late arc
+left out the slice's own tree (385.8 ps where 645.9 ps was meant, at the slow corner). The arcs
+now come from ``report_clock_latency -include_internal_latency`` in the model's own conditions.
+
+.. list-table:: Clock tree arcs of the top's views, rising edge, r13b (ps)
+   :header-rows: 1
+
+   * - Clock, corner
+     - min
+     - max
+     - flat timing, min and max
+   * - ``clk``, slow
+     - 464.1
+     - 645.9 (385.8 before)
+     - 510.3 and 700.9, with the SDC's driving cell (46.1 ps at the pin)
+   * - ``clk``, fast
+     - 293.9
+     - 415.2 (252.9 before)
+     - 310.0 and 433.1, with the driving cell (16.1 ps)
+   * - ``clk``, typical
+     - 355.4
+     - 498.8 (301.4 before)
+     - not run
+   * - ``clk_cfg``, slow
+     - 501.9
+     - 552.1
+     - 580.4 and 631.9, with the driving cell (78.5 ps)
+
+The flat figures are those of ``make flat-timing`` (``clock_latency.txt``), without derates, as the
+views are written. The views leave out the clock pin's driver, which the chip's timing adds; the
+same database timed on the slice views with the SDC's driving cell gives 510.3 and 692.7 ps at
+the slow corner and 310.0 and 431.5 ps at the fast one, so the flat design's latest register (in
+``u_slice_1``) lies 8.2 and 1.6 ps beyond the late arc. ``clk_scan`` has no arcs: the views are
+written in function mode.
+
+Every clock-to-output arc of these views, as of the slice's, is the late arrival at its corner:
+OpenSTA's ``write_timing_model`` builds those arcs from the late side only, and sets the SDC's
+derates aside while it builds the model. The early side that the chip reads is therefore late by
+the difference of the two arrivals at one corner (4.9% at the slice's ``icmp_data[16]`` at the fast
+corner: 207.8 against 198.1 ps). The top's own ECO times the slices' arcs with an early derate of
+0.90 for this reason; the chip's timing of the top's views needs the same care, or flat timing
+with the netlists and parasitics below.
 
 Hand-over
 ---------

@@ -26,7 +26,7 @@ flat_case = tests/cases/flat_tight_budgets.tcl
 
 .PHONY: flat-timing flat-check flat-timing-case flat-top-parasitics flat-force
 
-flat-timing: $(foreach run,$(flat_runs) slice_alone_fast,$(FLAT_OUT)/$(run)/summary.txt)
+flat-timing: $(foreach run,$(flat_runs) slice_alone_fast slice_alone_slow,$(FLAT_OUT)/$(run)/summary.txt)
 	python3 flow/flat/budgets.py --runs $(FLAT_OUT) --out $(FLAT_OUT)
 
 flat-check:
@@ -55,10 +55,11 @@ $(FLAT_OUT)/%/summary.txt: $(FLAT_OUT)/stamps/inputs.hash
 		tail -20 $(@D)/sta.log; rm -f $@; echo "flat: $* failed, see $(@D)/sta.log"; exit 1; \
 	fi
 
-# the slice alone, for hold inside it against the flat run
-$(FLAT_OUT)/slice_alone_fast/summary.txt: $(FLAT_OUT)/stamps/inputs.hash
+# the slice alone at each corner, for hold inside it against the flat run (fast) and for the slack of
+# each of its ports against its budget (both)
+$(FLAT_OUT)/slice_alone_%/summary.txt: $(FLAT_OUT)/stamps/inputs.hash
 	@mkdir -p $(@D)
-	@if FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) FLAT_MODE=func FLAT_CORNER=fast \
+	@if FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) FLAT_MODE=func FLAT_CORNER=$* \
 		FLAT_RUN=$(@D) $(flat_sta) flow/flat/slice_alone.tcl > $(@D)/sta.log 2>&1; then \
 		grep -E '^flat:' $(@D)/sta.log > $@; cat $@; \
 	else \
@@ -67,7 +68,7 @@ $(FLAT_OUT)/slice_alone_fast/summary.txt: $(FLAT_OUT)/stamps/inputs.hash
 
 # The check on the same runs with a tightened budget file must fail on the budgets, and on nothing
 # else.
-flat-timing-case: $(foreach run,$(flat_runs) slice_alone_fast,$(FLAT_OUT)/$(run)/summary.txt)
+flat-timing-case: $(foreach run,$(flat_runs) slice_alone_fast slice_alone_slow,$(FLAT_OUT)/$(run)/summary.txt)
 	@mkdir -p $(FLAT_OUT)/case
 	@python3 flow/flat/budgets.py --runs $(FLAT_OUT) --out $(FLAT_OUT)/case \
 		--budgets func $(flat_case) --budgets shift $(flat_case) > $(FLAT_OUT)/case/check.log; \

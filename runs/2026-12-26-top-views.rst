@@ -129,7 +129,8 @@ Every flat path across a slice boundary now meets setup and hold. The two setup 
 ``icmp_ready`` into ``icmp_carried[21]`` and ``u_icmp_merger.u_output.skid_data[28]``, counted
 from the flat mean (679.1 ps) as above. The check still fails on 74 port budget items: the early
 side of the dispatch, credit, control and return groups (inputs that the slice's SDC expects 40 ps
-after its mean clock arrive up to 44.6 ps before it, which the slices' views accept: every such
+after its mean clock arrive as early as 4.6 ps before it, up to 44.6 ps short of that minimum,
+which the slices' views accept: every such
 crossing meets hold flat), the west feedthrough's late side (up to 20.8 ps over its 310 ps), and
 the scan pins, whose budgets (455 ps in function mode, 5,000 ps in shift) are smaller than the
 top's own input delay on ``scan_in`` plus its wires.

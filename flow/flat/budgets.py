@@ -165,6 +165,7 @@ def main():
 
     # outside delay used, per pin: the late side at the slow corner, the early side at the fast one
     entries = {}
+    placed = {}
     for mode in MODES:
         if len(budgets[mode]) != len(budget_names) or len(uncertainty[mode]) != 2:
             continue
@@ -205,6 +206,8 @@ def main():
                     if row["direction"] == "input" and group != "scan":
                         limit = budgets[mode]["port_outside_min_ps"]
                     margin = None if used is None else used - limit
+                if used is not None:
+                    placed.setdefault((mode, group, side), []).append((used, instance, row["port"], row["direction"]))
                 key = (mode, instance, group, side)
                 entry = entries.setdefault(key, {"timed": 0, "untimed": 0, "worst": None})
                 if used is None:
@@ -272,6 +275,51 @@ def main():
                      ("instance", "hold_slack_ps"))
     alone_slack = number(alone[0]["hold_slack_ps"]) if alone else None
 
+    # Room for one budget a group. The slice alone (function mode) gives each port's worst slack
+    # against its budget: an input then takes any outside delay from (minimum - hold slack) to (budget + setup
+    # slack), and an output leaves room for the same range outside. One figure a group holds on both
+    # sides as built only where the group's places all lie inside the range of all its ports.
+    room = []
+    alone_ports = {}
+    for corner, side in (("fast", "min"), ("slow", "max")):
+        for row in read_csv(arguments.runs / f"slice_alone_{corner}" / "port_slack.csv", findings,
+                            ("port", "direction", "slack_ps")):
+            group = port_group(row["port"])
+            slack = number(row["slack_ps"])
+            if group is None or slack is None:
+                continue
+            if group == "unknown":
+                findings.fail("parse", f"port {row['port']} belongs to no budget group")
+                continue
+            alone_ports.setdefault((group, side), []).append((row["port"], row["direction"], slack))
+    if len(budgets["func"]) == len(budget_names):
+        for group in ("dispatch", "returns", "credits", "feedthrough_west", "feedthrough_east", "control", "scan"):
+            for side in ("max", "min"):
+                ports = alone_ports.get((group, side), [])
+                # the late side against the function clock only; the early side in either mode
+                places = placed.get(("func", group, side), [])
+                if side == "min":
+                    places = places + placed.get(("shift", group, side), [])
+                if not ports or not places:
+                    room.append((group, side, None, None, None, None))
+                    continue
+                takes = []
+                for port, direction, slack in ports:
+                    if side == "max":
+                        limit = {"feedthrough_west": budgets["func"]["feedthrough_west_outside_ps"],
+                                 "scan": budgets["func"]["scan_outside_ps"]}.get(group, budgets["func"]["port_outside_ps"])
+                        takes.append((limit + slack, port))
+                    else:
+                        limit = budgets["func"]["port_outside_min_ps"] if direction == "input" and group != "scan" else 0.0
+                        takes.append((limit - slack, port))
+                if side == "max":
+                    slice_edge, top_edge = min(takes), max(places)
+                    margin = slice_edge[0] - top_edge[0]
+                else:
+                    slice_edge, top_edge = max(takes), min(places)
+                    margin = top_edge[0] - slice_edge[0]
+                room.append((group, side, slice_edge, top_edge, margin, len(ports)))
+
     arguments.out.mkdir(parents=True, exist_ok=True)
     with (arguments.out / "budgets.csv").open("w", newline="") as handle:
         writer = csv.DictWriter(handle, fieldnames=list(table[0]) if table else ["mode"])
@@ -315,6 +363,22 @@ def main():
                 row = min(rows, key=lambda item: float(item["margin_ps"]))
                 text.append(f"{mode:<6} {group:<17} {side:<4} {row['instance']:<10} {row['worst_port']:<22}"
                             f" {row['outside_used_ps']:>8} {row['budget_ps']:>7} {row['margin_ps']:>7}")
+    if room:
+        text.append("")
+        text.append("Room for one budget a group, as built: the outside delay that every port of the group takes in the "
+                    "slice alone (late side at the slow corner up to its budget plus its setup slack, early side at the fast "
+                    "corner from its minimum less its hold slack), against what every place gives: the late side in function mode, the early side in either mode. A negative "
+                    "room means that no single figure holds on both sides without rebuilding one of them.")
+        text.append("")
+        text.append(f"{'group':<17} {'side':<4} {'slice takes':>11} {'at port':<22} {'top gives':>9} {'at place':<32}"
+                    f" {'room':>7}")
+        for group, side, slice_edge, top_edge, margin, count in room:
+            if slice_edge is None:
+                text.append(f"{group:<17} {side:<4} {'untimed':>11}")
+                continue
+            word = "up to" if side == "max" else "from"
+            text.append(f"{group:<17} {side:<4} {word:>5} {slice_edge[0]:>5.1f} {slice_edge[1]:<22} {top_edge[0]:>9.1f}"
+                        f" {top_edge[1] + '/' + top_edge[2]:<32} {margin:>7.1f}")
     if crossing_worst:
         text.append("")
         text.append("Worst flat path across each slice boundary (setup at the slow corner, hold at the fast one)")

@@ -393,6 +393,15 @@ if {$corner eq "fast"} {
     write_lines $run/inside_hold.csv $inside_hold
 }
 
+# The clock's latency over every register of the flat design, the slices' included, for the top's
+# views' clock tree arcs (flow/fte_top/abstract.tcl). The views are written without the SDC's
+# derates, so this figure is reported without them, after the checks above. It keeps the SDC's
+# driving cell on the clock pins, which the views leave out (OpenSTA has no command to remove one).
+if {$mode eq "func"} {
+    unset_timing_derate
+    write_lines $run/clock_latency.txt [list [capture {report_clock_latency -digits 2 -clock [get_clocks {clk clk_cfg}]}]]
+}
+
 lappend summary "load_s $loaded" "total_s [elapsed]"
 write_lines $run/summary.txt $summary
 puts "flat: $mode $corner done in [elapsed] s"

@@ -25,7 +25,65 @@ source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
 report_clock_slew views_$corner
 
-write_timing_model -library_name fte_top_$corner -cell_name fte_top $views/fte_top_$corner.lib
+set view $views/fte_top_$corner.lib
+write_timing_model -library_name fte_top_$corner -cell_name fte_top $view
+
+# The clock tree arcs. write_timing_model picks each clock's earliest and latest register clock pin
+# by the whole latency, the slices' own clock tree arcs included, but writes only the top's network
+# part of it. On r13b's slow view the latest pin was u_slice_1/clk, and max_clock_tree_path of clk
+# read 385.8 ps, the top's tree alone, where that pin's registers lie 260.1 ps further on (the
+# slice view's own max_clock_tree_path): below the min arc (464.1 ps, a lockup latch of the top).
+# The arcs are therefore written again from report_clock_latency with the internal latency, in the
+# model's own conditions (write_timing_model sets the SDC's derates aside while it builds the model).
+unset_timing_derate
+sta::redirect_string_begin
+report_clock_latency -include_internal_latency -digits 5 -clock [get_clocks {clk clk_cfg}]
+set latency_report [sta::redirect_string_end]
+puts $latency_report
+set file [open $view]
+set text [read $file]
+close $file
+set latency_re {EDGE -> EDGE\n.*?-+\n *([-0-9.]+) +([-0-9.]+) latency}
+set pin_re {\n    pin\("CLOCK"\) \{\n.*?\n    \}\n}
+set arc_re {(timing_type : MINMAX_clock_tree_path;.*?cell_EDGE\(scalar\) \{\n *values\(")([-0-9.]+)("\);)}
+foreach clock {clk clk_cfg} {
+    set start [string first "Clock $clock\n" $latency_report]
+    if {$start < 0} {
+        error "abstract: no latency report for clock $clock"
+    }
+    set section [string range $latency_report $start end]
+    set next [string first "\nClock " $section 1]
+    if {$next > 0} {
+        set section [string range $section 0 $next]
+    }
+    foreach edge {rise fall} {
+        if {![regexp [string map [list EDGE $edge] $latency_re] $section -> low high]} {
+            error "abstract: no $edge -> $edge latency for clock $clock"
+        }
+        set latency($edge,min) $low
+        set latency($edge,max) $high
+    }
+    # The clock pin's block in the view, then its four values
+    if {![regexp -indices [string map [list CLOCK $clock] $pin_re] $text range]} {
+        error "abstract: no pin $clock in $view"
+    }
+    set pin_text [string range $text {*}$range]
+    foreach min_max {min max} {
+        foreach edge {rise fall} {
+            set arc [string map [list MINMAX $min_max EDGE $edge] $arc_re]
+            if {![regexp $arc $pin_text -> head old tail]} {
+                error "abstract: no ${min_max}_clock_tree_path cell_$edge at $clock in $view"
+            }
+            regsub $arc $pin_text "\\1$latency($edge,$min_max)\\3" pin_text
+            puts "abstract: $clock ${min_max}_clock_tree_path $edge $old -> $latency($edge,$min_max) ps"
+        }
+    }
+    set text [string replace $text {*}$range $pin_text]
+}
+set file [open $view w]
+puts -nonewline $file $text
+close $file
+
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/fte_top.lef
 }

@@ -91,6 +91,11 @@ SRAMs, power, IR drop) is an estimate.
   (the flow read `icmp_data[85]` +11.1 ps, sign-off -12.7 ps); and OpenSTA passes no edge through
   an ICG whose test enable is held at 1, so the shift round could not see the access registers'
   hold (-83.6 ps at sign-off). See `runs/2026-12-26-top-views.rst`.
+- The top's views for chip integration (`make top-views`), written again from r13b: their clock
+  tree arcs now include the slices' own trees (`write_timing_model` had left them out of the late
+  arc: 385.8 ps where 645.9 ps was meant for `clk` at SS), and agree with flat timing within 8.2 ps
+  at SS and 1.6 ps at FF once the SDC's driving cell is counted (`doc/integration.rst`,
+  `runs/2026-12-26-views-study.rst`).
 - Top drc: the markers of the stopped run on r8 were in rules that stock blocks break too; the
   top's GDS now merges the slice's layout without doubling the shared cells
   (`flow/lib/merge_gds.py`, tested in `make ci` by `tests/cases/merge_gds`), and drc passes on
@@ -110,23 +115,26 @@ SRAMs, power, IR drop) is an estimate.
   shared flow files.
 - Flat timing (`make flat-timing`, r13b) fails on 74 port budget places, in both modes: the early
   side of the dispatch, credit, control and return groups (inputs that the slice's SDC expects
-  40 ps after its mean clock arrive up to 44.6 ps before it; the views carry each port's real hold
+  40 ps after its mean clock arrive as early as 4.6 ps before it; the views carry each port's real hold
   requirement, and every crossing meets hold flat), the west feedthrough of slice 2 by 13.5 ps on
   its 310 ps, and the scan pins, whose budgets (455 ps in function mode, 5,000 ps in shift) are
   below the top's own input delay on `scan_in` plus its wires. The budgets and the top's delays
-  have not been reconciled.
+  have not been reconciled. The check now also gives the room for one budget a group as built
+  (`doc/bus_plan.rst`): every late side has room (the west feedthrough could take 323.5 to 553.9 ps,
+  the chains in function mode 557.4 to 573.6 ps), and five early sides have none (dispatch, credits,
+  control, the east feedthrough and the chains, by 12.2 to 26.9 ps), so a minimum that both sides
+  meet needs one level rebuilt against it.
 - Flat timing counts the top's own port budgets from the mean over every register, the slices'
   included (679.1 ps on r13b against the top's 662.3 ps), so two `icmp_ready` paths read -6.0 ps
   flat that sign-off reads met; the flat check does not judge them, since they cross no slice
   boundary.
-- The slice views' clock-to-output arcs are about 5% late on their early side against the slice's
-  cells flat (199.7 against 189.0 ps at `u_slice_2/icmp_data[16]`, r13); the top's ECO times them
-  with an early derate of 0.90 (`slice_view_early_derate`), and the cause inside
-  `write_timing_model` is not known.
-- The top's own views for chip integration (`make top-views`) were written once from r13b and are
-  not fit for use: their clock tree arcs for `clk` give a smaller late than early insertion (385.8
-  against 464.1 ps at SS) where the top's registers are clocked 484.7 to 650.0 ps after the clock
-  pin. The cause is not known (`doc/integration.rst`).
+- Every clock-to-output arc of the views, the slice's and the top's, is the late arrival at its
+  corner: OpenSTA's `write_timing_model` builds those arcs from the late side only and sets the
+  SDC's derates aside while it builds the model, so their early side is late by the difference of
+  the two arrivals (4.9% at the slice's `icmp_data[16]` at FF: 207.8 against 198.1 ps). The top's
+  ECO times the slices' arcs with an early derate of 0.90 for this (`slice_view_early_derate`), and
+  flat timing checks the crossings; the chip must allow for it on the top's views
+  (`doc/integration.rst`). See "Views and budgets studied on r13b" (`runs/2026-12-26-views-study.rst`).
 - Found by the bench's probes and not yet settled: under sustained quota evictions into one slice, a
   fragment up to seven descriptors behind the create that evicts its train still joined that train
   (the bench allows four; the interface page says only "a few cycles"), and one faster variant of
@@ -164,7 +172,7 @@ placed-slice target check with its failing case.
 | `make model` | the two Murphi models (about six minutes, outside CI) |
 | `make gds views BLOCK=fte_slice` | the slice from RTL to GDS and its views, one corner a session |
 | `make top-gds` | the top from RTL to GDS, on the slice's views and GDS |
-| `make top-views` | the top's views for chip integration, one corner a session (see Open) |
+| `make top-views` | the top's views for chip integration, one corner a session |
 | `make check-final BLOCK=...` | SLVT share, utilization, clock insertion and spread of a final block |
 | `make scan-flush` | the scan flush through every chain of both levels' netlists |
 | `make flat-timing` | flat timing of both levels in both modes at SS and FF, and the port budgets |
