@@ -322,7 +322,7 @@ Reference model
 once, in call order. ``Slice(slice_id, wheel_slots, quota, full_limit)`` has ``insert(word)``,
 which returns the result word, ``tick()`` and ``sweep()``, and collects notice and ICMP words in
 ``notices`` and ``icmp``. ``Top`` selects the slice by ``source[2:0] ^ source[31:29]``. The
-source slot, the skewed set index of each way, the 43-bit tag ``key[50:8]``, the result, notice
+source slot, the skewed set index of each way, the tag ``key[51:8]`` (44 bits at the default 32 wheel slots, 43 at 64), the result, notice
 and ICMP fields, the limits with their read-back values and the wheel's full-lap hold follow the
 interface. A create takes the lowest free way before its own eviction (rule 7).
 
@@ -348,7 +348,8 @@ design review's estimates of full sets (17%, 44% and 68% at 512, 768 and 900 tra
 
 Skewed indexing halves the refusals up to about half fill, but with a create taking the lowest
 free way and no train ever moved, the two come together above 75%. At the default full limit of
-640 trains about one create attempt in seven is refused.
+512 trains about one create attempt in twenty is refused while trains leave oldest first (4.95%),
+and at 640 trains about one in seven.
 
 ::
 
@@ -370,7 +371,7 @@ free way and no train ever moved, the two come together above 75%. At the defaul
      joined a train 0.0362, valid candidates x 2**-6 0.0366
 
 "valid" is the mean number of valid trains among a new key's four candidate positions: 4 when the
-slice is full, 2.5 at the default full limit. A valid train there already shares the key's set
-index in its way, so it joins the new key when its tag matches, with probability 2\ :sup:`-43` at
-64 slots. The check runs the same slice with a 6-bit tag, where false merges are frequent enough
+slice is full, 2.0 at the default full limit of 512 trains (2.5 at 640). A valid train there already shares the key's set
+index in its way, so it joins the new key when its tag matches, with probability 2\ :sup:`-44` at
+the default 32 slots (2\ :sup:`-43` at 64). The check runs the same slice with a 6-bit tag, where false merges are frequent enough
 to count.

@@ -74,7 +74,9 @@ SRAMs, power, IR drop) is an estimate.
 ### Closed
 - Specification and review tables: `doc/interface.rst`, `doc/plan.rst`, `doc/design_review.rst`.
 - Protocol models (`make model`, outside CI): both Murphi models pass, and each plan-era rule
-  switched back makes its model fail (`make model-faults`). See `doc/models.rst`.
+  switched back makes its model fail (`make model-faults`). See `doc/models.rst`, whose reference
+  model tables (`make refmodel`, given by occupancy and by wheel size) were run again unchanged and
+  whose text now follows the defaults of 32 wheel slots and a full limit of 512.
 - Full RTL of both levels at full size, frozen at `25091e1`; the bench passes all twelve runs, the
   four-state check in Icarus finds no unknown control output after reset, coverage passes at
   both levels without exclusions, and both mutation draws meet their bars.
@@ -148,8 +150,6 @@ SRAMs, power, IR drop) is an estimate.
 - Under the sweep with full-rate updates, the posted-write buffer drains the lowest entry of each
   bank first, so entries can wait for hundreds of cycles and the buffer fills to six entries,
   which holds back new inserts (a slowdown, not a wrong result).
-- `doc/models.rst` tables were computed at 64 wheel slots and a full limit of 640; the reference
-  model now defaults to 32 and 512.
 - Cell counts above the plan at both levels (nothing was padded or cut; the plan's sizes are
   corrected from the counts).
 - Weaknesses found by reasoning and not yet fixed, listed in `doc/design_review.rst`: the 2-bit
