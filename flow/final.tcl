@@ -2,9 +2,14 @@
 # extracted parasitics
 set ::clock_tree_built 1
 source flow/lib/stage.tcl
-# A block with ECO rounds names the database of its last one (final_from).
+# A block with several ECO rounds names the database of its last one (final_from), and a block with
+# one ECO stage takes 5_3_eco. Commit 6eb9d9d had left the second case out, so the slice's final
+# stage read the routed database without its ECO (setup -18.7 ps and 39 slew misses at sign-off,
+# on the first clean build).
 if {[info exists final_from]} {
     open_stage $final_from.odb $repair_corners
+} elseif {[info exists eco_stage] && $eco_stage} {
+    open_stage 5_3_eco.odb $repair_corners
 } else {
     open_stage 5_2_route.odb $repair_corners
 }
