@@ -243,6 +243,7 @@ module fte_tb;
   longint results_total = 0;
   int unchecked_results = 0;
   int ambiguous_victims = 0;
+  int join_furthest = 0;
 
   // parser credits
   int credits = 0;
@@ -324,7 +325,11 @@ module fte_tb;
     end
     value_a = hist[which][last].value;
     value_b = value_a;
-    if (last > 0 && at < hist[which][last].settle_cycle) begin
+    // A descriptor that waits in its slice's queue can still meet a write started after it entered.
+    if (last + 1 < hist[which].size() && hist[which][last + 1].from_cycle <= cycle) begin
+      value_b = hist[which][last + 1].value;
+      if (value_b != value_a) return 2;
+    end else if (last > 0 && at < hist[which][last].settle_cycle) begin
       value_b = hist[which][last - 1].value;
       if (value_b != value_a) return 2;
     end
@@ -933,7 +938,9 @@ module fte_tb;
     for (int i = 0; i < rel_count; i++) begin
       t = rel_train[i];
       if ((rel_mask[i] & 1) == 0 && trains[t].state == T_LIVE && rel_klass[i] == K_U) trains[t].removal = 1'b1;
-      if (rel_mask[i] == 4) trains[t].finished = 1'b1;
+      // Other trains are tried only as present or gone, so only a candidate that matched as free has
+      // finished its removal.
+      if (rel_mask[i] == 4 && rel_nopt[i] == 3) trains[t].finished = 1'b1;
     end
     if (trace) begin
       for (int i = 0; i < vict_count; i++)
@@ -953,6 +960,8 @@ module fte_tb;
     result_train = -1;
     if (ev_code == UPDATED) begin
       result_train = match_hit;
+      if (trains[match_hit].doomed && d.seq - trains[match_hit].doom_seq > join_furthest)
+        join_furthest = d.seq - trains[match_hit].doom_seq;
       if (trains[match_hit].state == T_GONE)
         fail($sformatf("slice %0d index %0d generation %0d: result UPDATED (handle %04h) after the train's notice",
                        s, ev_index, ev_gen, d.handle));
@@ -987,6 +996,7 @@ module fte_tb;
     end else if (ev_code == UPDATED) begin
       t = occ[s][ev_index];
       if (t >= 0 && trains[t].gen == ev_gen) begin
+        if (trains[t].doomed && d.seq - trains[t].doom_seq > join_furthest) join_furthest = d.seq - trains[t].doom_seq;
         trains[t].first |= d.first;
         trains[t].last |= d.last;
         result_train = t;
@@ -1082,6 +1092,22 @@ module fte_tb;
       if (for_icmp && !trains[t].icmp_seen &&
           (trains[t].state == T_LIVE ||
            (trains[t].state == T_GONE && trains[t].notice_reason == REASON_TIMEOUT && trains[t].notice_first)))
+        return t;
+    end
+    return -1;
+  endfunction
+
+  // A train whose request was dropped stays listed with its generation, so a request is matched on
+  // every field that it carries, the oldest such train first.
+  function automatic int find_icmp_train(int s, int index, int gen, int slot, logic [TAG_BITS-1:0] tag, int tick);
+    int t;
+    for (int i = 0; i < poslist[s][index].size(); i++) begin
+      t = poslist[s][index][i];
+      if (trains[t].gen != gen || trains[t].icmp_seen) continue;
+      if (trains[t].slot != slot || trains[t].key[KEY_MSB:8] != tag) continue;
+      if (trains[t].state == T_LIVE) return t;
+      if (trains[t].state == T_GONE && trains[t].notice_reason == REASON_TIMEOUT && trains[t].notice_first &&
+          trains[t].notice_tick == tick)
         return t;
     end
     return -1;
@@ -1246,7 +1272,8 @@ module fte_tb;
     if ((word >> (48 + TAG_BITS)) != 0) fail($sformatf("ICMP request: bits 95:%0d not 0", 48 + TAG_BITS));
     if (word[47:39 + TICK_BITS] != 0) fail($sformatf("ICMP request: bits 47:%0d not 0", 39 + TICK_BITS));
     if (trace) $display("TRACE cycle %0d icmp slice %0d index %0d gen %0d tick %0d", cycle, s, index, gen, tick);
-    t = find_train(s, index, gen, 1'b1);
+    t = find_icmp_train(s, index, gen, slot, word[48 +: TAG_BITS], tick);
+    if (t < 0) t = find_train(s, index, gen, 1'b1);
     if (t < 0) begin
       fail($sformatf("ICMP request slice %0d index %0d generation %0d names no train evicted by timeout", s, index,
                      gen));
@@ -3622,6 +3649,130 @@ module fte_tb;
     end
   endtask
 
+  // how close inserts may follow a quota eviction, an ICMP drop and a reused position
+  task automatic test_removal_races();
+    logic [63:0] key;
+    logic [63:0] keys [5];
+    logic [31:0] source;
+    logic [31:0] slot_source [4];
+    logic [63:0] slot_keys [4][$];
+    logic [31:0] drops;
+    int tags [5];
+    int pick;
+    int t;
+    longint start;
+    watchdog_limit = 200000;
+    boot("removal_races");
+
+    // Four source slots of slice 5 at quota 1. A quarter of the descriptors are creates, which
+    // evict their slot's train, and the rest are fragments of the last three keys of a slot, so
+    // that fragments follow the creates that evict their trains while other evictions queue.
+    // The second pass keeps the sweep of the slice busy with single trains of other slots.
+    case_begin("joins_behind_quota_evictions");
+    reg_write(A_QUOTA, 32'd1);
+    for (int pass = 0; pass < 2; pass++) begin
+      reg_write(A_TICK_PERIOD, pass == 0 ? 32'd4096 : 32'd16);
+      wait_cycles(20);
+      join_furthest = 0;
+      for (int i = 0; i < 4; i++) begin
+        slot_source[i] = source_for(5, 20 + i, $urandom());
+        slot_keys[i].delete();
+        slot_keys[i].push_back(random_key());
+        push_desc(slot_keys[i][0], slot_source[i], 1'b1, 1'b0, 0, 0);
+      end
+      wait_quiet(400, "trains of the four slots");
+      for (int n = 0; n < 3000; n++) begin
+        pick = $urandom_range(3);
+        if ($urandom_range(3) == 0) begin
+          key = random_key();
+          slot_keys[pick].push_back(key);
+          if (slot_keys[pick].size() > 3) void'(slot_keys[pick].pop_front());
+          push_desc(key, slot_source[pick], 1'b1, 1'b0, 0, 0);
+        end else begin
+          push_desc(slot_keys[pick][$urandom_range(slot_keys[pick].size() - 1)], slot_source[pick], 1'b0,
+                    1'($urandom_range(1)), 0, 0);
+        end
+        if (pass == 1 && $urandom_range(2) == 0)
+          push_desc(random_key(), source_for(5, 64 + $urandom_range(191), $urandom()), 1'b1, 1'b0, 0, 0);
+        while (send_q.size() > 4) @(posedge clk);
+      end
+      wait_quiet(4000, "joins behind quota evictions");
+      note($sformatf("pass %0d: furthest join %0d descriptors behind the evicting create", pass, join_furthest));
+    end
+    reg_write(A_QUOTA, 32'd32);
+    drain("joins behind quota evictions");
+    case_end();
+
+    // The second phase of shared_sets_storm at one descriptor in two cycles.
+    case_begin("shared_sets_storm_fast");
+    reg_write(A_TICK_PERIOD, 32'd16);
+    reg_write(A_QUOTA, 32'd2);
+    reg_write(A_FULL_LIMIT, 32'd12);
+    wait_cycles(20);
+    begin
+      logic [63:0] pool_key [24];
+      logic [31:0] pool_source [4];
+      int sets [4];
+      for (int i = 0; i < 4; i++) pool_source[i] = source_for(0, 90 + i, $urandom());
+      for (int i = 0; i < 24; i++) begin
+        for (int w = 0; w < 4; w++) sets[w] = 30 + $urandom_range(3);
+        pool_key[i] = key_for_sets(sets[0], sets[1], sets[2], sets[3], 8'($urandom()), 24'($urandom()));
+      end
+      join_furthest = 0;
+      for (int c = 0; c < 2400; c++) begin
+        if (c % 2 == 0 && send_q.size() < 2) begin
+          pick = $urandom_range(23);
+          push_desc(pool_key[pick], pool_source[pick % 4], 1'($urandom_range(1)), 1'($urandom_range(3) == 0), 0, 0);
+        end
+        @(posedge clk);
+      end
+    end
+    wait_quiet(4000, "fast shared sets storm");
+    note($sformatf("furthest join %0d descriptors behind the evicting create", join_furthest));
+    reg_write(A_QUOTA, 32'd32);
+    reg_write(A_FULL_LIMIT, FULL_LIMIT_RESET);
+    drain("fast shared sets storm");
+    case_end();
+
+    // Train X's ICMP request is dropped behind ten earlier requests of slice 2 while icmp_ready is
+    // low. Its position (way 0, set 70) is then used by four more trains of other keys, so that the
+    // last one, Y, has X's generation again, and Y's request must be taken as Y's own.
+    case_begin("icmp_drop_generation_reuse");
+    reg_write(A_TICK_PERIOD, 32'd16);
+    wait_cycles(20);
+    source = source_for(2, 50, $urandom());
+    icmp_ready_low = 1'b1;
+    for (int i = 0; i < 10; i++)
+      push_desc(key_for_sets(80 + i, 80 + i, 80 + i, 80 + i, 8'($urandom()), 24'($urandom())),
+                source_for(2, 60 + i, $urandom()), 1'b1, 1'b0, 0, 0);
+    for (int i = 0; i < 5; i++)
+      keys[i] = key_for_sets(70, 90 + i, 100 + i, 110 + i, 8'($urandom()), 24'($urandom()));
+    tags[0] = send_tagged(keys[0], source, 1'b1, 1'b0);
+    wait_quiet(400, "trains ahead of X");
+    t = train_of(tags[0]);
+    start = cycle;
+    while (t >= 0 && trains[t].state != T_GONE && cycle - start < 2000) @(posedge clk);
+    wait_cycles(100);
+    icmp_ready_low = 1'b0;
+    wait_cycles(200);
+    if (t < 0 || trains[t].state != T_GONE) fail("X did not time out");
+    else if (trains[t].icmp_seen) fail("X's ICMP request was not dropped");
+    for (int i = 1; i < 5; i++) begin
+      send_wait(keys[i], source, i == 4, 1'b0, tags[i]);
+      expect_place(tags[i], 0, 70, (tag_gen[tags[0]] + i) % 4, $sformatf("train %0d at X's position", i));
+      t = train_of(tags[i]);
+      start = cycle;
+      while (t >= 0 && trains[t].state != T_GONE && cycle - start < 2000) @(posedge clk);
+      wait_cycles(100);
+    end
+    t = train_of(tags[4]);
+    if (t >= 0 && !trains[t].icmp_seen) fail("Y's ICMP request was not matched to Y");
+    reg_read(A_ICMP_DROP_COUNT, drops);
+    if (drops == 0) fail("no ICMP request dropped");
+    drain("ICMP drop and generation reuse");
+    case_end();
+  endtask
+
   // long steps, run by one service process so that each is built once
   localparam int SVC_QUIET = 1;
   localparam int SVC_CREDITS = 2;
@@ -3696,7 +3847,7 @@ module fte_tb;
 
   // each run in its own process, so that no single process grows too large to build
   int run_index = -1;
-  string run_names [12] = '{"workload", "latency", "hazards", "wheel", "limits", "second_review", "backpressure", "registers", "reset_core", "reset_cfg", "reset_transfer", "reset_random"};
+  string run_names [13] = '{"workload", "latency", "hazards", "wheel", "limits", "second_review", "backpressure", "registers", "reset_core", "reset_cfg", "reset_transfer", "reset_random", "removal_races"};
   bit run_done = 1'b0;
 
   initial begin
@@ -3771,6 +3922,12 @@ module fte_tb;
     run_done = 1'b1;
   end
 
+  initial begin
+    wait (run_index == 12);
+    test_removal_races();
+    run_done = 1'b1;
+  end
+
 
 
   initial begin
@@ -3781,7 +3938,7 @@ module fte_tb;
     void'($value$plusargs("test=%s", test_name));
     trace = $test$plusargs("trace");
     void'($value$plusargs("trace_handle=%h", trace_handle));
-    for (int i = 0; i < 12; i++) begin
+    for (int i = 0; i < 13; i++) begin
       if (test_name == run_names[i]) run_index = i;
     end
     if (run_index >= 0) begin
