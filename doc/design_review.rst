@@ -190,8 +190,12 @@ without a test says so.
        slice never goes over the limit.
      - low
      - None yet. *Leros-FTE interface* does not say when a removal stops counting toward the full
-       limit.
-     - no test yet
+       limit. Note that the same create already leaves the removal out of its source slot's count
+       (the one-ahead and two-ahead sweep terms of the quota compare), so it can evict the slot's
+       next train for the full limit, which no single table state allows.
+     - run ``hazards`` with ``+verilator+seed+4`` or ``+verilator+seed+5``: ``shared_sets_storm``
+       fails in its last phase (quota 16, full limit 60) with a full-limit notice that the model
+       did not expect
    * - 19
      - In the slice schedule of *Leros-FTE slice micro-architecture* before the fix, a quota
        request whose victim was removed by the sweep was dropped when served. It was counted twice
@@ -212,12 +216,28 @@ without a test says so.
        four.
      - medium
      - No fix yet. Either the slice marks the victim before the create's later descriptors look
-       up, or the interface page states the bound that the design keeps.
-     - seen only in faster variants of ``shared_sets_storm`` that are not in the bench; not yet
-       covered
+       up, or the interface page states the bound that the design keeps. The victim is named only
+       when its head request is decided in the list unit, and a head request waits for every
+       earlier eviction of its source slot to be unlinked, while updates, which queue no list
+       operation, go on at the insert rate.
+     - run ``removal_races``, cases ``joins_behind_quota_evictions`` (up to nine descriptors
+       behind) and ``shared_sets_storm_fast`` (up to seven), both failing on the current RTL
    * - 21
      - One faster variant of ``shared_sets_storm`` gave ``REFUSED_QUOTA`` where the bench's model
-       expected an update or a set-full refusal. The cause is not known.
-     - unknown
-     - Not investigated yet.
-     - not yet covered; the variant is not in the bench
+       expected an update or a set-full refusal. The descriptor had entered before the write of
+       ``QUOTA`` 2 started and waited in the slice's queue until the new value had arrived, which
+       the interface allows (the old or the new value for every descriptor that enters before
+       ``cfg_ack`` plus 16 cycles). The model took the old value for it.
+     - low
+     - Fixed in the bench: a descriptor may see a write that started after it entered.
+     - run ``hazards`` with ``+verilator+seed+7``, ``8`` or ``10``, which failed in
+       ``shared_sets_storm`` at its usual rate before the fix
+   * - 22
+     - The bench matched an ICMP request by slice, index and generation only. A train whose request
+       was dropped stays in the model, and after four creates at its position a new train has its
+       generation again, so the new train's request was taken as the old one's and failed on tag
+       and arrival tick.
+     - low
+     - Fixed in the bench: a request is matched to the oldest train that agrees in index,
+       generation, slot, tag and, once its notice is known, arrival tick.
+     - run ``removal_races``, case ``icmp_drop_generation_reuse``

@@ -47,7 +47,8 @@ been at that descriptor's lookup.
 That table is not always known exactly. A train whose timeout has come may or may not have been
 removed when a lookup ran, and a removed train's position may or may not be free yet. The bench
 therefore marks such trains as undecided and tries every combination of them (and both values of
-a register written less than 16 cycles earlier). A result passes when at least one combination
+a register written less than 16 cycles before the descriptor entered, or whose write started after
+it entered, since a descriptor can wait in its slice's queue while the new value arrives). A result passes when at least one combination
 gives exactly the reported code, index, generation and flags. What all passing combinations agree
 on is then taken as fact, for example that a train's removal had started. When the combinations
 name different quota or full-limit victims, all of them are accepted as possible, with either
@@ -76,7 +77,10 @@ The following checks hold for every run.
 * An UPDATED result never leaves after its train's notice, even in the same cycle.
 * ICMP requests come only for timeout evictions of trains with the first flag, with type 11, code
   1, slot, arrival tick and tag ``key[51:8]``, and requests plus ``ICMP_DROP_COUNT`` equal the
-  number of such evictions.
+  number of such evictions. A request is matched to the oldest train that agrees with it in index,
+  generation, slot, tag and, once the train's notice is known, arrival tick. A train whose request
+  was dropped keeps its index and generation in the model, and a later train at its position can
+  have the same generation again.
 * ``evict_valid`` and ``icmp_valid`` stay high with unchanged data until ready.
 * ``res_data`` keeps its value in every cycle with ``res_valid`` low while ``rst_n`` is high.
 * No ``desc_credit``, result, notice or ICMP request while the core domain is in reset, which is
@@ -138,6 +142,10 @@ Runs and figures
      - directed cases (table below)
    * - ``reset_core``, ``reset_cfg``, ``reset_transfer``, ``reset_random``
      - the reset cases
+   * - ``removal_races``
+     - inserts close behind quota evictions, and an ICMP drop followed by reuse of the position
+       (table below). It is not one of the twelve runs of ``make bench`` and is started with
+       ``make bench-run TEST=removal_races``.
 
 A figure counts results per 1000 cycles, rounded down, over a window of 3,000 cycles that starts
 after the phase has run for at least 400 cycles (1,000 in the create and evict phase, whose first
@@ -285,6 +293,23 @@ Directed cases
      - nothing early, lost or out of order within a slot; the probes' arrival ticks differ by at
        most one (the live tick stands while the sweep is a lap behind). Repeated for slice 0 as
        ``sweep_stalled_lap_slice_0``
+   * - ``joins_behind_quota_evictions``
+     - run ``removal_races``: quota 1 on four slots of slice 5, 3,000 descriptors of which a quarter
+       create and the rest are fragments of each slot's last three keys, once with tick period 4096
+       and once with tick period 16 and single trains of other slots
+     - the common checks, and a note of the furthest join behind an evicting create. On the current
+       RTL fragments join up to nine descriptors behind, so the case fails against the four that
+       the bench allows
+   * - ``shared_sets_storm_fast``
+     - run ``removal_races``: the quota 2 and full limit 12 phase of ``shared_sets_storm`` at one
+       descriptor in two cycles
+     - the common checks. It fails on the current RTL for the same reason, with joins up to seven
+       descriptors behind
+   * - ``icmp_drop_generation_reuse``
+     - run ``removal_races``: train X of slice 2 in way 0 of set 70 times out behind ten others
+       with ``icmp_ready`` low, so that its request is dropped, then four trains of other keys at
+       X's position, the last (Y) with the first flag and X's generation
+     - X's request dropped and counted, Y's request matched to Y
    * - ``evict_ready_random``, ``icmp_ready_random``, ``both_ready_random``
      - traffic with ready high 50 %, 30 %, 40 % of cycles
      - the common checks, stable valid and data

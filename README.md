@@ -80,6 +80,11 @@ SRAMs, power, IR drop) is an estimate.
 - Full RTL of both levels at full size, frozen at `25091e1`; the bench passes all twelve runs, the
   four-state check in Icarus finds no unknown control output after reset, coverage passes at
   both levels without exclusions, and both mutation draws meet their bars.
+- Two faults of the bench's model, fixed in the bench: a descriptor that waits in its slice's queue
+  may meet a register write that started after it entered (seeds 7, 8 and 10 of `hazards` failed
+  in `shared_sets_storm` with `REFUSED_QUOTA`), and an ICMP request is matched on every field it
+  carries, so a train whose request was dropped no longer takes the request of a later train at
+  its position with the same generation (case `icmp_drop_generation_reuse`).
 - `fte_slice` signed off (above), with its GDS, views (one corner a session), netlist and
   parasitics from `make gds views BLOCK=fte_slice`.
 - `fte_top` signed off (above) on run r13b: global route with no overflow (the router had seen no
@@ -137,12 +142,16 @@ SRAMs, power, IR drop) is an estimate.
   ECO times the slices' arcs with an early derate of 0.90 for this (`slice_view_early_derate`), and
   flat timing checks the crossings; the chip must allow for it on the top's views
   (`doc/integration.rst`). See "Views and budgets studied on r13b" (`runs/2026-12-26-views-study.rst`).
-- Found by the bench's probes and not yet settled: under sustained quota evictions into one slice, a
-  fragment up to seven descriptors behind the create that evicts its train still joined that train
-  (the bench allows four; the interface page says only "a few cycles"), and one faster variant of
-  the `shared_sets_storm` case gave `REFUSED_QUOTA` where the bench's model expected an update or a
-  set-full refusal; that variant is not in the bench and the cause is not known. The bench matches
-  ICMP requests by slice, index and generation, which can mismatch after a dropped request.
+- Under sustained quota evictions into one slice, a fragment up to nine descriptors behind the
+  create that evicts its train still joins that train, where the bench allows four and the
+  interface page says only "a few cycles". The victim is named only when the list unit decides
+  the create's head request, which waits for earlier evictions of its slot, while updates go on.
+  The run `removal_races` (`make bench-run TEST=removal_races`, outside the twelve) shows it and
+  fails on the current RTL until the interface states a bound (design review, row 20).
+- The bench's `hazards` run fails in `shared_sets_storm` with `+verilator+seed+4` or `5`: a
+  full-limit create right after a sweep removal leaves the removal out of its slot's count but
+  not out of the slice count, and evicts the slot's next train for the full limit (design review,
+  row 18). With the default seed every case passes.
 - Four of the slice's general mutants survive (2, 14, 16, 17 of the draw): two need a removal's
   unlink to finish before its own peek, or a third peek while one is consumed, which the bench
   never produced; one only moves a removal by up to two cycles, which the specification leaves
