@@ -16,7 +16,7 @@ The bench is built by Verilator (``--binary --timing``) from ``tb/fte_tb_pkg.sv`
 macro models in ``rtl/models/``. ``tb/ICGx1_ASAP7_75t_R.sv`` (a latch clock gate) and
 ``tb/DFFHQNx1_ASAP7_75t_R.sv`` model the two kit cells that the RTL instantiates for our own runs,
 so the sign-off's bench list must leave them out (the sign-off supplies kit cells itself). The
-twelve runs take about 26 s together on the current RTL, and the build about 75 s.
+twelve runs take about 24 s together on the current RTL, and the build about 75 s.
 
 .. list-table::
    :header-rows: 1
@@ -220,6 +220,13 @@ Directed cases
    * - ``smallest_tick_period``
      - ``TICK_PERIOD`` 5, 0, 17 and 3, then 250 trains
      - reads 16, 16, 17, every train leaves between 512 and 784 cycles
+   * - ``tick_held_after_lap``
+     - tick period 16, 64 trains of slice 3 created with ``CONTROL`` 0 (more than the notice
+       queues hold), then the tick on and ``evict_ready`` low for 72 tick periods, the tick off
+       again before ``evict_ready`` rises, and a probe train evicted at once for quota
+     - all 64 trains share one arrival tick *a*, and the probe's arrival tick is *a* + 65, since
+       the live tick stood at *a* + 64 once the sweep was a lap behind and the tick held back was
+       applied when the sweep finished the slot
    * - ``quota_lowered_mid_traffic``
      - quota 8 with eight trains in one slot, traffic in the other slices, quota 4, five
        creates, then quota 2 with creates in flight
@@ -229,6 +236,12 @@ Directed cases
        existing slots
      - a new slot evicts the slice's oldest, a slot with trains evicts its own oldest, other
        slices unaffected
+   * - ``full_limit_under_sweep``
+     - tick period 16, 30 trains of one slot of slice 5 created back to back, full limit 30, then
+       as they fall due 30 creates from new slots at full rate, and one more create from a new
+       slot once the old trains have left
+     - the common checks while the sweep takes over requests for the slice's oldest train, and
+       the last create evicts the oldest of the new trains for the full limit
    * - ``posted_write_sweep_slot``
      - the sweep kept busy in slice 2 (tick period 16, a create every sixth cycle), 94 pairs of
        fragments (first then last, and last then first) back to back
@@ -246,6 +259,12 @@ Directed cases
      - a train whose timeout removal starts while a create of its slot asks for a quota eviction
        and a second create of the slot is looked up
      - the train leaves once, with reason timeout, and the slot's count falls by one
+   * - ``sweep_under_quota_requests``
+     - tick period 16, sixteen slots in slices 1, 2, 4 and 6, each with four trains about to time
+       out and four younger ones, quota 1, then seven creates of each slot at full rate around the
+       tick at which its older trains fall due
+     - each create evicts one train of its slot, so the three oldest younger trains leave for
+       quota
    * - ``posted_writes_under_sweep``
      - slices 6 and 7 kept sweeping while paired updates of trains in ways 0 and 1 of one set
        fill the posted-write buffer
@@ -390,3 +409,38 @@ Mutants that no bench run reaches
      - The bank is read at address 0 in cycles where it would be idle. Every read data that the
        list unit uses is taken in the cycle after its own read, so the extra reads reach no
        decision.
+   * - ``fte_slice_wheel.sv:201``, ``peek_pending`` stuck at 0 in ``sweep_request``
+     - While a peek is pending, ``next_valid`` is low, because every grant clears it and only the
+       peek's return sets it again, and that return also clears ``peek_pending``. The candidate is
+       therefore not due while a removal is in flight. With none in flight it would be the slot
+       head, but a sweep removal leaves ``sweep_mark_valid`` only at its unlink, and the list unit
+       starts a sweep unlink only once the peeked word of that removal has arrived. So a pending
+       peek always has a removal in flight, and the term never decides the request.
+   * - ``fte_slice_list.sv:818``, the enable of the ``peeked_word[1]`` load of a peek that
+       returns during a pop, also set when a peek returns with no entry held
+     - The extra load writes entry 1 while ``peeked_valid[1]`` is low, since the two entries move
+       as a queue and entry 1 is never valid without entry 0. Every step that makes entry 1 valid
+       (a peek returning while entry 0 is held, or with a pop while both are held) loads its word
+       again, so the extra value is never read.
+   * - ``fte_slice_list.sv:534``, ``write_busy_next`` held at 0
+     - The flag only stops a waiting job behind a read-modify-write job of its bank that issues
+       in this cycle. Such a waiting job is always younger than the issuing one. An older job that
+       waited in the cycle before would have kept the younger one from issuing, and a job loaded
+       since is younger by construction. The age check (``job_older`` with ``job_issue`` and
+       ``job_modify``) therefore holds the same jobs back.
+   * - ``fte_slice_insert.sv:705``, drain of posted-write entry 7 without the lower-entry check
+     - Entry 7 is never filled. An operation issues only while ``buffer_fill`` plus the operations
+       in A, R and D plus one is at most 8, so that sum never exceeds 8. A write takes entry 7 only
+       when entries 0 to 6 are valid and none of them drains, and an entry drains whenever A does
+       not read its bank, so A and D both hold an operation and the sum would be 9.
+   * - ``fte_slice_insert.sv:167``, bit 0 of ``buffer_way`` inverted in ``bank_backlog``
+     - A removal then waits on the backlog of the neighbouring bank instead of its own. The wait
+       lasts two cycles at most (``remove_urgent``), so only the cycle in which a removal issues
+       moves, and with it the cycles of the removals behind it. The interface leaves that timing
+       free (an insert and a removal of its train within a few cycles, the end of a removal that
+       frees a position, the time of a notice within its bounds), and the workload figures are
+       the same with the mutant (1000, 500 and 151).
+
+For the four slice mutants above the last row, the state that each argument rules out was
+also watched in the RTL by probes outside the bench, and none of the twelve runs reached it.
+Sign-off's proof does not settle these mutants in its time, so they remain survivors of the draw.

@@ -2412,6 +2412,69 @@ module fte_tb;
     drain("sweep against quota requests");
     case_end();
 
+    // Source slots each hold four trains about to time out and four younger ones, and the quota
+    // is then lowered to 1. Seven creates of a slot arrive at full rate around the tick at which
+    // its older trains fall due, so the list queue holds many quota requests of the slot while
+    // the sweep removes its head. Each create evicts one train, so at least three of the younger
+    // trains must leave for quota. Seven creates keep every create's possible victims within
+    // what the model follows.
+    case_begin("sweep_under_quota_requests");
+    reg_write(A_TICK_PERIOD, 32'd16);
+    wait_cycles(20);
+    begin
+      localparam int OLD = 4;
+      localparam int YOUNG = 4;
+      localparam int BURST = 7;
+      int burst_slices [4] = '{1, 2, 4, 6};
+      logic [31:0] round_source [16];
+      int old_tags [16];
+      int young_tags [16][YOUNG];
+      longint base;
+      longint burst_start [16];
+      int start;
+      int offset;
+      base = cycle;
+      for (int r = 0; r < 16; r++) round_source[r] = source_for(burst_slices[r % 4], 20 + r, $urandom());
+      for (int c = 0; c < 300; c++) begin
+        for (int r = 0; r < 16; r++) begin
+          start = 45 * (r / 4) + 3 * (r % 4);
+          offset = c - start;
+          if (offset >= 0 && offset < 2 * OLD && offset % 2 == 0) begin
+            tag = send_tagged(random_key(), round_source[r], 1'b1, 1'b0);
+            if (offset == 0) old_tags[r] = tag;
+          end
+          offset = c - start - 130;
+          if (offset >= 0 && offset < 2 * YOUNG && offset % 2 == 0)
+            young_tags[r][offset / 2] = send_tagged(random_key(), round_source[r], 1'b0, 1'b0);
+        end
+        @(posedge clk);
+      end
+      wait_quiet(400, "trains of the slots");
+      reg_write(A_QUOTA, 32'd1);
+      for (int r = 0; r < 16; r++) begin
+        burst_start[r] = tag_entry.exists(old_tags[r]) ? tag_entry[old_tags[r]] : base;
+        burst_start[r] += WHEEL_SLOTS * 16 - 24 + 3 * r;
+        if (burst_start[r] < cycle + 20) fail($sformatf("round %0d: quota written too late for its creates", r));
+      end
+      while (cycle < base + 720) begin
+        for (int r = 0; r < 16; r++) begin
+          offset = int'(cycle - burst_start[r]);
+          if (offset >= 0 && offset < 2 * BURST && offset % 2 == 0)
+            void'(send_tagged(random_key(), round_source[r], 1'b1, 1'b0));
+        end
+        @(posedge clk);
+      end
+      wait_quiet(2000, "quota requests under the sweep");
+      wait_cycles(60);
+      for (int r = 0; r < 16; r++) begin
+        for (int i = 0; i < BURST - OLD; i++)
+          expect_notice(young_tags[r][i], REASON_QUOTA, $sformatf("round %0d younger train %0d", r, i));
+      end
+    end
+    reg_write(A_QUOTA, 32'd32);
+    drain("quota requests under the sweep");
+    case_end();
+
     // A slice sweeps many trains while updates that set flags of other trains arrive at full rate,
     // so that the banks of the swept trains are read in nearly every cycle and posted writes queue
     // deep. The updated trains come in pairs on one set number, one in way 0 and one in way 1, and
@@ -2565,6 +2628,57 @@ module fte_tb;
     end
     drain("wheel");
     case_end();
+
+    // Slice 3 gets 64 trains with the tick stopped, so all of them share one arrival tick and one
+    // wheel slot, more than the notice queues hold. With evict_ready low the sweep stops in that
+    // slot when they fall due at arrival + 33, and 31 ticks later it is a full lap behind. The tick
+    // is stopped again before evict_ready rises, so once the sweep finishes the slot the live
+    // tick must be the standing one plus the one tick held back: arrival + 65.
+    case_begin("tick_held_after_lap");
+    reg_write(A_TICK_PERIOD, 32'd16);
+    reg_write(A_CONTROL, 32'h0);
+    wait_cycles(20);
+    tags.delete();
+    for (int i = 0; i < 64; i++)
+      tags.push_back(send_tagged(random_key(), source_for(3, 120 + i, $urandom()), 1'b1, 1'b0));
+    wait_quiet(600, "trains of one tick");
+    evict_ready_low = 1'b1;
+    reg_write(A_CONTROL, 32'h1);
+    wait_cycles(72 * 16);
+    reg_write(A_CONTROL, 32'h0);
+    wait_cycles(20);
+    evict_ready_low = 1'b0;
+    wait_left(3000, "trains of one tick");
+    begin
+      int lap_tick;
+      int probe_tag;
+      int tag;
+      lap_tick = -1;
+      foreach (tags[i]) begin
+        t = train_of(tags[i]);
+        if (t < 0 || trains[t].state != T_GONE) continue;
+        if (lap_tick < 0) lap_tick = trains[t].notice_tick;
+        else if (trains[t].notice_tick != lap_tick)
+          fail($sformatf("train %0d: arrival tick %0d, the first train has %0d", i, trains[t].notice_tick, lap_tick));
+      end
+      reg_write(A_QUOTA, 32'd1);
+      wait_cycles(20);
+      send_wait(random_key(), source_for(3, 7, $urandom()), 1'b0, 1'b0, probe_tag);
+      send_wait(random_key(), source_for(3, 7, $urandom()), 1'b0, 1'b0, tag);
+      wait_cycles(60);
+      expect_notice(probe_tag, REASON_QUOTA, "probe train after the stall");
+      t = train_of(probe_tag);
+      if (t >= 0 && trains[t].state == T_GONE)
+        note($sformatf("arrival tick %0d, live tick %0d after the lap", lap_tick, trains[t].notice_tick));
+      if (lap_tick < 0) fail("no train of the stalled slot left");
+      else if (t >= 0 && trains[t].state == T_GONE && trains[t].notice_tick != (lap_tick + 2 * WHEEL_SLOTS + 1) % TICK_MOD)
+        fail($sformatf("live tick %0d after the lap, expected %0d (arrival tick %0d, a full lap and the held tick)",
+                       trains[t].notice_tick, (lap_tick + 2 * WHEEL_SLOTS + 1) % TICK_MOD, lap_tick));
+    end
+    reg_write(A_QUOTA, 32'd32);
+    reg_write(A_CONTROL, 32'h1);
+    drain("held tick");
+    case_end();
   endtask
 
   // quota and full limit at their edges
@@ -2648,6 +2762,50 @@ module fte_tb;
     expect_result(tags[10], CREATED, "create in another slice");
     reg_write(A_FULL_LIMIT, FULL_LIMIT_RESET);
     drain("full limit");
+    case_end();
+
+    // Slice 5 holds 30 trains of one source slot, created back to back, when the full limit is set
+    // to 30. Creates from new slots then arrive at full rate as those trains fall due, so the list
+    // queue fills with requests for the slice's oldest train while the sweep removes the same
+    // trains and takes such requests over. Once the old trains are gone the slice holds exactly
+    // 30 trains again, so one more create from a new slot must evict the oldest of the new ones.
+    case_begin("full_limit_under_sweep");
+    reg_write(A_TICK_PERIOD, 32'd16);
+    wait_cycles(20);
+    begin
+      int old_tags [30];
+      int new_tags [30];
+      int tag;
+      int left;
+      longint old_entry;
+      longint start;
+      source = source_for(5, 3, $urandom());
+      for (int i = 0; i < 30; i++) old_tags[i] = send_tagged(random_key(), source, 1'b1, 1'b0);
+      wait_quiet(400, "trains of one slot");
+      reg_write(A_FULL_LIMIT, 32'd30);
+      old_entry = tag_entry.exists(old_tags[0]) ? tag_entry[old_tags[0]] : cycle;
+      while (cycle < old_entry + WHEEL_SLOTS * 16 - 12) @(posedge clk);
+      for (int i = 0; i < 30; i++) new_tags[i] = send_tagged(random_key(), source_for(5, 100 + i, $urandom()), 1'b1, 1'b0);
+      wait_quiet(1500, "creates at the full limit");
+      start = cycle;
+      do begin
+        left = 0;
+        foreach (old_tags[i]) if (train_of(old_tags[i]) >= 0 && trains[train_of(old_tags[i])].state == T_LIVE) left++;
+        if (left > 0) @(posedge clk);
+      end while (left > 0 && cycle - start < 800);
+      if (left > 0) fail($sformatf("%0d trains of the slot still in the table", left));
+      wait_cycles(40);
+      send_wait(random_key(), source_for(5, 200, $urandom()), 1'b1, 1'b0, tag);
+      wait_cycles(60);
+      if (tag_entry.exists(tag) && tag_entry.exists(new_tags[0]) &&
+          tag_entry[tag] + 16 > tag_entry[new_tags[0]] + WHEEL_SLOTS * 16)
+        fail("create past the full limit entered too late for the case");
+      expect_result(tag, CREATED, "create past the full limit after the sweep");
+      expect_notice(new_tags[0], REASON_FULL, "oldest of the new trains");
+      expect_live(new_tags[1], "second oldest of the new trains");
+    end
+    reg_write(A_FULL_LIMIT, FULL_LIMIT_RESET);
+    drain("full limit under the sweep");
     case_end();
 
     // Each station keeps its own copy of the limits, so every slice is taken to a full limit with
