@@ -58,9 +58,9 @@ they name.
 | Top cells | planned 15,000 (limit 30,000) | 26,839 at synthesis (RTL `25091e1`), 39,998 in the routed block (fill and taps aside, r13b) | runs/2026-12-26-top-views.rst, `make check-final` |
 | Slice outline | 1.5:1 at 54% | 167.67 x 111.78 um (1.5:1), 54% at the floorplan, 58.3% routed | runs/2026-12-25-slice-signoff.rst |
 | Top outline | 2:1 | 708.912 x 354.510 um (2:1) with the signed-off slice views | runs/2026-12-26-top-tree.rst |
-| Mutants, slice | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | slice sign-off run |
+| Mutants, slice | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | `signoff run signoff/fte_slice.toml --only bench,coverage,mutants` |
 | Mutants, top | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `signoff run --only mutants`, fte_top, commit `25091e1` |
-| Coverage | as the command judges | slice lines 99.6%, branches 98.9%; top lines 99.7%, branches 99.0% | same runs |
+| Coverage | as the command judges | slice lines 99.6%, branches 99.1%; top lines 99.7%, branches 99.0% | same runs |
 | SLVT share | at most 25% a level | slice 2.9% (1,236 of 41,944 cells); top 0.0% (0 of 39,998 cells, r13b) | `make check-final` |
 | Static IR drop | 1.0% slice, 2.0% top | slice passes its 1.0% (estimate: SRAM power as specified, typical-only views); top 1.48% (10.4 mV, r13b, estimate), worst at the slices' centre columns | sign-off runs, runs/2026-12-26-top-grid.rst |
 | Clock-pin slew at TT | 60 ps (ASAP7) | slice passes; top 30.7 ps (r13b, sign-off's clocks) | sign-off runs |
@@ -141,12 +141,16 @@ SRAMs, power, IR drop) is an estimate.
   fragment up to seven descriptors behind the create that evicts its train still joined that train
   (the bench allows four; the interface page says only "a few cycles"), and one faster variant of
   the `shared_sets_storm` case gave `REFUSED_QUOTA` where the bench's model expected an update or a
-  set-full refusal; that variant is not in the bench and the cause is not known. The bench matches
-  ICMP requests by slice, index and generation, which can mismatch after a dropped request.
-- Four of the slice's general mutants survive (2, 14, 16, 17 of the draw): two need a removal's
-  unlink to finish before its own peek, or a third peek while one is consumed, which the bench
-  never produced; one only moves a removal by up to two cycles, which the specification leaves
-  free; one looks redundant with the older-job check. None is proved equivalent.
+  set-full refusal; that variant is not in the bench and the cause is not known. The case in the
+  bench fails the same way when the `hazards` run is given `+verilator+seed+7` (the default seed
+  and seeds 1 to 3 pass). The bench matches ICMP requests by slice, index and generation, which
+  can mismatch after a dropped request.
+- Four of the slice's general mutants and one of its control mutants survive (2, 14, 16, 17 and
+  101 of the draw). Four of them act only in a state that the slice never reaches (a pending peek
+  with no sweep removal in flight, the second peeked word while it is empty, a waiting job older
+  than the job that issues in its bank, and the eighth posted-write entry), and one only moves a
+  removal by up to two cycles, which the specification leaves free. `doc/testbench.rst` gives the
+  argument for each. None is proved equivalent by sign-off.
 - Under the sweep with full-rate updates, the posted-write buffer drains the lowest entry of each
   bank first, so entries can wait for hundreds of cycles and the buffer fills to six entries,
   which holds back new inserts (a slowdown, not a wrong result).
