@@ -58,9 +58,9 @@ they name.
 | Top cells | planned 15,000; sign-off's setting 30,000, synthesized cells at most 1.5 times it | 26,839 at synthesis (RTL `25091e1`), 39,998 in the routed block (fill and taps aside, r13b) | runs/2026-12-26-top-views.rst, `make check-final` |
 | Slice outline | 1.5:1 at 54% | 167.67 x 111.78 um (1.5:1), 54% at the floorplan, 58.3% routed | runs/2026-12-25-slice-signoff.rst |
 | Top outline | 2:1 | 708.912 x 354.510 um (2:1) with the signed-off slice views | runs/2026-12-26-top-tree.rst |
-| Mutants, slice | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | slice sign-off run |
+| Mutants, slice | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | `signoff run signoff/fte_slice.toml --only bench,coverage,mutants` |
 | Mutants, top | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `signoff run --only mutants`, fte_top, commit `25091e1` |
-| Coverage | as the command judges | slice lines 99.6%, branches 98.9%; top lines 99.7%, branches 99.0% | same runs |
+| Coverage | as the command judges | slice lines 99.6%, branches 99.1%; top lines 99.7%, branches 99.0% | same runs |
 | SLVT share | at most 25% a level | slice 2.9% (1,236 of 41,944 cells); top 0.0% (0 of 39,998 cells, r13b) | `make check-final` |
 | Static IR drop | 1.0% slice, 2.0% top | slice passes its 1.0% (estimate: SRAM power as specified, typical-only views); top 1.48% (10.4 mV, r13b, estimate), worst at the slices' centre columns | sign-off runs, runs/2026-12-26-top-grid.rst |
 | Clock-pin slew at TT | 60 ps (ASAP7) | slice passes; top 30.7 ps (r13b, sign-off's clocks) | sign-off runs |
@@ -152,18 +152,19 @@ SRAMs, power, IR drop) is an estimate.
   full-limit create right after a sweep removal leaves the removal out of its slot's count but
   not out of the slice count, and evicts the slot's next train for the full limit (design review,
   row 18). With the default seed every case passes.
-- Four of the slice's general mutants survive (2, 14, 16, 17 of the draw): two need a removal's
-  unlink to finish before its own peek, or a third peek while one is consumed, which the bench
-  never produced; one only moves a removal by up to two cycles, which the specification leaves
-  free; one looks redundant with the older-job check. None is proved equivalent.
+- Four of the slice's general mutants and one of its control mutants survive (2, 14, 16, 17 and
+  101 of the draw). Four of them act only in a state that the slice never reaches (a pending peek
+  with no sweep removal in flight, the second peeked word while it is empty, a waiting job older
+  than the job that issues in its bank, and the eighth posted-write entry), and one only moves a
+  removal by up to two cycles, which the specification leaves free. `doc/testbench.rst` gives the
+  argument for each. None is proved equivalent by sign-off.
 - Under the sweep with full-rate updates, the posted-write buffer drains the lowest entry of each
   bank first, so entries can wait for hundreds of cycles and the buffer fills to six entries,
   which holds back new inserts (a slowdown, not a wrong result).
 - Cell counts above the plan at both levels (nothing was padded or cut; the plan's sizes are
   corrected from the counts).
-- Weaknesses found by reasoning and not yet fixed, listed in `doc/design_review.rst`: the 2-bit
-  generation can wrap while notices wait, and a full-limit create right after a sweep removal can
-  evict one train more than needed.
+- A weakness found by reasoning and not yet fixed, listed in `doc/design_review.rst`: the 2-bit
+  generation can wrap while notices wait.
 - The SDC sets no slew limit on clock paths, so the project measures no clock-path slew of its
   own; sign-off's clock-pin slew check at TT stands.
 
