@@ -48,13 +48,15 @@ top_eco2_inputs = $(top_out)/5_3_eco.odb flow/fte_top/eco.tcl flow/fte_top/route
 	flow/fte_top/clock.tcl flow/fte_top/clock_procs.tcl constraints/fte_top.func.sdc constraints/fte_top.shift.sdc $(top_common)
 top_eco3_inputs = $(top_out)/5_4_eco.odb flow/fte_top/eco.tcl flow/fte_top/route_layers.tcl \
 	flow/fte_top/clock.tcl flow/fte_top/clock_procs.tcl constraints/fte_top.func.sdc $(top_common)
-top_final_inputs = $(top_out)/5_5_eco.odb flow/fte_top/final.tcl flow/final.tcl flow/report.tcl constraints/fte_top.func.sdc \
+top_eco4_inputs = $(top_out)/5_5_eco.odb flow/fte_top/eco.tcl flow/fte_top/route_layers.tcl \
+	flow/fte_top/clock.tcl flow/fte_top/clock_procs.tcl constraints/fte_top.func.sdc $(top_common)
+top_final_inputs = $(top_out)/5_6_eco.odb flow/fte_top/final.tcl flow/final.tcl flow/report.tcl constraints/fte_top.func.sdc \
 	constraints/fte_top.shift.sdc $(top_common)
 top_gds_inputs = $(top_out)/6_final.odb $(top_out)/6_final.def $(SLICE_GDS) flow/lib/merge_gds.py $(top_common)
 top_provisional_inputs = rtl/fte_pkg.sv rtl/fte_slice.sv flow/fte_top/provisional.tcl flow/lib/platform.tcl flow/lib/floorplan.tcl
 
 .PHONY: top-synth top-floorplan top-tapcell top-power top-global-place top-place top-cts top-global-route \
-	top-detail-route top-eco top-eco2 top-eco3 top-final top-gds top-image top-final-image top-views slice-views
+	top-detail-route top-eco top-eco2 top-eco3 top-eco4 top-final top-gds top-image top-final-image top-views slice-views
 
 top-synth: $(top_out)/1_synth.v
 top-floorplan: $(top_out)/2_1_floorplan.odb
@@ -68,6 +70,7 @@ top-detail-route: $(top_out)/5_2_route.odb
 top-eco: $(top_out)/5_3_eco.odb
 top-eco2: $(top_out)/5_4_eco.odb
 top-eco3: $(top_out)/5_5_eco.odb
+top-eco4: $(top_out)/5_6_eco.odb
 top-final: $(top_out)/6_final.odb
 top-gds: $(top_out)/6_final.gds
 top-image: $(top_out)/place.png
@@ -142,7 +145,12 @@ $(top_out)/stamps/eco3.hash: $(top_out)/5_4_eco.odb
 $(top_out)/5_5_eco.odb: $(top_out)/stamps/eco3.hash
 	$(call flow_stage,5_5_eco,FLOW_ECO_ROUND=3 FLOW_ECO_MODE=slew $(top_openroad) flow/fte_top/eco.tcl)
 
-$(top_out)/stamps/final.hash: $(top_out)/5_5_eco.odb
+# fourth ECO round, delay buffers at port registers clocked too early, on the third round's database
+$(top_out)/stamps/eco4.hash: $(top_out)/5_5_eco.odb
+$(top_out)/5_6_eco.odb: $(top_out)/stamps/eco4.hash
+	$(call flow_stage,5_6_eco,FLOW_ECO_ROUND=4 FLOW_ECO_MODE=skew $(top_openroad) flow/fte_top/eco.tcl)
+
+$(top_out)/stamps/final.hash: $(top_out)/5_6_eco.odb
 $(top_out)/6_final.odb: $(top_out)/stamps/final.hash
 	$(call flow_stage,6_final,$(top_openroad) flow/fte_top/final.tcl \
 		&& $(flow_env) FLOW_REPORT_STAGE=6_final FLOW_REPORT_MODE=func $(top_openroad) flow/report.tcl \

@@ -26,6 +26,8 @@ set eco_setup_iterations 300
 # A port leaf this much before its domain's port registers' mean gets a delay buffer (see below);
 # sign-off allows 5% of the period, 45 ps for clk.
 set eco_port_early_ps 30
+# In the skew round, a port register this much before that mean gets a delay buffer of its own
+set eco_port_register_early_ps 40
 
 # Buffer sizes, from small to large, for drivers whose loads miss the slew limit
 set eco_slew_buffers {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
@@ -69,7 +71,15 @@ set eco_stage_name 5_[expr {$eco_round + 2}]_eco
 # read +7.4 ps, and sign-off -83.6 ps at SS on u_registers.access_wdata[4]. With scan_en free the
 # same session reads -83.6 ps there, 45 endpoints in all, the shift paths and the captures at
 # clk_scan together.
-set eco_round_modes {func shift slew}
+#
+# The skew round (FLOW_ECO_MODE=skew) gives a port register that lies more than
+# eco_port_register_early_ps before its domain's port registers' mean a delay buffer at its own
+# clock pin, and repairs the function mode's hold. The first round pads whole leaves, and the
+# rounds after it move the arrivals again: the first clean build left
+# g_station[0].u_station.disp_data[37] 45.9 ps before the mean at SS, 0.5 ps beyond sign-off's
+# 45.45 ps. That register ends a scan chain at scan_out[0], which function mode times too, so
+# this round counts the chains' last registers among the port registers, as sign-off does.
+set eco_round_modes {func shift slew skew}
 if {[info exists ::env(FLOW_ECO_MODE)]} {
     set eco_mode $::env(FLOW_ECO_MODE)
 } else {
@@ -93,7 +103,7 @@ report_timing_summary ${eco_stage_name}_unrepaired
 # registers gets delay buffers in front of its driver, one at a time, until it lies within that.
 # Port registers are the flip-flops that a top-level input reaches, or that reach an output,
 # through logic alone.
-proc port_registers {} {
+proc port_registers {{with_scan_out 0}} {
     set block [ord::get_db_block]
     set registers [dict create]
     set nets {}
@@ -122,7 +132,7 @@ proc port_registers {} {
     }
     set nets {}
     foreach bterm [$block getBTerms] {
-        if {[$bterm getIoType] ne "OUTPUT" || [string match scan_out* [$bterm getName]]} continue
+        if {[$bterm getIoType] ne "OUTPUT" || (!$with_scan_out && [string match scan_out* [$bterm getName]])} continue
         lappend nets [$bterm getNet]
     }
     set seen [dict create]
@@ -196,6 +206,32 @@ proc pad_early_port_leaves {early_ps step_limit corner} {
     return $padded
 }
 
+proc pad_early_port_registers {early_ps corner} {
+    set registers [port_registers 1]
+    set arrivals [dict create]
+    set domains [dict create]
+    foreach inst $registers {
+        set arrival [clock_arrival_ps "[$inst getName]/CLK" $corner]
+        dict set arrivals $inst $arrival
+        dict lappend domains [clock_root [[$inst findITerm CLK] getNet]] $arrival
+    }
+    set unit [[ord::get_db_block] getDbUnitsPerMicron]
+    set padded 0
+    foreach inst $registers {
+        set domain [mean [dict get $domains [clock_root [[$inst findITerm CLK] getNet]]]]
+        set arrival [dict get $arrivals $inst]
+        if {$arrival >= $domain - $early_ps} continue
+        puts [format "eco: port register %s clocked at %.1f ps, %.1f ps before its domain's mean of %.1f ps" \
+            [$inst getName] $arrival [expr {$domain - $arrival}] $domain]
+        set name clkbuf_port_register_$padded
+        lassign [pin_center [$inst findITerm CLK]] x y
+        insert_buffer -buffer_cell [cell_name BUFx2 $::vts] -load_pins [get_pins "[$inst getName]/CLK"] \
+            -buffer_name $name -net_name ${name}_net -location [list [expr {$x / double($unit)}] [expr {$y / double($unit)}]]
+        incr padded
+    }
+    return $padded
+}
+
 # connections and masters before the repair, to find the nets it touches
 #
 # A change of threshold flavour alone keeps the cell's layout and pins (the kit draws each cell
@@ -231,6 +267,9 @@ if {[llength $eco_hold_cells]} { unset_dont_use $eco_hold_cells }
 set eco_port_serial 0
 if {$eco_mode eq "func"} {
     puts "eco: [pad_early_port_leaves $eco_port_early_ps 3 slow] delay buffers in front of early port leaves"
+}
+if {$eco_mode eq "skew"} {
+    puts "eco: [pad_early_port_registers $eco_port_register_early_ps slow] delay buffers at early port registers"
 }
 # Slew: drivers of nets whose loads see more than the Liberty limit on extracted wires move up a
 # buffer size, for a few rounds. Buffering them anew is not possible here (see below).
