@@ -286,6 +286,13 @@ Directed cases
        slots each (half of them to slice 0 in the last 4,000), a quarter of the descriptors further
        fragments of recent trains, no first flags
      - the common checks, with many trains in ways 2 and 3 removed from the middle of their lists
+   * - ``full_limit_after_takeovers``
+     - tick period 16, six rounds in slices 3 and 4 in turn: 30, 29 or 28 trains of one slot, the
+       full limit set to that number, creates from new slots at full rate as the trains fall due
+       (as in ``full_limit_under_sweep``), and once they have left, five creates from new slots
+       one at a time
+     - each of the five is created and evicts exactly one train for the full limit, since the
+       slice holds exactly the full limit of young trains
    * - ``full_limit_previous_lap``
      - tick period 64, the tick phase found from 64 probes, train A just after a tick, then 32
        ticks later (A still in the live slot) a train B and a create from a new slot at the full
@@ -430,10 +437,29 @@ Mutants that no bench run reaches
      - The read of a field update writes the job's value to the word, and the memory still
        returns the old word. The update writes the merged word in the next cycle, and the bank
        is busy for both cycles, so no read sees the word in between.
-   * - ``fte_slice_list.sv:719``, slice 7, bank 3: enable held on
-     - The bank is read at address 0 in cycles where it would be idle. Every read data that the
-       list unit uses is taken in the cycle after its own read, so the extra reads reach no
-       decision.
+   * - ``fte_slice_list.sv:666``, slice 5: the index compare in ``hazard_next`` stuck at 1
+     - An unlink then waits while any link job is pending, not only one on its own train. The
+       flag gates only the start of an unlink and the early read of its train's word, so the
+       unlink decides as before, only later. Nothing else starts while an unlink waits at the
+       head of the list unit, because unlinks go ahead of the queue and only a decision loads
+       jobs. The wait therefore ends once the jobs already loaded are written, at most eight of
+       them at one or two cycles each in their bank, and every list operation behind it moves by
+       the same delay. The interface leaves that timing free (the end of a removal that frees a
+       position, the time of a notice within its bounds). With the workload's one-slice and
+       create-and-evict phases aimed at slice 5 the figures are 500 and 150 with the mutant,
+       against 500 and 151 without.
+   * - ``fte_slice_list.sv:877``, slice 3: ``!queue_taken[queue_head]`` stuck at 1 in
+       ``head_converts``
+     - The term decides only for a full-limit head request that the sweep took over in the cycle
+       in which it started, so that it is decided with its taken flag set and finds its slot
+       empty. It should then leave the queue at once. With the mutant it first runs a search of
+       the oldest slot, but every decision of the search also requires the flag to be clear, so
+       the search names no train and drops nothing. The count and the notice reservation were
+       already corrected at the takeover. The request leaves at the search's decision, five
+       cycles later, so the next list operation starts five cycles later, the entry holds its
+       place in the queue that long, and the sweep waits one more cycle (``list_resolving``).
+       The search registers that it loads are loaded again by every later search before they are
+       read. Only the time of later removals and notices moves, which the interface leaves free.
    * - ``fte_slice_wheel.sv:201``, ``peek_pending`` stuck at 0 in ``sweep_request``
      - While a peek is pending, ``next_valid`` is low, because every grant clears it and only the
        peek's return sets it again, and that return also clears ``peek_pending``. The candidate is
@@ -466,6 +492,8 @@ Mutants that no bench run reaches
        frees a position, the time of a notice within its bounds), and the workload figures are
        the same with the mutant (1000, 500 and 151).
 
-For the four slice mutants above the last row, the state that each argument rules out was
-also watched in the RTL by probes outside the bench, and none of the twelve runs reached it.
-Sign-off's proof does not settle these mutants in its time, so they remain survivors of the draw.
+For the slice mutants at ``fte_slice_wheel.sv:201``, ``fte_slice_list.sv:818``,
+``fte_slice_list.sv:534`` and ``fte_slice_insert.sv:705``, the state that each argument rules out
+was also watched in the RTL by probes outside the bench, and none of the twelve runs reached it.
+Sign-off's proof does not settle any mutant of this table in its time, so they remain survivors
+of the draw.

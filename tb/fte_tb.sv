@@ -2903,6 +2903,63 @@ module fte_tb;
                    notice_by_reason[REASON_FULL]));
     drain("full tables");
     case_end();
+
+    // Slices 3 and 4 in turn go through the sweep's takeovers of full-limit requests as in
+    // full_limit_under_sweep, and then get creates from new slots, one at a time. The slice then
+    // holds exactly the full limit of young trains, so each of these creates must evict one train
+    // for the full limit. The number of old trains changes from round to round, so that the
+    // requests after the takeovers meet the list queue at different places.
+    case_begin("full_limit_after_takeovers");
+    reg_write(A_TICK_PERIOD, 32'd16);
+    wait_cycles(20);
+    for (int round = 0; round < 6; round++) begin
+      int slice;
+      int fill;
+      int old_tags [30];
+      int new_tags [30];
+      int tag;
+      int left;
+      int full_before;
+      longint old_entry;
+      longint new_entry;
+      longint start;
+      slice = 3 + round % 2;
+      fill = 30 - round / 2;
+      source = source_for(slice, 3 + round, $urandom());
+      for (int i = 0; i < fill; i++) old_tags[i] = send_tagged(random_key(), source, 1'b1, 1'b0);
+      wait_quiet(400, "trains of one slot");
+      reg_write(A_FULL_LIMIT, 32'(fill));
+      old_entry = tag_entry.exists(old_tags[0]) ? tag_entry[old_tags[0]] : cycle;
+      while (cycle < old_entry + WHEEL_SLOTS * 16 - 12) @(posedge clk);
+      for (int i = 0; i < fill; i++)
+        new_tags[i] = send_tagged(random_key(), source_for(slice, 60 + 32 * round + i, $urandom()), 1'b1, 1'b0);
+      wait_quiet(1500, "creates at the full limit");
+      start = cycle;
+      do begin
+        left = 0;
+        for (int i = 0; i < fill; i++)
+          if (train_of(old_tags[i]) >= 0 && trains[train_of(old_tags[i])].state == T_LIVE) left++;
+        if (left > 0) @(posedge clk);
+      end while (left > 0 && cycle - start < 800);
+      if (left > 0) fail($sformatf("round %0d: %0d trains of the slot still in the table", round, left));
+      wait_cycles(20);
+      new_entry = tag_entry.exists(new_tags[0]) ? tag_entry[new_tags[0]] : cycle;
+      for (int k = 0; k < 5; k++) begin
+        full_before = int'(notice_by_reason[REASON_FULL]);
+        send_wait(random_key(), source_for(slice, 250 + k, $urandom()), 1'b1, 1'b0, tag);
+        wait_cycles(30);
+        if (tag_entry.exists(tag) && tag_entry[tag] + 16 > new_entry + WHEEL_SLOTS * 16)
+          fail($sformatf("round %0d: create %0d past the full limit entered too late for the case", round, k));
+        expect_result(tag, CREATED, $sformatf("round %0d create %0d past the full limit", round, k));
+        if (int'(notice_by_reason[REASON_FULL]) - full_before != 1)
+          fail($sformatf("round %0d: %0d full-limit notices for create %0d at the full limit", round,
+                         int'(notice_by_reason[REASON_FULL]) - full_before, k));
+      end
+      reg_write(A_FULL_LIMIT, FULL_LIMIT_RESET);
+      drain("full limit after takeovers");
+      wait_cycles(20);
+    end
+    case_end();
   endtask
 
   // cases of the pipeline and wheel review
