@@ -59,8 +59,8 @@ they name.
 | Slice outline | 1.5:1 at 54% | 167.67 x 111.78 um (1.5:1), 54% at the floorplan, 58.3% routed | runs/2026-12-25-slice-signoff.rst |
 | Top outline | 2:1 | 708.912 x 354.510 um (2:1) with the signed-off slice views | runs/2026-12-26-top-tree.rst |
 | Mutants, slice | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | `signoff run signoff/fte_slice.toml --only bench,coverage,mutants` |
-| Mutants, top | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `signoff run --only mutants`, fte_top, commit `25091e1` |
-| Coverage | as the command judges | slice lines 99.6%, branches 99.1%; top lines 99.7%, branches 99.0% | same runs |
+| Mutants, top | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | `signoff run signoff/fte_top.toml --only bench,coverage,mutants`, commit `068eb72` |
+| Coverage | as the command judges | slice lines 99.6%, branches 99.1%; top lines 99.7%, branches 99.1% | same runs |
 | SLVT share | at most 25% a level | slice 2.9% (1,236 of 41,944 cells); top 0.0% (0 of 39,998 cells, r13b) | `make check-final` |
 | Static IR drop | 1.0% slice, 2.0% top | slice passes its 1.0% (estimate: SRAM power as specified, typical-only views); top 1.48% (10.4 mV, r13b, estimate), worst at the slices' centre columns | sign-off runs, runs/2026-12-26-top-grid.rst |
 | Clock-pin slew at TT | 60 ps (ASAP7) | slice passes; top 30.7 ps (r13b, sign-off's clocks) | sign-off runs |
@@ -158,6 +158,11 @@ SRAMs, power, IR drop) is an estimate.
   than the job that issues in its bank, and the eighth posted-write entry), and one only moves a
   removal by up to two cycles, which the specification leaves free. `doc/testbench.rst` gives the
   argument for each. None is proved equivalent by sign-off.
+- Two of the top's general mutants and three of its control mutants survive (14, 30, 91, 101 and
+  110 of the draw). Bit 24 of `DESC_COUNT` needs 2^24 descriptors, the port clock mux's test
+  input acts only with `test_mode` high, and the extra write of a link job's read is never read
+  back. The other two only delay later list operations in their slice, which the specification
+  leaves free. `doc/testbench.rst` gives the argument for each.
 - Under the sweep with full-rate updates, the posted-write buffer drains the lowest entry of each
   bank first, so entries can wait for hundreds of cycles and the buffer fills to six entries,
   which holds back new inserts (a slowdown, not a wrong result).
