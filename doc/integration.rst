@@ -7,13 +7,12 @@ connects each to its parser, buffer manager, exception queue and register host. 
 and ordering rules are specified in *Leros-FTE interface*, and the sizes and the floorplan in
 *Leros-FTE plan*. The items below come from the flow's build folders
 (``build/fte_top``, ``build/fte_slice``) and are not kept in the repository. Both levels are signed
-off: the slice on run *Slice to sign-off*, the top on run r13b of *Top closed on slice views with
-their parasitics*. The top's layout of that run came from stages called directly, and ``make
-signoff`` from a clean checkout has not been run with the present flow.
+off on the build of *Both levels from a clean checkout*: the slice as built by ``make signoff``
+from a clean clone, the top as built there and mended by its fourth ECO round. The top's views
+below were written from that build; the comparison with flat timing was made on run r13b.
 
-The top's views (``make top-views``, ``flow/fte_top/abstract.tcl``) were written from r13b, once
-with commit ``765b169`` and again with the commit of *Views and budgets studied on r13b*, which
-writes each clock's clock tree arcs again. ``write_timing_model`` picks the earliest and latest
+The top's views (``make top-views``, ``flow/fte_top/abstract.tcl``) write each clock's clock tree
+arcs again after ``write_timing_model`` (*Views and budgets studied on r13b*). ``write_timing_model`` picks the earliest and latest
 register clock pin by their whole latency, the slices' own clock tree arcs included, but writes only
 the top's network part of it; the latest pin of ``clk`` is a slice's clock pin, so the late arc
 left out the slice's own tree (385.8 ps where 645.9 ps was meant, at the slow corner). The arcs

@@ -33,4 +33,8 @@ top-grid r11, grid, strips, ECO        bb1efed, RTL 25091e1   final, GDS     -5.
 top-grid r11b, third round again       19906fe, r11 round 2   final, GDS     13.2    0        1.5    0         0    156,043
 top-views r13, views with wires       de89521, r11 place     final, GDS     15.7    0        3.0    0         --   156,012
 top-views r13b, slice early derate    9fa5220, r13 round 3   final, GDS     15.9    0        3.0    0         0    156,019
+clean-signoff, slice, first clone     765b169                final, GDS     -18.7   -162     4.3    0         0    --
+clean-signoff, slice                  f24124a                final, GDS     10.5    0        10.4   0         0    --
+clean-signoff, top, three rounds      f24124a                final, GDS     13.5    0        1.6    0         0    --
+clean-signoff, top, fourth round      c46fd45                final, GDS     13.5    0        1.6    0         0    --
 ====================================  =====================  =============  ======  =======  =====  ========  ===  ==========

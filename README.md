@@ -21,19 +21,22 @@ The picture is the routed slice of run "Slice to sign-off" (`runs/2026-12-25-sli
 
 `fte_slice` is signed off: `signoff run signoff/fte_slice.toml` gives SIGNOFF PASS (29 checks
 passed, 5 not applicable) on the slice built from the RTL of commit `c687032` with the flow of
-commit `f76bccc`, with the sign-off configuration of commit `a7c7df0`. Run again on the same build
-with the configuration of commit `41dc0a6`, whose bench reads the top's changed output queue, it
-gives SIGNOFF PASS (28 passed, 6 not applicable, its figures unchanged in `runs/signoff.csv`). Its
-views for the top were written again from the same database with commit `de89521`, which reads
-the slice's extracted parasitics into them (the earlier views had no wires; see the record below).
+commit `f76bccc`, with the sign-off configuration of commit `a7c7df0`. `make signoff` in a clean
+clone of commit `f24124a` built it again from RTL: its final netlist and views are byte for byte
+the same, and sign-off gives SIGNOFF PASS (27 passed) with the same figures ("Both levels from a
+clean checkout", `runs/2026-12-27-clean-signoff.rst`).
 
 `fte_top` is signed off: the whole `signoff run signoff/fte_top.toml --record -j 12` gives
 SIGNOFF PASS (29 passed, 5 not applicable) on run r13b of "Top closed on slice views with their parasitics"
 (`runs/2026-12-26-top-views.rst`): RTL of commit `25091e1`, r11's placement, then the tree,
 routing and four ECO rounds with the flow of commits `de89521` and `9fa5220`, stages called
-directly in a folder of the run's own and the results copied into `build/fte_top`. The run wrote
-the top's figures to `runs/signoff.csv`. The layout was not built by `make` from a clean checkout
-(see Open).
+directly in a folder of the run's own. It is also signed off on the clean build: `make signoff` in
+a clean clone of commit `f24124a` built it from RTL with three ECO rounds, and its sign-off passed
+every check but port skew (one register 0.5 ps beyond 45.45 ps). The fourth ECO round of commit
+`c46fd45`, run on that build by a direct call, mends it, and the whole `signoff run
+signoff/fte_top.toml --record -j 12` then gives SIGNOFF PASS (28 passed) with setup +7.4 ps and
+hold +1.6 ps (`runs/2026-12-27-clean-signoff.rst`). That build is the one in `build/fte_top`
+and its figures are in `runs/signoff.csv`.
 
 The RTL was frozen at commit `c687032`. Three changes came after it, each from a report: the top's
 scan chains now run through the slices in the RTL (commit `3f2c203`; sign-off's equiv and rtl
@@ -49,24 +52,24 @@ they name.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice, sign-off | 909 ps | setup +10.6 ps at SS, hold +10.4 ps at FF, every mode | runs/2026-12-25-slice-signoff.rst |
-| Core clock, top, sign-off | 909 ps | setup +10.8 ps at SS (function mode), hold +3.0 ps at FF (shift mode) and +9.8 ps at FF in function mode, every mode and corner met (r13b) | runs/2026-12-26-top-views.rst |
+| Core clock, top, sign-off | 909 ps | clean build with the fourth round: setup +7.4 ps at SS (function mode), hold +1.6 ps at FF (shift mode) and +10.0 ps at FF in function mode, port skew 40.6 ps of 45.45 ps, every mode and corner met; r13b: +10.8 ps and +3.0 ps | runs/2026-12-27-clean-signoff.rst, runs/2026-12-26-top-views.rst |
 | Descriptors at the top | 1000 per 1000 cycles | 1000 (`bench_top_desc_permille`) | slice sign-off run, bench |
 | Inserts in one slice | 500 per 1000 cycles | 500 (`bench_slice_insert_permille`) | same |
 | Inserts when each creates and evicts | reported | 151 | same |
 | Insert latency, any slice | at most 12 cycles | 11 in every slice, in RTL and in the slice's synthesized and routed netlists | same, bench and gatesim |
 | Slice cells | planned 25,000; sign-off's setting 50,000, synthesized cells at most 1.5 times it | 37,074 at synthesis, 41,944 in the routed block (fill and taps aside) | runs/2026-12-25-slice-signoff.rst |
-| Top cells | planned 15,000; sign-off's setting 30,000, synthesized cells at most 1.5 times it | 26,839 at synthesis (RTL `25091e1`), 39,998 in the routed block (fill and taps aside, r13b) | runs/2026-12-26-top-views.rst, `make check-final` |
+| Top cells | planned 15,000; sign-off's setting 30,000, synthesized cells at most 1.5 times it | 26,839 at synthesis (RTL `25091e1`), 39,561 in the routed block (fill and taps aside, clean build) | runs/2026-12-27-clean-signoff.rst, `make check-final` |
 | Slice outline | 1.5:1 at 54% | 167.67 x 111.78 um (1.5:1), 54% at the floorplan, 58.3% routed | runs/2026-12-25-slice-signoff.rst |
 | Top outline | 2:1 | 708.912 x 354.510 um (2:1) with the signed-off slice views | runs/2026-12-26-top-tree.rst |
 | Mutants, slice | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | `signoff run signoff/fte_slice.toml --only bench,coverage,mutants` |
 | Mutants, top | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | `signoff run signoff/fte_top.toml --only bench,coverage,mutants`, commit `068eb72` |
 | Coverage | as the command judges | slice lines 99.6%, branches 99.1%; top lines 99.7%, branches 99.1% | same runs |
-| SLVT share | at most 25% a level | slice 2.9% (1,236 of 41,944 cells); top 0.0% (0 of 39,998 cells, r13b) | `make check-final` |
-| Static IR drop | 1.0% slice, 2.0% top | slice passes its 1.0% (estimate: SRAM power as specified, typical-only views); top 1.48% (10.4 mV, r13b, estimate), worst at the slices' centre columns | sign-off runs, runs/2026-12-26-top-grid.rst |
-| Clock-pin slew at TT | 60 ps (ASAP7) | slice passes; top 30.7 ps (r13b, sign-off's clocks) | sign-off runs |
-| DRC, LVS | clean | slice clean; top: drc and LVS pass (r13b; drc on 512 of 2,556 windows, 728,645 markers in 17 rules that stock blocks break too, not judged), the router and sign-off's routing check left no violation (r13b) | sign-off runs |
-| Scan chains | every chain flushes | slice: 4 chains of 1,243 to 1,244 flops pass on the routed netlist; top: 8 chains of 5,926 to 5,927 flops, each through one slice's four chains in RTL order, pass on the routed top (r13b) with the signed-off slice netlist | `make scan-flush` |
-| Flat timing and port budgets | met in all eight contexts | paths across every slice boundary met flat in both modes (r13b: worst crossing hold +3.5 ps at FF, setup +55.2 ps at SS); two top paths from `icmp_ready` read -6.0 ps flat, whose budget counts there from the mean over the slices' registers too (sign-off, over the top's registers, reads them met); 74 port budget places over (the inputs' early side, the west feedthrough by 13.5 ps, the scan pins) | runs/2026-12-26-top-views.rst, `make flat-timing`, doc/bus_plan.rst |
+| SLVT share | at most 25% a level | slice 2.9% (1,236 of 41,944 cells); top 0.0% (0 of 39,558 cells, clean build before its fourth round) | `make check-final` |
+| Static IR drop | 1.0% slice, 2.0% top | slice 0.97% (estimate: SRAM power as specified, typical-only views); top 1.48% (10.4 mV, clean build, estimate), worst at the slices' centre columns | sign-off runs, runs/2026-12-26-top-grid.rst |
+| Clock-pin slew at TT | 60 ps (ASAP7) | slice 19.3 ps; top 35.9 ps (clean build, sign-off's clocks) | sign-off runs |
+| DRC, LVS | clean | slice clean; top: drc and LVS pass (clean build; drc on a sample of windows, 729,255 markers in rules that stock blocks break too, not judged), the router and sign-off's routing check left no violation | sign-off runs |
+| Scan chains | every chain flushes | slice: 4 chains of 1,243 to 1,244 flops pass on the routed netlist; top: 8 chains of 5,926 to 5,927 flops, each through one slice's four chains in RTL order, pass on the clean build's routed top, before and after its fourth round, with the slice's netlist | `make scan-flush` |
+| Flat timing and port budgets | met in all eight contexts | paths across every slice boundary met flat in both modes (clean build before its fourth round: worst crossing hold +4.6 ps at FF, setup +60.3 ps at SS; r13b: +3.5 and +55.2 ps); one top path from `icmp_ready` reads -0.6 ps flat (two at -6.0 ps on r13b), whose budget counts there from the mean over the slices' registers too (sign-off, over the top's registers, reads them met); 59 port budget places over on the clean build (74 on r13b): the inputs' early side and the scan pins | runs/2026-12-27-clean-signoff.rst, `make flat-timing`, doc/bus_plan.rst |
 
 The SRAMs have typical-only Liberty, so every figure that rests on them (paths to and from the
 SRAMs, power, IR drop) is an estimate.
@@ -115,26 +118,29 @@ SRAMs, power, IR drop) is an estimate.
   all eight contexts (`make flat-timing`, failing on `make flat-timing-case`).
 
 ### Open
-- The top's layout came from stages called directly (r13 from r11's placement, and r13b's fourth
-  round); `make signoff` from a clean checkout has not been run with this flow. The committed
-  flow runs three ECO rounds with the slices' early derate from the first, which r13b reached in
-  four; a clean run would also rebuild the slice, whose cached folder's stamps are older than the
-  shared flow files.
-- Flat timing (`make flat-timing`, r13b) fails on 74 port budget places, in both modes: the early
-  side of the dispatch, credit, control and return groups (inputs that the slice's SDC expects
-  40 ps after its mean clock arrive as early as 4.6 ps before it; the views carry each port's real hold
-  requirement, and every crossing meets hold flat), the west feedthrough of slice 2 by 13.5 ps on
-  its 310 ps, and the scan pins, whose budgets (455 ps in function mode, 5,000 ps in shift) are
-  below the top's own input delay on `scan_in` plus its wires. The budgets and the top's delays
-  have not been reconciled. The check now also gives the room for one budget a group as built
-  (`doc/bus_plan.rst`): every late side has room (the west feedthrough could take 323.5 to 553.9 ps,
-  the chains in function mode 557.4 to 573.6 ps), and five early sides have none (dispatch, credits,
-  control, the east feedthrough and the chains, by 12.2 to 26.9 ps), so a minimum that both sides
-  meet needs one level rebuilt against it.
+- `make signoff` of one commit has not run end to end with a pass. On commit `f24124a` (4 h 0 min
+  on 12 threads) it failed in the top's sign-off (port skew, 0.5 ps) and in flat timing (the port
+  budgets below); every other step passed: both levels to GDS, the slice's sign-off, `make
+  check-final` at both levels, and the scan flush. Commit `c46fd45` changes the inputs of the
+  top's first three ECO rounds under `make`, though not what they do, so its fourth round, final
+  stage, GDS and sign-off were run by direct calls on the clean build.
+- Flat timing (`make flat-timing`) fails on the port budgets in both modes: 59 places on the clean
+  build (`runs/2026-12-27-clean-signoff.rst`), 74 on r13b. They are the early side of the dispatch,
+  credit, control and return groups (inputs that the slice's SDC expects 40 ps after its mean clock
+  arrive as early as 4.2 ps before it on the clean build; the views carry each port's real hold
+  requirement, and every crossing meets hold flat) and the scan pins, whose budgets (455 ps in
+  function mode, 5,000 ps in shift) are below the top's own input delay on `scan_in` plus its
+  wires; on r13b also the west feedthrough of slice 2, by 13.5 ps on its 310 ps (299.7 ps on the
+  clean build). The budgets and the top's delays have not been reconciled. The check also gives the
+  room for one budget a group as built (`doc/bus_plan.rst`, r13b): every late side has room (the
+  west feedthrough could take 323.5 to 553.9 ps, the chains in function mode 557.4 to 573.6 ps),
+  and five early sides have none (dispatch, credits, control, the east feedthrough and the chains,
+  by 12.2 to 26.9 ps; 5.3 to 26.5 ps on the clean build), so a minimum that both sides meet needs
+  one level rebuilt against it.
 - Flat timing counts the top's own port budgets from the mean over every register, the slices'
   included (679.1 ps on r13b against the top's 662.3 ps), so two `icmp_ready` paths read -6.0 ps
-  flat that sign-off reads met; the flat check does not judge them, since they cross no slice
-  boundary.
+  flat on r13b, and one -0.6 ps on the clean build, that sign-off reads met; the flat check does
+  not judge them, since they cross no slice boundary.
 - Every clock-to-output arc of the views, the slice's and the top's, is the late arrival at its
   corner: OpenSTA's `write_timing_model` builds those arcs from the late side only and sets the
   SDC's derates aside while it builds the model, so their early side is late by the difference of
