@@ -17,16 +17,22 @@
 # to the feedthrough registers at the east edge. The east bundle leaves toward the spine like a
 # north port.
 #
-# For hold, every input but the chains' arrives at least 40 ps after the mean clock: the top's
-# station or the neighbour's port register gives at least its clock to Q and output buffer at the
-# fast corner (about 35 ps) and the channel wire. Flat timing holds the top to this in all eight
-# contexts.
+# For hold, every input may arrive from 20 ps before the mean clock, and every output must hold
+# its value until 35 ps after it. The top's station or the neighbour's port register gives at
+# least its clock to Q and output buffer at the fast corner (about 35 ps) and the channel wire,
+# less the spread between its clock and the slice's mean; on the build timed flat before these
+# figures the earliest input arrived 4.2 ps before the slice's mean, and the top's earliest capture
+# asked an output to hold 21.1 ps after it. Flat timing holds both levels to the two figures in all
+# eight contexts.
 set port_outside_ps 722
 set feedthrough_west_outside_ps 310
-set port_outside_min_ps 40
+set port_outside_min_ps -20
+set port_output_min_ps -35
 
-# The chains are idle in function mode, so their pins are timed at half a cycle.
-set scan_outside_ps 455
+# The chains are idle in function mode. Their pins get 600 ps outside: the first chain of each
+# slice starts at a top scan_in port (91 ps of input delay on the south edge), whose wire to a
+# north-row slice took up to 572 ps outside, counted from the slice's mean clock.
+set scan_outside_ps 600
 
 # clk
 create_clock -name clk -period 909 [get_ports clk]
@@ -64,13 +70,13 @@ set_input_delay {*}$outside -min $port_outside_min_ps $control
 set_input_delay {*}$outside -max $port_outside_ps [get_ports {disp_valid disp_data[*]}]
 set_input_delay {*}$outside -min $port_outside_min_ps [get_ports {disp_valid disp_data[*]}]
 set_output_delay {*}$outside -max $port_outside_ps [get_ports disp_credit]
-set_output_delay {*}$outside -min 0 [get_ports disp_credit]
+set_output_delay {*}$outside -min $port_output_min_ps [get_ports disp_credit]
 
 # results, evictions and ICMP
 set returns [get_ports {res_valid res_data[*] evict_valid evict_data[*] icmp_valid icmp_data[*] icmp_drop}]
 set return_credits [get_ports {res_credit evict_credit icmp_credit}]
 set_output_delay {*}$outside -max $port_outside_ps $returns
-set_output_delay {*}$outside -min 0 $returns
+set_output_delay {*}$outside -min $port_output_min_ps $returns
 set_input_delay {*}$outside -max $port_outside_ps $return_credits
 set_input_delay {*}$outside -min $port_outside_min_ps $return_credits
 
@@ -80,18 +86,18 @@ set west_out [get_ports {ft_w_res_credit ft_w_evict_credit ft_w_icmp_credit}]
 set_input_delay {*}$outside -max $feedthrough_west_outside_ps $west_in
 set_input_delay {*}$outside -min $port_outside_min_ps $west_in
 set_output_delay {*}$outside -max $feedthrough_west_outside_ps $west_out
-set_output_delay {*}$outside -min 0 $west_out
+set_output_delay {*}$outside -min $port_output_min_ps $west_out
 
 # feedthrough, east side
 set east_out [get_ports {ft_e_res_valid ft_e_res_data[*] ft_e_evict_valid ft_e_evict_data[*] ft_e_icmp_valid ft_e_icmp_data[*] ft_e_icmp_drop}]
 set east_in [get_ports {ft_e_res_credit ft_e_evict_credit ft_e_icmp_credit}]
 set_output_delay {*}$outside -max $port_outside_ps $east_out
-set_output_delay {*}$outside -min 0 $east_out
+set_output_delay {*}$outside -min $port_output_min_ps $east_out
 set_input_delay {*}$outside -max $port_outside_ps $east_in
 set_input_delay {*}$outside -min $port_outside_min_ps $east_in
 
 # scan chains
 set_input_delay {*}$outside -max $scan_outside_ps [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min $port_outside_min_ps [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max $scan_outside_ps [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min $port_output_min_ps [get_ports {scan_out[*]}]

@@ -458,13 +458,22 @@ module fte_slice_insert
 
   // slice count
   logic [10:0] slice_count;
+  logic        count_up;
+  logic        count_evict;
+  logic        count_sweep;
   logic        quota_reached;
   logic        quota_exceeded;
   logic        full_reached;
 
   assign quota_reached = d_quota_reached;
   assign quota_exceeded = d_quota_exceeded;
-  assign full_reached = slice_count >= full_limit;
+  // A sweep removal decided one cycle ahead leaves the count only in the next cycle, unless it
+  // took over a waiting request, whose reservation had already left it. A create in between
+  // counts it as gone, so that at the limit it evicts no train more than needed.
+  logic sweep_leaving;
+
+  assign sweep_leaving = count_sweep && !takeover_q;
+  assign full_reached = sweep_leaving ? slice_count > full_limit : slice_count >= full_limit;
 
   // decision
   logic        insert_update;
@@ -596,9 +605,6 @@ module fte_slice_insert
 
   // The slice count adds a cycle's changes in the next cycle, which an insert two cycles later
   // sees in full.
-  logic count_up;
-  logic count_evict;
-  logic count_sweep;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

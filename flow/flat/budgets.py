@@ -138,7 +138,8 @@ def main():
     findings = Findings()
     budget_files = {mode: Path(arguments.sdc.format(mode=mode)) for mode in MODES}
     budget_files.update({mode: Path(file) for mode, file in arguments.budgets})
-    budget_names = ("port_outside_ps", "feedthrough_west_outside_ps", "scan_outside_ps", "port_outside_min_ps")
+    budget_names = ("port_outside_ps", "feedthrough_west_outside_ps", "scan_outside_ps", "port_outside_min_ps",
+                    "port_output_min_ps")
     budgets = {mode: read_tcl_values(budget_files[mode], budget_names, findings) for mode in MODES}
     uncertainty = {mode: read_uncertainty(Path(arguments.sdc.format(mode=mode)), findings) for mode in MODES}
 
@@ -201,10 +202,9 @@ def main():
                     else:
                         value = number(row["required_min_ps"])
                         used = None if value is None else mean + uncertainty[mode]["hold"] - value
-                    # every input but the chains' arrives at least the SDC's minimum after the mean
-                    limit = 0.0
-                    if row["direction"] == "input" and group != "scan":
-                        limit = budgets[mode]["port_outside_min_ps"]
+                    # every input arrives no earlier than the SDC's input minimum after the mean, and
+                    # every output is asked to hold no longer than its output minimum allows
+                    limit = budgets[mode]["port_outside_min_ps" if row["direction"] == "input" else "port_output_min_ps"]
                     margin = None if used is None else used - limit
                 if used is not None:
                     placed.setdefault((mode, group, side), []).append((used, instance, row["port"], row["direction"]))
@@ -310,7 +310,7 @@ def main():
                                  "scan": budgets["func"]["scan_outside_ps"]}.get(group, budgets["func"]["port_outside_ps"])
                         takes.append((limit + slack, port))
                     else:
-                        limit = budgets["func"]["port_outside_min_ps"] if direction == "input" and group != "scan" else 0.0
+                        limit = budgets["func"]["port_outside_min_ps" if direction == "input" else "port_output_min_ps"]
                         takes.append((limit - slack, port))
                 if side == "max":
                     slice_edge, top_edge = min(takes), max(places)
@@ -347,8 +347,10 @@ def main():
                     f"{summaries['func_slow'].get('ideal_slew_ps', '?')} ps, and reaches the top's registers at the "
                     f"slices' mean insertion delay ({ideal} ps at the slow corner).")
     text.append("")
+    minimums = budgets.get("func", {})
     text.append("Port budgets: the worst place of each group (late side at the slow corner against the budget, "
-                "early side at the fast corner against the SDC's minimum: 40 ps for inputs but the chains', 0 ps otherwise)")
+                f"early side at the fast corner against the SDC's minimums: {minimums.get('port_outside_min_ps', '?'):g} ps "
+                f"for inputs, {minimums.get('port_output_min_ps', '?'):g} ps for outputs)")
     text.append("")
     text.append(f"{'mode':<6} {'group':<17} {'side':<4} {'instance':<10} {'port':<22} {'used ps':>8} {'budget':>7}"
                 f" {'margin':>7}")
