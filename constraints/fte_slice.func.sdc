@@ -17,17 +17,18 @@
 # to the feedthrough registers at the east edge. The east bundle leaves toward the spine like a
 # north port.
 #
-# For hold, every input may arrive from 20 ps before the mean clock, and every output must hold
-# its value until 35 ps after it. The top's station or the neighbour's port register gives at
-# least its clock to Q and output buffer at the fast corner (about 35 ps) and the channel wire,
-# less the spread between its clock and the slice's mean; on the build timed flat before these
-# figures the earliest input arrived 4.2 ps before the slice's mean, and the top's earliest capture
-# asked an output to hold 21.1 ps after it. Flat timing holds both levels to the two figures in all
-# eight contexts.
+# For hold, every input but the chains' arrives at least 40 ps after the mean clock, and an output
+# need not hold its value after it. The slice's own window cannot take more: with the late side at
+# 722 ps, a dispatch register clocked after the mean had 58 ps of setup slack left at placement,
+# and an input minimum of -20 ps would have needed 57 ps more of hold delay at the fast corner. The
+# top lifts its earliest arrivals to these figures instead (flat timing read down to -4.2 ps at an
+# input and -21.1 ps at an output on an earlier build), since each of its channels has room on
+# its own late side. Flat timing holds the top to them in all eight contexts.
 set port_outside_ps 722
 set feedthrough_west_outside_ps 310
-set port_outside_min_ps -20
-set port_output_min_ps -35
+set port_outside_min_ps 40
+set port_output_min_ps 0
+set scan_min_ps 0
 
 # The chains are idle in function mode. Their pins get 600 ps outside: the first chain of each
 # slice starts at a top scan_in port (91 ps of input delay on the south edge), whose wire to a
@@ -98,6 +99,6 @@ set_input_delay {*}$outside -min $port_outside_min_ps $east_in
 
 # scan chains
 set_input_delay {*}$outside -max $scan_outside_ps [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min $port_outside_min_ps [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min $scan_min_ps [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max $scan_outside_ps [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min $port_output_min_ps [get_ports {scan_out[*]}]

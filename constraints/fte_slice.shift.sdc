@@ -9,8 +9,9 @@
 # north-row slice added up to 484 ps to it.
 set port_outside_ps 722
 set feedthrough_west_outside_ps 310
-set port_outside_min_ps -20
-set port_output_min_ps -35
+set port_outside_min_ps 40
+set port_output_min_ps 0
+set scan_min_ps 0
 set scan_outside_ps 5700
 
 # clk_scan
@@ -42,7 +43,7 @@ set outside [at_mean_arrival clk_scan]
 
 # scan chains
 set_input_delay {*}$outside -max $scan_outside_ps [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min $port_outside_min_ps [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min $scan_min_ps [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max $scan_outside_ps [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min $port_output_min_ps [get_ports {scan_out[*]}]
 

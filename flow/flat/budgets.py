@@ -46,6 +46,13 @@ def port_group(port):
     return "unknown"
 
 
+def minimum_name(group, direction):
+    """The SDC's variable for the early side of a port."""
+    if direction != "input":
+        return "port_output_min_ps"
+    return "scan_min_ps" if group == "scan" else "port_outside_min_ps"
+
+
 def read_tcl_values(path, names, findings):
     """Values of 'set NAME VALUE' lines, as the slice's SDC begins."""
     values = {}
@@ -139,7 +146,7 @@ def main():
     budget_files = {mode: Path(arguments.sdc.format(mode=mode)) for mode in MODES}
     budget_files.update({mode: Path(file) for mode, file in arguments.budgets})
     budget_names = ("port_outside_ps", "feedthrough_west_outside_ps", "scan_outside_ps", "port_outside_min_ps",
-                    "port_output_min_ps")
+                    "port_output_min_ps", "scan_min_ps")
     budgets = {mode: read_tcl_values(budget_files[mode], budget_names, findings) for mode in MODES}
     uncertainty = {mode: read_uncertainty(Path(arguments.sdc.format(mode=mode)), findings) for mode in MODES}
 
@@ -204,7 +211,7 @@ def main():
                         used = None if value is None else mean + uncertainty[mode]["hold"] - value
                     # every input arrives no earlier than the SDC's input minimum after the mean, and
                     # every output is asked to hold no longer than its output minimum allows
-                    limit = budgets[mode]["port_outside_min_ps" if row["direction"] == "input" else "port_output_min_ps"]
+                    limit = budgets[mode][minimum_name(group, row["direction"])]
                     margin = None if used is None else used - limit
                 if used is not None:
                     placed.setdefault((mode, group, side), []).append((used, instance, row["port"], row["direction"]))
@@ -310,7 +317,7 @@ def main():
                                  "scan": budgets["func"]["scan_outside_ps"]}.get(group, budgets["func"]["port_outside_ps"])
                         takes.append((limit + slack, port))
                     else:
-                        limit = budgets["func"]["port_outside_min_ps" if direction == "input" else "port_output_min_ps"]
+                        limit = budgets["func"][minimum_name(group, direction)]
                         takes.append((limit - slack, port))
                 if side == "max":
                     slice_edge, top_edge = min(takes), max(places)
@@ -350,7 +357,8 @@ def main():
     minimums = budgets.get("func", {})
     text.append("Port budgets: the worst place of each group (late side at the slow corner against the budget, "
                 f"early side at the fast corner against the SDC's minimums: {minimums.get('port_outside_min_ps', '?'):g} ps "
-                f"for inputs, {minimums.get('port_output_min_ps', '?'):g} ps for outputs)")
+                f"for inputs, {minimums.get('scan_min_ps', '?'):g} ps for the chains' inputs, "
+                f"{minimums.get('port_output_min_ps', '?'):g} ps for outputs)")
     text.append("")
     text.append(f"{'mode':<6} {'group':<17} {'side':<4} {'instance':<10} {'port':<22} {'used ps':>8} {'budget':>7}"
                 f" {'margin':>7}")
