@@ -8,8 +8,8 @@ failing cases held for the plan as it then stood, and the fixes are the rules no
 *Leros-FTE interface* and *Leros-FTE plan*. Findings 17 to 19 are weaknesses found since then, in
 the protocol models and the RTL.
 
-Tests are named by the run and case of the top-level testbench (*Leros-FTE testbench*). All twelve
-runs of ``make bench`` pass on the RTL at 32 wheel slots, with every case ``PASS``, and the
+Tests are named by the run and case of the top-level testbench (*Leros-FTE testbench*). All
+thirteen runs of ``make bench`` pass on the RTL at 32 wheel slots, with every case ``PASS``, and the
 protocol models pass with the rules of the plan, as *Leros-FTE protocol models* records. A row
 without a test says so.
 
@@ -189,13 +189,13 @@ without a test says so.
        that removal in the slice count, so at the limit it evicts one train more than needed. The
        slice never goes over the limit.
      - low
-     - None yet. *Leros-FTE interface* does not say when a removal stops counting toward the full
-       limit. Note that the same create already leaves the removal out of its source slot's count
-       (the one-ahead and two-ahead sweep terms of the quota compare), so it can evict the slot's
-       next train for the full limit, which no single table state allows.
+     - Fixed in the RTL (commit ``f304eff``). The full-limit compare counts a sweep removal decided
+       one cycle ahead as gone, unless it took over a waiting request, whose reservation had
+       already left the count. The create now sees the same slice count as its source slot's
+       count, which already left that removal out.
      - run ``hazards`` with ``+verilator+seed+4`` or ``+verilator+seed+5``: ``shared_sets_storm``
-       fails in its last phase (quota 16, full limit 60) with a full-limit notice that the model
-       did not expect
+       failed in its last phase (quota 16, full limit 60) with a full-limit notice that the model
+       did not expect, and passes after the fix
    * - 19
      - In the slice schedule of *Leros-FTE slice micro-architecture* before the fix, a quota
        request whose victim was removed by the sweep was dropped when served. It was counted twice
@@ -215,13 +215,17 @@ without a test says so.
        train. The interface page allows this only within "a few cycles", and the bench allows
        four.
      - medium
-     - No fix yet. Either the slice marks the victim before the create's later descriptors look
-       up, or the interface page states the bound that the design keeps. The victim is named only
-       when its head request is decided in the list unit, and a head request waits for every
-       earlier eviction of its source slot to be unlinked, while updates, which queue no list
-       operation, go on at the insert rate.
-     - run ``removal_races``, cases ``joins_behind_quota_evictions`` (up to nine descriptors
-       behind) and ``shared_sets_storm_fast`` (up to seven), both failing on the current RTL
+     - No change in the RTL, where the victim is still named only when the list unit decides its
+       head request. *Leros-FTE interface* (Ordering where requests meet) now says that a quota or
+       full-limit removal starts when the slice serves the request, after the earlier evictions of
+       its source slot, which can be several descriptors after the create. The bound it gives is
+       the notice. A descriptor that enters the top after the train's notice has left sees no
+       train, and every result that joined the train leaves before the notice.
+     - run ``removal_races``, now one of the runs of ``make bench``, cases
+       ``joins_behind_quota_evictions`` and ``shared_sets_storm_fast``. The bench fails a join by a
+       descriptor that entered after the notice, and both cases pass, with joins up to 9 and 7
+       descriptors behind the create (12 at most with ``+verilator+seed+1`` to ``10``, as
+       *Leros-FTE testbench* lists under Runs and figures)
    * - 21
      - One faster variant of ``shared_sets_storm`` gave ``REFUSED_QUOTA`` where the bench's model
        expected an update or a set-full refusal. The descriptor had entered before the write of

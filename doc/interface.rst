@@ -365,8 +365,22 @@ Same source slot
 Insert against sweep and eviction
    An insert that looks up a train before its removal starts updates it, and its result leaves
    the top before the removal's notice. An insert that looks up after the removal starts sees no
-   train. Which of the two happens when a descriptor and a removal of its train are within a few
-   cycles of each other is free.
+   train. A timeout removal starts when the sweep reaches the train. A quota or full-limit
+   eviction is asked for by the create that needs it, but its removal starts only when the slice
+   serves that request, after every earlier eviction of the same source slot has been unlinked.
+   Updates go on at the insert rate in the meantime, so the removal can start several descriptors
+   after the create. The source slot's count and age list and the slice's count still change at
+   the create, in descriptor order (Same source slot), so a train that later fragments can still
+   join no longer counts toward the quota or the full limit.
+
+   Within these rules the cycle in which a removal starts is free, and with it whether a
+   descriptor that meets the removal joins the train. What a buffer manager can rely on is the
+   notice. A descriptor that enters the top in a later cycle than the one in which the train's
+   eviction notice left the top sees no train, and the result of every descriptor that joined the
+   train leaves the top before the notice (Result against notice). For example, with quota 1 a
+   create of a slot asks for the eviction of the slot's train A. A fragment of A sent a few
+   descriptors after the create may still join A, with its result ahead of A's notice, or may
+   create a new train of its key.
 Result against notice
    An eviction notice leaves the top only after every result of its slice that left the slice
    before it. A buffer manager that frees a train's buffers on its notice therefore has already

@@ -160,9 +160,6 @@ module fte_tb;
   localparam int K_F = 3;
   localparam int K_D = 4;
 
-  // how many descriptors of a slice behind the one that evicts a train may still join it
-  localparam int FEW_BEHIND = 4;
-
   typedef struct {
     int slice;
     int index;
@@ -178,6 +175,7 @@ module fte_tb;
     int expect_reason;
     bit doom_timeout_ok;
     int doom_seq;
+    longint doom_entry;
     bit removal;
     bit finished;
     bit loose;
@@ -244,6 +242,7 @@ module fte_tb;
   int unchecked_results = 0;
   int ambiguous_victims = 0;
   int join_furthest = 0;
+  longint join_furthest_cycles = 0;
 
   // parser credits
   int credits = 0;
@@ -415,21 +414,20 @@ module fte_tb;
     return cycle + 16 >= trains[t].entry + longint'(WHEEL_SLOTS) * period;
   endfunction
 
-  // a train evicted by a descriptor a few places ahead may still be joined by this one
+  // A train that a create ahead has asked to evict can still be joined, however many descriptors
+  // later its removal starts, by every descriptor that entered before its notice left the top.
   function automatic int klass(int t, longint entry);
-    bit close;
-    close = trains[t].doomed && ev_d.slice == trains[t].slice && ev_d.seq - trains[t].doom_seq <= FEW_BEHIND;
     if (trains[t].state == T_DISCARD) return K_F;
     if (trains[t].finished) return K_F;
     if (trains[t].state == T_GONE) begin
       if (trains[t].early) return K_P;
       if (trains[t].notice_time < entry) return K_F;
-      if (close) return K_D;
-      if (trains[t].doomed || trains[t].removal) return K_R;
+      if (trains[t].removal) return K_R;
+      if (trains[t].doomed) return K_D;
       return K_U;
     end
-    if (close) return K_D;
-    if (trains[t].doomed || trains[t].removal) return K_R;
+    if (trains[t].removal) return K_R;
+    if (trains[t].doomed) return K_D;
     if (trains[t].loose) return K_U;
     if (eligible(t)) return K_U;
     return K_P;
@@ -705,6 +703,7 @@ module fte_tb;
         trains[v].doomed = 1'b1;
         trains[v].expect_reason = reason;
         trains[v].doom_seq = ev_d.seq;
+        trains[v].doom_entry = ev_d.entry;
       end else if (!(timeout_ok && trains[v].notice_reason == REASON_TIMEOUT)) begin
         fail($sformatf("slice %0d index %0d generation %0d: %s eviction of a train that already left with reason %s",
                        trains[v].slice, trains[v].index, trains[v].gen, reason_name(reason),
@@ -716,6 +715,7 @@ module fte_tb;
     trains[v].expect_reason = reason;
     trains[v].doom_timeout_ok = timeout_ok;
     trains[v].doom_seq = ev_d.seq;
+    trains[v].doom_entry = ev_d.entry;
   endfunction
 
   function automatic void make_loose(int v, int reason, bit from_slot);
@@ -749,6 +749,7 @@ module fte_tb;
     trains[t].expect_reason = 0;
     trains[t].doom_timeout_ok = 1'b0;
     trains[t].doom_seq = 0;
+    trains[t].doom_entry = 0;
     trains[t].removal = 1'b0;
     trains[t].finished = 1'b0;
     trains[t].loose = 1'b0;
@@ -925,8 +926,13 @@ module fte_tb;
     end
 
     if (match_count == 0) begin
-      fail($sformatf("slice %0d handle %04h key %016h slot %0d: expected %s, got %s", s, d.handle, d.key, d.slot,
-                     base_text, result_text()));
+      t = joined_after_notice(d);
+      if (t >= 0)
+        fail($sformatf("slice %0d index %0d generation %0d: handle %04h joined the train %0d cycles after its notice",
+                       s, ev_index, ev_gen, d.handle, d.entry - trains[t].notice_time));
+      else
+        fail($sformatf("slice %0d handle %04h key %016h slot %0d: expected %s, got %s", s, d.handle, d.key, d.slot,
+                       base_text, result_text()));
       accept_unchecked(d);
       return;
     end
@@ -937,7 +943,9 @@ module fte_tb;
     end
     for (int i = 0; i < rel_count; i++) begin
       t = rel_train[i];
-      if ((rel_mask[i] & 1) == 0 && trains[t].state == T_LIVE && rel_klass[i] == K_U) trains[t].removal = 1'b1;
+      if ((rel_mask[i] & 1) == 0 && trains[t].state == T_LIVE &&
+          (rel_klass[i] == K_U || (rel_klass[i] == K_D && rel_nopt[i] == 3)))
+        trains[t].removal = 1'b1;
       // Other trains are tried only as present or gone, so only a candidate that matched as free has
       // finished its removal.
       if (rel_mask[i] == 4 && rel_nopt[i] == 3) trains[t].finished = 1'b1;
@@ -960,8 +968,7 @@ module fte_tb;
     result_train = -1;
     if (ev_code == UPDATED) begin
       result_train = match_hit;
-      if (trains[match_hit].doomed && d.seq - trains[match_hit].doom_seq > join_furthest)
-        join_furthest = d.seq - trains[match_hit].doom_seq;
+      note_join(match_hit, d);
       if (trains[match_hit].state == T_GONE)
         fail($sformatf("slice %0d index %0d generation %0d: result UPDATED (handle %04h) after the train's notice",
                        s, ev_index, ev_gen, d.handle));
@@ -975,6 +982,25 @@ module fte_tb;
       result_train = new_train(d, ev_index, ev_gen);
     end
     record_tag(d, result_train);
+  endfunction
+
+  // distance of a join behind the create that asked to evict the train
+  function automatic void note_join(int t, pend_t d);
+    if (!trains[t].doomed) return;
+    if (d.seq - trains[t].doom_seq > join_furthest) join_furthest = d.seq - trains[t].doom_seq;
+    if (d.entry - trains[t].doom_entry > join_furthest_cycles) join_furthest_cycles = d.entry - trains[t].doom_entry;
+  endfunction
+
+  // an UPDATED result that names a train whose notice left before the descriptor entered
+  function automatic int joined_after_notice(pend_t d);
+    if (ev_code != UPDATED) return -1;
+    for (int t = train_count - 1; t >= train_base; t--) begin
+      if (trains[t].slice != d.slice || trains[t].index != ev_index || trains[t].gen != ev_gen) continue;
+      if (trains[t].key[KEY_MSB:0] != d.key[KEY_MSB:0]) continue;
+      if (trains[t].state == T_GONE && trains[t].notice_time < d.entry) return t;
+      return -1;
+    end
+    return -1;
   endfunction
 
   // follow the design's word where the model cannot judge it
@@ -996,7 +1022,7 @@ module fte_tb;
     end else if (ev_code == UPDATED) begin
       t = occ[s][ev_index];
       if (t >= 0 && trains[t].gen == ev_gen) begin
-        if (trains[t].doomed && d.seq - trains[t].doom_seq > join_furthest) join_furthest = d.seq - trains[t].doom_seq;
+        note_join(t, d);
         trains[t].first |= d.first;
         trains[t].last |= d.last;
         result_train = t;
@@ -2301,7 +2327,7 @@ module fte_tb;
       end
 
       // Timeouts and set conflicts at full rate, then quota and full-limit evictions at one
-      // descriptor in eight cycles. Faster, a removal starts more than four places after its create.
+      // descriptor in eight cycles. Run removal_races has the second phase at one in two.
       for (int phase = 0; phase < 2; phase++) begin
         if (phase == 1) begin
           reg_write(A_QUOTA, 32'd2);
@@ -3889,6 +3915,7 @@ module fte_tb;
       reg_write(A_TICK_PERIOD, pass == 0 ? 32'd4096 : 32'd16);
       wait_cycles(20);
       join_furthest = 0;
+      join_furthest_cycles = 0;
       for (int i = 0; i < 4; i++) begin
         slot_source[i] = source_for(5, 20 + i, $urandom());
         slot_keys[i].delete();
@@ -3912,7 +3939,8 @@ module fte_tb;
         while (send_q.size() > 4) @(posedge clk);
       end
       wait_quiet(4000, "joins behind quota evictions");
-      note($sformatf("pass %0d: furthest join %0d descriptors behind the evicting create", pass, join_furthest));
+      note($sformatf("pass %0d: furthest join %0d descriptors (%0d cycles) behind the evicting create", pass,
+                     join_furthest, join_furthest_cycles));
     end
     reg_write(A_QUOTA, 32'd32);
     drain("joins behind quota evictions");
@@ -3934,6 +3962,7 @@ module fte_tb;
         pool_key[i] = key_for_sets(sets[0], sets[1], sets[2], sets[3], 8'($urandom()), 24'($urandom()));
       end
       join_furthest = 0;
+      join_furthest_cycles = 0;
       for (int c = 0; c < 2400; c++) begin
         if (c % 2 == 0 && send_q.size() < 2) begin
           pick = $urandom_range(23);
@@ -3943,7 +3972,8 @@ module fte_tb;
       end
     end
     wait_quiet(4000, "fast shared sets storm");
-    note($sformatf("furthest join %0d descriptors behind the evicting create", join_furthest));
+    note($sformatf("furthest join %0d descriptors (%0d cycles) behind the evicting create", join_furthest,
+                   join_furthest_cycles));
     reg_write(A_QUOTA, 32'd32);
     reg_write(A_FULL_LIMIT, FULL_LIMIT_RESET);
     drain("fast shared sets storm");

@@ -38,15 +38,17 @@ signoff/fte_top.toml --record -j 12` then gives SIGNOFF PASS (28 passed) with se
 hold +1.6 ps (`runs/2026-12-27-clean-signoff.rst`). That build is the one in `build/fte_top`
 and its figures are in `runs/signoff.csv`.
 
-The RTL was frozen at commit `c687032`. Three changes came after it, each from a report: the top's
+The RTL was frozen at commit `c687032`. Four changes came after it, each from a report or a failing test: the top's
 scan chains now run through the slices in the RTL (commit `3f2c203`; sign-off's equiv and rtl
 found the slices' scan pins rewired by stitching), the output queues' skid and pin registers
 hold their word by multiplexer instead of a clock gate (commit `7c9f783`; the ready pins missed
-the gates' enables by up to 218 ps on the top's clock tree), and the ready pin selects between
+the gates' enables by up to 218 ps on the top's clock tree), the ready pin selects between
 next values computed from registers alone in one AND-OR cell in front of each of those registers
 (commit `25091e1`; synthesis had folded `icmp_ready` into merged enables six gates deep, setup
--111.1 ps after the tree in run r5). The RTL is frozen at `25091e1`; a later change needs a reason
-from a report, a review or a failing test. Figures below come from the runs
+-111.1 ps after the tree in run r5), and a full-limit create counts a sweep removal decided one
+cycle ahead as gone (commit `f304eff`; `hazards` with Verilator seeds 4 and 5 evicted one train too
+many at the full limit, design review row 18). The RTL is frozen at `f304eff`; a later change needs
+a reason from a report, a review or a failing test. Figures below come from the runs
 they name.
 
 | Target | Specification | Measured | Run |
