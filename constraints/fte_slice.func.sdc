@@ -17,17 +17,19 @@
 # to the feedthrough registers at the east edge. The east bundle leaves toward the spine like a
 # north port.
 #
-# For hold, every input but the chains' arrives at least 40 ps after the mean clock, and an output
-# need not hold its value after it. The slice's own window cannot take more: with the late side at
-# 722 ps, a dispatch register clocked after the mean had 58 ps of setup slack left at placement,
-# and an input minimum of -20 ps would have needed 57 ps more of hold delay at the fast corner. The
-# top lifts its earliest arrivals to these figures instead (flat timing read down to -4.2 ps at an
-# input and -21.1 ps at an output on an earlier build), since each of its channels has room on
-# its own late side. Flat timing holds the top to them in all eight contexts.
+# For hold, every input but the chains' arrives at least 15 ps after the mean clock, and an output
+# holds its value until 30 ps after it. The slice's window cannot take an earlier input: with the
+# late side at 722 ps, a dispatch register clocked after the mean had 58 ps of setup slack left at
+# placement, and a minimum of -20 ps would have needed 57 ps more of hold delay at the fast corner.
+# On the build timed flat before these figures, the top gave as early as -4.2 ps at an input (56
+# input places below 20 ps) and asked an output to hold 21.1 ps, while the slice took inputs from
+# 23.8 ps and outputs from -37.5 ps. The top lifts its earliest inputs to
+# the minimum with delay buffers in its last ECO round, and flat timing holds both levels to the
+# two figures in all eight contexts.
 set port_outside_ps 722
 set feedthrough_west_outside_ps 310
-set port_outside_min_ps 40
-set port_output_min_ps 0
+set port_outside_min_ps 15
+set port_output_min_ps -30
 set scan_min_ps 0
 
 # The chains are idle in function mode. Their pins get 600 ps outside: the first chain of each

@@ -9,8 +9,8 @@
 # north-row slice added up to 484 ps to it.
 set port_outside_ps 722
 set feedthrough_west_outside_ps 310
-set port_outside_min_ps 40
-set port_output_min_ps 0
+set port_outside_min_ps 15
+set port_output_min_ps -30
 set scan_min_ps 0
 set scan_outside_ps 5700
 

@@ -50,13 +50,16 @@ top_eco3_inputs = $(top_out)/5_4_eco.odb flow/fte_top/eco.tcl flow/fte_top/route
 	flow/fte_top/clock.tcl flow/fte_top/clock_procs.tcl constraints/fte_top.func.sdc $(top_common)
 top_eco4_inputs = $(top_out)/5_5_eco.odb flow/fte_top/eco.tcl flow/fte_top/route_layers.tcl \
 	flow/fte_top/clock.tcl flow/fte_top/clock_procs.tcl constraints/fte_top.func.sdc $(top_common)
-top_final_inputs = $(top_out)/5_6_eco.odb flow/fte_top/final.tcl flow/final.tcl flow/report.tcl constraints/fte_top.func.sdc \
+top_eco5_inputs = $(top_out)/5_6_eco.odb flow/fte_top/eco.tcl flow/fte_top/eco_budget.tcl flow/fte_top/slice_mean.tcl \
+	flow/fte_top/route_layers.tcl flow/fte_top/clock.tcl flow/fte_top/clock_procs.tcl constraints/fte_top.func.sdc \
+	$(top_out)/slice_mean_fast.txt $(top_out)/slice_mean_slow.txt $(top_common)
+top_final_inputs = $(top_out)/5_7_eco.odb flow/fte_top/final.tcl flow/final.tcl flow/report.tcl constraints/fte_top.func.sdc \
 	constraints/fte_top.shift.sdc $(top_common)
 top_gds_inputs = $(top_out)/6_final.odb $(top_out)/6_final.def $(SLICE_GDS) flow/lib/merge_gds.py $(top_common)
 top_provisional_inputs = rtl/fte_pkg.sv rtl/fte_slice.sv flow/fte_top/provisional.tcl flow/lib/platform.tcl flow/lib/floorplan.tcl
 
 .PHONY: top-synth top-floorplan top-tapcell top-power top-global-place top-place top-cts top-global-route \
-	top-detail-route top-eco top-eco2 top-eco3 top-eco4 top-final top-gds top-image top-final-image top-views slice-views
+	top-detail-route top-eco top-eco2 top-eco3 top-eco4 top-eco5 top-final top-gds top-image top-final-image top-views slice-views
 
 top-synth: $(top_out)/1_synth.v
 top-floorplan: $(top_out)/2_1_floorplan.odb
@@ -71,6 +74,7 @@ top-eco: $(top_out)/5_3_eco.odb
 top-eco2: $(top_out)/5_4_eco.odb
 top-eco3: $(top_out)/5_5_eco.odb
 top-eco4: $(top_out)/5_6_eco.odb
+top-eco5: $(top_out)/5_7_eco.odb
 top-final: $(top_out)/6_final.odb
 top-gds: $(top_out)/6_final.gds
 top-image: $(top_out)/place.png
@@ -150,7 +154,22 @@ $(top_out)/stamps/eco4.hash: $(top_out)/5_5_eco.odb
 $(top_out)/5_6_eco.odb: $(top_out)/stamps/eco4.hash
 	$(call flow_stage,5_6_eco,FLOW_ECO_ROUND=4 FLOW_ECO_MODE=skew $(top_openroad) flow/fte_top/eco.tcl)
 
-$(top_out)/stamps/final.hash: $(top_out)/5_6_eco.odb
+# the slice's own mean clock arrival after its clk pin, one corner a session, for the fifth round
+$(top_out)/slice_mean_%.txt: $(slice_out)/6_final.odb $(slice_out)/6_final.spef flow/fte_top/slice_mean.tcl \
+		constraints/fte_slice.func.sdc
+	@mkdir -p $(top_out)/logs
+	FLOW_BLOCK=fte_slice FLOW_SETUP=flow/fte_slice/setup.tcl FLOW_OUT=$(slice_out) FLOW_THREADS=$(FLOW_THREADS) \
+		FLOW_CORNER=$* FLOW_SLICE_MEAN=$@ $(flow_openroad) flow/fte_top/slice_mean.tcl > $(top_out)/logs/slice_mean_$*.log 2>&1 \
+		|| { tail -20 $(top_out)/logs/slice_mean_$*.log; rm -f $@; exit 1; }
+
+# fifth ECO round, delay buffers at slice pins that the top drives before the slice's budget
+# minimum, on the fourth round's database
+$(top_out)/stamps/eco5.hash: $(top_out)/5_6_eco.odb $(top_out)/slice_mean_fast.txt $(top_out)/slice_mean_slow.txt
+$(top_out)/5_7_eco.odb: $(top_out)/stamps/eco5.hash
+	$(call flow_stage,5_7_eco,FLOW_ECO_ROUND=5 FLOW_ECO_MODE=budget FLOW_SLICE_MEAN_DIR=$(top_out) \
+		$(top_openroad) flow/fte_top/eco.tcl)
+
+$(top_out)/stamps/final.hash: $(top_out)/5_7_eco.odb
 $(top_out)/6_final.odb: $(top_out)/stamps/final.hash
 	$(call flow_stage,6_final,$(top_openroad) flow/fte_top/final.tcl \
 		&& $(flow_env) FLOW_REPORT_STAGE=6_final FLOW_REPORT_MODE=func $(top_openroad) flow/report.tcl \

@@ -35,8 +35,8 @@ reason = "the scan chains are stitched after global placement"
 # feedthrough, west side: a neighbour's port register and the channel between the slices
 [[timing.port]]
 name = "ft_w_*"
-input_ns = [0.040, 0.310]
-output_ns = [0.0, 0.310]
+input_ns = [0.015, 0.310]
+output_ns = [-0.030, 0.310]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
@@ -45,7 +45,7 @@ load_ff = 3
 name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.600]
-output_ns = [0.0, 0.600]
+output_ns = [-0.030, 0.600]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
@@ -54,15 +54,15 @@ load_ff = 3
 name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 5.7]
-output_ns = [0.0, 5.7]
+output_ns = [-0.030, 5.7]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
 # every other port: the top's station register and the channel wire
 [[timing.port]]
 name = "*"
-input_ns = [0.040, 0.722]
-output_ns = [0.0, 0.722]
+input_ns = [0.015, 0.722]
+output_ns = [-0.030, 0.722]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 

@@ -79,7 +79,11 @@ set eco_stage_name 5_[expr {$eco_round + 2}]_eco
 # g_station[0].u_station.disp_data[37] 45.9 ps before the mean at SS, 0.5 ps beyond sign-off's
 # 45.45 ps. That register ends a scan chain at scan_out[0], which function mode times too, so
 # this round counts the chains' last registers among the port registers, as sign-off does.
-set eco_round_modes {func shift slew skew}
+#
+# The budget round (FLOW_ECO_MODE=budget) holds the top to the early side of the slices' port
+# budgets with delay buffers at the slice pins (flow/fte_top/eco_budget.tcl), and repairs nothing
+# else.
+set eco_round_modes {func shift slew skew budget}
 if {[info exists ::env(FLOW_ECO_MODE)]} {
     set eco_mode $::env(FLOW_ECO_MODE)
 } else {
@@ -271,6 +275,9 @@ if {$eco_mode eq "func"} {
 if {$eco_mode eq "skew"} {
     puts "eco: [pad_early_port_registers $eco_port_register_early_ps slow] delay buffers at early port registers"
 }
+if {$eco_mode eq "budget"} {
+    source flow/fte_top/eco_budget.tcl
+}
 # Slew: drivers of nets whose loads see more than the Liberty limit on extracted wires move up a
 # buffer size, for a few rounds. Buffering them anew is not possible here (see below).
 proc slew_violators {} {
@@ -378,7 +385,7 @@ if {$eco_mode in {func slew}} {
     repair_timing -setup -setup_margin $setup_margin_ps -max_iterations $eco_setup_iterations \
         -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -verbose
 }
-if {$eco_mode ne "slew"} {
+if {$eco_mode ni {slew budget}} {
     repair_timing -hold -setup_margin $eco_hold_setup_margin_ps -hold_margin $eco_hold_margin_ps \
         -max_buffer_percent $eco_hold_buffer_pct -verbose
 }

@@ -1,0 +1,178 @@
+# fte_top budget round, sourced by flow/fte_top/eco.tcl inside its incremental route: delay
+# buffers at the slice pins that the top drives too early for the slice's port budgets
+#
+# The slice's SDC lets an input arrive no earlier than port_outside_min_ps after the slice's mean
+# clock (scan_min_ps at the chains) and asks an output to hold no longer than port_output_min_ps
+# after it, and the slice is built to that alone. The views carry each port's real requirement,
+# which the rounds before meet, so the top can deliver earlier than the budget: on the first clean
+# build flat timing read u_slice_1/tick at 0.0 ps after the slice's mean. Each pin that misses its
+# minimum by the flat check's reckoning, with eco_budget_margin_ps to spare, gets BUFx2 buffers in
+# front of it (an input) or after it (an output), one at a time. The slice's mean clock arrival is
+# the clock at its clk pin plus the slice's own mean after that pin (flow/fte_top/slice_mean.tcl).
+# A pin gets no more buffers than its late side allows, judged at the slow corner against the
+# budget and the view's setup slack, with the next buffer's delay there taken as
+# eco_budget_slow_ratio times the last one's at the fast corner.
+set eco_budget_margin_ps 8
+set eco_budget_late_margin_ps 15
+set eco_budget_slow_ratio 2.2
+set eco_budget_buffers 8
+
+# the slice's budget figures, from its SDC
+proc slice_budgets {} {
+    set file [open constraints/fte_slice.func.sdc]
+    set text [read $file]
+    close $file
+    set figures [dict create]
+    foreach name {port_outside_ps feedthrough_west_outside_ps scan_outside_ps port_outside_min_ps
+                  port_output_min_ps scan_min_ps} {
+        if {![regexp -line "^set $name (\[-0-9.\]+)\\s*$" $text -> value]} {
+            error "eco: no $name in the slice's SDC"
+        }
+        dict set figures $name $value
+    }
+    foreach side {setup hold} {
+        if {![regexp "set_clock_uncertainty -$side (\[0-9.\]+)" $text -> value]} {
+            error "eco: no $side uncertainty in the slice's SDC"
+        }
+        dict set figures $side $value
+    }
+    return $figures
+}
+
+# the slice's mean clock arrival after its clk pin at a corner (flow/fte_top/slice_mean.tcl)
+proc slice_mean_after_pin {corner} {
+    set file [open $::env(FLOW_SLICE_MEAN_DIR)/slice_mean_$corner.txt]
+    set line [string trim [read $file]]
+    close $file
+    lassign $line name mean
+    if {$name ne $corner || ![string is double -strict $mean]} { error "eco: no slice mean at $corner" }
+    return $mean
+}
+
+# one corner's worst arrival (side min or max) or required time at a pin, over rise and fall
+proc pin_time_ps {pin corner side what} {
+    sta::worst_slack_cmd max
+    sta::worst_slack_cmd min
+    set vertices [[sta::find_pin $pin] vertices]
+    set times {}
+    foreach vertex $vertices {
+        foreach edge {rise fall} {
+            set paths [$vertex path_iterator $edge $side]
+            while {[$paths has_next]} {
+                set path [$paths next]
+                if {![regexp {^\S+ (\S+) } [$path tag] -> path_corner] || $path_corner ne $corner} continue
+                set time [expr {$what eq "arrival" ? [$path arrival] : [$path required]}]
+                # unconstrained required times are infinite
+                if {abs($time) > 1e-6} continue
+                lappend times [expr {$time * 1e12}]
+            }
+            $paths finish
+        }
+    }
+    if {![llength $times]} { return "" }
+    if {($what eq "arrival") == ($side eq "min")} {
+        return [tcl::mathfunc::min {*}$times]
+    }
+    return [tcl::mathfunc::max {*}$times]
+}
+
+# the budget group of a slice pin: its late budget and early minimum
+proc pin_budget {port direction figures} {
+    if {[string match scan_* $port]} {
+        set late [dict get $figures scan_outside_ps]
+        set early [dict get $figures [expr {$direction eq "input" ? "scan_min_ps" : "port_output_min_ps"}]]
+    } else {
+        set late [dict get $figures [expr {[string match ft_w_* $port] ? "feedthrough_west_outside_ps" : "port_outside_ps"}]]
+        set early [dict get $figures [expr {$direction eq "input" ? "port_outside_min_ps" : "port_output_min_ps"}]]
+    }
+    list $late $early
+}
+
+# outside delay that the top gives a slice pin: early at the fast corner, late at the slow one, as
+# flat timing counts them
+proc pin_outside_ps {pin direction means} {
+    lassign $means fast slow
+    if {$direction eq "input"} {
+        set early [pin_time_ps $pin fast min arrival]
+        set late [pin_time_ps $pin slow max arrival]
+        if {$early eq "" || $late eq ""} { return "" }
+        return [list [expr {$early - $fast}] [expr {$late - $slow}]]
+    }
+    set required_early [pin_time_ps $pin fast min required]
+    set required_late [pin_time_ps $pin slow max required]
+    if {$required_early eq "" || $required_late eq ""} { return "" }
+    set figures $::eco_budget_figures
+    list [expr {$fast + [dict get $figures hold] - $required_early}] \
+         [expr {$::eco_period_ps + $slow - [dict get $figures setup] - $required_late}]
+}
+
+proc lift_slice_boundaries {} {
+    global eco_budget_margin_ps eco_budget_late_margin_ps eco_budget_slow_ratio eco_budget_buffers
+    set figures $::eco_budget_figures
+    set unit [[ord::get_db_block] getDbUnitsPerMicron]
+    set buffer_cell [cell_name BUFx2 $::vts]
+    set inserted 0
+    set short 0
+    foreach slice [get_cells -filter "ref_name == fte_slice" *] {
+        set name [get_full_name $slice]
+        set clock_fast [clock_arrival_ps $name/clk fast]
+        set clock_slow [clock_arrival_ps $name/clk slow]
+        set means [list [expr {$clock_fast + [slice_mean_after_pin fast]}] [expr {$clock_slow + [slice_mean_after_pin slow]}]]
+        foreach pin [get_pins -of_objects $slice] {
+            set port [get_property $pin lib_pin_name]
+            set direction [get_property $pin direction]
+            # the clock and the scan enable, which the budgets leave out
+            if {$direction ni {input output} || [string match clk* $port] || $port eq "scan_en"} continue
+            set outside [pin_outside_ps [get_full_name $pin] $direction $means]
+            if {$outside eq ""} continue
+            lassign [pin_budget $port $direction $figures] late_budget early_budget
+            set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+            lassign [pin_center $iterm] x y
+            set location [list [expr {$x / double($unit)}] [expr {$y / double($unit)}]]
+            set count 0
+            set start [lindex $outside 0]
+            while {1} {
+                lassign $outside early late
+                set need [expr {$early_budget + $eco_budget_margin_ps - $early}]
+                if {$need <= 0} break
+                # the next buffer's delay at the slow corner, from the last one's at the fast corner
+                set step [expr {$count ? $last_step : 10.0}]
+                set setup_slack [get_property $pin slack_max]
+                if {$count >= $eco_budget_buffers
+                        || $late + $eco_budget_slow_ratio * $step > $late_budget - $eco_budget_late_margin_ps
+                        || $setup_slack < $eco_budget_slow_ratio * $step + $eco_budget_late_margin_ps} {
+                    puts [format "eco: budget at %s short by %.1f ps after %d buffers (late %.1f ps of %.0f)" \
+                        [get_full_name $pin] $need $count $late $late_budget]
+                    incr short
+                    break
+                }
+                set buffer budget_buffer_$::eco_budget_serial
+                if {$direction eq "input"} {
+                    set loads [list $pin]
+                } else {
+                    set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+                }
+                insert_buffer -buffer_cell $buffer_cell -load_pins $loads -buffer_name $buffer \
+                    -net_name ${buffer}_net -location $location
+                incr ::eco_budget_serial
+                incr count
+                incr inserted
+                set before $early
+                set outside [pin_outside_ps [get_full_name $pin] $direction $means]
+                if {$outside eq ""} { error "eco: $pin untimed after a budget buffer" }
+                set last_step [expr {max(2.0, [lindex $outside 0] - $before)}]
+            }
+            if {$count} {
+                puts [format "eco: budget at %s: %d buffers, early %.1f to %.1f ps of %.0f, late %.1f ps of %.0f" \
+                    [get_full_name $pin] $count $start [lindex $outside 0] $early_budget [lindex $outside 1] $late_budget]
+            }
+        }
+    }
+    puts "eco: $short slice pins left short of their minimum"
+    return $inserted
+}
+
+set eco_budget_figures [slice_budgets]
+set eco_period_ps [get_property [get_clocks clk] period]
+set eco_budget_serial 0
+puts "eco: [lift_slice_boundaries] delay buffers at slice pins for the budgets' early side"

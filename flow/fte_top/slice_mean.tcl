@@ -1,0 +1,31 @@
+# Mean clock arrival of the slice's registers after its clk pin, one corner a session, for the
+# top's budget round (flow/fte_top/eco.tcl). Run with the slice's FLOW_SETUP and FLOW_OUT.
+set ::clock_tree_built 1
+source flow/lib/stage.tcl
+set corner $::env(FLOW_CORNER)
+open_stage 6_final.odb $corner $out/6_final.spef
+
+# midway between the early and late rising arrival, as the slice's SDC and flat timing count it
+proc rise_mid {pin} {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} { return "" }
+    expr {($early + $late) / 2.0}
+}
+
+set sum 0.0
+set count 0
+foreach pin [all_registers -clock_pins] {
+    set arrival [rise_mid $pin]
+    if {$arrival eq ""} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+}
+if {!$count} { error "slice mean: no clocked register" }
+set port_arrival [rise_mid [sta::find_pin clk]]
+if {$port_arrival eq ""} { set port_arrival 0.0 }
+set mean [expr {$sum / $count - $port_arrival}]
+set file [open $::env(FLOW_SLICE_MEAN) w]
+puts $file [format "%s %.2f %d" $corner $mean $count]
+close $file
+puts [format "slice mean: %.2f ps after the clk pin at %s over %d registers" $mean $corner $count]
