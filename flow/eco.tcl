@@ -3,13 +3,12 @@
 set ::clock_tree_built 1
 source flow/lib/stage.tcl
 source flow/$design/eco.tcl
-open_stage 5_2_route.odb $repair_corners
+# The parasitics of the routed block, extracted in a session of their own (flow/extract.tcl), are
+# read before the SDC, whose port budgets count from a register chosen by its arrival. Read after
+# it, they left that register 9 ps off: the stage read hold at +2.0 ps where sign-off read
+# slice_id[1] to result_word[27] at -7.4 ps (SS) on the clean build of commit c2e5075.
+open_stage 5_2_route.odb $repair_corners $out/5_3_eco.before.spef
 set block [ord::get_db_block]
-
-# parasitics of the routed block at each corner, extracted in a session of their own (flow/extract.tcl)
-foreach corner $repair_corners {
-    read_spef -corner $corner $out/5_3_eco.before.spef
-}
 free_ports $repair_free_ports
 report_timing_summary 5_3_eco_unrepaired
 
