@@ -108,8 +108,12 @@ before the first reset has acted, because the design starts from unknown values.
 Decisions where the specification is silent
 -------------------------------------------
 
-* A position is taken as free for a descriptor that enters the top after the notice of the
-  removal that freed it. Before that it may be free or not.
+* A position is taken as free for a descriptor that enters the top more than 64 cycles after the
+  notice of the removal that freed it. Before that it may be free or not, because the notice can
+  leave before the removal has finished (the interface ties the end of a removal to nothing that
+  the ports show). A lookup that finds the position free settles it for later lookups. For
+  example, in ``sweep_stalled_lap_slice_0`` with ``+verilator+seed+9`` a create enters one cycle
+  after such a notice, just after the stall, and still finds the position taken.
 * The slice's oldest train, when several have the same arrival tick, may be any of them that
   heads its own source slot's list.
 * A quota or full-limit notice may leave before the result of the descriptor that caused it,
@@ -284,9 +288,11 @@ Directed cases
      - the common checks: each create evicts the oldest train of its own slot
    * - ``fragments_ahead_of_removal``
      - middle fragments of a train sent just ahead of the create that evicts it for quota, with
-       the train in each way in turn
-     - the common checks: each fragment either joins the train before it leaves or is treated as
-       a new key
+       the train in each way in turn, behind trains of other slots in the lower ways of its set.
+       Round *r* takes the first set, counting up from 120 + *r*, that the model knows to be free
+       in all four ways, because the random keys of earlier rounds stay in the table.
+     - the train in its way, and the common checks: each fragment either joins the train before
+       it leaves or is treated as a new key
    * - ``sweep_takes_quota_request``
      - a train whose timeout removal starts while a create of its slot asks for a quota eviction
        and a second create of the slot is looked up
@@ -337,11 +343,15 @@ Directed cases
        created train but the last leaves for quota (a create may be refused as set full while all
        four positions are still being removed)
    * - ``sweep_stalled_lap``
-     - tick period 16, slice 3 created into every 4 cycles and then every 32, traffic in the
-       others, ``evict_ready`` low for 160 tick periods, two probe trains in slice 3 created 100
-       and 140 ticks into the stall
-     - nothing early, lost or out of order within a slot; the probes' arrival ticks differ by at
-       most one (the live tick stands while the sweep is a lap behind). Repeated for slice 0 as
+     - tick period 16, slice 3 created into every 4 cycles and then every 32, always with the
+       first flag, traffic in the others, ``evict_ready`` low for 100 tick periods, then a probe
+       train in slice 3 sent ahead of the descriptors queued in the stall
+     - nothing early, lost or out of order within a slot. The slice takes no descriptor while its
+       notice queue is full, so the standing live tick is read from the probe. The slice's last
+       ICMP request in the stall names the last train swept, the sweep stops at that train's slot
+       or the next, and the live tick stands a full lap from there. The probe's arrival tick must
+       therefore lie at least 64 ticks after that train's, and at most 67 plus one for each tick
+       period between the release and the probe's result. Repeated for slice 0 as
        ``sweep_stalled_lap_slice_0``
    * - ``joins_behind_quota_evictions``
      - run ``removal_races``: quota 1 on four slots of slice 5, 3,000 descriptors of which a quarter
@@ -501,7 +511,7 @@ Mutants that no bench run reaches
        waited in the cycle before would have kept the younger one from issuing, and a job loaded
        since is younger by construction. The age check (``job_older`` with ``job_issue`` and
        ``job_modify``) therefore holds the same jobs back.
-   * - ``fte_slice_insert.sv:705``, drain of posted-write entry 7 without the lower-entry check
+   * - ``fte_slice_insert.sv:711``, drain of posted-write entry 7 without the lower-entry check
      - Entry 7 is never filled. An operation issues only while ``buffer_fill`` plus the operations
        in A, R and D plus one is at most 8, so that sum never exceeds 8. A write takes entry 7 only
        when entries 0 to 6 are valid and none of them drains, and an entry drains whenever A does
@@ -515,7 +525,7 @@ Mutants that no bench run reaches
        workload figures are the same with the mutant (1000, 500 and 151).
 
 For the slice mutants at ``fte_slice_wheel.sv:201``, ``fte_slice_list.sv:818``,
-``fte_slice_list.sv:534`` and ``fte_slice_insert.sv:705``, the state that each argument rules out
+``fte_slice_list.sv:534`` and ``fte_slice_insert.sv:711``, the state that each argument rules out
 was also watched in the RTL by probes outside the bench, and none of the twelve runs reached it.
 Sign-off's proof does not settle any mutant of this table in its time, so they remain survivors
 of the draw.

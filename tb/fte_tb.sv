@@ -160,6 +160,10 @@ module fte_tb;
   localparam int K_F = 3;
   localparam int K_D = 4;
 
+  // A notice can leave the top before its removal has finished, and only then is the position
+  // free, so for a while after the notice the position can be free or still taken.
+  localparam longint REMOVAL_GRACE = 64;
+
   typedef struct {
     int slice;
     int index;
@@ -238,6 +242,8 @@ module fte_tb;
   longint notice_by_reason [4];
   longint icmp_seen_total = 0;
   longint icmp_expected_total = 0;
+  longint icmp_last [8];
+  int icmp_last_tick [8];
   longint results_total = 0;
   int unchecked_results = 0;
   int ambiguous_victims = 0;
@@ -421,7 +427,8 @@ module fte_tb;
     if (trains[t].finished) return K_F;
     if (trains[t].state == T_GONE) begin
       if (trains[t].early) return K_P;
-      if (trains[t].notice_time < entry) return K_F;
+      if (trains[t].notice_time + REMOVAL_GRACE < entry) return K_F;
+      if (trains[t].notice_time < entry) return K_R;
       if (trains[t].removal) return K_R;
       if (trains[t].doomed) return K_D;
       return K_U;
@@ -948,7 +955,7 @@ module fte_tb;
         trains[t].removal = 1'b1;
       // Other trains are tried only as present or gone, so only a candidate that matched as free has
       // finished its removal.
-      if (rel_mask[i] == 4 && rel_nopt[i] == 3) trains[t].finished = 1'b1;
+      if (rel_mask[i] == 4 && (rel_nopt[i] == 3 || trains[t].state == T_GONE)) trains[t].finished = 1'b1;
     end
     if (trace) begin
       for (int i = 0; i < vict_count; i++)
@@ -1139,6 +1146,16 @@ module fte_tb;
     return -1;
   endfunction
 
+  // no train that the model knows of can hold any of the set's four positions
+  function automatic bit set_free(int s, int set_index);
+    int t;
+    for (int w = 0; w < 4; w++) begin
+      t = occ[s][w * 256 + set_index];
+      if (t >= 0 && klass(t, cycle + 1) != K_F) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   function automatic void drop_position(int t);
     int s;
     int p;
@@ -1298,6 +1315,8 @@ module fte_tb;
     if ((word >> (48 + TAG_BITS)) != 0) fail($sformatf("ICMP request: bits 95:%0d not 0", 48 + TAG_BITS));
     if (word[47:39 + TICK_BITS] != 0) fail($sformatf("ICMP request: bits 47:%0d not 0", 39 + TICK_BITS));
     if (trace) $display("TRACE cycle %0d icmp slice %0d index %0d gen %0d tick %0d", cycle, s, index, gen, tick);
+    icmp_last[s] = cycle;
+    icmp_last_tick[s] = tick;
     t = find_icmp_train(s, index, gen, slot, word[48 +: TAG_BITS], tick);
     if (t < 0) t = find_train(s, index, gen, 1'b1);
     if (t < 0) begin
@@ -2400,20 +2419,30 @@ module fte_tb;
     // Middle fragments of a train, which change no flag and write nothing, run back to back
     // while the train is evicted for quota, so its removal follows one of them by one cycle. The
     // notice must carry the train's own flags, which differ from those of every other write.
-    // Trains in the lower ways of the set put the train in each way in turn.
+    // Trains in the lower ways of the set put the train in each way in turn. The random keys of
+    // earlier rounds stay in the table, so each round takes the first set from 120 + round on
+    // that is free in all four ways.
     case_begin("fragments_ahead_of_removal");
     reg_write(A_TICK_PERIOD, 32'd4096);
     reg_write(A_QUOTA, 32'd1);
     wait_cycles(20);
     for (int round = 0; round < 16; round++) begin
+      int round_set;
+      round_set = 120 + round;
+      while (round_set < 256 && !set_free(4, round_set)) round_set++;
+      if (round_set == 256) begin
+        fail($sformatf("round %0d: no set of slice 4 free in every way", round));
+        break;
+      end
       source = source_for(4, 180 + round, $urandom());
       for (int way = 0; way < round % 4; way++)
-        send_wait(key_for_sets(120 + round, 120 + round, 120 + round, 120 + round, 8'($urandom()), 24'($urandom())),
+        send_wait(key_for_sets(round_set, round_set, round_set, round_set, 8'($urandom()), 24'($urandom())),
                   source_for(4, 200 + 3 * round + way, $urandom()), 1'b0, 1'b0, tag);
-      key = key_for_sets(120 + round, 120 + round, 120 + round, 120 + round, 8'($urandom()), 24'($urandom()));
+      key = key_for_sets(round_set, round_set, round_set, round_set, 8'($urandom()), 24'($urandom()));
       send_wait(key, source, 1'b1, 1'b0, tags[0]);
-      if (tag_code.exists(tags[0]) && tag_index[tags[0]] != (round % 4) * 256 + 120 + round)
-        fail($sformatf("round %0d: train at index %0d, expected way %0d", round, tag_index[tags[0]], round % 4));
+      if (tag_code.exists(tags[0]) && tag_index[tags[0]] != (round % 4) * 256 + round_set)
+        fail($sformatf("round %0d: train at index %0d, expected way %0d of set %0d", round, tag_index[tags[0]],
+                       round % 4, round_set));
       for (int gap = 0; gap < round % 4; gap++) void'(send_tagged(random_key(), source_for(3, 40, $urandom()), 1'b0, 1'b1));
       tags[1] = send_tagged(random_key(), source, 1'b0, 1'b1);
       for (int i = 0; i < 5; i++) void'(send_tagged(key, source, 1'b0, 1'b0));
@@ -3215,42 +3244,78 @@ module fte_tb;
     drain("generations");
     case_end();
 
-    // slice 3 fills its eviction queue quickly, so a long stall leaves its sweep a lap behind
-    // and its live tick must stand still: two trains created 40 ticks apart then share a tick
+    // The lap slice fills its eviction queue quickly, so a long stall leaves its sweep a lap behind
+    // and its live tick must stand still. While its notice queue is full the slice takes no
+    // descriptor, so the standing tick is read from the first train created after the stall.
+    // Every train of the slice has the first flag, so the last ICMP request in the stall names the
+    // arrival tick n of the last train that the sweep removed. The sweep stops at that train's
+    // slot or the next, the live tick stands at a full lap from there (n + 64 or n + 65), and
+    // after evict_ready rises it gains the held tick and at most one tick per tick period.
     foreach (lap_slices[pass]) begin
       int lap_slice;
+      int moved;
+      int low;
+      int high;
+      int stop_tick;
+      int probe_tag;
+      longint stop_at;
+      send_t probe;
       lap_slice = lap_slices[pass];
       case_begin(lap_slice == 3 ? "sweep_stalled_lap" : "sweep_stalled_lap_slice_0");
       arrival_check_enable = 1'b0;
       reg_write(A_TICK_PERIOD, 32'd16);
       wait_cycles(20);
-      a_tag = new_tag();
-      b_tag = new_tag();
-      for (int c = 0; c < 4200; c++) begin
+      probe_tag = new_tag();
+      icmp_last[lap_slice] = 0;
+      stop_at = 0;
+      stop_tick = 0;
+      for (int c = 0; c < 3240; c++) begin
         if (c < 1100 ? (c % 4 == 0) : (c % 32 == 0))
           push_desc(random_key(), source_for(lap_slice, $urandom_range(255), $urandom()), 1'b1, 1'($urandom_range(1)), 0, 0);
         if (c % 16 == 8)
           push_desc(random_key(), source_for($urandom_range(7), $urandom_range(255), $urandom()), 1'b1, 1'b0, 0, 0);
-        if (c == 2700) push_desc(random_key(), source_for(lap_slice, 7, $urandom()), 1'b0, 1'b0, a_tag, 0);
-        if (c == 3340) push_desc(random_key(), source_for(lap_slice, 8, $urandom()), 1'b0, 1'b0, b_tag, 0);
         if (c == 1100) evict_ready_low = 1'b1;
-        if (c == 3660) begin
+        if (c == 2700) begin
+          stop_at = icmp_last[lap_slice];
+          stop_tick = icmp_last_tick[lap_slice];
           evict_ready_low = 1'b0;
           release_at = cycle;
+
+          // the probe goes ahead of the descriptors queued in the stall
+          probe.key = random_key();
+          probe.source = source_for(lap_slice, 8, $urandom());
+          probe.first = 1'b1;
+          probe.last = 1'b0;
+          probe.earliest = 0;
+          probe.tag = probe_tag;
+          send_q.push_front(probe);
         end
         @(posedge clk);
       end
       wait_quiet(3000, "stalled sweep");
       wait_left(66 * 16 + 4000, "stalled sweep");
-      t = train_of(a_tag);
-      u = train_of(b_tag);
-      if (t < 0 || u < 0) fail("probe trains not created");
-      else if (trains[u].result_time > release_at) begin
-        note("probe trains created after the stall, live tick not judged");
-      end else if (trains[t].state == T_GONE && trains[u].state == T_GONE) begin
-        if (((trains[u].notice_tick - trains[t].notice_tick + TICK_MOD) % TICK_MOD) > 1)
-          fail($sformatf("live tick moved from %0d to %0d while the sweep was a lap behind", trains[t].notice_tick,
-                         trains[u].notice_tick));
+      u = train_of(probe_tag);
+      low = 2 * WHEEL_SLOTS;
+      high = (u < 0) ? 0 : 2 * WHEEL_SLOTS + 3 + int'((trains[u].result_time - release_at) / 16);
+      if (u < 0) begin
+        fail("probe train not created");
+      end else if (stop_at == 0) begin
+        fail("no ICMP request of the slice before the release");
+      end else if (release_at - stop_at <= longint'(WHEEL_SLOTS + 1) * 16) begin
+        fail($sformatf("the sweep stood for %0d cycles only, less than a lap", release_at - stop_at));
+      end else if (high >= TICK_MOD) begin
+        fail($sformatf("probe created %0d cycles after the release, too late to judge",
+                       trains[u].result_time - release_at));
+      end else if (trains[u].state != T_GONE) begin
+        fail("probe train never left");
+      end else begin
+        moved = (trains[u].notice_tick - stop_tick + TICK_MOD) % TICK_MOD;
+        if (moved < low || moved > high)
+          fail($sformatf("probe arrival tick %0d is %0d ticks after the last swept train's %0d, expected %0d to %0d",
+                         trains[u].notice_tick, moved, stop_tick, low, high));
+        else
+          note($sformatf("sweep stood %0d ticks, probe arrival tick %0d ticks after the last swept train's",
+                         (release_at - stop_at) / 16, moved));
       end
       drain("stalled sweep");
       arrival_check_enable = 1'b1;

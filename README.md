@@ -82,7 +82,7 @@ SRAMs, power, IR drop) is an estimate.
   switched back makes its model fail (`make model-faults`). See `doc/models.rst`, whose reference
   model tables (`make refmodel`, given by occupancy and by wheel size) were run again unchanged and
   whose text now follows the defaults of 32 wheel slots and a full limit of 512.
-- Full RTL of both levels at full size, frozen at `25091e1`; the bench passes all twelve runs, the
+- Full RTL of both levels at full size, frozen at `f304eff`; the bench passes all thirteen runs, the
   four-state check in Icarus finds no unknown control output after reset, coverage passes at
   both levels without exclusions, and both mutation draws meet their bars.
 - Two faults of the bench's model, fixed in the bench: a descriptor that waits in its slice's queue
@@ -90,6 +90,15 @@ SRAMs, power, IR drop) is an estimate.
   in `shared_sets_storm` with `REFUSED_QUOTA`), and an ICMP request is matched on every field it
   carries, so a train whose request was dropped no longer takes the request of a later train at
   its position with the same generation (case `icmp_drop_generation_reuse`).
+- A fault of the RTL, fixed in commit `f304eff`: a full-limit create right after a sweep removal
+  left the removal out of its slot's count but not out of the slice count, and evicted one train
+  too many at the limit (`hazards` with Verilator seeds 4 and 5, design review row 18).
+- The join bound behind quota evictions (design review row 20): *Leros-FTE interface* now says
+  that a quota or full-limit removal starts when the slice serves the request, and that a
+  descriptor entering after the train's notice has left sees no train. The run `removal_races`
+  judges exactly that and passes with seeds 1 to 10 (furthest join 9 descriptors behind the
+  evicting create with the default seed, 12 over the seeds); it is now one of the runs of
+  `make bench`.
 - `fte_slice` signed off (above), with its GDS, views (one corner a session), netlist and
   parasitics from `make gds views BLOCK=fte_slice`.
 - `fte_top` signed off (above) on run r13b: global route with no overflow (the router had seen no
@@ -150,24 +159,14 @@ SRAMs, power, IR drop) is an estimate.
   ECO times the slices' arcs with an early derate of 0.90 for this (`slice_view_early_derate`), and
   flat timing checks the crossings; the chip must allow for it on the top's views
   (`doc/integration.rst`). See "Views and budgets studied on r13b" (`runs/2026-12-26-views-study.rst`).
-- Under sustained quota evictions into one slice, a fragment up to nine descriptors behind the
-  create that evicts its train still joins that train, where the bench allows four and the
-  interface page says only "a few cycles". The victim is named only when the list unit decides
-  the create's head request, which waits for earlier evictions of its slot, while updates go on.
-  The run `removal_races` (`make bench-run TEST=removal_races`, outside the twelve) shows it and
-  fails on the current RTL until the interface states a bound (design review, row 20).
-- The bench's `hazards` run fails in `shared_sets_storm` with `+verilator+seed+4` or `5`: a
-  full-limit create right after a sweep removal leaves the removal out of its slot's count but
-  not out of the slice count, and evicts the slot's next train for the full limit (design review,
-  row 18). With the default seed every case passes.
 - Four of the slice's general mutants and one of its control mutants survive (2, 14, 16, 17 and
   101 of the draw). Four of them act only in a state that the slice never reaches (a pending peek
   with no sweep removal in flight, the second peeked word while it is empty, a waiting job older
   than the job that issues in its bank, and the eighth posted-write entry), and one only moves a
   removal by up to two cycles, which the specification leaves free. `doc/testbench.rst` gives the
   argument for each. None is proved equivalent by sign-off.
-- Two of the top's general mutants and three of its control mutants survive (14, 30, 91, 101 and
-  110 of the draw). Bit 24 of `DESC_COUNT` needs 2^24 descriptors, the port clock mux's test
+- Two of the top's general mutants and three of its control mutants survive (14, 30, 91, 102 and
+  111 of the draw on the RTL of `f304eff`). Bit 24 of `DESC_COUNT` needs 2^24 descriptors, the port clock mux's test
   input acts only with `test_mode` high, and the extra write of a link job's read is never read
   back. The other two only delay later list operations in their slice, which the specification
   leaves free. `doc/testbench.rst` gives the argument for each.
@@ -190,7 +189,7 @@ placed-slice target check with its failing case.
 
 | Command | What it does |
 |---|---|
-| `make bench` | the testbench's twelve runs on the RTL (Verilator) |
+| `make bench` | the testbench's thirteen runs on the RTL (Verilator) |
 | `make xcheck` | the four-state reset check (Icarus) |
 | `make model` | the two Murphi models (about six minutes, outside CI) |
 | `make gds views BLOCK=fte_slice` | the slice from RTL to GDS and its views, one corner a session |
