@@ -14,8 +14,10 @@
 # eco_budget_slow_ratio times the last one's at the fast corner.
 # Flat timing after a trial of this round on the clean build of commit f24124a read the lifted pins
 # 9.8 ps later on average than the round had, from 11.4 ps earlier to 48.3 ps later, once the new
-# buffers were routed, and one pin that the round left at 23 ps or more at 16.7 ps.
-set eco_budget_margin_ps 12
+# buffers were routed, and one pin that the round left at 23 ps or more at 16.7 ps, and at 13.9 ps
+# in shift mode, which the round does not time (clk_scan reaches the stations through the clock
+# multiplexers).
+set eco_budget_margin_ps 16
 set eco_budget_late_margin_ps 15
 set eco_budget_slow_ratio 2.2
 set eco_budget_buffers 8
