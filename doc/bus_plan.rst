@@ -125,137 +125,64 @@ the result merger at SS (55.2 and 69.9 ps of setup). Shift mode gives the same h
 setup in shift has over 4 ns to spare. The repeaters on each segment are placed by the top's
 repair.
 
-.. list-table:: Port budgets in the eight contexts, worst place of each group, function mode, run r13b (ps)
+Port budgets
+------------
+
+Each slice port has a late budget (the outside delay that the top may use, counted from the
+slice's mean clock arrival) and an early minimum. The late budgets are 722 ps for a normal port,
+310 ps on the west side of the feedthrough and 600 ps for the chains in function mode (5,700 ps in
+shift). On the early side an input must arrive 15 ps or more after the slice's mean clock (the
+chains' inputs 0 ps), and an output is asked to hold no longer than 30 ps after it. The slice's
+SDC (``constraints/fte_slice.func.sdc``) derives them.
+
+The minimums lie between what each level gave on the first clean build ("Both levels from a clean
+checkout"). The slice, repaired against 40 ps for inputs and 0 ps for outputs, took inputs from
+23.8 ps and held its outputs to 37.5 ps, while the top delivered inputs as early as 4.2 ps before
+the mean and asked outputs to hold up to 21.1 ps. A slice built against -20 ps for inputs could not
+repair its hold: with the late side at 722 ps, ``u_input.in_word[42]`` had 58 ps of setup slack for
+57 ps of hold delay. The top therefore lifts its remaining early inputs in its fifth ECO round, a
+BUFx2 at a time at each slice pin that misses the minimum with 16 ps to spare
+(``flow/fte_top/eco_budget.tcl``).
+
+A trial of that round on the clean build of commit ``f24124a``, with the slice of that build, put
+130 buffers at 70 slice pins, and flat timing of the result gave the early sides below (function
+mode, FF). The late sides are those of the first clean build, which the round moves by at most
+the delay of its buffers. Every crossing met hold flat at FF in both modes (+9.5 ps at the closest); the slow corner of the trial was not run.
+
+.. list-table:: Early side of the port budgets after the trial of the budget round, worst place of each group (ps)
    :header-rows: 1
 
    * - Group
-     - Late side used (SS)
-     - Budget
-     - Early side (FF)
+     - Early side used (FF)
      - Minimum
    * - dispatch
-     - 677.4 (slice 3, ``disp_data[124]``)
-     - 722
-     - -2.1 (slice 0, ``disp_valid``)
-     - 40
+     - 16.7 (slice 5, ``disp_data[41]``)
+     - 15
    * - returns
-     - 551.6 (slice 0, ``res_data[35]``)
-     - 722
-     - -17.2 (slice 2, ``icmp_data[18]``)
-     - 0
+     - -21.2 (slice 6, ``res_data[10]``)
+     - -30
    * - credits
-     - 388.1 (slice 5, ``icmp_credit``)
-     - 722
-     - 14.1 (slice 4, ``evict_credit``)
-     - 40
+     - 25.5 (slice 0, ``icmp_credit``)
+     - 15
    * - control
-     - 614.4 (slice 3, ``ctl_full_limit[3]``)
-     - 722
-     - -0.8 (slice 4, ``tick``)
-     - 40
+     - 21.4 (slice 1, ``ctl_quota[1]``)
+     - 15
    * - feedthrough west
-     - 323.5 (slice 2, ``ft_w_res_data[19]``)
-     - 310
-     - 9.6 (slice 2, ``ft_w_icmp_credit``)
-     - 0
+     - 52.1 (slice 6, ``ft_w_icmp_data[76]``)
+     - 15
    * - feedthrough east
-     - 638.3 (slice 6, ``ft_e_res_valid``)
-     - 722
-     - -8.2 (slice 6, ``ft_e_evict_data[23]``)
-     - 0
+     - -8.8 (slice 6, ``ft_e_evict_data[15]``)
+     - -30
    * - scan
-     - 557.4 (slice 7, ``scan_in[0]``)
-     - 455
-     - -30.0 (slice 6, ``scan_out[3]``)
-     - 0
+     - -18.6 (slice 6, ``scan_out[3]``)
+     - -30
 
-The late side holds everywhere except the west feedthrough of slice 2, by 13.5 ps, and the scan
-inputs, whose 455 ps in function mode (5,000 ps in shift) is less than the top's own input delay on
-``scan_in`` plus its wires. The early side misses in most contexts: the slices' SDC expects inputs
-40 ps after the slice's mean clock, and the top delivers some as early as 4.6 ps before it, 44.6 ps
-short of that minimum. The slices'
-views carry each port's real hold requirement, which the top meets, and every such crossing meets
-hold in flat timing (above), so these are misses against the budget and not against the paths. 74
-places miss in all (both modes). ``make flat-timing`` fails on them; its full table is
-``budgets.csv`` in its output folder.
-
-The same check now also gives the room for one budget a group as built (*Views and budgets studied
-on r13b*): the slice timed alone with its SDC gives each port's worst slack against its budget, so
-an input takes any outside delay from its minimum less its hold slack (FF) to its budget plus its
-setup slack (SS), and an output leaves the same range outside; against that stands what every
-place of the group gives, late side in function mode, early side in either mode.
-
-.. list-table:: Room for one budget a group, r13b and the signed-off slice (ps)
-   :header-rows: 1
-
-   * - Group
-     - Late: slice takes up to
-     - top gives
-     - room
-     - Early: slice takes from
-     - top gives
-     - room
-   * - dispatch
-     - 743.7 (``disp_valid``)
-     - 677.4
-     - 66.3
-     - 22.2 (``disp_data[25]``)
-     - -4.6
-     - -26.9
-   * - returns
-     - 732.5 (``evict_data[14]``)
-     - 551.6
-     - 180.9
-     - -38.5 (``res_valid``)
-     - -17.2
-     - 21.3
-   * - credits
-     - 749.8 (``res_credit``)
-     - 388.1
-     - 361.6
-     - 23.8 (``icmp_credit``)
-     - 11.6
-     - -12.2
-   * - control
-     - 746.5 (``tick``)
-     - 614.4
-     - 132.1
-     - 19.6 (``rst_n``)
-     - -3.3
-     - -23.0
-   * - feedthrough west
-     - 553.9 (``ft_w_icmp_valid``)
-     - 323.5
-     - 230.4
-     - -1.2 (``ft_w_icmp_data[28]``)
-     - 9.6
-     - 10.8
-   * - feedthrough east
-     - 738.3 (``ft_e_evict_data[6]``)
-     - 638.3
-     - 100.1
-     - 15.3 (``ft_e_res_credit``)
-     - -8.2
-     - -23.5
-   * - scan
-     - 573.6 (``scan_out[2]``)
-     - 557.4
-     - 16.2
-     - -13.3 (``scan_in[1]``)
-     - -30.0
-     - -16.7
-
-Every late side has room: one figure a group would hold on both sides as built, for the west
-feedthrough anywhere from 323.5 to 553.9 ps in place of 310 ps, and for the chains in function
-mode from 557.4 to 573.6 ps in place of 455 ps. The chains' shift-mode budget was not studied (the
-slice alone is timed in function mode only). Five early sides have none: the slice was repaired
-for hold against the 40 ps minimum (0 ps at the chains and outputs), with 13 to 25 ps to spare at
-its binding ports, while the top,
-repaired against the slices' views, delivers some ports earlier than that. A minimum that both
-sides meet needs one of them rebuilt against it, for example the slices against about -10 ps
-(their hold repair would then add about 32 ps at the binding dispatch port), with the
-top checked against the same figure. That has not been done; every one of these crossings meets
-hold in flat timing, port by port.
+On the first clean build the late sides used up to 655.2 ps of 722 (dispatch, slice 7), 299.7 ps
+of 310 (west feedthrough, slice 2) and 572.3 ps of the chains' 600 in function mode (5,484.4 ps
+of 5,700 in shift), with every other group 85 ps or more inside its budget. ``make flat-timing``
+judges every place of every group in both modes and fails on any that lies outside; its full
+table is ``budgets.csv`` in its output folder, and ``budgets.txt`` also gives the room for one
+budget a group as built.
 
 Latency
 -------

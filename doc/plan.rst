@@ -807,11 +807,15 @@ register-to-register hop of 909 ps. The planned split of a hop is:
 
 The slice's constraints therefore set 722 ps of input and output delay on its north ports and on
 the east feedthrough, and 310 ps on the west feedthrough. For hold, every input but the scan
-chains arrives at least 40 ps after the slice's mean clock arrival, which the sending register's
-clock to output and buffer give at the fast corner with the channel wire. The first routed slice
-missed hold by 13.6 ps at its credit inputs against a minimum of 0 ps, because its port registers
-sit at the late end of its tree. The budgets must hold in all eight placed contexts, which flat
-timing across both levels confirms.
+chains arrives at least 15 ps after the slice's mean clock arrival, and an output is asked to hold
+its value no longer than 30 ps after it. The first routed slice missed hold by 13.6 ps at its
+credit inputs against a minimum of 0 ps, because its port registers sit at the late end of its
+tree, and was then built against 40 ps. The top, built on the slice's views, delivered some inputs
+earlier than that, and a slice built against -20 ps had too narrow a window between its late and
+early sides to repair. The minimums now lie between what each level gave on the first clean build,
+and the top's last ECO round lifts its early slice pins to them (*Leros-FTE bus plan*, section
+Port budgets). The budgets must hold in all eight placed contexts, which flat timing across both
+levels confirms.
 
 Power
 -----

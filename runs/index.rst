@@ -37,4 +37,8 @@ clean-signoff, slice, first clone     765b169                final, GDS     -18.
 clean-signoff, slice                  f24124a                final, GDS     10.5    0        10.4   0         0    --
 clean-signoff, top, three rounds      f24124a                final, GDS     13.5    0        1.6    0         0    --
 clean-signoff, top, fourth round      c46fd45                final, GDS     13.5    0        1.6    0         0    --
+budgets-signoff, slice -20 ps         f304eff                clock tree     9.3     0        -52.6  --        --   --
+budgets-signoff, trial of round 5     a3247f9, f24124a top   eco round 5    13.3    0        9.6    --        0    --
+budgets-signoff, slice, first         c2e5075                final, GDS     -1.8    -4       -7.4   0         0    --
+budgets-signoff, slice                2a61162                final, GDS     8.0     0        2.0    0         0    --
 ====================================  =====================  =============  ======  =======  =====  ========  ===  ==========

@@ -19,14 +19,16 @@ The picture is the routed slice of run "Slice to sign-off" (`runs/2026-12-25-sli
 
 ## Status
 
-`fte_slice` is signed off: `signoff run signoff/fte_slice.toml` gives SIGNOFF PASS (29 checks
-passed, 5 not applicable) on the slice built from the RTL of commit `c687032` with the flow of
-commit `f76bccc`, with the sign-off configuration of commit `a7c7df0`. `make signoff` in a clean
-clone of commit `f24124a` built it again from RTL: its final netlist and views are byte for byte
-the same, and sign-off gives SIGNOFF PASS (27 passed) with the same figures ("Both levels from a
-clean checkout", `runs/2026-12-27-clean-signoff.rst`).
+`fte_slice` is signed off: `make signoff` in a clean clone, with the RTL of commit `f304eff` and
+the port budgets, flow and sign-off configuration of commit `e36a5d6`, built it from RTL and
+`signoff run signoff/fte_slice.toml` gave SIGNOFF PASS (28 checks passed, 6 not applicable) with
+setup +8.0 ps and hold +2.0 ps ("Port budgets that both levels meet, from a clean checkout",
+`runs/2026-12-27-budgets-signoff.rst`). The slice of commits `c687032` and `f24124a`
+(`runs/2026-12-25-slice-signoff.rst`, `runs/2026-12-27-clean-signoff.rst`) was signed off before
+the RTL change and the new budgets, with setup +10.6 ps and hold +10.4 ps.
 
-`fte_top` is signed off: the whole `signoff run signoff/fte_top.toml --record -j 12` gives
+With the slice from before the RTL change of `f304eff` and the new port budgets, `fte_top` is
+signed off: the whole `signoff run signoff/fte_top.toml --record -j 12` gives
 SIGNOFF PASS (29 passed, 5 not applicable) on run r13b of "Top closed on slice views with their parasitics"
 (`runs/2026-12-26-top-views.rst`): RTL of commit `25091e1`, r11's placement, then the tree,
 routing and four ECO rounds with the flow of commits `de89521` and `9fa5220`, stages called
@@ -53,22 +55,22 @@ they name.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slice, sign-off | 909 ps | setup +10.6 ps at SS, hold +10.4 ps at FF, every mode | runs/2026-12-25-slice-signoff.rst |
+| Core clock, slice, sign-off | 909 ps | setup +8.0 ps at SS, hold +2.0 ps at FF, every mode (RTL `f304eff`, new budgets; +10.6 and +10.4 ps before them) | runs/2026-12-27-budgets-signoff.rst, runs/2026-12-25-slice-signoff.rst |
 | Core clock, top, sign-off | 909 ps | clean build with the fourth round: setup +7.4 ps at SS (function mode), hold +1.6 ps at FF (shift mode) and +10.0 ps at FF in function mode, port skew 40.6 ps of 45.45 ps, every mode and corner met; r13b: +10.8 ps and +3.0 ps | runs/2026-12-27-clean-signoff.rst, runs/2026-12-26-top-views.rst |
 | Descriptors at the top | 1000 per 1000 cycles | 1000 (`bench_top_desc_permille`) | slice sign-off run, bench |
 | Inserts in one slice | 500 per 1000 cycles | 500 (`bench_slice_insert_permille`) | same |
 | Inserts when each creates and evicts | reported | 151 | same |
 | Insert latency, any slice | at most 12 cycles | 11 in every slice, in RTL and in the slice's synthesized and routed netlists | same, bench and gatesim |
-| Slice cells | planned 25,000; sign-off's setting 50,000, synthesized cells at most 1.5 times it | 37,074 at synthesis, 41,944 in the routed block (fill and taps aside) | runs/2026-12-25-slice-signoff.rst |
+| Slice cells | planned 25,000; sign-off's setting 50,000, synthesized cells at most 1.5 times it | 36,853 at synthesis, 41,926 in the routed block (fill and taps aside) | runs/2026-12-27-budgets-signoff.rst |
 | Top cells | planned 15,000; sign-off's setting 30,000, synthesized cells at most 1.5 times it | 26,839 at synthesis (RTL `25091e1`), 39,561 in the routed block (fill and taps aside, clean build) | runs/2026-12-27-clean-signoff.rst, `make check-final` |
-| Slice outline | 1.5:1 at 54% | 167.67 x 111.78 um (1.5:1), 54% at the floorplan, 58.3% routed | runs/2026-12-25-slice-signoff.rst |
+| Slice outline | 1.5:1 at 54% | 167.67 x 111.78 um (1.5:1), 54% at the floorplan, 58.3% routed | runs/2026-12-27-budgets-signoff.rst |
 | Top outline | 2:1 | 708.912 x 354.510 um (2:1) with the signed-off slice views | runs/2026-12-26-top-tree.rst |
-| Mutants, slice | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | `signoff run signoff/fte_slice.toml --only bench,coverage,mutants` |
-| Mutants, top | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | `signoff run signoff/fte_top.toml --only bench,coverage,mutants`, commit `068eb72` |
+| Mutants, slice | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | `signoff run signoff/fte_slice.toml --only bench,coverage,mutants`, commit `97f5303` |
+| Mutants, top | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | `signoff run signoff/fte_top.toml --only bench,coverage,mutants`, commit `97f5303` |
 | Coverage | as the command judges | slice lines 99.6%, branches 99.1%; top lines 99.7%, branches 99.1% | same runs |
 | SLVT share | at most 25% a level | slice 2.9% (1,236 of 41,944 cells); top 0.0% (0 of 39,558 cells, clean build before its fourth round) | `make check-final` |
-| Static IR drop | 1.0% slice, 2.0% top | slice 0.97% (estimate: SRAM power as specified, typical-only views); top 1.48% (10.4 mV, clean build, estimate), worst at the slices' centre columns | sign-off runs, runs/2026-12-26-top-grid.rst |
-| Clock-pin slew at TT | 60 ps (ASAP7) | slice 19.3 ps; top 35.9 ps (clean build, sign-off's clocks) | sign-off runs |
+| Static IR drop | 1.0% slice, 2.0% top | slice 0.93% (estimate: SRAM power as specified, typical-only views; budgets run); top 1.48% (10.4 mV, clean build, estimate), worst at the slices' centre columns | sign-off runs, runs/2026-12-26-top-grid.rst |
+| Clock-pin slew at TT | 60 ps (ASAP7) | slice 27.2 ps (budgets run); top 35.9 ps (clean build, sign-off's clocks) | sign-off runs |
 | DRC, LVS | clean | slice clean; top: drc and LVS pass (clean build; drc on a sample of windows, 729,255 markers in rules that stock blocks break too, not judged), the router and sign-off's routing check left no violation | sign-off runs |
 | Scan chains | every chain flushes | slice: 4 chains of 1,243 to 1,244 flops pass on the routed netlist; top: 8 chains of 5,926 to 5,927 flops, each through one slice's four chains in RTL order, pass on the clean build's routed top, before and after its fourth round, with the slice's netlist | `make scan-flush` |
 | Flat timing and port budgets | met in all eight contexts | paths across every slice boundary met flat in both modes (clean build before its fourth round: worst crossing hold +4.6 ps at FF, setup +60.3 ps at SS; r13b: +3.5 and +55.2 ps); one top path from `icmp_ready` reads -0.6 ps flat (two at -6.0 ps on r13b), whose budget counts there from the mean over the slices' registers too (sign-off, over the top's registers, reads them met); 59 port budget places over on the clean build (74 on r13b): the inputs' early side and the scan pins | runs/2026-12-27-clean-signoff.rst, `make flat-timing`, doc/bus_plan.rst |
@@ -129,25 +131,16 @@ SRAMs, power, IR drop) is an estimate.
   all eight contexts (`make flat-timing`, failing on `make flat-timing-case`).
 
 ### Open
-- `make signoff` of one commit has not run end to end with a pass. On commit `f24124a` (4 h 0 min
-  on 12 threads) it failed in the top's sign-off (port skew, 0.5 ps) and in flat timing (the port
-  budgets below); every other step passed: both levels to GDS, the slice's sign-off, `make
-  check-final` at both levels, and the scan flush. Commit `c46fd45` changes the inputs of the
-  top's first three ECO rounds under `make`, though not what they do, so its fourth round, final
-  stage, GDS and sign-off were run by direct calls on the clean build.
-- Flat timing (`make flat-timing`) fails on the port budgets in both modes: 59 places on the clean
-  build (`runs/2026-12-27-clean-signoff.rst`), 74 on r13b. They are the early side of the dispatch,
-  credit, control and return groups (inputs that the slice's SDC expects 40 ps after its mean clock
-  arrive as early as 4.2 ps before it on the clean build; the views carry each port's real hold
-  requirement, and every crossing meets hold flat) and the scan pins, whose budgets (455 ps in
-  function mode, 5,000 ps in shift) are below the top's own input delay on `scan_in` plus its
-  wires; on r13b also the west feedthrough of slice 2, by 13.5 ps on its 310 ps (299.7 ps on the
-  clean build). The budgets and the top's delays have not been reconciled. The check also gives the
-  room for one budget a group as built (`doc/bus_plan.rst`, r13b): every late side has room (the
-  west feedthrough could take 323.5 to 553.9 ps, the chains in function mode 557.4 to 573.6 ps),
-  and five early sides have none (dispatch, credits, control, the east feedthrough and the chains,
-  by 12.2 to 26.9 ps; 5.3 to 26.5 ps on the clean build), so a minimum that both sides meet needs
-  one level rebuilt against it.
+- `make signoff` of one commit has not run end to end with a pass. The latest clean build
+  ("Port budgets that both levels meet, from a clean checkout") built the slice and passed its
+  sign-off; its top, on the new slice's views with five ECO rounds, had not reached sign-off when
+  these figures were written (see the run record for the stage it had reached). The top's
+  sign-off figures above are those of the earlier slice (RTL `25091e1`, old budgets).
+- Port budgets: the minimums are now 15 ps after the slice's mean clock for inputs and 30 ps of
+  hold for outputs, with the top's fifth ECO round lifting its early slice pins to them. A trial
+  of that round on the first clean build met every minimum at FF in function mode, and missed by
+  1.1 ps at one pin in shift mode, which the round does not time (its margin has since been raised
+  to 16 ps). Flat timing of a top built with the round has not run yet.
 - Flat timing counts the top's own port budgets from the mean over every register, the slices'
   included (679.1 ps on r13b against the top's 662.3 ps), so two `icmp_ready` paths read -6.0 ps
   flat on r13b, and one -0.6 ps on the clean build, that sign-off reads met; the flat check does
