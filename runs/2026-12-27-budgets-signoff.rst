@@ -92,7 +92,8 @@ top stage          setup ps   hold ps   notes                                  s
 5_3_eco, func      8.6        -1.4      540 hold buffers, one DRT-1231 retry   2868
 =================  =========  ========  =====================================  ======
 
-The first round added 540 hold buffers where the first clean build's had added 180: the new
-slice holds its outputs to 30 ps after its mean clock instead of keeping them for as long as it
-could, so the top carries more of the hold on the return paths. Its detailed route stopped once
+The first round added 540 hold buffers where the first clean build's had added 180. The new
+slice's fast view gives its outputs' clock-to-output 12.9 ps later on average than the old one's
+(the earliest 213.2 ps against 191.5 ps), so faster return paths are not the cause; the cause was
+not examined further. Its detailed route stopped once
 on a pin without an access point (``u_dispatcher.g_queue[8].word[68]/D``) and was run again.
