@@ -68,12 +68,12 @@ they name.
 | Mutants, slice | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | `signoff run signoff/fte_slice.toml --only bench,coverage,mutants`, commit `97f5303` |
 | Mutants, top | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | `signoff run signoff/fte_top.toml --only bench,coverage,mutants`, commit `97f5303` |
 | Coverage | as the command judges | slice lines 99.6%, branches 99.1%; top lines 99.7%, branches 99.1% | same runs |
-| SLVT share | at most 25% a level | slice 2.9% (1,236 of 41,944 cells); top 0.0% (0 of 39,558 cells, clean build before its fourth round) | `make check-final` |
+| SLVT share | at most 25% a level | slice 2.8% (1,179 of 41,926 cells, budgets run); top 0.0% (0 of 39,558 cells, clean build before its fourth round) | `make check-final` |
 | Static IR drop | 1.0% slice, 2.0% top | slice 0.93% (estimate: SRAM power as specified, typical-only views; budgets run); top 1.48% (10.4 mV, clean build, estimate), worst at the slices' centre columns | sign-off runs, runs/2026-12-26-top-grid.rst |
 | Clock-pin slew at TT | 60 ps (ASAP7) | slice 27.2 ps (budgets run); top 35.9 ps (clean build, sign-off's clocks) | sign-off runs |
 | DRC, LVS | clean | slice clean; top: drc and LVS pass (clean build; drc on a sample of windows, 729,255 markers in rules that stock blocks break too, not judged), the router and sign-off's routing check left no violation | sign-off runs |
-| Scan chains | every chain flushes | slice: 4 chains of 1,243 to 1,244 flops pass on the routed netlist; top: 8 chains of 5,926 to 5,927 flops, each through one slice's four chains in RTL order, pass on the clean build's routed top, before and after its fourth round, with the slice's netlist | `make scan-flush` |
-| Flat timing and port budgets | met in all eight contexts | paths across every slice boundary met flat in both modes (clean build before its fourth round: worst crossing hold +4.6 ps at FF, setup +60.3 ps at SS; r13b: +3.5 and +55.2 ps); one top path from `icmp_ready` reads -0.6 ps flat (two at -6.0 ps on r13b), whose budget counts there from the mean over the slices' registers too (sign-off, over the top's registers, reads them met); 59 port budget places over on the clean build (74 on r13b): the inputs' early side and the scan pins | runs/2026-12-27-clean-signoff.rst, `make flat-timing`, doc/bus_plan.rst |
+| Scan chains | every chain flushes | slice: 4 chains of 1,243 to 1,244 flops pass on the routed netlist (budgets run too); top: 8 chains of 5,926 to 5,927 flops, each through one slice's four chains in RTL order, pass on the clean build's routed top, before and after its fourth round, with the slice's netlist | `make scan-flush` |
+| Flat timing and port budgets | met in all eight contexts | paths across every slice boundary met flat in both modes (clean build before its fourth round: worst crossing hold +4.6 ps at FF, setup +60.3 ps at SS; r13b: +3.5 and +55.2 ps); one top path from `icmp_ready` reads -0.6 ps flat (two at -6.0 ps on r13b), whose budget counts there from the mean over the slices' registers too (sign-off, over the top's registers, reads them met); 59 port budget places over on the clean build (74 on r13b) against the budgets then (inputs from 40 ps, chains 455 ps); against the present budgets a trial of the top's budget round on that build met every minimum at FF in function mode and missed one pin by 1.1 ps in shift mode; a top built with the round has not been timed flat yet | runs/2026-12-27-clean-signoff.rst, runs/2026-12-27-budgets-signoff.rst, `make flat-timing`, doc/bus_plan.rst |
 
 The SRAMs have typical-only Liberty, so every figure that rests on them (paths to and from the
 SRAMs, power, IR drop) is an estimate.
