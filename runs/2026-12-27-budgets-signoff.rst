@@ -80,7 +80,8 @@ synthesis), IR drop 0.93% (estimate), clock-pin slew 27.2 ps at TT and port skew
 The top
 -------
 
-The top was built from RTL on the new slice's views. Its stages so far:
+The top was built from RTL on the new slice's views. Its stages so far (setup at SS and hold at FF
+in function mode as the flow reads them, except the shift round):
 
 =================  =========  ========  =====================================  ======
 top stage          setup ps   hold ps   notes                                  s
@@ -90,6 +91,10 @@ top stage          setup ps   hold ps   notes                                  s
 5_1_grt            9.6        11.3      0 overflow                             1569
 5_2_route          --         --        0 violations at the end                1490
 5_3_eco, func      8.6        -1.4      540 hold buffers, one DRT-1231 retry   2868
+5_4_eco, shift     356.2      6.8       shift mode, from -53.3 ps of hold      1333
+5_5_eco, slew      10.4       9.8       function mode                          1297
+5_6_eco, skew      10.4       10.0      no port register padded                745
+5_7_eco, budget    --         --        247 buffers at 122 slice pins          --
 =================  =========  ========  =====================================  ======
 
 The first round added 540 hold buffers where the first clean build's had added 180. The new
