@@ -102,3 +102,19 @@ slice's fast view gives its outputs' clock-to-output 12.9 ps later on average th
 (the earliest 213.2 ps against 191.5 ps), so faster return paths are not the cause; the cause was
 not examined further. Its detailed route stopped once
 on a pin without an access point (``u_dispatcher.g_queue[8].word[68]/D``) and was run again.
+
+The budget round read the new slice's own mean clock at 151.4 ps after its clk pin at FF (249.1 ps
+at SS), and left one pin 0.1 ps short of its 16 ps margin after eight buffers
+(``u_slice_1/disp_data[123]``), still above the minimum by the round's reckoning. Its detailed route
+stopped once on a pin without an access point (``g_station[0].u_station.in_quota[6]/SE``) and was
+running again when this record was written.
+
+Not run yet
+-----------
+
+On this build the top's final stage, GDS, sign-off, ``make check-final`` of the top, the top's scan
+flush and ``make flat-timing`` have not run, so neither the top's sign-off on the new slice nor the
+budgets' check in the eight contexts stands. The slice's ``make check-final`` (SLVT 2.8%,
+utilization 58.3%, insertion 144.7 to 200.4 ps at FF) and its scan flush (four chains of 1,243 to
+1,244 flops) were run on it and pass. The run was without ``RECORD=1``, so ``runs/signoff.csv``
+still holds the first clean build's figures.

@@ -133,8 +133,10 @@ SRAMs, power, IR drop) is an estimate.
 ### Open
 - `make signoff` of one commit has not run end to end with a pass. The latest clean build
   ("Port budgets that both levels meet, from a clean checkout") built the slice and passed its
-  sign-off; its top, on the new slice's views with five ECO rounds, had not reached sign-off when
-  these figures were written (see the run record for the stage it had reached). The top's
+  sign-off; its top, on the new slice's views, ended its first four ECO rounds at setup +10.4 ps
+  and hold +10.0 ps as the flow reads them, and its fifth (budget) round put 247 buffers at 122
+  slice pins, but it had not reached sign-off when these figures were written (see the run
+  record). The top's
   sign-off figures above are those of the earlier slice (RTL `25091e1`, old budgets).
 - Port budgets: the minimums are now 15 ps after the slice's mean clock for inputs and 30 ps of
   hold for outputs, with the top's fifth ECO round lifting its early slice pins to them. A trial
