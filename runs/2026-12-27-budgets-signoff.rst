@@ -8,6 +8,9 @@ check-final`` at both levels, ``make scan-flush`` and ``make flat-timing``. The 
 with the specification's lock beside it, so its lock check reads not applicable; ``make ci``
 compares the lock.
 
+.. image:: 2026-12-27-budgets-signoff.png
+   :alt: The routed slice of this build, written by make image BLOCK=fte_slice
+
 What changed
 ------------
 
