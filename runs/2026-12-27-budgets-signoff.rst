@@ -97,7 +97,7 @@ top stage          setup ps   hold ps   notes                                  s
 5_4_eco, shift     356.2      6.8       shift mode, from -53.3 ps of hold      1333
 5_5_eco, slew      10.4       9.8       function mode                          1297
 5_6_eco, skew      10.4       10.0      no port register padded                745
-5_7_eco, budget    --         --        247 buffers at 122 slice pins          --
+5_7_eco, budget    10.2       7.3       247 buffers at 122 slice pins          2549
 =================  =========  ========  =====================================  ======
 
 The first round added 540 hold buffers where the first clean build's had added 180. The new
@@ -109,13 +109,14 @@ on a pin without an access point (``u_dispatcher.g_queue[8].word[68]/D``) and wa
 The budget round read the new slice's own mean clock at 151.4 ps after its clk pin at FF (249.1 ps
 at SS), and left one pin 0.1 ps short of its 16 ps margin after eight buffers
 (``u_slice_1/disp_data[123]``), still above the minimum by the round's reckoning. Its detailed route
-stopped once on a pin without an access point (``g_station[0].u_station.in_quota[6]/SE``) and was
-running again when this record was written.
+stopped once on a pin without an access point (``g_station[0].u_station.in_quota[6]/SE``), ran
+again and ended with the round at setup +10.2 ps and hold +7.3 ps as the flow reads them (clock-pin
+slew 38.3 ps at ``u_slice_1/clk``). The final stage was running when this record was written.
 
 Not run yet
 -----------
 
-On this build the top's final stage, GDS, sign-off, ``make check-final`` of the top, the top's scan
+On this build the top's GDS, sign-off, ``make check-final`` of the top, the top's scan
 flush and ``make flat-timing`` have not run, so neither the top's sign-off on the new slice nor the
 budgets' check in the eight contexts stands. The slice's ``make check-final`` (SLVT 2.8%,
 utilization 58.3%, insertion 144.7 to 200.4 ps at FF) and its scan flush (four chains of 1,243 to

@@ -135,8 +135,8 @@ SRAMs, power, IR drop) is an estimate.
   ("Port budgets that both levels meet, from a clean checkout") built the slice and passed its
   sign-off; its top, on the new slice's views, ended its first four ECO rounds at setup +10.4 ps
   and hold +10.0 ps as the flow reads them, and its fifth (budget) round put 247 buffers at 122
-  slice pins, but it had not reached sign-off when these figures were written (see the run
-  record). The top's
+  slice pins and ended at +10.2 ps and +7.3 ps, but the top had not reached sign-off when these
+  figures were written (see the run record). The top's
   sign-off figures above are those of the earlier slice (RTL `25091e1`, old budgets).
 - Port budgets: the minimums are now 15 ps after the slice's mean clock for inputs and 30 ps of
   hold for outputs, with the top's fifth ECO round lifting its early slice pins to them. A trial
