@@ -113,6 +113,13 @@ stopped once on a pin without an access point (``g_station[0].u_station.in_quota
 again and ended with the round at setup +10.2 ps and hold +7.3 ps as the flow reads them (clock-pin
 slew 38.3 ps at ``u_slice_1/clk``). The final stage was running when this record was written.
 
+Flat timing at FF on the fifth round's database (its netlist and extraction, with the new slice's
+netlist and parasitics), function and shift mode only: every slice input arrives 15 ps or more
+after its slice's mean clock (the closest ``u_slice_1/disp_data[72]`` at 25.8 ps in function mode,
+23.2 ps in shift), every output is asked to hold less than 30 ps (the closest
+``u_slice_6/scan_out[3]`` at 19.9 ps and 17.4 ps), and every crossing meets hold (+13.1 ps at the
+closest). The slow corner was not run on it, and ``flow/flat/budgets.py`` did not judge it.
+
 Not run yet
 -----------
 

@@ -142,7 +142,9 @@ SRAMs, power, IR drop) is an estimate.
   hold for outputs, with the top's fifth ECO round lifting its early slice pins to them. A trial
   of that round on the first clean build met every minimum at FF in function mode, and missed by
   1.1 ps at one pin in shift mode, which the round does not time (its margin has since been raised
-  to 16 ps). Flat timing of a top built with the round has not run yet.
+  to 16 ps). On the latest clean build, flat timing at FF of the top after the round met every
+  minimum in both modes (inputs from 23.2 ps, outputs asked to hold at most 19.9 ps, crossings'
+  hold +13.1 ps); the slow corner and the full check (`make flat-timing`) have not run on it.
 - Flat timing counts the top's own port budgets from the mean over every register, the slices'
   included (679.1 ps on r13b against the top's 662.3 ps), so two `icmp_ready` paths read -6.0 ps
   flat on r13b, and one -0.6 ps on the clean build, that sign-off reads met; the flat check does
