@@ -3,21 +3,37 @@
 # not measure (SLVT share, clock tree figures, scan flush, flat timing with the port budgets).
 # Every step runs even when an earlier one fails, and the target fails if any did.
 #
-#   make signoff            about three hours on 8 threads
+# Steps that read the same finished level run side by side: the slice's sign-off run beside the
+# top's flow (SIDE_THREADS), and the own checks beside the top's sign-off run. A side step's output
+# goes to its log under build/signoff and is printed when it ends.
+#
+#   make signoff            about four and a half hours on 12 + 3 threads
 #   make signoff RECORD=1   adds the sign-off rows to runs/signoff.csv
 
 signoff_out := build/signoff
 signoff_record = $(if $(filter 1,$(RECORD)),--record)
+SIDE_THREADS ?= 3
 
-.PHONY: signoff signoff-slice signoff-top signoff-own
+.PHONY: signoff signoff-slice signoff-slice-flow signoff-slice-run signoff-top signoff-top-flow \
+	signoff-top-run signoff-own
 
-signoff-slice:
+signoff-slice-flow:
 	$(MAKE) gds views image BLOCK=fte_slice
+
+signoff-slice-run:
 	signoff run signoff/fte_slice.toml -j $(THREADS) $(signoff_record) --out $(signoff_out)/fte_slice
 
-signoff-top:
+signoff-slice: signoff-slice-flow
+	$(MAKE) signoff-slice-run
+
+signoff-top-flow:
 	$(MAKE) top-gds
+
+signoff-top-run:
 	signoff run signoff/fte_top.toml -j $(THREADS) $(signoff_record) --out $(signoff_out)/fte_top
+
+signoff-top: signoff-top-flow
+	$(MAKE) signoff-top-run
 
 signoff-own:
 	$(MAKE) check-final BLOCK=fte_slice
@@ -25,10 +41,21 @@ signoff-own:
 	$(MAKE) scan-flush
 	$(MAKE) flat-timing
 
+# one step in the background, its output in its log: side_step,NAME,TARGET
+side_step = mkdir -p $(signoff_out); \
+	{ $(MAKE) $(2) > $(signoff_out)/$(1).log 2>&1; echo $$? > $(signoff_out)/$(1).rc; } &
+
+side_wait = wait; cat $(signoff_out)/$(1).log; \
+	[ "$$(cat $(signoff_out)/$(1).rc)" = 0 ] || failed="$$failed $(1)"
+
 signoff:
-	@failed=""; \
-	for step in signoff-slice signoff-top signoff-own; do \
-		$(MAKE) $$step || failed="$$failed $$step"; \
-	done; \
+	@failed=""; rm -f $(signoff_out)/*.rc; \
+	$(MAKE) signoff-slice-flow || failed="$$failed signoff-slice-flow"; \
+	$(call side_step,signoff-slice-run,signoff-slice-run THREADS=$(SIDE_THREADS)) \
+	$(MAKE) signoff-top-flow || failed="$$failed signoff-top-flow"; \
+	$(call side_wait,signoff-slice-run); \
+	$(call side_step,signoff-own,signoff-own) \
+	$(MAKE) signoff-top-run || failed="$$failed signoff-top-run"; \
+	$(call side_wait,signoff-own); \
 	if [ -n "$$failed" ]; then echo "signoff: failed in$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
