@@ -42,4 +42,6 @@ budgets-signoff, trial of round 5     a3247f9, f24124a top   eco round 5    13.3
 budgets-signoff, slice, first         c2e5075                final, GDS     -1.8    -4       -7.4   0         0    --
 budgets-signoff, slice                2a61162                final, GDS     8.0     0        2.0    0         0    --
 budgets-signoff, top, five rounds     ff84e03                eco round 5    10.2    0        7.3    0         --   --
+make-signoff, slice                   2efafff                final, GDS     8.0     0        2.0    0         0    --
+make-signoff, top                     2efafff                final, GDS     10.2    0        7.3    0         0    --
 ====================================  =====================  =============  ======  =======  =====  ========  ===  ==========

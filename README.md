@@ -19,26 +19,25 @@ The picture is the routed slice of run "Slice to sign-off" (`runs/2026-12-25-sli
 
 ## Status
 
-`fte_slice` is signed off: `make signoff` in a clean clone, with the RTL of commit `f304eff` and
-the port budgets, flow and sign-off configuration of commit `e36a5d6`, built it from RTL and
-`signoff run signoff/fte_slice.toml` gave SIGNOFF PASS (28 checks passed, 6 not applicable) with
-setup +8.0 ps and hold +2.0 ps ("Port budgets that both levels meet, from a clean checkout",
-`runs/2026-12-27-budgets-signoff.rst`). The slice of commits `c687032` and `f24124a`
-(`runs/2026-12-25-slice-signoff.rst`, `runs/2026-12-27-clean-signoff.rst`) was signed off before
-the RTL change and the new budgets, with setup +10.6 ps and hold +10.4 ps.
+`fte_slice` is signed off: `make signoff THREADS=13 SIDE_THREADS=2 RECORD=1` in a clean clone of
+commit `2efafff` (RTL of `f304eff`, port budgets, flow and sign-off configuration unchanged since
+`ff84e03`), on a new machine with an empty build folder, built it from RTL and `signoff run
+signoff/fte_slice.toml` gave SIGNOFF PASS (27 checks passed, 7 not applicable) with setup +8.0 ps
+and hold +2.0 ps, as in the budgets run ("One make signoff from a clean checkout",
+`runs/2026-12-27-make-signoff.rst`; "Port budgets that both levels meet, from a clean checkout",
+`runs/2026-12-27-budgets-signoff.rst`).
 
-With the slice from before the RTL change of `f304eff` and the new port budgets, `fte_top` is
-signed off: the whole `signoff run signoff/fte_top.toml --record -j 12` gives
-SIGNOFF PASS (29 passed, 5 not applicable) on run r13b of "Top closed on slice views with their parasitics"
-(`runs/2026-12-26-top-views.rst`): RTL of commit `25091e1`, r11's placement, then the tree,
-routing and four ECO rounds with the flow of commits `de89521` and `9fa5220`, stages called
-directly in a folder of the run's own. It is also signed off on the clean build: `make signoff` in
-a clean clone of commit `f24124a` built it from RTL with three ECO rounds, and its sign-off passed
-every check but port skew (one register 0.5 ps beyond 45.45 ps). The fourth ECO round of commit
-`c46fd45`, run on that build by a direct call, mends it, and the whole `signoff run
-signoff/fte_top.toml --record -j 12` then gives SIGNOFF PASS (28 passed) with setup +7.4 ps and
-hold +1.6 ps (`runs/2026-12-27-clean-signoff.rst`). That build is the one in `build/fte_top`
-and its figures are in `runs/signoff.csv`.
+`fte_top` is not signed off on the new slice. The same make run built it from RTL to GDS on the
+new slice's views with five ECO rounds (setup +10.2 ps, hold +7.3 ps as the flow reads them), and
+its `signoff run signoff/fte_top.toml` failed one check, electrical: one pin over the slew limit at
+SS in both modes, `input43/A` (the input buffer of `cfg_wdata[5]`) at 325.5 ps where 320 ps is the
+limit. Slack (30 items), clocks (13), drc, LVS, IR drop and the rest passed. `make check-final`
+and `make scan-flush` pass at both levels; `make flat-timing` fails on the west feedthrough's late
+budget of slices 2 and 6 (327.6 ps of 310 ps in function mode), so `make signoff` failed in its own
+checks and its top sign-off. The top's sign-off figures in the table come from the earlier slice:
+with it, `fte_top` was signed off on run r13b ("Top closed on slice views with their parasitics",
+`runs/2026-12-26-top-views.rst`) and on the first clean build with its fourth ECO round (SIGNOFF
+PASS, 28 passed, setup +7.4 ps and hold +1.6 ps, `runs/2026-12-27-clean-signoff.rst`).
 
 The RTL was frozen at commit `c687032`. Four changes came after it, each from a report or a failing test: the top's
 scan chains now run through the slices in the RTL (commit `3f2c203`; sign-off's equiv and rtl
@@ -56,7 +55,7 @@ they name.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice, sign-off | 909 ps | setup +8.0 ps at SS, hold +2.0 ps at FF, every mode (RTL `f304eff`, new budgets; +10.6 and +10.4 ps before them) | runs/2026-12-27-budgets-signoff.rst, runs/2026-12-25-slice-signoff.rst |
-| Core clock, top, sign-off | 909 ps | clean build with the fourth round: setup +7.4 ps at SS (function mode), hold +1.6 ps at FF (shift mode) and +10.0 ps at FF in function mode, port skew 40.6 ps of 45.45 ps, every mode and corner met; r13b: +10.8 ps and +3.0 ps | runs/2026-12-27-clean-signoff.rst, runs/2026-12-26-top-views.rst |
+| Core clock, top, sign-off | 909 ps | make run on the new slice (`2efafff`): slack passed (30 items), electrical failed (`input43/A` 325.5 ps slew of 320 ps at SS), not signed off; old slice, clean build with the fourth round: setup +7.4 ps at SS (function mode), hold +1.6 ps at FF (shift mode) and +10.0 ps at FF in function mode, port skew 40.6 ps of 45.45 ps, every mode and corner met; r13b: +10.8 ps and +3.0 ps | runs/2026-12-27-make-signoff.rst, runs/2026-12-27-clean-signoff.rst, runs/2026-12-26-top-views.rst |
 | Descriptors at the top | 1000 per 1000 cycles | 1000 (`bench_top_desc_permille`) | slice sign-off run, bench |
 | Inserts in one slice | 500 per 1000 cycles | 500 (`bench_slice_insert_permille`) | same |
 | Inserts when each creates and evicts | reported | 151 | same |
@@ -131,23 +130,32 @@ SRAMs, power, IR drop) is an estimate.
   all eight contexts (`make flat-timing`, failing on `make flat-timing-case`).
 
 ### Open
-- `make signoff` of one commit has not run end to end with a pass. The latest clean build
-  ("Port budgets that both levels meet, from a clean checkout") built the slice and passed its
-  sign-off; its top, on the new slice's views, ended its first four ECO rounds at setup +10.4 ps
-  and hold +10.0 ps as the flow reads them, and its fifth (budget) round put 247 buffers at 122
-  slice pins and ended at +10.2 ps and +7.3 ps, but the top had not reached sign-off when these
-  figures were written (see the run record). The top's
-  sign-off figures above are those of the earlier slice (RTL `25091e1`, old budgets).
+- `make signoff` of one commit has run end to end once (commit `2efafff`, "One make signoff from a
+  clean checkout") and failed in two places: the top's sign-off (electrical: `input43/A` at
+  325.5 ps of slew against 320 ps at SS) and `make flat-timing` (the west feedthrough's late
+  budget: `u_slice_2/ft_w_res_data[0]` at 327.6 ps and `u_slice_6/ft_w_res_data[7]` at 319.5 ps
+  of 310 ps in function mode, 332.0 and 323.9 ps in shift mode, with 226 ps of slew at the first
+  of them at SS). The slice as built takes up to 511 ps there, and every path across a slice
+  boundary meets setup and hold flat (worst setup +43.5 ps at SS, hold +13.1 ps at FF); the budget
+  is missed, not the timing. Neither is mended yet.
+- The top's first ECO round adds 540 hold buffers: 129 of its 130 misses are inputs of `u_slice_1`
+  and `u_slice_5`, fed by `g_station[0]` over the shortest wires, whose registers are clocked 45 ps
+  after the slices' clk pins while the slices' views ask for data from 134.8 ps after it at FF
+  (`flow/fte_top/hold_census.tcl`). The fifth round lifts the same pins for the budgets. Clocking
+  the stations with the slices' registers would spare both; not done.
 - Port budgets: the minimums are now 15 ps after the slice's mean clock for inputs and 30 ps of
   hold for outputs, with the top's fifth ECO round lifting its early slice pins to them. A trial
   of that round on the first clean build met every minimum at FF in function mode, and missed by
   1.1 ps at one pin in shift mode, which the round does not time (its margin has since been raised
   to 16 ps). On the latest clean build, flat timing at FF of the top after the round met every
   minimum in both modes (inputs from 23.2 ps, outputs asked to hold at most 19.9 ps, crossings'
-  hold +13.1 ps); the slow corner and the full check (`make flat-timing`) have not run on it.
+  hold +13.1 ps). The full check (`make flat-timing`) of the make run's final top met every minimum at both
+  corners and in both modes (inputs from 23.2 ps, outputs held to -17.4 ps at the closest) and missed
+  only the west feedthrough's late budget (above).
 - Flat timing counts the top's own port budgets from the mean over every register, the slices'
   included (679.1 ps on r13b against the top's 662.3 ps), so two `icmp_ready` paths read -6.0 ps
-  flat on r13b, and one -0.6 ps on the clean build, that sign-off reads met; the flat check does
+  flat on r13b, one -0.6 ps on the clean build, and 34 at up to -12.1 ps in the make run (the new slice's registers
+  are clocked later, 151.4 ps after their pin at FF), that sign-off reads met; the flat check does
   not judge them, since they cross no slice boundary.
 - Every clock-to-output arc of the views, the slice's and the top's, is the late arrival at its
   corner: OpenSTA's `write_timing_model` builds those arcs from the late side only and sets the
@@ -195,7 +203,7 @@ placed-slice target check with its failing case.
 | `make check-final BLOCK=...` | SLVT share, utilization, clock insertion and spread of a final block |
 | `make scan-flush` | the scan flush through every chain of both levels' netlists |
 | `make flat-timing` | flat timing of both levels in both modes at SS and FF, and the port budgets |
-| `make signoff` | every level from RTL to GDS, the sign-off runs and the checks above (hours) |
+| `make signoff` | every level from RTL to GDS, the sign-off runs and the checks above, side by side where they read the same level (five and a half hours) |
 
 Tools the project needs, as installed on the build machine: the `signoff` command (the project's
 sign-off; only SIGNOFF PASS is signed off), Yosys with read_slang, OpenROAD, Verilator, Icarus
