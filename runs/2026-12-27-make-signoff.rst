@@ -105,7 +105,13 @@ by the SDC's driving cell. Every ECO round ended with ``eco: 0 pins over the sle
 so the flow's own count does not see this pin as sign-off does; the cause was not examined. Every other check that
 had ended when this record was written passed (size, structure, design, equiv, bench, rtl, coverage,
 gatesim, mutants, grid, crossings, placement, macros, power, lvs, drc, ir, parasitics, slack,
-corners, exceptions, constrained, clocks, sdc); the routing check was still running.
+corners, exceptions, constrained, clocks, sdc, routing)::
+
+    SIGNOFF FAIL fte_top (not signed off): 27 passed; failed: electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Sign-off reads setup +7.4 ps at SS and hold +7.3 ps at FF, 40,707 cells (26,839 at synthesis),
+IR drop 1.48% (10.4 mV, estimate), clock-pin slew 33.1 ps at TT and no drc violation. Its rows of
+both levels are in ``runs/signoff.csv`` (``--record``).
 
 Own checks
 ----------

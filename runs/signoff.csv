@@ -3,32 +3,32 @@ fte_slice,bench_insert_latency_cycles,11
 fte_slice,bench_slice_insert_permille,500
 fte_slice,bench_slice_insert_worst_permille,151
 fte_slice,bench_top_desc_permille,1000
-fte_slice,cell_area_um2,5655.89
+fte_slice,cell_area_um2,5655.22
 fte_slice,core_area_um2,17553.6
 fte_slice,die_area_um2,18742.2
 fte_slice,excepted_endpoints,0
 fte_slice,exceptions,2
-fte_slice,hold_slack_ns,0.010353
+fte_slice,hold_slack_ns,0.002031
 fte_slice,period_ns,0.909
-fte_slice,power_mw,58.8528
-fte_slice,setup_slack_ns,0.010602
-fte_slice,synth_cells,37074
+fte_slice,power_mw,58.8869
+fte_slice,setup_slack_ns,0.008034
+fte_slice,synth_cells,36853
 fte_slice,timed_endpoints,21988
-fte_slice,wire_length_um,356065
+fte_slice,wire_length_um,356558
 fte_top,bench_insert_latency_cycles,11
 fte_top,bench_slice_insert_permille,500
 fte_top,bench_slice_insert_worst_permille,151
 fte_top,bench_top_desc_permille,1000
-fte_top,cell_area_um2,5818.69
+fte_top,cell_area_um2,5901.43
 fte_top,core_area_um2,249024
 fte_top,die_area_um2,251316
 fte_top,excepted_endpoints,174
 fte_top,exceptions,14
-fte_top,hold_slack_ns,0.001612
+fte_top,hold_slack_ns,0.007297
 fte_top,max_delays_ns,0.909
 fte_top,period_ns,0.909
-fte_top,power_mw,481.393
-fte_top,setup_slack_ns,0.007402
+fte_top,power_mw,481.697
+fte_top,setup_slack_ns,0.007442
 fte_top,synth_cells,26839
 fte_top,timed_endpoints,33419
-fte_top,wire_length_um,610225
+fte_top,wire_length_um,615879

@@ -31,7 +31,9 @@ and hold +2.0 ps, as in the budgets run ("One make signoff from a clean checkout
 new slice's views with five ECO rounds (setup +10.2 ps, hold +7.3 ps as the flow reads them), and
 its `signoff run signoff/fte_top.toml` failed one check, electrical: one pin over the slew limit at
 SS in both modes, `input43/A` (the input buffer of `cfg_wdata[5]`) at 325.5 ps where 320 ps is the
-limit. Slack (30 items), clocks (13), drc, LVS, IR drop and the rest passed. `make check-final`
+limit (SIGNOFF FAIL, 27 passed). Slack (30 items, setup +7.4 ps at SS, hold +7.3 ps at FF), clocks
+(13), drc, LVS, routing, IR drop (1.48%, estimate) and the rest passed. Both levels' sign-off rows of that run are in
+`runs/signoff.csv`. `make check-final`
 and `make scan-flush` pass at both levels; `make flat-timing` fails on the west feedthrough's late
 budget of slices 2 and 6 (327.6 ps of 310 ps in function mode), so `make signoff` failed in its own
 checks and its top sign-off. The top's sign-off figures in the table come from the earlier slice:
