@@ -1,5 +1,7 @@
-# fte_top budget round, sourced by flow/fte_top/eco.tcl inside its incremental route: delay
-# buffers at the slice pins that the top drives too early for the slice's port budgets
+# fte_top budget round, sourced by flow/fte_top/eco.tcl inside its incremental route: buffers at
+# input ports whose loads lie far from them, repeaters and stronger drivers on the slice inputs
+# that the top drives close to their late budget, and delay buffers at the slice pins that the top
+# drives too early for the slice's port budgets
 #
 # The slice's SDC lets an input arrive no earlier than port_outside_min_ps after the slice's mean
 # clock (scan_min_ps at the chains) and asks an output to hold no longer than port_output_min_ps
@@ -177,7 +179,152 @@ proc lift_slice_boundaries {} {
     return $inserted
 }
 
+# Late side
+#
+# The west feedthrough's budget (feedthrough_west_outside_ps, 310 ps) counts on a channel of at
+# most 12 um between a port register and the neighbour's west pins, but slices 1 and 5 send their
+# returns from their north edge, some 105 um along and down to the west pins of slices 2 and 6. On
+# the make run of commit 2efafff flat timing read u_slice_2/ft_w_res_data[0] at 327.6 ps of
+# 310 ps (332.0 ps in shift mode), with 110.6 ps from slice 1's pin through the placement stage's
+# BUFx3 (23 fF of wire, 226 ps of slew at the load). A slice input whose late outside delay lies
+# within eco_budget_late_fix_margin_ps of its budget, on a net with that one load, gets a
+# repeater halfway along the net, moved out of any slice it would fall in, and a driver of the
+# largest size in use: its buffer is resized, or a net that a slice pin drives gets a new buffer
+# at that pin. On placement parasitics of the fourth round's database the three worst pins' top
+# wires went from 93.7-100.9 ps to 47.9-48.9 ps so.
+set eco_budget_late_fix_margin_ps 30
+set eco_budget_repeater BUFx6f
+set eco_budget_driver BUFx12f
+
+# a point (database units) moved out of any hardened block that contains it, to the nearest edge
+# and a margin beyond it
+proc outside_blocks {x y} {
+    set margin [expr {2 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} continue
+        set moves [list \
+            [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $margin}] $y] \
+            [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $margin}] $y] \
+            [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $margin}]] \
+            [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $margin}]]]
+        lassign [lindex [lsort -real -index 0 $moves] 0] - x y
+    }
+    list $x $y
+}
+
+proc speed_late_slice_inputs {} {
+    global eco_budget_late_fix_margin_ps
+    set figures $::eco_budget_figures
+    set block [ord::get_db_block]
+    set unit [expr {double([$block getDbUnitsPerMicron])}]
+    set repeater [cell_name $::eco_budget_repeater $::vts]
+    set driver_cell [cell_name $::eco_budget_driver $::vts]
+    set mended 0
+    foreach slice [get_cells -filter "ref_name == fte_slice" *] {
+        set name [get_full_name $slice]
+        set clock_fast [clock_arrival_ps $name/clk fast]
+        set clock_slow [clock_arrival_ps $name/clk slow]
+        set means [list [expr {$clock_fast + [slice_mean_after_pin fast]}] [expr {$clock_slow + [slice_mean_after_pin slow]}]]
+        foreach pin [get_pins -of_objects $slice -filter "direction == input"] {
+            set port [get_property $pin lib_pin_name]
+            if {[string match clk* $port] || $port eq "scan_en"} continue
+            set full [get_full_name $pin]
+            set outside [pin_outside_ps $full input $means]
+            if {$outside eq ""} continue
+            set late [lindex $outside 1]
+            set late_budget [lindex [pin_budget $port input $figures] 0]
+            if {$late <= $late_budget - $eco_budget_late_fix_margin_ps} continue
+            set net [get_nets -of_objects $pin]
+            set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+            set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+            if {[llength $loads] != 1 || [llength $drivers] != 1} {
+                puts [format "eco: late budget at %s (%.1f ps of %.0f) on a net of %d loads and %d drivers, left" \
+                    $full $late $late_budget [llength $loads] [llength $drivers]]
+                continue
+            }
+            set driver [get_full_name $drivers]
+            set driver_inst [get_cells -of_objects $drivers]
+            set driver_master [get_property $driver_inst ref_name]
+            lassign [pin_center [$block findITerm $driver]] driver_x driver_y
+            lassign [pin_center [$block findITerm $full]] load_x load_y
+            lassign [outside_blocks [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]] mid_x mid_y
+            set buffer budget_late_$::eco_budget_late_serial
+            insert_buffer -buffer_cell $repeater -load_pins [get_pins $full] -buffer_name $buffer \
+                -net_name ${buffer}_net -location [list [expr {$mid_x / $unit}] [expr {$mid_y / $unit}]]
+            set how "repeater $buffer"
+            if {$driver_master eq "fte_slice"} {
+                set first budget_late_driver_$::eco_budget_late_serial
+                insert_buffer -buffer_cell $driver_cell -load_pins [get_pins $buffer/A] -buffer_name $first \
+                    -net_name ${first}_net -location [list [expr {$driver_x / $unit}] [expr {$driver_y / $unit}]]
+                append how ", new driver $first"
+            } elseif {[string match BUF* $driver_master]} {
+                # resized after the repeater's insertion: inserting on a net whose driver was just
+                # resized stopped on EST-0104 in a trial
+                replace_cell [get_full_name $driver_inst] $driver_cell
+                append how ", [get_full_name $driver_inst] $driver_master to $driver_cell"
+            }
+            incr ::eco_budget_late_serial
+            incr mended
+            # The new nets have no wires until the round is routed, and the net before the new
+            # cells keeps its old parasitics meanwhile, so the session cannot judge the change:
+            # flat timing does, after the round.
+            puts [format "eco: late budget at %s: %.1f ps of %.0f, %s" $full $late $late_budget $how]
+        }
+    }
+    return $mended
+}
+
+# Input ports' loads
+#
+# A port's own net is driven by the SDC's driving cell (BUFx2) and cannot get a stronger driver,
+# and a round's rerouting can lengthen it: on the make run of commit 2efafff this round rerouted
+# cfg_wdata[5] from 29.8 to 34.5 fF of wire (its input buffer 115 um below and 72 um along from the
+# pin), and input43/A went from 276.0 ps of slew to 325.5 ps where 320 ps is the limit. A load of
+# an input port with more than eco_port_load_slew_ps of slew, well under the limit, gets a buffer
+# under the port, so that the port drives a short wire and the buffer the long one.
+set eco_port_load_slew_ps 260
+set eco_port_load_buffer BUFx4
+
+proc buffer_far_port_loads {} {
+    set block [ord::get_db_block]
+    set unit [expr {double([$block getDbUnitsPerMicron])}]
+    set core [$block getCoreArea]
+    set buffered 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [string match clk* [$bterm getName]]} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+        set loads {}
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            lappend loads $pin
+            foreach edge {rise fall} {
+                set slew [get_property $pin slew_max_$edge]
+                if {$slew > $worst} { set worst $slew }
+            }
+        }
+        if {![llength $loads] || $worst <= $::eco_port_load_slew_ps} continue
+        lassign [pin_center $bterm] x y
+        set x [expr {max([$core xMin], min([$core xMax], $x))}]
+        set y [expr {max([$core yMin], min([$core yMax], $y))}]
+        set buffer port_load_$buffered
+        insert_buffer -buffer_cell [cell_name $::eco_port_load_buffer $::vts] -load_pins $loads \
+            -buffer_name $buffer -net_name ${buffer}_net -location [list [expr {$x / $unit}] [expr {$y / $unit}]]
+        puts [format "eco: %s drives %d loads with up to %.1f ps of slew; %s under the port" \
+            [$bterm getName] [llength $loads] $worst $buffer]
+        incr buffered
+    }
+    return $buffered
+}
+
 set eco_budget_figures [slice_budgets]
 set eco_period_ps [get_property [get_clocks clk] period]
 set eco_budget_serial 0
+set eco_budget_late_serial 0
+puts "eco: [buffer_far_port_loads] input ports' far loads buffered under their ports"
+puts "eco: [speed_late_slice_inputs] slice inputs within ${eco_budget_late_fix_margin_ps} ps of their late budget mended"
 puts "eco: [lift_slice_boundaries] delay buffers at slice pins for the budgets' early side"
