@@ -53,13 +53,15 @@ top_eco4_inputs = $(top_out)/5_5_eco.odb flow/fte_top/eco.tcl flow/fte_top/route
 top_eco5_inputs = $(top_out)/5_6_eco.odb flow/fte_top/eco.tcl flow/fte_top/eco_budget.tcl flow/fte_top/slice_mean.tcl \
 	flow/fte_top/route_layers.tcl flow/fte_top/clock.tcl flow/fte_top/clock_procs.tcl constraints/fte_top.func.sdc \
 	$(top_out)/slice_mean_fast.txt $(top_out)/slice_mean_slow.txt $(top_common)
-top_final_inputs = $(top_out)/5_7_eco.odb flow/fte_top/final.tcl flow/final.tcl flow/report.tcl constraints/fte_top.func.sdc \
+top_eco_clean_inputs = $(top_out)/5_7_eco.odb $(top_out)/5_7_eco.spef flow/fte_top/eco_clean.tcl \
+	flow/fte_top/route_layers.tcl constraints/fte_top.func.sdc $(top_common)
+top_final_inputs = $(top_out)/5_8_eco.odb flow/fte_top/final.tcl flow/final.tcl flow/report.tcl constraints/fte_top.func.sdc \
 	constraints/fte_top.shift.sdc $(top_common)
 top_gds_inputs = $(top_out)/6_final.odb $(top_out)/6_final.def $(SLICE_GDS) flow/lib/merge_gds.py $(top_common)
 top_provisional_inputs = rtl/fte_pkg.sv rtl/fte_slice.sv flow/fte_top/provisional.tcl flow/lib/platform.tcl flow/lib/floorplan.tcl
 
 .PHONY: top-synth top-floorplan top-tapcell top-power top-global-place top-place top-cts top-global-route \
-	top-detail-route top-eco top-eco2 top-eco3 top-eco4 top-eco5 top-final top-gds top-image top-final-image top-views slice-views
+	top-detail-route top-eco top-eco2 top-eco3 top-eco4 top-eco5 top-eco-clean top-final top-gds top-image top-final-image top-views slice-views
 
 top-synth: $(top_out)/1_synth.v
 top-floorplan: $(top_out)/2_1_floorplan.odb
@@ -75,6 +77,7 @@ top-eco2: $(top_out)/5_4_eco.odb
 top-eco3: $(top_out)/5_5_eco.odb
 top-eco4: $(top_out)/5_6_eco.odb
 top-eco5: $(top_out)/5_7_eco.odb
+top-eco-clean: $(top_out)/5_8_eco.odb
 top-final: $(top_out)/6_final.odb
 top-gds: $(top_out)/6_final.gds
 top-image: $(top_out)/place.png
@@ -169,7 +172,13 @@ $(top_out)/5_7_eco.odb: $(top_out)/stamps/eco5.hash
 	$(call flow_stage,5_7_eco,FLOW_ECO_ROUND=5 FLOW_ECO_MODE=budget FLOW_SLICE_MEAN_DIR=$(top_out) \
 		$(top_openroad) flow/fte_top/eco.tcl)
 
-$(top_out)/stamps/final.hash: $(top_out)/5_7_eco.odb
+# routing clean-up after the fifth round: the cells beside the router's last violations moved and
+# their nets routed again (flow/fte_top/eco_clean.tcl)
+$(top_out)/stamps/eco_clean.hash: $(top_out)/5_7_eco.odb
+$(top_out)/5_8_eco.odb: $(top_out)/stamps/eco_clean.hash
+	$(call flow_stage,5_8_eco,$(top_openroad) flow/fte_top/eco_clean.tcl)
+
+$(top_out)/stamps/final.hash: $(top_out)/5_8_eco.odb
 $(top_out)/6_final.odb: $(top_out)/stamps/final.hash
 	$(call flow_stage,6_final,$(top_openroad) flow/fte_top/final.tcl \
 		&& $(flow_env) FLOW_REPORT_STAGE=6_final FLOW_REPORT_MODE=func $(top_openroad) flow/report.tcl \

@@ -1,0 +1,184 @@
+# fte_top routing clean-up round after the last ECO round: the cells beside each violation that the
+# detailed router left in 5_7_eco.drc.rpt are moved a little, among locked ones, and their nets and
+# the violations' nets are routed again (5_8_eco.odb). It repairs nothing else.
+#
+# The router can end a round with violations it cannot clear where new cells crowd one row: on the
+# budget round of commit cdc9dba (213 repeaters and drivers for the late budgets beside the 247
+# delay buffers at slices 1 and 5) it ended its 64 iterations with 31 violations, shorts and cut
+# spacing on M2 to V4 beside new cells at those slices' pin edges. Drawing the same nets again on
+# the same placement gives the router the same pins to reach, so the cells with a pin on a
+# violation's nets within eco_clean_reach_um of it move: the legalizer places them again with
+# eco_clean_padding sites clear on either side, every other cell locked. Hardened blocks, taps and
+# tie cells stay.
+set ::clock_tree_built 1
+source flow/lib/stage.tcl
+source flow/fte_top/route_layers.tcl
+
+set eco_clean_from [expr {[info exists ::env(FLOW_CLEAN_FROM)] ? $::env(FLOW_CLEAN_FROM) : "5_7_eco"}]
+set eco_clean_stage [expr {[info exists ::env(FLOW_CLEAN_STAGE)] ? $::env(FLOW_CLEAN_STAGE) : "5_8_eco"}]
+set eco_clean_reach_um 3.0
+set eco_clean_padding 2
+
+open_stage $eco_clean_from.odb $repair_corners $out/$eco_clean_from.spef func
+set block [ord::get_db_block]
+set unit [expr {double([$block getDbUnitsPerMicron])}]
+
+# the violations: the nets they name and their boxes, in database units
+set report_file $out/reports/$eco_clean_from.drc.rpt
+if {![file exists $report_file]} { error "eco clean: no router report $report_file" }
+set file [open $report_file]
+set report [read $file]
+close $file
+set violations {}
+set nets {}
+set net_name ""
+foreach line [split $report \n] {
+    if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+        set names [lmap source $sources { expr {[string match net:* $source] ? [string range $source 4 end] : [continue]} }]
+        continue
+    }
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+        set box [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $unit)} }]
+        lappend violations [list $box $names]
+        foreach name $names { dict set nets $name 1 }
+        continue
+    }
+    if {[regexp {^violation type:} $line]} { set names {} ; continue }
+    if {[string trim $line] ne ""} { error "eco clean: unparsed line in $report_file: $line" }
+}
+puts "eco clean: [llength $violations] violations in $report_file, on [dict size $nets] nets"
+
+# the movable cells with a pin on a violation's signal nets near it
+set reach [expr {round($eco_clean_reach_um * $unit)}]
+set moving [dict create]
+foreach violation $violations {
+    lassign $violation box names
+    lassign $box x0 y0 x1 y1
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$inst getPlacementStatus] ni {PLACED} || [regexp {^(TAP|TIE)} [$master getName]]} continue
+            set cell [$inst getBBox]
+            if {[$cell xMax] < $x0 - $reach || [$cell xMin] > $x1 + $reach
+                    || [$cell yMax] < $y0 - $reach || [$cell yMin] > $y1 + $reach} continue
+            dict set moving [$inst getName] 1
+        }
+    }
+}
+puts "eco clean: [dict size $moving] cells to move: [dict keys $moving]"
+if {![llength $violations]} {
+    # nothing to clean: the round's database and extraction stand as they are
+    puts "eco clean: nothing to clean"
+    save_stage $eco_clean_stage
+    file copy -force $out/$eco_clean_from.spef $out/$eco_clean_stage.spef
+    file copy -force $report_file $out/reports/$eco_clean_stage.drc.rpt
+    report_timing_summary $eco_clean_stage
+    exit
+}
+
+foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route_layers_begin
+global_route -start_incremental
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set before [dict create]
+foreach name [dict keys $moving] {
+    dict set before $name [[$block findInst $name] getLocation]
+}
+if {[dict size $moving]} {
+    set_placement_padding -instances [get_cells [dict keys $moving]] -left $eco_clean_padding -right $eco_clean_padding
+    detailed_placement
+    set_placement_padding -instances [get_cells [dict keys $moving]] -left 0 -right 0
+}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+# the moved cells' nets and the violations' nets lose their wires
+set cleared [dict create]
+dict for {name location} $before {
+    set inst [$block findInst $name]
+    puts "eco clean: $name from [lmap v $location { expr {$v / $unit} }] to [lmap v [$inst getLocation] { expr {$v / $unit} }] um"
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set cleared [$net getName] 1 }
+    }
+}
+foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set cleared $name 1 }
+}
+foreach name [dict keys $cleared] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco clean: [dict size $cleared] nets to route again"
+global_route -end_incremental
+global_route_layers_end
+check_placement -verbose
+global_connect
+
+# A pin without an access point (DRT-1231) stops the router: as in flow/fte_top/eco.tcl, its
+# instance's nets lose their wires, the cell moves a site clear of its neighbours, and the router
+# runs again, a few times at most.
+for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $out/reports/$eco_clean_stage.drc.rpt -verbose 1} message]} break
+    set pin ""
+    if {[file exists $out/logs/$eco_clean_stage.log]} {
+        set file [open $out/logs/$eco_clean_stage.log]
+        foreach line [split [read $file] \n] {
+            regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin
+        }
+        close $file
+    }
+    if {$attempt >= 6 || $pin eq ""} { error "eco clean: detailed route stopped: $message" }
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} { error "eco clean: detailed route stopped at $pin, which is not found" }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+    }
+    set others {}
+    foreach other [$block getInsts] {
+        if {$other ne $inst && [$other getPlacementStatus] eq "PLACED"} {
+            $other setPlacementStatus LOCKED
+            lappend others $other
+        }
+    }
+    set_placement_padding -instances [get_cells [$inst getName]] -left 1 -right 1
+    global_route_layers_begin
+    global_route -start_incremental
+    detailed_placement
+    set_placement_padding -instances [get_cells [$inst getName]] -left 0 -right 0
+    global_route -end_incremental
+    global_route_layers_end
+    foreach other $others {
+        $other setPlacementStatus PLACED
+    }
+    puts "eco clean: detailed route stopped at $pin without an access point; the cell moved to [$inst getLocation]"
+}
+
+set file [open $out/reports/$eco_clean_stage.drc.rpt]
+set left [regexp -all -line {^violation type:} [read $file]]
+close $file
+puts "eco clean: $left router violations left"
+
+report_design_area
+save_stage $eco_clean_stage
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/$eco_clean_stage.spef
+foreach corner $repair_corners {
+    read_spef -corner $corner $out/$eco_clean_stage.spef
+}
+report_timing_summary $eco_clean_stage
