@@ -250,14 +250,24 @@ proc speed_late_slice_inputs {} {
             lassign [pin_center [$block findITerm $driver]] driver_x driver_y
             lassign [pin_center [$block findITerm $full]] load_x load_y
             lassign [outside_blocks [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]] mid_x mid_y
-            set buffer budget_late_$::eco_budget_late_serial
-            insert_buffer -buffer_cell $repeater -load_pins [get_pins $full] -buffer_name $buffer \
-                -net_name ${buffer}_net -location [list [expr {$mid_x / $unit}] [expr {$mid_y / $unit}]]
+            insert_buffer -buffer_cell $repeater -load_pins [get_pins $full] -buffer_name budget_late_$::eco_budget_late_serial \
+                -net_name budget_late_${::eco_budget_late_serial}_net -location [list [expr {$mid_x / $unit}] [expr {$mid_y / $unit}]]
+            # insert_buffer appends a number to the names it is given, so the new cell is found
+            # as the driver of the pin's new net
+            set buffer [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $full]] -filter "direction == output"]]]
+            if {$buffer eq [get_full_name $driver_inst]} { error "eco: no repeater inserted at $full" }
             set how "repeater $buffer"
             if {$driver_master eq "fte_slice"} {
-                set first budget_late_driver_$::eco_budget_late_serial
-                insert_buffer -buffer_cell $driver_cell -load_pins [get_pins $buffer/A] -buffer_name $first \
-                    -net_name ${first}_net -location [list [expr {$driver_x / $unit}] [expr {$driver_y / $unit}]]
+                # the slice's output drives the new driver alone: on the first run of this round
+                # the drivers went missing (their loads named by a name that insert_buffer had
+                # changed) and slice 6's ft_w_evict_data[3] came 18.2 ps later than before it, the
+                # slice pin driving 17.8 fF to the repeater
+                set input [get_pins $buffer/A]
+                if {[llength $input] != 1} { error "eco: no input pin of $buffer" }
+                insert_buffer -buffer_cell $driver_cell -load_pins $input -buffer_name budget_late_driver_$::eco_budget_late_serial \
+                    -net_name budget_late_driver_${::eco_budget_late_serial}_net -location [list [expr {$driver_x / $unit}] [expr {$driver_y / $unit}]]
+                set first [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]]]
+                if {$first eq [get_full_name $driver_inst]} { error "eco: no driver inserted before $buffer" }
                 append how ", new driver $first"
             } elseif {[string match BUF* $driver_master]} {
                 # resized after the repeater's insertion: inserting on a net whose driver was just
