@@ -1,6 +1,7 @@
 # fte_top routing clean-up round after the last ECO round: the cells beside each violation that the
-# detailed router left in 5_7_eco.drc.rpt are moved a little, among locked ones, and their nets and
-# the violations' nets are routed again (5_8_eco.odb). It repairs nothing else.
+# detailed router left in 5_7_eco.drc.rpt are moved a little, among locked ones, buffers that drive
+# pins close to the slew limit are resized, and their nets and the violations' nets are routed
+# again (5_8_eco.odb). It repairs nothing else.
 #
 # The router can end a round with violations it cannot clear where new cells crowd one row: on the
 # budget round of commit cdc9dba (213 repeaters and drivers for the late budgets beside the 247
@@ -69,7 +70,56 @@ foreach violation $violations {
     }
 }
 puts "eco clean: [dict size $moving] cells to move: [dict keys $moving]"
-if {![llength $violations]} {
+
+# Slews. The budget round times no slew, and its routing moves long nets by the register port's
+# north pins: on the second run of the round (commit c86a582) sign-off read cfg_rdata[29] at
+# 328 ps of slew at SS against 320 ps, where the run before had passed. Each buffer that drives a
+# pin with more than eco_clean_slew_ps on the budget round's extraction moves up three sizes, and
+# moves and is routed like the cells above. The limit is lowered in this session alone, which
+# repairs nothing by it.
+set eco_clean_slew_ps 280
+set eco_clean_buffers {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+set_max_transition $eco_clean_slew_ps [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+set resized 0
+foreach line [split $text \n] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin slew]} continue
+    if {[llength [get_pins -quiet $pin]]} {
+        set net [get_nets -of_objects [get_pins $pin]]
+    } elseif {[llength [get_ports -quiet $pin]]} {
+        set net [get_nets -quiet $pin]
+    } else {
+        error "eco clean: slew violator $pin is neither a pin nor a port"
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {![llength $driver]} {
+        puts "eco clean: $pin at $slew ps, driven by a port, left"
+        continue
+    }
+    set name [get_full_name [get_cells -of_objects $driver]]
+    if {[dict exists $moving $name]} continue
+    set master [[[$block findInst $name] getMaster] getName]
+    if {![regexp {^(BUFx\w+)_ASAP7_75t_(\w+)$} $master -> size flavour]} {
+        puts "eco clean: $pin at $slew ps, driven by $name ($master), left"
+        continue
+    }
+    set index [lsearch $eco_clean_buffers $size]
+    if {$index < 0} {
+        puts "eco clean: $pin at $slew ps, driven by $name ($master), left"
+        continue
+    }
+    set larger [lindex $eco_clean_buffers [expr {min($index + 3, [llength $eco_clean_buffers] - 1)}]]_ASAP7_75t_$flavour
+    if {$larger eq $master} continue
+    replace_cell $name $larger
+    dict set moving $name 1
+    incr resized
+    puts "eco clean: $pin at $slew ps: $name $master to $larger"
+}
+set_max_transition 320 [current_design]
+puts "eco clean: $resized buffers resized for slew"
+if {![llength $violations] && !$resized} {
     # nothing to clean: the round's database and extraction stand as they are
     puts "eco clean: nothing to clean"
     save_stage $eco_clean_stage
