@@ -41,8 +41,10 @@ Buses and stations
      - M4 and M6 in the spine, M5 at the slice pins
    * - return bundle, slices 1 and 5
      - 142
-     - slice port registers across the column channel into the west feedthrough of slice 2
-       or 6, then from its east feedthrough to the return station
+     - slice port registers at the pin edge of slice 1 or 5, some 105 um along it and across the
+       column channel into the west feedthrough of slice 2 or 6, then from its east feedthrough
+       to the return station; each of the 213 wires that came within 30 ps of the west budget
+       has a BUFx12f driver at the source and a BUFx6f repeater halfway (the top's budget round)
      - slice port registers, ``u_feedthrough`` registers of slice 2 or 6, return station
      - M5 in the channel and at the pins, M7 over the slices
    * - results, notices out
@@ -64,13 +66,14 @@ Buses and stations
 Segment slack
 -------------
 
-The figures come from ``make flat-timing`` on run r13b of *Top closed on slice views with their
-parasitics* (``FLAT_OUT=build/flat_r13b``), with the signed-off slice's netlist and parasitics in
-all eight slices. They are the worst path that crosses each slice's boundary, in either direction,
-at the slow corner for setup and the fast corner for hold. A path that leaves a slice and enters it
-again (the scan chains, stitched through the top) counts on both sides.
+The figures come from ``make flat-timing`` on the third run of "The top's budget round on the
+late side, and a routing clean-up" (``runs/2026-12-27-top-late-budget.rst``, commit ``bedac55``),
+with the signed-off slice's netlist and parasitics in all eight slices. They are the worst path
+that crosses each slice's boundary, in either direction, at the slow corner for setup and the fast
+corner for hold. A path that leaves a slice and enters it again (the scan chains, stitched through
+the top) counts on both sides.
 
-.. list-table:: Worst flat-timing slack across each slice's boundary, function mode, run r13b (ps)
+.. list-table:: Worst flat-timing slack across each slice's boundary, function mode, commit bedac55 (ps)
    :header-rows: 1
 
    * - Slice
@@ -79,51 +82,52 @@ again (the scan chains, stitched through the top) counts on both sides.
      - into the slice, hold at FF
      - out of the slice, hold at FF
    * - 0
-     - 140.3
-     - 141.9
-     - 5.3
-     - 146.3
+     - 119.2
+     - 176.4
+     - 51.9
+     - 114.9
    * - 1
-     - 251.4
-     - 251.4
-     - 9.9
-     - 122.5
+     - 297.2
+     - 272.7
+     - 49.6
+     - 103.4
    * - 2
-     - 228.6
-     - 69.9
-     - 30.0
-     - 11.0
+     - 250.3
+     - 46.1
+     - 27.6
+     - 12.9
    * - 3
-     - 121.7
-     - 243.9
-     - 15.8
-     - 19.6
+     - 96.8
+     - 217.4
+     - 32.0
+     - 24.8
    * - 4
-     - 171.5
-     - 146.9
-     - 3.5
-     - 100.2
+     - 216.4
+     - 176.9
+     - 40.6
+     - 99.0
    * - 5
-     - 177.0
-     - 214.7
-     - 5.5
-     - 81.2
+     - 229.8
+     - 259.4
+     - 39.7
+     - 74.4
    * - 6
-     - 235.7
-     - 55.2
-     - 22.5
-     - 9.3
+     - 225.6
+     - 83.4
+     - 38.5
+     - 16.1
    * - 7
-     - 112.1
-     - 205.5
-     - 21.5
-     - 18.2
+     - 85.2
+     - 135.8
+     - 31.9
+     - 31.3
 
-Every segment meets setup and hold. The closest are the dispatch and settings segments into
-slices 0, 4 and 5 at FF (3.5 to 5.5 ps of hold), and the feedthrough returns of slices 2 and 6 to
-the result merger at SS (55.2 and 69.9 ps of setup). Shift mode gives the same hold figures, and
-setup in shift has over 4 ns to spare. The repeaters on each segment are placed by the top's
-repair.
+Every segment meets setup and hold. The closest are the returns out of slices 2 and 6 at FF
+(12.9 and 16.1 ps of hold) and the feedthrough returns of slice 2 to the result merger at SS
+(46.1 ps of setup). Shift mode gives the same hold figures, and setup in shift has over 4 ns to
+spare. The repeaters on each segment are placed by the top's repair, and on the west feedthrough
+by its budget round (above). On run r13b, before the new slice and the budget round, the closest
+were 3.5 ps of hold into slice 4 and 55.2 ps of setup out of slice 6.
 
 Port budgets
 ------------
@@ -183,6 +187,18 @@ of 5,700 in shift), with every other group 85 ps or more inside its budget. ``ma
 judges every place of every group in both modes and fails on any that lies outside; its full
 table is ``budgets.csv`` in its output folder, and ``budgets.txt`` also gives the room for one
 budget a group as built.
+
+The west feedthrough's budget assumes a channel of at most 12 um from the neighbour's port
+registers, but the returns of slices 1 and 5 leave from their pin edge, some 105 um from the west
+pins of slices 2 and 6: the make run of commit ``2efafff`` read 327.6 ps of 310 there in function
+mode and 332.0 ps in shift mode (``u_slice_2/ft_w_res_data[0]``, 226 ps of slew at the pin). The
+top's budget round now gives each slice input within 30 ps of its late budget a repeater halfway
+and a strong driver (``flow/fte_top/eco_budget.tcl``). On the third run of "The top's budget round
+on the late side, and a routing clean-up" the late sides used up to 679.5 ps of 722 (dispatch,
+slice 7), 299.7 ps of 310 in function mode and 304.4 ps in shift mode (west feedthrough, slice 6,
+``ft_w_evict_data[0]``) and 557.7 ps of the chains' 600 (5,475.2 of 5,700 in shift); every early
+side met its minimum, the closest input at 26.4 ps (credits, slice 2, shift mode) and the closest
+output at -21.4 ps (``u_slice_6/scan_out[3]``).
 
 Latency
 -------

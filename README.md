@@ -27,19 +27,25 @@ and hold +2.0 ps, as in the budgets run ("One make signoff from a clean checkout
 `runs/2026-12-27-make-signoff.rst`; "Port budgets that both levels meet, from a clean checkout",
 `runs/2026-12-27-budgets-signoff.rst`).
 
-`fte_top` is not signed off on the new slice. The same make run built it from RTL to GDS on the
-new slice's views with five ECO rounds (setup +10.2 ps, hold +7.3 ps as the flow reads them), and
-its `signoff run signoff/fte_top.toml` failed one check, electrical: one pin over the slew limit at
-SS in both modes, `input43/A` (the input buffer of `cfg_wdata[5]`) at 325.5 ps where 320 ps is the
-limit (SIGNOFF FAIL, 27 passed). Slack (30 items, setup +7.4 ps at SS, hold +7.3 ps at FF), clocks
-(13), drc, LVS, routing, IR drop (1.48%, estimate) and the rest passed. Both levels' sign-off rows of that run are in
-`runs/signoff.csv`. `make check-final`
-and `make scan-flush` pass at both levels; `make flat-timing` fails on the west feedthrough's late
-budget of slices 2 and 6 (327.6 ps of 310 ps in function mode), so `make signoff` failed in its own
-checks and its top sign-off. The top's sign-off figures in the table come from the earlier slice:
-with it, `fte_top` was signed off on run r13b ("Top closed on slice views with their parasitics",
-`runs/2026-12-26-top-views.rst`) and on the first clean build with its fourth ECO round (SIGNOFF
-PASS, 28 passed, setup +7.4 ps and hold +1.6 ps, `runs/2026-12-27-clean-signoff.rst`).
+`fte_top` is signed off on the new slice: after the fixes below, `signoff run signoff/fte_top.toml`
+on the top of commit `bedac55` gave SIGNOFF PASS (28 checks passed, 6 not applicable) with setup
++8.2 ps at SS and hold +9.4 ps at FF, IR drop 1.48% (10.4 mV) (estimate) and clock-pin slew 33.1 ps at
+TT, and `make check-final`, `make scan-flush` and `make flat-timing` passed beside it (west
+feedthrough 299.7 ps of 310 ps in function mode, 304.4 ps in shift mode). Both levels' sign-off
+rows are in `runs/signoff.csv` (the slice's from the make run). A whole `make signoff` from a clean
+checkout of this commit has not been run: the slice's stages and the top's up to its fourth ECO
+round are those of the make run of `2efafff`, whose inputs are unchanged by content.
+
+The make run of commit `2efafff` had left the top with two misses: sign-off's electrical check
+read `input43/A` (the input buffer of `cfg_wdata[5]`) at 325.5 ps of slew against 320 ps, and
+`make flat-timing` read the west feedthrough's late budget over at slices 2 and 6 (327.6 ps of
+310 ps in function mode). The top's budget round now puts a buffer under each input port whose
+load is near the slew limit and gives the 213 slice inputs within 30 ps of their late budget a
+repeater and a strong driver, and a routing clean-up round after it moves the cells beside the
+router's last violations and resizes the buffers that drive pins within 40 ps of the slew limit
+("The top's budget round on the late side, and a routing clean-up",
+`runs/2026-12-27-top-late-budget.rst`). The top was built again from the budget round in the make
+run's build folder, whose stages up to the fourth round have the same inputs by content.
 
 The RTL was frozen at commit `c687032`. Four changes came after it, each from a report or a failing test: the top's
 scan chains now run through the slices in the RTL (commit `3f2c203`; sign-off's equiv and rtl
@@ -57,24 +63,24 @@ they name.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice, sign-off | 909 ps | setup +8.0 ps at SS, hold +2.0 ps at FF, every mode (RTL `f304eff`, new budgets; +10.6 and +10.4 ps before them) | runs/2026-12-27-budgets-signoff.rst, runs/2026-12-25-slice-signoff.rst |
-| Core clock, top, sign-off | 909 ps | make run on the new slice (`2efafff`): slack passed (30 items), electrical failed (`input43/A` 325.5 ps slew of 320 ps at SS), not signed off; old slice, clean build with the fourth round: setup +7.4 ps at SS (function mode), hold +1.6 ps at FF (shift mode) and +10.0 ps at FF in function mode, port skew 40.6 ps of 45.45 ps, every mode and corner met; r13b: +10.8 ps and +3.0 ps | runs/2026-12-27-make-signoff.rst, runs/2026-12-27-clean-signoff.rst, runs/2026-12-26-top-views.rst |
+| Core clock, top, sign-off | 909 ps | setup +8.2 ps at SS, hold +9.4 ps at FF, every mode and corner, on the new slice (commit `bedac55`); the make run of `2efafff` before the fixes: slack met, electrical failed (`input43/A` 325.5 ps of 320 ps); old slice, clean build with the fourth round: +7.4 ps and +1.6 ps; r13b: +10.8 ps and +3.0 ps | runs/2026-12-27-top-late-budget.rst, runs/2026-12-27-make-signoff.rst, runs/2026-12-27-clean-signoff.rst |
 | Descriptors at the top | 1000 per 1000 cycles | 1000 (`bench_top_desc_permille`) | slice sign-off run, bench |
 | Inserts in one slice | 500 per 1000 cycles | 500 (`bench_slice_insert_permille`) | same |
 | Inserts when each creates and evicts | reported | 151 | same |
 | Insert latency, any slice | at most 12 cycles | 11 in every slice, in RTL and in the slice's synthesized and routed netlists | same, bench and gatesim |
 | Slice cells | planned 25,000; sign-off's setting 50,000, synthesized cells at most 1.5 times it | 36,853 at synthesis, 41,926 in the routed block (fill and taps aside) | runs/2026-12-27-budgets-signoff.rst |
-| Top cells | planned 15,000; sign-off's setting 30,000, synthesized cells at most 1.5 times it | 26,839 at synthesis (RTL `25091e1`), 39,561 in the routed block (fill and taps aside, clean build) | runs/2026-12-27-clean-signoff.rst, `make check-final` |
+| Top cells | planned 15,000; sign-off's setting 30,000, synthesized cells at most 1.5 times it | 26,839 at synthesis (RTL `25091e1`), 41,101 in the routed block (fill and taps aside, commit `bedac55`; 39,561 on the clean build with the old slice) | runs/2026-12-27-top-late-budget.rst, `make check-final` |
 | Slice outline | 1.5:1 at 54% | 167.67 x 111.78 um (1.5:1), 54% at the floorplan, 58.3% routed | runs/2026-12-27-budgets-signoff.rst |
 | Top outline | 2:1 | 708.912 x 354.510 um (2:1) with the signed-off slice views | runs/2026-12-26-top-tree.rst |
 | Mutants, slice | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | `signoff run signoff/fte_slice.toml --only bench,coverage,mutants`, commit `97f5303` |
 | Mutants, top | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | `signoff run signoff/fte_top.toml --only bench,coverage,mutants`, commit `97f5303` |
 | Coverage | as the command judges | slice lines 99.6%, branches 99.1%; top lines 99.7%, branches 99.1% | same runs |
-| SLVT share | at most 25% a level | slice 2.8% (1,179 of 41,926 cells, budgets run); top 0.0% (0 of 39,558 cells, clean build before its fourth round) | `make check-final` |
-| Static IR drop | 1.0% slice, 2.0% top | slice 0.93% (estimate: SRAM power as specified, typical-only views; budgets run); top 1.48% (10.4 mV, clean build, estimate), worst at the slices' centre columns | sign-off runs, runs/2026-12-26-top-grid.rst |
-| Clock-pin slew at TT | 60 ps (ASAP7) | slice 27.2 ps (budgets run); top 35.9 ps (clean build, sign-off's clocks) | sign-off runs |
-| DRC, LVS | clean | slice clean; top: drc and LVS pass (clean build; drc on a sample of windows, 729,255 markers in rules that stock blocks break too, not judged), the router and sign-off's routing check left no violation | sign-off runs |
-| Scan chains | every chain flushes | slice: 4 chains of 1,243 to 1,244 flops pass on the routed netlist (budgets run too); top: 8 chains of 5,926 to 5,927 flops, each through one slice's four chains in RTL order, pass on the clean build's routed top, before and after its fourth round, with the slice's netlist | `make scan-flush` |
-| Flat timing and port budgets | met in all eight contexts | paths across every slice boundary met flat in both modes (clean build before its fourth round: worst crossing hold +4.6 ps at FF, setup +60.3 ps at SS; r13b: +3.5 and +55.2 ps); one top path from `icmp_ready` reads -0.6 ps flat (two at -6.0 ps on r13b), whose budget counts there from the mean over the slices' registers too (sign-off, over the top's registers, reads them met); 59 port budget places over on the clean build (74 on r13b) against the budgets then (inputs from 40 ps, chains 455 ps); against the present budgets a trial of the top's budget round on that build met every minimum at FF in function mode and missed one pin by 1.1 ps in shift mode; a top built with the round has not been timed flat yet | runs/2026-12-27-clean-signoff.rst, runs/2026-12-27-budgets-signoff.rst, `make flat-timing`, doc/bus_plan.rst |
+| SLVT share | at most 25% a level | slice 2.8% (1,179 of 41,926 cells, make run); top 0.0% (0 of 41,101 cells, commit `bedac55`) | `make check-final` |
+| Static IR drop | 1.0% slice, 2.0% top | slice 0.93% (estimate: SRAM power as specified, typical-only views; make run); top 1.48% (10.4 mV) (estimate, commit `bedac55`), worst at the slices' centre columns | sign-off runs, runs/2026-12-26-top-grid.rst |
+| Clock-pin slew at TT | 60 ps (ASAP7) | slice 27.2 ps (make run); top 33.1 ps (commit `bedac55`, sign-off's clocks) | sign-off runs |
+| DRC, LVS | clean | slice clean; top (commit `bedac55`): drc and LVS pass (drc on a sample of windows; markers in rules that stock blocks break too are not judged), the router and sign-off's routing check left no violation | sign-off runs |
+| Scan chains | every chain flushes | slice: 4 chains of 1,243 to 1,244 flops pass on the routed netlist; top: 8 chains of 5,926 to 5,927 flops, each through one slice's four chains in RTL order, pass on the routed top of commit `bedac55` with the slice's netlist | `make scan-flush` |
+| Flat timing and port budgets | met in all eight contexts | commit `bedac55`: every place of every port group within its budget in both modes (west feedthrough 299.7 ps of 310 in function mode and 304.4 ps in shift mode, 327.6 and 332.0 ps in the make run before the budget round's late side; inputs from 26.4 ps against 15 ps), every path across a slice boundary met (worst setup +46.1 ps at SS, hold +12.9 ps at FF); eleven top paths from `icmp_ready` read up to -5.7 ps flat, whose budget counts there from the mean over the slices' registers too (sign-off, over the top's registers, reads them met) | runs/2026-12-27-top-late-budget.rst, `make flat-timing`, doc/bus_plan.rst |
 
 The SRAMs have typical-only Liberty, so every figure that rests on them (paths to and from the
 SRAMs, power, IR drop) is an estimate.
@@ -104,6 +110,11 @@ SRAMs, power, IR drop) is an estimate.
   `make bench`.
 - `fte_slice` signed off (above), with its GDS, views (one corner a session), netlist and
   parasitics from `make gds views BLOCK=fte_slice`.
+- `fte_top` signed off on the new slice (above, commit `bedac55`): the budget round buffers input
+  ports with far loads and mends the west feedthrough's late side, and a routing clean-up round
+  clears the router's last violations and the slews near the limit that the rounds' reroutes leave
+  (`flow/fte_top/eco_budget.tcl`, `flow/fte_top/eco_clean.tcl`); flat timing meets every port
+  budget in all eight contexts.
 - `fte_top` signed off (above) on run r13b: global route with no overflow (the router had seen no
   M7 capacity over the slices, `flow/fte_top/route_layers.tcl`), detailed route and four ECO rounds
   with no router violation left (M7 strips beside the slices' west and east edges ended the M6
@@ -133,13 +144,18 @@ SRAMs, power, IR drop) is an estimate.
 
 ### Open
 - `make signoff` of one commit has run end to end once (commit `2efafff`, "One make signoff from a
-  clean checkout") and failed in two places: the top's sign-off (electrical: `input43/A` at
-  325.5 ps of slew against 320 ps at SS) and `make flat-timing` (the west feedthrough's late
-  budget: `u_slice_2/ft_w_res_data[0]` at 327.6 ps and `u_slice_6/ft_w_res_data[7]` at 319.5 ps
-  of 310 ps in function mode, 332.0 and 323.9 ps in shift mode, with 226 ps of slew at the first
-  of them at SS). The slice as built takes up to 511 ps there, and every path across a slice
-  boundary meets setup and hold flat (worst setup +43.5 ps at SS, hold +13.1 ps at FF); the budget
-  is missed, not the timing. Neither is mended yet.
+  clean checkout") and failed in the top's sign-off (electrical, `input43/A`) and in `make
+  flat-timing` (the west feedthrough's late budget). Both are mended since (commits `cdc9dba` to
+  `bedac55`), and the top built again from its budget round passes sign-off and the own checks,
+  but `make signoff` from a clean checkout of `bedac55` has not been run (about five and a half
+  hours).
+- The budget round's detailed route leaves violations where its new cells crowd the pin edges of
+  slices 1 and 5 (31 and 15 on the two runs), and its reroutes move long nets by the register
+  port's pins (`cfg_rdata[29]` to 328 ps of slew on the second run). The clean-up round mends both
+  after the fact; placing the round's cells with room to spare would spare it the work.
+- Sign-off's figure `port_skew_ns` reads the worst port skew over every clock, here that of
+  `clk_scan` in shift mode (65.5 ps in the make run, against its own limit of 500 ps); every clock's
+  port skew item passes (`clk` 33.3 ps of 45.45 ps at SS in the make run).
 - The top's first ECO round adds 540 hold buffers: 129 of its 130 misses are inputs of `u_slice_1`
   and `u_slice_5`, fed by `g_station[0]` over the shortest wires, whose registers are clocked 45 ps
   after the slices' clk pins while the slices' views ask for data from 134.8 ps after it at FF
@@ -151,13 +167,14 @@ SRAMs, power, IR drop) is an estimate.
   1.1 ps at one pin in shift mode, which the round does not time (its margin has since been raised
   to 16 ps). On the latest clean build, flat timing at FF of the top after the round met every
   minimum in both modes (inputs from 23.2 ps, outputs asked to hold at most 19.9 ps, crossings'
-  hold +13.1 ps). The full check (`make flat-timing`) of the make run's final top met every minimum at both
-  corners and in both modes (inputs from 23.2 ps, outputs held to -17.4 ps at the closest) and missed
-  only the west feedthrough's late budget (above).
+  hold +13.1 ps). The full check (`make flat-timing`) of the top of commit `bedac55` met every
+  minimum at both corners and in both modes (inputs from 26.4 ps, outputs at -14.2 ps at the
+  closest, the chains' at -21.4 ps) and every late budget.
 - Flat timing counts the top's own port budgets from the mean over every register, the slices'
   included (679.1 ps on r13b against the top's 662.3 ps), so two `icmp_ready` paths read -6.0 ps
-  flat on r13b, one -0.6 ps on the clean build, and 34 at up to -12.1 ps in the make run (the new slice's registers
-  are clocked later, 151.4 ps after their pin at FF), that sign-off reads met; the flat check does
+  flat on r13b, one -0.6 ps on the clean build, 34 at up to -12.1 ps in the make run and 11 at up
+  to -5.7 ps on the top of commit `bedac55` (the new slice's registers are clocked later, 151.4 ps
+  after their pin at FF), that sign-off reads met; the flat check does
   not judge them, since they cross no slice boundary.
 - Every clock-to-output arc of the views, the slice's and the top's, is the late arrival at its
   corner: OpenSTA's `write_timing_model` builds those arcs from the late side only and sets the
