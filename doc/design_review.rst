@@ -97,7 +97,11 @@ without a test says so.
      - medium
      - No enable port. Each feedthrough stream's register is enabled by its own valid (plan,
        Clocks and modes).
-     - not yet covered (flat timing has not run)
+     - run ``make flat-timing``: in the make run of ``254db57`` the feedthrough streams of slices 2
+       and 6 are timed through their gated clocks on 141 pins a side (``u_slice_2/ft_e_res_valid``
+       meets setup by 46.1 ps flat, ``u_slice_6/ft_w_evict_data[0]`` uses 299.7 ps of its 310 ps
+       budget). The 74 untimed pins a side are bits that the top ties low at the west inputs
+       and leaves unread at the east outputs (such as ``ft_w_evict_data[10:12]`` and ``[34:63]``).
    * - 9
      - A 16-bit buffer handle in the context word leaves a tag of about 30 bits, which gives a few
        false merges a second per engine at full rate.

@@ -197,7 +197,8 @@ Power grid
 
 Vias from M6 to M7 use a cut pitch of 0.078 um and vias from M8 to M9 a cut pitch of 0.114 um,
 because the default arrays of the grid generator break the kit's cut spacing there. The grid is
-fed at its M9 pins. Its static drop is not analysed yet.
+fed at its M9 pins. Sign-off's ir check reads its static drop at 1.48% on VDD and 1.36% on VSS
+(estimate, make run of ``254db57``).
 
 What rests on estimates
 -----------------------

@@ -7,9 +7,10 @@ connects each to its parser, buffer manager, exception queue and register host. 
 and ordering rules are specified in *Leros-FTE interface*, and the sizes and the floorplan in
 *Leros-FTE plan*. The items below come from the flow's build folders
 (``build/fte_top``, ``build/fte_slice``) and are not kept in the repository. Both levels are signed
-off on the build of *Both levels from a clean checkout*: the slice as built by ``make signoff``
-from a clean clone, the top as built there and mended by its fourth ECO round. The top's views
-below were written from that build; the comparison with flat timing was made on run r13b.
+off on the build of *make signoff of the signed-off flow, from a clean checkout*: ``make signoff``
+of commit ``254db57`` in a fresh clone with an empty build folder, which built both levels from RTL
+to GDS. The top's views below were written from that build (``make top-views``, after its GDS) and
+compared with the flat timing of the same build.
 
 The top's views (``make top-views``, ``flow/fte_top/abstract.tcl``) write each clock's clock tree
 arcs again after ``write_timing_model`` (*Views and budgets studied on r13b*). ``write_timing_model`` picks the earliest and latest
@@ -18,36 +19,39 @@ the top's network part of it; the latest pin of ``clk`` is a slice's clock pin, 
 left out the slice's own tree (385.8 ps where 645.9 ps was meant, at the slow corner). The arcs
 now come from ``report_clock_latency -include_internal_latency`` in the model's own conditions.
 
-.. list-table:: Clock tree arcs of the top's views, rising edge, r13b (ps)
+.. list-table:: Clock tree arcs of the top's views, rising edge, make run of ``254db57`` (ps)
    :header-rows: 1
 
    * - Clock, corner
      - min
      - max
-     - flat timing, min and max
+     - flat timing, min and max, with the SDC's driving cell
    * - ``clk``, slow
-     - 464.1
-     - 645.9 (385.8 before)
-     - 510.3 and 700.9, with the SDC's driving cell (46.1 ps at the pin)
+     - 476.0
+     - 634.5
+     - 522.3 and 690.6
    * - ``clk``, fast
-     - 293.9
-     - 415.2 (252.9 before)
-     - 310.0 and 433.1, with the driving cell (16.1 ps)
+     - 301.1
+     - 407.1
+     - 317.7 and 426.7
    * - ``clk``, typical
-     - 355.4
-     - 498.8 (301.4 before)
+     - 366.3
+     - 489.4
      - not run
    * - ``clk_cfg``, slow
-     - 501.9
-     - 552.1
-     - 580.4 and 631.9, with the driving cell (78.5 ps)
+     - 510.5
+     - 565.2
+     - 586.4 and 641.8
 
-The flat figures are those of ``make flat-timing`` (``clock_latency.txt``), without derates, as the
-views are written. The views leave out the clock pin's driver, which the chip's timing adds; the
-same database timed on the slice views with the SDC's driving cell gives 510.3 and 692.7 ps at
-the slow corner and 310.0 and 431.5 ps at the fast one, so the flat design's latest register (in
-``u_slice_1``) lies 8.2 and 1.6 ps beyond the late arc. ``clk_scan`` has no arcs: the views are
-written in function mode.
+The flat figures are those of ``make flat-timing`` of the same build (``clock_latency.txt`` of
+``func_slow`` and ``func_fast``), without derates, as the views are written. The views leave out
+the clock pin's driver, which the chip's timing adds. The earliest clock pin in flat timing is one
+of the top's own at both corners (``scan_lockup_7`` at the slow corner, a dispatcher register at
+the fast one), so the difference there is taken for the driving cell alone: 46.3 ps at the slow
+corner and 16.6 ps at the fast one (46.1 and 16.1 ps on run r13b). Less that, the flat design's latest register (in ``u_slice_4``) lies
+9.8 ps beyond the late arc at the slow corner and 3.0 ps at the fast one; on run r13b, timed on the
+slice views with the driving cell, the same comparison read 8.2 and 1.6 ps (*Views and budgets
+studied on r13b*). ``clk_scan`` has no arcs: the views are written in function mode.
 
 Every clock-to-output arc of these views, as of the slice's, is the late arrival at its corner:
 OpenSTA's ``write_timing_model`` builds those arcs from the late side only, and sets the SDC's
@@ -244,5 +248,8 @@ Power
 The top's supply pins are on M9, and the top is fed at the chip's bump positions rather than along
 all its straps. The static drop of each rail is held at 3% in all, 1.0% inside a slice and 2.0% in
 the top, on the assumption of 2.5 mW for each 256x64 SRAM, 1.5 mW for each 256x32 SRAM and 2 mW
-for each 128x64 two-port SRAM (18 mW a slice). The top's power at the workload comes from the
-final netlist, which has not been run yet.
+for each 128x64 two-port SRAM (18 mW a slice). Sign-off's power check on the final netlists of
+the make run of ``254db57`` reads 481.7 mW for the top at TT on the workload run, each slice
+counted with the 58.9 mW of its own run. This is an estimate: the SRAMs' power is what their
+typical-only views and the figures above give, and the activity comes from a run without cell
+delays, so glitch power is left out.

@@ -585,7 +585,8 @@ netlist in *Slice placed at 32 wheel slots*:
 
 The floorplan script now keeps a margin of 2.16 um (eight rows) instead of 1.08 um, so that the
 M4 pins of the SRAMs on the south core edge lie on their tracks. For the same netlist that gives
-about 167.7 x 111.8 um (computed from the script, not yet run).
+about 167.7 x 111.8 um; the routed slice of the make run of ``254db57`` measures
+167.67 x 111.78 um.
 
 Inside a slice the nine SRAMs stand in one row along the south edge, away from the ports. Each
 way's context bank (mirrored, MY, pins east) faces its link bank (R0, pins west) across a channel
@@ -745,8 +746,8 @@ Top buses
      - M7
      - over the north row
 
-Repeaters and the slack of each segment are measured by flat timing with extracted parasitics,
-which has not been run yet.
+Repeaters and the slack of each segment are measured by flat timing with extracted parasitics
+(``make flat-timing``); *Leros-FTE bus plan* gives them for the signed-off top.
 
 Port budgets
 ------------
@@ -837,8 +838,8 @@ Power
 The 3% static drop per rail is split between the levels, because their drops add. The slice grid
 ends on M6 with its block pins there. The top adds M7 straps over the slices to reach its M8 and
 M9 grid, and only M8 and M9 over the monitor. The top is fed at bump positions rather than along
-all its straps. The cells' power comes from the workload run on the final netlist, which has not
-run yet.
+all its straps. The cells' power comes from the workload run on the final netlist: sign-off reads
+481.7 mW for the top at TT, each slice counted at 58.9 mW (estimate, make run of ``254db57``).
 
 Scan
 ----

@@ -7,7 +7,7 @@
 # top's flow (SIDE_THREADS), and the own checks beside the top's sign-off run. A side step's output
 # goes to its log under build/signoff and is printed when it ends.
 #
-#   make signoff            five and a half hours on 13 + 2 threads (commit 2efafff, from RTL)
+#   make signoff            3 hours 52 minutes on 13 + 2 threads (commit 254db57, from RTL)
 #   make signoff RECORD=1   adds the sign-off rows to runs/signoff.csv
 
 signoff_out := build/signoff

@@ -44,7 +44,9 @@ budgets-signoff, slice                2a61162                final, GDS     8.0 
 budgets-signoff, top, five rounds     ff84e03                eco round 5    10.2    0        7.3    0         --   --
 make-signoff, slice                   2efafff                final, GDS     8.0     0        2.0    0         0    --
 make-signoff, top                     2efafff                final, GDS     10.2    0        7.3    0         0    --
-top-late-budget, first run           c8703dd                final, GDS     10.6    0        9.1    0         0    --
-top-late-budget, second run          c86a582                final, GDS     9.8     0        9.4    0         0    --
-top-late-budget, third run           bedac55                final, GDS     9.8     0        9.4    0         0    --
+top-late-budget, first run            c8703dd                final, GDS     10.6    0        9.1    0         0    --
+top-late-budget, second run           c86a582                final, GDS     9.8     0        9.4    0         0    --
+top-late-budget, third run            bedac55                final, GDS     9.8     0        9.4    0         0    --
+make-signoff-clean, slice             254db57                final, GDS     8.0     0        2.0    0         0    --
+make-signoff-clean, top               254db57                final, GDS     9.8     0        9.4    0         0    --
 ====================================  =====================  =============  ======  =======  =====  ========  ===  ==========

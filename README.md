@@ -19,22 +19,23 @@ The picture is the routed slice of run "Slice to sign-off" (`runs/2026-12-25-sli
 
 ## Status
 
-`fte_slice` is signed off: `make signoff THREADS=13 SIDE_THREADS=2 RECORD=1` in a clean clone of
-commit `2efafff` (RTL of `f304eff`, port budgets, flow and sign-off configuration unchanged since
-`ff84e03`), on a new machine with an empty build folder, built it from RTL and `signoff run
-signoff/fte_slice.toml` gave SIGNOFF PASS (27 checks passed, 7 not applicable) with setup +8.0 ps
-and hold +2.0 ps, as in the budgets run ("One make signoff from a clean checkout",
-`runs/2026-12-27-make-signoff.rst`; "Port budgets that both levels meet, from a clean checkout",
-`runs/2026-12-27-budgets-signoff.rst`).
+Both levels are signed off from one clean checkout: `make signoff THREADS=13 SIDE_THREADS=2
+RECORD=1` in a fresh clone of commit `254db57` (flow, RTL, constraints and sign-off configuration
+of `bedac55`; RTL of `f304eff`) with an empty build folder built both levels from RTL to GDS in
+3 hours 52 minutes, and every step passed ("make signoff of the signed-off flow, from a clean
+checkout", `runs/2026-12-28-make-signoff-clean.rst`):
 
-`fte_top` is signed off on the new slice: after the fixes below, `signoff run signoff/fte_top.toml`
-on the top of commit `bedac55` gave SIGNOFF PASS (28 checks passed, 6 not applicable) with setup
-+8.2 ps at SS and hold +9.4 ps at FF, IR drop 1.48% (10.4 mV) (estimate) and clock-pin slew 33.1 ps at
-TT, and `make check-final`, `make scan-flush` and `make flat-timing` passed beside it (west
-feedthrough 299.7 ps of 310 ps in function mode, 304.4 ps in shift mode). Both levels' sign-off
-rows are in `runs/signoff.csv` (the slice's from the make run). A whole `make signoff` from a clean
-checkout of this commit has not been run: the slice's stages and the top's up to its fourth ECO
-round are those of the make run of `2efafff`, whose inputs are unchanged by content.
+- `signoff run signoff/fte_slice.toml`: SIGNOFF PASS (27 checks passed, 7 not applicable), setup
+  +8.0 ps at SS and hold +2.0 ps at FF.
+- `signoff run signoff/fte_top.toml`: SIGNOFF PASS (28 checks passed, 6 not applicable), setup
+  +8.2 ps at SS and hold +9.4 ps at FF, IR drop 1.48% (10.4 mV) (estimate), clock-pin slew 33.1 ps
+  at TT.
+- `make check-final`, `make scan-flush` and `make flat-timing` passed (west feedthrough 299.7 ps of
+  310 ps in function mode, 304.4 ps in shift mode).
+
+Both levels came out file for file as in the earlier builds that they repeat (the slice's final
+netlist and views as in the make run of `2efafff`, the top's final netlist and DEF as in the third
+late-budget run of `bedac55`). Both levels' sign-off rows are in `runs/signoff.csv`.
 
 The make run of commit `2efafff` had left the top with two misses: sign-off's electrical check
 read `input43/A` (the input buffer of `cfg_wdata[5]`) at 325.5 ps of slew against 320 ps, and
@@ -44,8 +45,7 @@ load is near the slew limit and gives the 213 slice inputs within 30 ps of their
 repeater and a strong driver, and a routing clean-up round after it moves the cells beside the
 router's last violations and resizes the buffers that drive pins within 40 ps of the slew limit
 ("The top's budget round on the late side, and a routing clean-up",
-`runs/2026-12-27-top-late-budget.rst`). The top was built again from the budget round in the make
-run's build folder, whose stages up to the fourth round have the same inputs by content.
+`runs/2026-12-27-top-late-budget.rst`).
 
 The RTL was frozen at commit `c687032`. Four changes came after it, each from a report or a failing test: the top's
 scan chains now run through the slices in the RTL (commit `3f2c203`; sign-off's equiv and rtl
@@ -62,25 +62,25 @@ they name.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slice, sign-off | 909 ps | setup +8.0 ps at SS, hold +2.0 ps at FF, every mode (RTL `f304eff`, new budgets; +10.6 and +10.4 ps before them) | runs/2026-12-27-budgets-signoff.rst, runs/2026-12-25-slice-signoff.rst |
-| Core clock, top, sign-off | 909 ps | setup +8.2 ps at SS, hold +9.4 ps at FF, every mode and corner, on the new slice (commit `bedac55`); the make run of `2efafff` before the fixes: slack met, electrical failed (`input43/A` 325.5 ps of 320 ps); old slice, clean build with the fourth round: +7.4 ps and +1.6 ps; r13b: +10.8 ps and +3.0 ps | runs/2026-12-27-top-late-budget.rst, runs/2026-12-27-make-signoff.rst, runs/2026-12-27-clean-signoff.rst |
+| Core clock, slice, sign-off | 909 ps | setup +8.0 ps at SS, hold +2.0 ps at FF, every mode (`make signoff` of `254db57` from a clean checkout, RTL `f304eff`; +10.6 and +10.4 ps before the new budgets) | runs/2026-12-28-make-signoff-clean.rst, runs/2026-12-27-budgets-signoff.rst, runs/2026-12-25-slice-signoff.rst |
+| Core clock, top, sign-off | 909 ps | setup +8.2 ps at SS, hold +9.4 ps at FF, every mode and corner (`make signoff` of `254db57` from a clean checkout, as on the top of `bedac55`); the make run of `2efafff` before the fixes: slack met, electrical failed (`input43/A` 325.5 ps of 320 ps); old slice, clean build with the fourth round: +7.4 ps and +1.6 ps; r13b: +10.8 ps and +3.0 ps | runs/2026-12-28-make-signoff-clean.rst, runs/2026-12-27-top-late-budget.rst, runs/2026-12-27-make-signoff.rst, runs/2026-12-27-clean-signoff.rst |
 | Descriptors at the top | 1000 per 1000 cycles | 1000 (`bench_top_desc_permille`) | slice sign-off run, bench |
 | Inserts in one slice | 500 per 1000 cycles | 500 (`bench_slice_insert_permille`) | same |
 | Inserts when each creates and evicts | reported | 151 | same |
 | Insert latency, any slice | at most 12 cycles | 11 in every slice, in RTL and in the slice's synthesized and routed netlists | same, bench and gatesim |
-| Slice cells | planned 25,000; sign-off's setting 50,000, synthesized cells at most 1.5 times it | 36,853 at synthesis, 41,926 in the routed block (fill and taps aside) | runs/2026-12-27-budgets-signoff.rst |
-| Top cells | planned 15,000; sign-off's setting 30,000, synthesized cells at most 1.5 times it | 26,839 at synthesis (RTL `25091e1`), 41,101 in the routed block (fill and taps aside, commit `bedac55`; 39,561 on the clean build with the old slice) | runs/2026-12-27-top-late-budget.rst, `make check-final` |
+| Slice cells | planned 25,000; sign-off's setting 50,000, synthesized cells at most 1.5 times it | 36,853 at synthesis, 41,926 in the routed block (fill and taps aside) | runs/2026-12-28-make-signoff-clean.rst |
+| Top cells | planned 15,000; sign-off's setting 30,000, synthesized cells at most 1.5 times it | 26,839 at synthesis (RTL `25091e1`), 41,101 in the routed block (fill and taps aside, `make signoff` of `254db57`; 39,561 on the clean build with the old slice) | runs/2026-12-28-make-signoff-clean.rst, `make check-final` |
 | Slice outline | 1.5:1 at 54% | 167.67 x 111.78 um (1.5:1), 54% at the floorplan, 58.3% routed | runs/2026-12-27-budgets-signoff.rst |
 | Top outline | 2:1 | 708.912 x 354.510 um (2:1) with the signed-off slice views | runs/2026-12-26-top-tree.rst |
-| Mutants, slice | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | `signoff run signoff/fte_slice.toml --only bench,coverage,mutants`, commit `97f5303` |
-| Mutants, top | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | `signoff run signoff/fte_top.toml --only bench,coverage,mutants`, commit `97f5303` |
+| Mutants, slice | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | `signoff run signoff/fte_slice.toml --only bench,coverage,mutants`, commit `97f5303`; the same in the make run of `254db57` |
+| Mutants, top | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | `signoff run signoff/fte_top.toml --only bench,coverage,mutants`, commit `97f5303`; the same in the make run of `254db57` |
 | Coverage | as the command judges | slice lines 99.6%, branches 99.1%; top lines 99.7%, branches 99.1% | same runs |
-| SLVT share | at most 25% a level | slice 2.8% (1,179 of 41,926 cells, make run); top 0.0% (0 of 41,101 cells, commit `bedac55`) | `make check-final` |
-| Static IR drop | 1.0% slice, 2.0% top | slice 0.93% (estimate: SRAM power as specified, typical-only views; make run); top 1.48% (10.4 mV) (estimate, commit `bedac55`), worst at the slices' centre columns | sign-off runs, runs/2026-12-26-top-grid.rst |
-| Clock-pin slew at TT | 60 ps (ASAP7) | slice 27.2 ps (make run); top 33.1 ps (commit `bedac55`, sign-off's clocks) | sign-off runs |
-| DRC, LVS | clean | slice clean; top (commit `bedac55`): drc and LVS pass (drc on a sample of windows; markers in rules that stock blocks break too are not judged), the router and sign-off's routing check left no violation | sign-off runs |
-| Scan chains | every chain flushes | slice: 4 chains of 1,243 to 1,244 flops pass on the routed netlist; top: 8 chains of 5,926 to 5,927 flops, each through one slice's four chains in RTL order, pass on the routed top of commit `bedac55` with the slice's netlist | `make scan-flush` |
-| Flat timing and port budgets | met in all eight contexts | commit `bedac55`: every place of every port group within its budget in both modes (west feedthrough 299.7 ps of 310 in function mode and 304.4 ps in shift mode, 327.6 and 332.0 ps in the make run before the budget round's late side; inputs from 26.4 ps against 15 ps), every path across a slice boundary met (worst setup +46.1 ps at SS, hold +12.9 ps at FF); eleven top paths from `icmp_ready` read up to -5.7 ps flat, whose budget counts there from the mean over the slices' registers too (sign-off, over the top's registers, reads them met) | runs/2026-12-27-top-late-budget.rst, `make flat-timing`, doc/bus_plan.rst |
+| SLVT share | at most 25% a level | slice 2.8% (1,179 of 41,926 cells); top 0.0% (0 of 41,101 cells), both in the make run of `254db57` | `make check-final` |
+| Static IR drop | 1.0% slice, 2.0% top | slice 0.93% (estimate: SRAM power as specified, typical-only views; make runs of `2efafff` and `254db57`); top 1.48% (10.4 mV) (estimate, make run of `254db57`), worst at the slices' centre columns | sign-off runs, runs/2026-12-26-top-grid.rst |
+| Clock-pin slew at TT | 60 ps (ASAP7) | slice 27.2 ps (make runs of `2efafff` and `254db57`); top 33.1 ps (make run of `254db57`, sign-off's clocks) | sign-off runs |
+| DRC, LVS | clean | slice clean; top (make run of `254db57`): drc and LVS pass (drc on a sample of windows; markers in rules that stock blocks break too are not judged), the router and sign-off's routing check left no violation | sign-off runs |
+| Scan chains | every chain flushes | slice: 4 chains of 1,243 to 1,244 flops pass on the routed netlist; top: 8 chains of 5,926 to 5,927 flops, each through one slice's four chains in RTL order, pass on the routed top of the make run of `254db57` with the slice's netlist | `make scan-flush` |
+| Flat timing and port budgets | met in all eight contexts | make run of `254db57` (as on the top of `bedac55`): every place of every port group within its budget in both modes (west feedthrough 299.7 ps of 310 in function mode and 304.4 ps in shift mode, 327.6 and 332.0 ps in the make run before the budget round's late side; inputs from 26.4 ps against 15 ps), every path across a slice boundary met (worst setup +46.1 ps at SS, hold +12.9 ps at FF); eleven top paths from `icmp_ready` read up to -5.7 ps flat, whose budget counts there from the mean over the slices' registers too (sign-off, over the top's registers, reads them met) | runs/2026-12-28-make-signoff-clean.rst, runs/2026-12-27-top-late-budget.rst, `make flat-timing`, doc/bus_plan.rst |
 
 The SRAMs have typical-only Liberty, so every figure that rests on them (paths to and from the
 SRAMs, power, IR drop) is an estimate.
@@ -110,6 +110,10 @@ SRAMs, power, IR drop) is an estimate.
   `make bench`.
 - `fte_slice` signed off (above), with its GDS, views (one corner a session), netlist and
   parasitics from `make gds views BLOCK=fte_slice`.
+- `make signoff` from a clean checkout: a fresh clone of `254db57` with an empty build folder built
+  both levels from RTL to GDS, and both sign-off runs and every own check passed (above; 3 hours
+  52 minutes on 13 + 2 threads). The run before it, of `2efafff`, had failed in the top's
+  electrical check and in `make flat-timing`, both mended in commits `cdc9dba` to `bedac55`.
 - `fte_top` signed off on the new slice (above, commit `bedac55`): the budget round buffers input
   ports with far loads and mends the west feedthrough's late side, and a routing clean-up round
   clears the router's last violations and the slews near the limit that the rounds' reroutes leave
@@ -126,11 +130,12 @@ SRAMs, power, IR drop) is an estimate.
   (the flow read `icmp_data[85]` +11.1 ps, sign-off -12.7 ps); and OpenSTA passes no edge through
   an ICG whose test enable is held at 1, so the shift round could not see the access registers'
   hold (-83.6 ps at sign-off). See `runs/2026-12-26-top-views.rst`.
-- The top's views for chip integration (`make top-views`), written again from r13b: their clock
-  tree arcs now include the slices' own trees (`write_timing_model` had left them out of the late
-  arc: 385.8 ps where 645.9 ps was meant for `clk` at SS), and agree with flat timing within 8.2 ps
-  at SS and 1.6 ps at FF once the SDC's driving cell is counted (`doc/integration.rst`,
-  `runs/2026-12-26-views-study.rst`).
+- The top's views for chip integration (`make top-views`), written from the make run of `254db57`
+  after its GDS, one corner a session: their clock tree arcs include the slices' own trees
+  (`write_timing_model` had left them out of the late arc on r13b: 385.8 ps where 645.9 ps was
+  meant for `clk` at SS), and the flat design's latest register lies 9.8 ps beyond the late arc at
+  SS and 3.0 ps at FF once the SDC's driving cell is counted (8.2 and 1.6 ps on r13b;
+  `doc/integration.rst`, `runs/2026-12-26-views-study.rst`).
 - Top drc: the markers of the stopped run on r8 were in rules that stock blocks break too; the
   top's GDS now merges the slice's layout without doubling the shared cells
   (`flow/lib/merge_gds.py`, tested in `make ci` by `tests/cases/merge_gds`), and drc passes on
@@ -143,19 +148,14 @@ SRAMs, power, IR drop) is an estimate.
   all eight contexts (`make flat-timing`, failing on `make flat-timing-case`).
 
 ### Open
-- `make signoff` of one commit has run end to end once (commit `2efafff`, "One make signoff from a
-  clean checkout") and failed in the top's sign-off (electrical, `input43/A`) and in `make
-  flat-timing` (the west feedthrough's late budget). Both are mended since (commits `cdc9dba` to
-  `bedac55`), and the top built again from its budget round passes sign-off and the own checks,
-  but `make signoff` from a clean checkout of `bedac55` has not been run (about five and a half
-  hours).
 - The budget round's detailed route leaves violations where its new cells crowd the pin edges of
-  slices 1 and 5 (31 and 15 on the two runs), and its reroutes move long nets by the register
-  port's pins (`cfg_rdata[29]` to 328 ps of slew on the second run). The clean-up round mends both
-  after the fact; placing the round's cells with room to spare would spare it the work.
+  slices 1 and 5 (31 and 15 on the two late-budget runs, 15 in the make run of `254db57`), and its
+  reroutes move long nets by the register port's pins (`cfg_rdata[29]` to 328 ps of slew on the
+  second run). The clean-up round mends both after the fact; placing the round's cells with room
+  to spare would spare it the work.
 - Sign-off's figure `port_skew_ns` reads the worst port skew over every clock, here that of
-  `clk_scan` in shift mode (65.5 ps in the make run, against its own limit of 500 ps); every clock's
-  port skew item passes (`clk` 33.3 ps of 45.45 ps at SS in the make run).
+  `clk_scan` in shift mode (60.6 ps in the make run of `254db57`, against its own limit of 500 ps);
+  every clock's port skew item passes (`clk` 33.1 ps of 45.45 ps at SS there).
 - The top's first ECO round adds 540 hold buffers: 129 of its 130 misses are inputs of `u_slice_1`
   and `u_slice_5`, fed by `g_station[0]` over the shortest wires, whose registers are clocked 45 ps
   after the slices' clk pins while the slices' views ask for data from 134.8 ps after it at FF
@@ -199,6 +199,11 @@ SRAMs, power, IR drop) is an estimate.
   which holds back new inserts (a slowdown, not a wrong result).
 - Cell counts above the plan at both levels (nothing was padded or cut; the plan's sizes are
   corrected from the counts).
+- Design review row 19 (a quota request whose victim the sweep removes) has no case in the
+  repository's bench: its fix was judged by a slice bench's directed `window` test that the
+  repository does not hold, and by the protocol models (`TAKEOVER_RULE`, `TIMEOUT_TAKES_EVICTION`,
+  which `make model-faults` shows failing with the plan-era rule). The top-level bench's quota
+  runs pass on the RTL but no case is known to reach that window.
 - A weakness found by reasoning and not yet fixed, listed in `doc/design_review.rst`: the 2-bit
   generation can wrap while notices wait.
 - The SDC sets no slew limit on clock paths, so the project measures no clock-path slew of its
@@ -222,7 +227,7 @@ placed-slice target check with its failing case.
 | `make check-final BLOCK=...` | SLVT share, utilization, clock insertion and spread of a final block |
 | `make scan-flush` | the scan flush through every chain of both levels' netlists |
 | `make flat-timing` | flat timing of both levels in both modes at SS and FF, and the port budgets |
-| `make signoff` | every level from RTL to GDS, the sign-off runs and the checks above, side by side where they read the same level (five and a half hours) |
+| `make signoff` | every level from RTL to GDS, the sign-off runs and the checks above, side by side where they read the same level (3 hours 52 minutes on 13 + 2 threads, `runs/2026-12-28-make-signoff-clean.rst`) |
 
 Tools the project needs, as installed on the build machine: the `signoff` command (the project's
 sign-off; only SIGNOFF PASS is signed off), Yosys with read_slang, OpenROAD, Verilator, Icarus
