@@ -210,9 +210,11 @@ without a test says so.
      - Fixed in the RTL. A sweep removal takes over the oldest waiting request for its train and
        counts once, and the train leaves with reason timeout (interface, Evictions and ICMP
        requests; slice micro-architecture, Evictions).
-     - the slice bench's directed ``window`` test (125 trials, 7 over the quota before the fix,
-       none after). That bench is not in the repository yet, and the top-level bench has no case
-       for it.
+     - run ``hazards``, case ``sweep_takes_quota_request``, which passes. With the takeover
+       switched off in the slice's list unit (the sweep's check tied low, a local change that was
+       not kept), it fails with quota notices that no descriptor caused, and ``shared_sets_storm``
+       fails with quota notices where timeout was due. The slice bench's directed ``window`` test
+       (125 trials, 7 over the quota before the fix, none after) is not in the repository.
    * - 20
      - Under sustained quota evictions into one slice (a descriptor every one to three cycles), a
        fragment up to seven descriptors behind the create that evicts its train still joined that

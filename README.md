@@ -108,6 +108,9 @@ SRAMs, power, IR drop) is an estimate.
   judges exactly that and passes with seeds 1 to 10 (furthest join 9 descriptors behind the
   evicting create with the default seed, 12 over the seeds); it is now one of the runs of
   `make bench`.
+- Design review row 19 (a quota request whose victim the sweep removes) is judged by the bench's
+  `hazards` case `sweep_takes_quota_request`. With the sweep's takeover switched off in the RTL (a
+  local change, not kept) that case and `shared_sets_storm` fail, and the bench ends `BENCH FAIL`.
 - `fte_slice` signed off (above), with its GDS, views (one corner a session), netlist and
   parasitics from `make gds views BLOCK=fte_slice`.
 - `make signoff` from a clean checkout: a fresh clone of `254db57` with an empty build folder built
@@ -199,11 +202,6 @@ SRAMs, power, IR drop) is an estimate.
   which holds back new inserts (a slowdown, not a wrong result).
 - Cell counts above the plan at both levels (nothing was padded or cut; the plan's sizes are
   corrected from the counts).
-- Design review row 19 (a quota request whose victim the sweep removes) has no case in the
-  repository's bench: its fix was judged by a slice bench's directed `window` test that the
-  repository does not hold, and by the protocol models (`TAKEOVER_RULE`, `TIMEOUT_TAKES_EVICTION`,
-  which `make model-faults` shows failing with the plan-era rule). The top-level bench's quota
-  runs pass on the RTL but no case is known to reach that window.
 - A weakness found by reasoning and not yet fixed, listed in `doc/design_review.rst`: the 2-bit
   generation can wrap while notices wait.
 - The SDC sets no slew limit on clock paths, so the project measures no clock-path slew of its
