@@ -108,7 +108,7 @@ without a test says so.
      - medium
      - The context word holds no handle, notices name a train by slice, index and generation, and
        the tag is 44 bits at 32 wheel slots, with the false-merge rate derived in the plan (Table
-       capacity and false merges).
+       capacity and false merges). Since finding 17 the tag is 42 bits.
      - run ``hazards``, case ``shared_set_and_tag_bits``, and the reference model's false-merge
        check (*Leros-FTE protocol models*, section Reference model)
    * - 10
@@ -162,9 +162,9 @@ without a test says so.
        created at index 37, and no operation can give it a new generation or put one in its
        results. The buffer manager takes A's late notice for B and frees B's live buffers.
      - high
-     - The generation moves into the context word (bits 62:61, two bits taken from the tag). A
-       removal keeps it, a create advances it, and results and notices carry it (plan, Slice
-       memories; interface, Trains and indexing).
+     - The generation moves into the context word, with bits taken from the tag (two at first,
+       four since finding 17). A removal keeps it, a create advances it, and results and notices
+       carry it (plan, Slice memories; interface, Trains and indexing).
      - run ``second_review``, case ``generation_reuse_delayed_notice``, and the train model
        (*Leros-FTE protocol models*, section What the models found)
    * - 16
@@ -184,10 +184,15 @@ without a test says so.
        leaves, so the fourth new train has A's generation again. Its result leaves the slice
        ahead of A's notice, and the buffer manager takes A's notice for the new train.
      - high
-     - None yet. A fix needs either a wider generation or a position kept from reuse while a notice
-       of it still waits. The interface only keeps a position until its removal has finished.
-     - no test yet. ``generation_reuse_delayed_notice`` reuses a position once before its notice
-       leaves, not four times.
+     - The generation has 4 bits, taken from the tag (42 bits now). At most 12 notices of one slice
+       wait between its removal and the ``evict_*`` pins, and a wrap needs 16 of them (interface,
+       Trains and indexing; plan, Slice memories and Table capacity and false merges, where false
+       merges become four times as frequent).
+     - run ``second_review``, case ``generation_wrap_waiting_notices``. It reuses one position
+       with its notices waiting until the slice takes no more descriptors: 11 times, generations 2
+       to 13. On the RTL of commit ``f304eff`` the same case reached a wrap after 4 reuses and
+       failed: the notice of generation 2 at slice 4, index 60, came after the result of a new
+       train of that name, and the buffer manager would have freed that train's buffers.
    * - 18
      - A full-limit create decided in the cycle after a sweep removal's decision does not yet see
        that removal in the slice count, so at the limit it evicts one train more than needed. The

@@ -173,12 +173,22 @@ the key digest (skewed indexing), so a key has one candidate position in each wa
      - ``key[7:0] ^ key[39:32]``
 
 The slice has 32 wheel slots (``WHEEL_SLOTS``), so the arrival tick takes 7 bits and the partial
-tag is ``key[51:8]`` (44 bits). Together with the set index it fixes ``key[51:0]``, so two keys
-that differ only in ``key[63:52]`` share a train (a false merge).
+tag is ``key[49:8]`` (42 bits). Together with the set index it fixes ``key[49:0]``, so two keys
+that differ only in ``key[63:50]`` share a train (a false merge).
 A train is named by its slice, its index (way in bits 9:8, set in bits 7:0) and its generation.
-The generation is a 2-bit count kept with each position: it is not changed by a removal and
-advances by one (modulo 4) when a train is created at that position. After ``rst_n`` every
+The generation is a 4-bit count kept with each position: it is not changed by a removal and
+advances by one (modulo 16) when a train is created at that position. After ``rst_n`` every
 generation is 0, so the first train created at a position has generation 1.
+
+The generation is wide enough that a notice can never name a later train of its position. Between
+the removal in the slice and the ``evict_*`` pins, the notices of one slice wait in three places:
+the slice's notice queue with the removals in flight (6, since a removal starts only while the
+queued and pending notices leave room for its own), the way to the eviction merger, which the
+merger's 3 credits bound (the slice's port register, the stations and the merger's per-slice
+FIFO), and the merger's output queue (3). So at most 12 notices of one slice wait at any time. For
+a later train to get the generation of a waiting notice, its position must see 16 more creates,
+and every one of them but the last needs a removal first, so 15 notices would wait behind the
+first one, 16 in all. A deeper queue on this path needs a wider generation.
 
 Insert outcome
 --------------
@@ -218,15 +228,15 @@ greatest age; it is always the head of its own source slot's age list.
      - train index (way 25:24, set 23:16); 0 for a refusal
    * - 28:26
      - slice
-   * - 30:29
+   * - 32:29
      - train generation; 0 for a refusal
-   * - 33:31
+   * - 35:33
      - result code
-   * - 34
+   * - 36
      - the train's first flag after this insert; 0 for a refusal
-   * - 35
+   * - 37
      - the train's last flag after this insert; 0 for a refusal
-   * - 47:36
+   * - 47:38
      - 0
 
 .. list-table:: Result codes
@@ -304,19 +314,19 @@ removal that freed it has finished.
      - train index
    * - 12:10
      - slice
-   * - 14:13
+   * - 16:13
      - generation
-   * - 16:15
+   * - 18:17
      - reason: 0 timeout, 1 quota, 2 full limit
-   * - 17
+   * - 19
      - the train's first flag
-   * - 18
+   * - 20
      - the train's last flag
-   * - 26:19
+   * - 28:21
      - source slot
-   * - 33:27
+   * - 35:29
      - arrival tick
-   * - 63:34
+   * - 63:36
      - 0
 
 A timeout eviction of a train whose first flag is set also requests an ICMP time-exceeded
@@ -336,17 +346,15 @@ dropped and counted in ``ICMP_DROP_COUNT``. Quota and full-limit evictions send 
      - train index
    * - 28:26
      - slice
-   * - 30:29
+   * - 32:29
      - generation
-   * - 38:31
+   * - 40:33
      - source slot
-   * - 45:39
+   * - 47:41
      - arrival tick
-   * - 47:46
-     - 0
-   * - 91:48
-     - partial tag, ``key[51:8]``
-   * - 95:92
+   * - 89:48
+     - partial tag, ``key[49:8]``
+   * - 95:90
      - 0
 
 Ordering where requests meet

@@ -66,7 +66,10 @@ victim of a source slot without trains is found by the laps-back search of *Lero
 Sizes: 2 ways of 2 sets, 4 keys with skewed indexing (each set of each way is a candidate of two
 keys), 3 source slots, a quota of 2 and a full limit of 3 trains, 3 wheel slots, generations of 2
 bits. Three source slots are the fewest that let a slot without trains meet the full limit, which
-is the only way to reach the slice's oldest train.
+is the only way to reach the slice's oldest train. The RTL's generation has 4 bits, derived in
+*Leros-FTE interface* (Trains and indexing) from the notices that can wait. The models keep 2 bits
+as one of their reduced sizes, since what they check is that a removal keeps the generation and a
+create advances it.
 
 Checked in every state: each valid train is in exactly one wheel slot and one source list, and an
 invalid index is in none; both directions of the wheel links agree; every list is in arrival order
@@ -322,7 +325,7 @@ Reference model
 once, in call order. ``Slice(slice_id, wheel_slots, quota, full_limit)`` has ``insert(word)``,
 which returns the result word, ``tick()`` and ``sweep()``, and collects notice and ICMP words in
 ``notices`` and ``icmp``. ``Top`` selects the slice by ``source[2:0] ^ source[31:29]``. The
-source slot, the skewed set index of each way, the tag ``key[51:8]`` (44 bits at the default 32 wheel slots, 43 at 64), the result, notice
+source slot, the skewed set index of each way, the tag ``key[49:8]`` (42 bits at the default 32 wheel slots, 41 at 64), the 4-bit generation, the result, notice
 and ICMP fields, the limits with their read-back values and the wheel's full-lap hold follow the
 interface. A create takes the lowest free way before its own eviction (rule 7).
 
@@ -357,21 +360,21 @@ and at 640 trains about one in seven.
    False merges per engine at 1.1e9 descriptors/s, a third of them creates
 
    slots  tag  valid  per second  mean interval  per day
-      32   44    4.0    8.34e-05          3.3 h      7.2
-      32   44    2.5    5.21e-05          5.3 h      4.5
-      32   44    1.0    2.08e-05         13.3 h      1.8
-      64   43    4.0    1.67e-04          1.7 h     14.4
-      64   43    2.5    1.04e-04          2.7 h      9.0
-      64   43    1.0    4.17e-05          6.7 h      3.6
-      96   42    4.0    3.33e-04          0.8 h     28.8
-      96   42    2.5    2.08e-04          1.3 h     18.0
-      96   42    1.0    8.34e-05          3.3 h      7.2
+      32   42    4.0    3.33e-04          0.8 h     28.8
+      32   42    2.5    2.08e-04          1.3 h     18.0
+      32   42    1.0    8.34e-05          3.3 h      7.2
+      64   41    4.0    6.67e-04          0.4 h     57.6
+      64   41    2.5    4.17e-04          0.7 h     36.0
+      64   41    1.0    1.67e-04          1.7 h     14.4
+      96   40    4.0    1.33e-03          0.2 h    115.3
+      96   40    2.5    8.34e-04          0.3 h     72.0
+      96   40    1.0    3.33e-04          0.8 h     28.8
 
    Check: a slice with a 6-bit tag, 600 trains, 200,000 new keys (seed 1)
      joined a train 0.0362, valid candidates x 2**-6 0.0366
 
 "valid" is the mean number of valid trains among a new key's four candidate positions: 4 when the
 slice is full, 2.0 at the default full limit of 512 trains (2.5 at 640). A valid train there already shares the key's set
-index in its way, so it joins the new key when its tag matches, with probability 2\ :sup:`-44` at
-the default 32 slots (2\ :sup:`-43` at 64). The check runs the same slice with a 6-bit tag, where false merges are frequent enough
+index in its way, so it joins the new key when its tag matches, with probability 2\ :sup:`-42` at
+the default 32 slots (2\ :sup:`-41` at 64). The check runs the same slice with a 6-bit tag, where false merges are frequent enough
 to count.

@@ -20,8 +20,7 @@ two engines, one per packet pipeline.
 What is seen at the ports and registers is specified in *Leros-FTE interface*, and this page does
 not repeat it. The cell counts below are measured in the flow runs named with them (*Flow runs*).
 The other sizes are estimates and are marked as such, and the SRAM figures rest on the kit's
-abstract and typical-only views. The slice outline is computed again from each netlist, and the
-outlines are fixed at RTL freeze.
+abstract and typical-only views. Both outlines were fixed at RTL freeze (section Floorplan).
 
 Levels and instances
 --------------------
@@ -92,10 +91,10 @@ banks of its way, at its set. The words below are given at ``WHEEL_SLOTS`` = 32,
      - Field
    * - 63
      - valid
-   * - 62:61
+   * - 62:59
      - generation
-   * - 60:17
-     - partial tag, ``key[51:8]``
+   * - 58:17
+     - partial tag, ``key[49:8]``
    * - 16:10
      - arrival tick
    * - 9
@@ -106,10 +105,14 @@ banks of its way, at its set. The words below are given at ``WHEEL_SLOTS`` = 32,
      - source slot
 
 The arrival tick has log2 ``WHEEL_SLOTS`` + 2 bits, and the tag takes the rest of the word, so the
-tag is 44 bits at 32 slots, 43 at 64 and 42 at 96. The generation lives in the context word rather
+tag is 42 bits at 32 slots, 41 at 64 and 40 at 96. The generation lives in the context word rather
 than in the link word, because an update reads only the context banks and a create writes its
 link word without reading it. A removal clears the valid bit and keeps the generation, and a
-create writes the generation plus one (modulo 4).
+create writes the generation plus one (modulo 16). The generation has 4 bits because up to 12
+notices of one slice can wait between its removal and the ``evict_*`` pins, so a position can be
+created up to 12 times while its oldest notice waits (*Leros-FTE interface*, Trains and indexing).
+With 2 bits a train created there could take the generation of a notice still waiting, and the
+buffer manager would free its buffers on that notice (*Leros-FTE design review*, finding 17).
 
 .. list-table:: Link word
    :header-rows: 1
@@ -374,18 +377,21 @@ that occupancy), against 12.9% with a common set index. At 640 trains it would b
 filled slice are close to the estimates of the design review of the plan (17% of the sets full at
 512 trains, 44% at 768 and 68% at 900, *Leros-FTE design review*, finding 3).
 
-At 32 wheel slots the slice compares 52 bits of the key digest, 8 through the set index and 44 in
-the tag (``key[51:0]``). Two keys that differ only in ``key[63:52]`` share a train (a false merge).
+At 32 wheel slots the slice compares 50 bits of the key digest, 8 through the set index and 42 in
+the tag (``key[49:0]``). Two keys that differ only in ``key[63:50]`` share a train (a false merge).
 A valid train at one of a new key's candidate positions already shares the key's set index in its
-way, so it joins the new key with probability 2\ :sup:`-44` = 5.7e-14. At 1.1e9 descriptors a
-second per engine and a third of them creates, that is 8.3e-5 false merges a second, one every 3.3
-hours per engine, when all four candidate positions are valid (*Leros-FTE protocol models*,
+way, so it joins the new key with probability 2\ :sup:`-42` = 2.3e-13. At 1.1e9 descriptors a
+second per engine and a third of them creates, that is 3.3e-4 false merges a second, one every 50
+minutes per engine, when all four candidate positions are valid (*Leros-FTE protocol models*,
 section Reference model). At the default full limit two of the four positions are valid on
-average, which gives 4.2e-5 a second, one every 6.7 hours per engine. We derived this last figure
+average, which gives 1.7e-4 a second, one every 1.7 hours per engine. We derived this last figure
 by the same method, since the model's table stops at 2.5 valid positions. The chip carries two
-engines, which halves the intervals for the chip. A false merge adds a fragment to the wrong
-train, and the datagram then fails reassembly. A hit can be only one train, because a second
-train with the same 52 bits would have matched the first at its own create.
+engines, which halves the intervals for the chip. The tag gave two bits to the generation, which
+made false merges four times as frequent as with 44 bits (one every 3.3 hours per engine with
+four valid positions). A false merge adds a fragment to the wrong train, and the datagram then
+fails reassembly, while a notice that named a live train would free buffers still in use. A hit
+can be only one train, because a second train with the same 50 bits would have matched the first
+at its own create.
 
 Top level
 ---------
@@ -463,7 +469,7 @@ stations cannot be added later, because the latency is fixed.
 
 Cycle 6 is the tightest in the slice. The SRAM's clock-to-output is 218 ps in the kit's view, 240
 ps with the 10% derate, so 909 - 27 - 240 = 642 ps (estimate) remain for the wire from the bank's
-pins, the 44-bit compare, the hit-way select and the capturing flip-flop's setup. The tag compare
+pins, the 42-bit compare, the hit-way select and the capturing flip-flop's setup. The tag compare
 therefore sits in the channel at the bank's pin edge. The longest wire segments at the top are
 about 300 um (estimate): dispatcher to station, station to slices 3 and 7, and the return of
 slices 0 and 4 from their ports to the station and on to the merger.
@@ -529,8 +535,9 @@ Slice outline
 ~~~~~~~~~~~~~
 
 The slice is a 1.5:1 rectangle at 54% starting utilization, where utilization counts the cells and
-the macros over the core. The slice's floorplan script computes the outline from the netlist it
-is given, so the outline follows the RTL until RTL freeze. The macro area is fixed:
+the macros over the core. Its outline was fixed at RTL freeze at 167.67 x 111.78 um, with the core
+2.16 um (eight rows) inside it, and the slice's setup gives it as numbers, so that a later RTL
+change cannot move it under the top. The macro area is fixed:
 
 .. list-table::
    :header-rows: 1
@@ -556,10 +563,11 @@ is given, so the outline follows the RTL until RTL freeze. The macro area is fix
      - 9
      - 4,494.3
 
-We planned 25,000 cells of 0.13 um² on average. The 32-slot netlist has 36,917 cells, of them
-4,973 flip-flops, and with the scan flip-flops in place it takes 9,478 um² with the macros, which
-leaves 4,984 um² of cells, 0.135 um² a cell. The current outline comes from the floorplan of that
-netlist in *Slice placed at 32 wheel slots*:
+We planned 25,000 cells of 0.13 um² on average. The outline was derived from the 32-slot netlist
+of *Slice placed at 32 wheel slots*, which still had the 2-bit generation. It has 36,917 cells, of
+them 4,973 flip-flops, and with the scan flip-flops in place it takes 9,478 um² with the macros,
+which leaves 4,984 um² of cells, 0.135 um² a cell. The floorplan of that run sized the outline from
+the netlist:
 
 .. list-table:: Slice outline (measured in that run)
    :header-rows: 1
@@ -583,19 +591,19 @@ netlist in *Slice placed at 32 wheel slots*:
      - 9,743 um², 56%
      - the same run
 
-The floorplan script now keeps a margin of 2.16 um (eight rows) instead of 1.08 um, so that the
-M4 pins of the SRAMs on the south core edge lie on their tracks. For the same netlist that gives
-about 167.7 x 111.8 um; the routed slice of the make run of ``254db57`` measures
-167.67 x 111.78 um.
+The margin was then widened from 1.08 to 2.16 um, so that the M4 pins of the SRAMs on the south
+core edge lie on their tracks. For the same netlist that gives 167.67 x 111.78 um, the outline that
+was frozen. Placed in that outline, the RTL with the 4-bit generation has 4,979 flip-flops.
 
 Inside a slice the nine SRAMs stand in one row along the south edge, away from the ports. Each
 way's context bank (mirrored, MY, pins east) faces its link bank (R0, pins west) across a channel
 that holds that way's tag compare and the SRAMs' input buffers. The source table sits in the
 middle with its own channel on its pin side, and the backs of neighbouring macros stand a 1.08 um
-halo apart. The row is 108.7 um of macros, which leaves five channels of 10.15 um in the 162.7 um
-core of the 32-slot run. The fakeram inputs need about 50 ps of hold at every corner, which the
-channels leave room for as a few buffers on each input. The insert pipeline, arbiter, wheel
-registers, evictor and queues fill the band of about 65 um between the SRAMs and the port edge.
+halo apart. The row is 108.7 um of macros, which leaves five channels of 10.26 um in the
+163.35 um core (floorplan of the make run of ``254db57``). The fakeram inputs need about 50 ps of
+hold at every corner, which the channels leave room for as a few buffers on each input. The insert
+pipeline, arbiter, wheel registers, evictor and queues fill the band of about 65 um between the
+SRAMs and the port edge.
 
 The ports are spread along the north edge in the order of the data flow, west to east: scan in and
 the settings, dispatch, clock and reset, results, evictions, ICMP and scan out. The feedthrough
@@ -610,40 +618,35 @@ The top is a 2:1 rectangle. The slices stand in two rows of four with plain chan
 12 um between the columns, because the column step is rounded down to whole tracks of M5, the
 slices' pin layer. The rows are separated by a spine, which holds the top logic, the buses and the
 monitor, and data flows west to east along it. The top's floorplan script sizes the die from the
-slice's abstract, so it follows the slice outline. The top has been placed once, with the placed
-views of the 64-slot slice (161.19 x 107.46 um), in *Top placed with the slices' placed views*.
+slice's abstract, so the fixed slice outline fixes the top's as well. The figures below are those
+of the floorplan stage of the make run of ``254db57``, and every build since has the same outline.
+*Leros-FTE top floorplan* derives them and gives the placed top in full.
 
 .. list-table:: Top outline
    :header-rows: 1
 
    * - Figure
-     - As placed, 64-slot slice
-     - From the 32-slot slice (computed)
+     - Value
    * - slice outline
-     - 161.19 x 107.46 um
-     - 164.86 x 109.89 um
+     - 167.670 x 111.780 um
    * - column step and channel
-     - 173.184 um, 11.994 um
-     - 176.832 um, 11.970 um
+     - 179.664 um (3,743 M5 tracks of 0.048 um), 11.994 um
    * - die
-     - 682.992 x 341.550 um
-     - 697.572 x 348.840 um
+     - 708.912 x 354.510 um
+   * - core
+     - 706.752 x 352.35 um (1,305 rows)
    * - spine
-     - 124.416 um
-     - about 126.8 um
+     - 128.736 um
    * - monitor keep-out
-     - x 389.795 to 429.795 um, y 140.775 to 200.775 um
-     - x 398.5 to 438.5 um, y 144.4 to 204.4 um
+     - x 405.347 to 445.347 um, y 147.255 to 207.255 um
    * - spine channels beside the monitor
-     - 32.211 and 32.205 um
-     - about 33.4 um each
+     - 34.371 and 34.365 um
 
-With the 2.16 um slice margin the die would grow to about 708.9 x 354.5 um (computed). The top
-logic is 24,115 cells at synthesis (measured in the same run), against the 15,000 planned, and
-it has 7,641 flip-flops. As placed, the cells and slices fill 62% of the core.
-*Leros-FTE top floorplan* gives the placed top in full.
+The top logic was 24,115 cells at synthesis in *Top placed with the slices' placed views*, against
+the 15,000 planned, with 7,641 flip-flops. At the floorplan of the make run of ``254db57`` the
+cells and slices fill 62% of the core.
 
-.. list-table:: Slice placement as placed (lower left corner of each outline)
+.. list-table:: Slice placement (lower left corner of each outline)
    :header-rows: 1
 
    * - Slices
@@ -651,12 +654,12 @@ it has 7,641 flip-flops. As placed, the cells and slices fill 62% of the core.
      - y (um)
      - Orientation
    * - 0, 1, 2, 3
-     - 1.104, 174.288, 347.472, 520.656
+     - 1.104, 180.768, 360.432, 540.096
      - 1.104
      - R0
    * - 4, 5, 6, 7
-     - 1.104, 174.288, 347.472, 520.656
-     - 232.980
+     - 1.104, 180.768, 360.432, 540.096
+     - 241.620
      - MX
 
 The process and voltage monitor is a 40 x 60 um keep-out centred at 60% of the die width and at
@@ -665,16 +668,18 @@ cross it. It lies in front of the port edges of slices 2 and 6 and leaves a chan
 either side.
 
 The dispatch bus to slices 2, 3, 6 and 7 and the return buses of slices 0 and 4 must pass the
-monitor through these channels. The top carries only the fields that the other side uses (*Leros-FTE
-top level*, section Carried fields), so a copy of the dispatch bus with its valids, credits, ticks,
-resets and settings is 108 wires, and a slice's return bundle with its credits is 142. Each channel
-carries one of each, 250 wires. On M4 and M6 a 32.2 um channel has 671 and 503 tracks, and about
-1,100 together once the M6 power straps take their 14% of that layer, so it is 23% full (estimate).
-The return bundles of slices 1 and 5 would raise that to 36% and would make the longest routes on
-the die. They go instead from their port edges into the feedthrough of slices 2 and 6, which they
-enter on its west edge and leave on its east edge, clear of the monitor. The 142 wires of a bundle
-take about a third of the M5 and M7 tracks of a 12 um column channel on their short way to the
-feedthrough pins.
+monitor through these channels. The top carries only the fields that the other side uses
+(*Leros-FTE top level*, section Carried fields). A row's copy of the dispatch bus is 106 wires: 76
+descriptor bits, a valid, a credit, a tick and a reset for each of the row's two slices in the east
+half, and 22 bits of settings. A slice's return bundle is 145 wires: 34 result, 33 notice and 71
+ICMP bits, a valid and a credit for each stream, and the ICMP drop. Each channel carries one of
+each, 251 wires. On M4 and M6 (0.048 and 0.064 um pitch) a 34.4 um channel has 716 and 537 tracks,
+and about 1,180 together once the M6 power straps take their 14% of that layer, so it is 21% full
+(estimate). The return bundles of slices 1 and 5 would raise that to 34% and would make the longest
+routes on the die. They go instead from their port edges into the feedthrough of slices 2 and 6,
+which they enter on its west edge and leave on its east edge, clear of the monitor. The 145 wires
+of a bundle take about a third of the M5 and M7 tracks of a 12 um column channel on their short way
+to the feedthrough pins.
 
 .. list-table:: Routing layers
    :header-rows: 1
@@ -711,22 +716,22 @@ Top buses
      - M4, M6
      - spine, west
    * - dispatch, to each row
-     - 108
+     - 106
      - dispatch station, slice input register
      - M4, M6, M5 at the slice pins
      - monitor channels for slices 2, 3, 6 and 7
    * - return bundle, slices 0 and 4
-     - 142
+     - 145
      - return station, merger FIFO
      - M4, M6
      - monitor channels
    * - return bundle, slices 1 and 5
-     - 142
+     - 145
      - feedthrough register in slice 2 or 6, merger FIFO
      - M5, M7 in the column channel, M4 at the slice pins
      - feedthrough
    * - return bundle, slices 2, 3, 6 and 7
-     - 142
+     - 145
      - return station, merger FIFO
      - M4, M6
      - spine, east
@@ -782,7 +787,7 @@ Port budgets
 
 The register of every top port sits next to its pin, and the ready inputs reach only the enables
 of their output and skid registers. The ICMP output register sits at the north side of the spine,
-so its 382 ps cover about 100 um of M7 over the north row.
+so its 382 ps cover about 113 um of M7 over the north row.
 
 Every slice port is registered inside the slice, so each link between the top and a slice is one
 register-to-register hop of 909 ps. The planned split of a hop is:
@@ -851,9 +856,11 @@ then an eighth of the top's flip-flops, stitched by location between the slice's
 ``scan_out[i]``. The register port's flip-flops (``clk_cfg`` in function mode) go onto one chain,
 behind a lockup latch, so no other chain crosses between the clock trees. No chain ends on a
 synchronizer's first stage. On the placed top (run *Top with shared ties, chains through the slices
-and the new clock tree*) each top chain holds 953 or 954 of the top's 7,627 flip-flops after four
-slice chains of 1,243 or 1,244 of the slice's 4,973, which gives 5,926 or 5,927 flip-flops, so a
-load takes about 59 us at 10 ns. ``make scan-flush`` traced and flushed every chain.
+and the new clock tree*, on the slice with the 2-bit generation) each top chain holds 953 or 954 of
+the top's 7,627 flip-flops after four slice chains of 1,243 or 1,244 of the slice's 4,973, which
+gives 5,926 or 5,927 flip-flops, so a load takes about 59 us at 10 ns. ``make scan-flush`` traced
+and flushed every chain. With the 4-bit generation the placed slice has 4,979 flip-flops in chains
+of 1,244 and 1,245, and the top's chains have not been measured on it.
 
 Margins
 -------

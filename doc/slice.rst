@@ -330,5 +330,8 @@ Measured with the slice alone (the project's testbench is written separately):
      - 500
    * - inserts per 1000 cycles, every descriptor creates and evicts from its source slot
      - 181
-   * - cells after synthesis (the flow's Yosys run, 32 wheel slots)
+   * - cells after synthesis (the flow's Yosys run, 32 wheel slots, RTL with the 2-bit
+       generation)
      - 36,917, of them 4,973 flip-flops and 75 clock gates
+   * - scan flip-flops after placement (the flow's placement of the RTL with the 4-bit generation)
+     - 4,979, in chains of 1,244, 1,245, 1,245 and 1,245

@@ -64,7 +64,7 @@ The following checks hold for every run.
 
 * Every descriptor gets exactly one result, with its handle, from the slice that
   ``source[2:0] ^ source[31:29]`` selects, in that slice's descriptor order.
-* Codes, indexes, generations and flags follow the insert rules: hit on ``key[51:0]`` at a
+* Codes, indexes, generations and flags follow the insert rules: hit on ``key[49:0]`` at a
   candidate position, set-full refusal without eviction, quota with greater-or-equal and
   attrition, full limit with the source's or the slice's oldest, lowest free way, a generation
   one above the position's last.
@@ -84,11 +84,14 @@ The following checks hold for every run.
   that did not join a train must not show in the train's notice. Counts and victims always follow
   descriptor order.
 * ICMP requests come only for timeout evictions of trains with the first flag, with type 11, code
-  1, slot, arrival tick and tag ``key[51:8]``, and requests plus ``ICMP_DROP_COUNT`` equal the
+  1, slot, arrival tick and tag ``key[49:8]``, and requests plus ``ICMP_DROP_COUNT`` equal the
   number of such evictions. A request is matched to the oldest train that agrees with it in index,
   generation, slot, tag and, once the train's notice is known, arrival tick. A train whose request
   was dropped keeps its index and generation in the model, and a later train at its position can
   have the same generation again.
+* The bench also plays the buffer manager, which knows a train by its slice, index and generation
+  from the CREATED result and frees the train's buffers on a notice with that name. A notice that
+  removes one train while the name belongs to a later train that has not left yet is an error.
 * ``evict_valid`` and ``icmp_valid`` stay high with unchanged data until ready.
 * ``res_data`` keeps its value in every cycle with ``res_valid`` low while ``rst_n`` is high.
 * No ``desc_credit``, result, notice or ICMP request while the core domain is in reset, which is
@@ -235,7 +238,7 @@ Directed cases
        slots with quota 16 and full limit 60 (trains reach the limits about when they time out)
      - the common checks
    * - ``shared_set_and_tag_bits``
-     - keys differing from a train's key in bits 63 and 52, in bit 51, 40 and 8
+     - keys differing from a train's key in bits 63 and 50, in bit 49, 40 and 8
      - the first joins the train (false merge), the others create trains
    * - ``fragment_behind_eviction``
      - quota 1, a train, then back to back a create of the same slot (other key, half of the
@@ -342,6 +345,14 @@ Directed cases
      - generations advance by one at each reuse, each notice names its own generation, every
        created train but the last leaves for quota (a create may be refused as set full while all
        four positions are still being removed)
+   * - ``generation_wrap_waiting_notices``
+     - tick period 16, ``evict_ready`` low, train A in way 0 of a free set of slice 4, then each
+       train at that position left to time out and the next one sent 36 tick periods after the
+       last result, until the slice takes no descriptor (its notice path is full) or a train has
+       A's generation again, then ``evict_ready`` high
+     - every train created at A's position, no notice taken by the buffer manager for a later
+       train of its name, and no more waiting notices than the interface's bound of 12. The run
+       notes the reuses and their generations, 11 reuses (12 notices waiting) on the current RTL.
    * - ``sweep_stalled_lap``
      - tick period 16, slice 3 created into every 4 cycles and then every 32, always with the
        first flag, traffic in the others, ``evict_ready`` low for 100 tick periods, then a probe
@@ -365,8 +376,8 @@ Directed cases
      - the common checks, and the same note
    * - ``icmp_drop_generation_reuse``
      - run ``removal_races``: train X of slice 2 in way 0 of set 70 times out behind ten others
-       with ``icmp_ready`` low, so that its request is dropped, then four trains of other keys at
-       X's position, the last (Y) with the first flag and X's generation
+       with ``icmp_ready`` low, so that its request is dropped, then 16 trains of other keys at
+       X's position (one for each generation), the last (Y) with the first flag and X's generation
      - X's request dropped and counted, Y's request matched to Y
    * - ``evict_ready_random``, ``icmp_ready_random``, ``both_ready_random``
      - traffic with ready high 50 %, 30 %, 40 % of cycles

@@ -71,10 +71,10 @@ Carried fields
 --------------
 
 The top carries only the descriptor fields that a slice uses: the key bits of the set index and
-the partial tag (``key[51:0]`` with 32 wheel slots), the source slot ``source[10:3]``, the two
-flags and the handle, 78 bits. The length, ``key[63:52]`` and the other source bits reach the
-slices as 0. Every width here follows ``WHEEL_SLOTS`` through the tag and tick widths of the
-package.
+the partial tag (``key[49:0]`` with 32 wheel slots), the source slot ``source[10:3]``, the two
+flags and the handle, 76 bits. The length, ``key[63:50]`` and the other source bits reach the
+slices as 0. Every width here follows ``WHEEL_SLOTS`` and ``GEN_BITS`` through the tag, tick and
+generation widths of the package.
 
 On the way back, the return stations, the feedthroughs and the mergers carry only the fields that
 change. The slice number is known from the merger input that a word arrives on, so the merger
@@ -89,13 +89,13 @@ type and code are constant at every slice's outputs, and the top drives them its
      - Carried bits
      - Width
    * - result
-     - 25:0, 32:29, 35:34
-     - 32
+     - 25:0, 34:29, 37:36
+     - 34
    * - notice
-     - 9:0, 33:13
-     - 31
+     - 9:0, 35:13
+     - 33
    * - ICMP request
-     - 25:16, 45:29, 91:48
+     - 25:16, 47:29, 89:48
      - 71
 
 The feedthroughs of slices 2 and 6 take only these bits of slices 1 and 5. Every other input bit of
@@ -345,13 +345,15 @@ Size
 ----
 
 Yosys (``read_slang``, the slow corner's LVT and RVT cells, the flow's list of cells not to use,
-slices as black boxes) gave 24,115 cells with 64 wheel slots, of which 7,641 are flip-flops and 109 clock gates. Every
-flip-flop maps to a ``DFFHQNx1`` with an inverted output, which adds about one inverter for each
-plain register bit (3,597 in all), and abc adds 1,487 buffers. Most of the rest is storage and its
-read multiplexers, so the top stays well above the 15,000 cells that the plan expected. The units
-below come from a run that keeps the hierarchy (25,253 cells in all), also with 64 wheel slots.
-With 32 slots the descriptor word grows by one bit and the notice by one bit less, and the widths
-in the table are those of 32 slots.
+slices as black boxes) gave 24,115 cells with 64 wheel slots and the 2-bit generation, of which
+7,641 are flip-flops and 109 clock gates. Every flip-flop maps to a ``DFFHQNx1`` with an inverted
+output, which adds about one inverter for each plain register bit (3,597 in all), and abc adds
+1,487 buffers. Most of the rest is storage and its read multiplexers, so the top stays well above
+the 15,000 cells that the plan expected. The cell counts of the units below come from a run that
+keeps the hierarchy (25,253 cells in all), also with 64 wheel slots and the 2-bit generation. The
+widths in the table are those of the present RTL, with 32 slots and the 4-bit generation. Against
+that run the descriptor word is one bit narrower, the result two bits wider and the notice one bit
+wider, and the ICMP request is unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -363,22 +365,22 @@ in the table are those of 32 slots.
      - 8 x 3 x 71 bits, merger, skid and output registers of 74 bits
      - 5,740
    * - dispatcher
-     - 16 x 81-bit queue, input register, two 78-bit dispatch words, credit counts
+     - 16 x 79-bit queue, input register, two 76-bit dispatch words, credit counts
      - 5,620
    * - result merger
-     - 8 x 4 x 32 bits, merger and output registers
+     - 8 x 4 x 34 bits, merger and output registers
      - 4,440
    * - notice merger
-     - 8 x 3 x 34 bits (with tags), merger, skid and output registers of 34 bits
+     - 8 x 3 x 36 bits (with tags), merger, skid and output registers of 36 bits
      - 3,240
    * - register block
      - 10 counters, settings, captured request, event stages
      - 2,980
    * - return stations
-     - 6 x 134 bits and their valids and credits
+     - 6 x 138 bits and their valids and credits
      - 1,750
    * - dispatch stations
-     - 2 x 78 bits, 8 ticks, 2 x 22 bits of settings
+     - 2 x 76 bits, 8 ticks, 2 x 22 bits of settings
      - 720
    * - tick generator, register port, resets
      -
@@ -389,7 +391,8 @@ Placed timing
 
 The flow (``make top-synth top-place``) places the top on the slices' placed views and reports
 the slow corner with ideal clocks and 5% derates, without timing repair. The table compares the
-first placement of this RTL with the present one. Both runs predate the slices' own reset
+two runs of *Top placed with the slices' placed views*, which placed the top on the 64-slot slice
+(161.19 x 107.46 um) in a die of 682.992 x 341.550 um. Both runs predate the slices' own reset
 register, so the slices' ``rst_n`` path now starts at the leaf's branch register and has one
 register less along the way to the far slices.
 
@@ -397,8 +400,8 @@ register less along the way to the far slices.
    :header-rows: 1
 
    * - Paths
-     - Before (ps)
-     - Now (ps)
+     - First run (ps)
+     - Second run (ps)
    * - ``rst_cfg_n`` to ``cfg_ack``
      - -1,606
      - no path
@@ -421,13 +424,13 @@ register less along the way to the far slices.
      - 146
      - 0
 
-Three groups of the top's own paths still fail. ``icmp_ready`` reaches the clock gates and valid
-flags of the ICMP output registers 71 to 92 ps late, and 17 bits of ``icmp_data`` miss their pins
-by up to 50 ps. The ICMP pins stand on the north edge, so every one of these wires crosses a row of
-slices (108 um) on M7, and ``icmp_ready`` sits at the west end of the ICMP pins, 117 um west of the
-output registers, which the placer puts under the middle of the group. ``evict_data[19]`` misses
-by 12 ps because its output register, a ``SDFHx1``, drives both the pin and the scan chain without
-upsizing. The scan ports miss by up to 109 ps because the chains begin and end at flip-flops far
-from the south-edge scan pins. The flow runs no timing repair before the clock tree, so the output
-paths are expected to close there, while the ready pin needs a place near the middle of the ICMP
-pins.
+Three groups of the top's own paths still failed in the second run. ``icmp_ready`` reached the
+clock gates and valid flags of the ICMP output registers 71 to 92 ps late, and 17 bits of
+``icmp_data`` missed their pins by up to 50 ps. The ICMP pins stand on the north edge, so every one
+of these wires crosses a row of slices (107 um in that run) on M7, and ``icmp_ready`` sat at the
+west end of the ICMP pins, 117 um west of the output registers, which the placer put under the
+middle of the group. ``evict_data[19]`` missed by 12 ps because its output register, a
+``SDFHx1``, drove both the pin and the scan chain without upsizing. The scan ports missed by up to
+109 ps because the chains began and ended at flip-flops far from the south-edge scan pins. The
+flow runs no timing repair before the clock tree, and sign-off of the make run of ``254db57``
+reads all of these paths met.

@@ -8,7 +8,8 @@ from collections import deque
 WAYS = 4
 SETS = 256
 SLICES = 8
-GENS = 4
+GEN_BITS = 4
+GENS = 1 << GEN_BITS
 
 # result codes
 CREATED = 0
@@ -64,10 +65,10 @@ def common_set_index(way, key):
 
 def tag_bits(wheel_slots):
     tick_bits = (4 * wheel_slots - 1).bit_length()
-    return 64 - 1 - 2 - tick_bits - 2 - 8
+    return 64 - 1 - GEN_BITS - tick_bits - 2 - 8
 
 
-def tag(key, width=44):
+def tag(key, width):
     return (key >> 8) & ((1 << width) - 1)
 
 
@@ -141,12 +142,15 @@ class Slice:
         self.lists[train.slot].popleft()
         self.wheel[train.arrival % self.wheel_slots].remove(train)
         del self.trains[train.index]
-        notice = (train.index | self.slice_id << 10 | train.gen << 13 | reason << 15
-                  | train.first << 17 | train.last << 18 | train.slot << 19 | train.arrival << 27)
+        g = GEN_BITS
+        notice = (train.index | self.slice_id << 10 | train.gen << 13 | reason << 13 + g
+                  | train.first << 15 + g | train.last << 16 + g | train.slot << 17 + g
+                  | train.arrival << 25 + g)
         self.notices.append(notice)
         if reason == TIMEOUT and train.first:
             self.icmp.append(ICMP_TYPE | ICMP_CODE << 8 | train.index << 16 | self.slice_id << 26
-                             | train.gen << 29 | train.slot << 31 | train.arrival << 39
+                             | train.gen << 29 | train.slot << 29 + GEN_BITS
+                             | train.arrival << 37 + GEN_BITS
                              | tag(train.key, self.tag_width) << 48)
         return notice
 
@@ -191,9 +195,10 @@ class Slice:
         return self.result(d["handle"], CREATED, train)
 
     def result(self, handle, code, train=None):
-        word = handle | self.slice_id << 26 | code << 31
+        word = handle | self.slice_id << 26 | code << 29 + GEN_BITS
         if train is not None:
-            word |= train.index << 16 | train.gen << 29 | train.first << 34 | train.last << 35
+            word |= (train.index << 16 | train.gen << 29 | train.first << 32 + GEN_BITS
+                     | train.last << 33 + GEN_BITS)
         return word
 
     # timer wheel

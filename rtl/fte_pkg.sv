@@ -11,7 +11,7 @@ package fte_pkg;
   localparam int INDEX_BITS = 10;
   localparam int SOURCE_SLOTS = 256;
   localparam int COUNT_BITS = 11;
-  localparam int GEN_BITS = 2;
+  localparam int GEN_BITS = 4;
   localparam int TAG_BITS = 64 - 1 - GEN_BITS - TICK_BITS - 2 - 8;
   localparam int SLICES = 8;
 
@@ -51,9 +51,9 @@ package fte_pkg;
   localparam int RES_INDEX_LSB = 16;
   localparam int RES_SLICE_LSB = 26;
   localparam int RES_GEN_LSB = 29;
-  localparam int RES_CODE_LSB = 31;
-  localparam int RES_FIRST = 34;
-  localparam int RES_LAST = 35;
+  localparam int RES_CODE_LSB = RES_GEN_LSB + GEN_BITS;
+  localparam int RES_FIRST = RES_CODE_LSB + 3;
+  localparam int RES_LAST = RES_FIRST + 1;
 
   // result codes
   localparam logic [2:0] RES_CREATED = 3'd0;
@@ -65,11 +65,11 @@ package fte_pkg;
   localparam int EVN_INDEX_LSB = 0;
   localparam int EVN_SLICE_LSB = 10;
   localparam int EVN_GEN_LSB = 13;
-  localparam int EVN_REASON_LSB = 15;
-  localparam int EVN_FIRST = 17;
-  localparam int EVN_LAST = 18;
-  localparam int EVN_SLOT_LSB = 19;
-  localparam int EVN_TICK_LSB = 27;
+  localparam int EVN_REASON_LSB = EVN_GEN_LSB + GEN_BITS;
+  localparam int EVN_FIRST = EVN_REASON_LSB + 2;
+  localparam int EVN_LAST = EVN_FIRST + 1;
+  localparam int EVN_SLOT_LSB = EVN_LAST + 1;
+  localparam int EVN_TICK_LSB = EVN_SLOT_LSB + 8;
 
   // eviction reasons
   localparam logic [1:0] EVICT_TIMEOUT = 2'd0;
@@ -82,8 +82,8 @@ package fte_pkg;
   localparam int ICMP_INDEX_LSB = 16;
   localparam int ICMP_SLICE_LSB = 26;
   localparam int ICMP_GEN_LSB = 29;
-  localparam int ICMP_SLOT_LSB = 31;
-  localparam int ICMP_TICK_LSB = 39;
+  localparam int ICMP_SLOT_LSB = ICMP_GEN_LSB + GEN_BITS;
+  localparam int ICMP_TICK_LSB = ICMP_SLOT_LSB + 8;
   localparam int ICMP_TAG_LSB = 48;
   localparam logic [7:0] ICMP_TYPE_TIME_EXCEEDED = 8'd11;
   localparam logic [7:0] ICMP_CODE_REASSEMBLY = 8'd1;
@@ -126,7 +126,7 @@ package fte_pkg;
 
   // key bits a slice keeps (set digest and tag), and the slice's internal notice and ICMP words
   localparam int SLICE_KEY_BITS = 8 + TAG_BITS;
-  localparam int NOTICE_WORD_BITS = 24 + TICK_BITS;
-  localparam int ICMP_WORD_BITS = 20 + TICK_BITS + TAG_BITS;
+  localparam int NOTICE_WORD_BITS = 22 + GEN_BITS + TICK_BITS;
+  localparam int ICMP_WORD_BITS = 18 + GEN_BITS + TICK_BITS + TAG_BITS;
 
 endpackage

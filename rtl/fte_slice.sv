@@ -175,7 +175,7 @@ module fte_slice
   logic                      list_drop;
 
   logic                      result_push;
-  logic [35:0]               result_word;
+  logic [RES_LAST:0]         result_word;
   logic [2:0]                result_fill;
   logic                      notice_push;
   logic [NOTICE_WORD_BITS-1:0] notice_word;

@@ -73,7 +73,7 @@ module fte_slice_insert
 
   // output queues
   output logic                       result_push,
-  output logic [35:0]                result_word,
+  output logic [RES_LAST:0]          result_word,
   input  logic [2:0]                 result_fill,
   output logic                       notice_push,
   output logic [NOTICE_WORD_BITS-1:0] notice_word,
@@ -311,7 +311,7 @@ module fte_slice_insert
   // D stage registers
   logic [WAYS-1:0]       d_hit;
   logic [WAYS-1:0]       d_free;
-  logic [WAYS-1:0][1:0]  d_gen;
+  logic [WAYS-1:0][GEN_BITS-1:0] d_gen;
   logic [WAYS-1:0][TICK_BITS-1:0] d_tick;
   logic [WAYS-1:0]       d_word_first;
   logic [WAYS-1:0]       d_word_last;
@@ -487,7 +487,7 @@ module fte_slice_insert
   logic [1:0]  write_way;
   logic [63:0] write_word;
   logic        write_any;
-  logic [1:0]  new_gen;
+  logic [GEN_BITS-1:0] new_gen;
   logic        remove_first;
   logic        remove_last;
   logic        remove_now;
@@ -499,7 +499,7 @@ module fte_slice_insert
   assign insert_create = d_valid && d_insert && !any_hit && any_free && !quota_exceeded;
   assign evict_oldest = !quota_reached && d_count_zero;
   assign evict_reason = quota_reached ? EVICT_QUOTA : EVICT_FULL;
-  assign new_gen = d_gen[free_way] + 2'd1;
+  assign new_gen = d_gen[free_way] + 1'b1;
   assign remove_now = d_valid && !d_insert;
 
   // flags of an update one ahead

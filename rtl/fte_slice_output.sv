@@ -10,7 +10,7 @@ module fte_slice_output
   input  logic [2:0]  slice_id,
 
   input  logic        result_push,
-  input  logic [35:0] result_word,
+  input  logic [RES_LAST:0] result_word,
   output logic [2:0]  result_fill,
 
   input  logic        notice_push,
@@ -54,7 +54,7 @@ module fte_slice_output
   end
 
   // result queue
-  logic [35:0] result_queue [RESULT_DEPTH];
+  logic [RES_LAST:0] result_queue [RESULT_DEPTH];
   logic [1:0]  result_read;
   logic [1:0]  result_write;
   logic [2:0]  result_credits;
@@ -96,7 +96,7 @@ module fte_slice_output
 
   always_ff @(posedge clk) begin
     if (result_send) begin
-      res_data <= {12'd0, result_empty ? result_word : result_queue[result_read]};
+      res_data <= 48'(result_empty ? result_word : result_queue[result_read]);
     end
   end
 
@@ -155,12 +155,12 @@ module fte_slice_output
       evict_data <= '0;
       evict_data[EVN_INDEX_LSB +: 10] <= notice_head[9:0];
       evict_data[EVN_SLICE_LSB +: 3] <= slice_id;
-      evict_data[EVN_GEN_LSB +: GEN_BITS] <= notice_head[11:10];
-      evict_data[EVN_REASON_LSB +: 2] <= notice_head[13:12];
-      evict_data[EVN_FIRST] <= notice_head[14];
-      evict_data[EVN_LAST] <= notice_head[15];
-      evict_data[EVN_SLOT_LSB +: 8] <= notice_head[23:16];
-      evict_data[EVN_TICK_LSB +: TICK_BITS] <= notice_head[24 +: TICK_BITS];
+      evict_data[EVN_GEN_LSB +: GEN_BITS] <= notice_head[10 +: GEN_BITS];
+      evict_data[EVN_REASON_LSB +: 2] <= notice_head[10 + GEN_BITS +: 2];
+      evict_data[EVN_FIRST] <= notice_head[12 + GEN_BITS];
+      evict_data[EVN_LAST] <= notice_head[13 + GEN_BITS];
+      evict_data[EVN_SLOT_LSB +: 8] <= notice_head[14 + GEN_BITS +: 8];
+      evict_data[EVN_TICK_LSB +: TICK_BITS] <= notice_head[22 + GEN_BITS +: TICK_BITS];
     end
   end
 
@@ -214,10 +214,10 @@ module fte_slice_output
       icmp_fields <= '0;
       icmp_fields[ICMP_INDEX_LSB +: 10] <= icmp_head[9:0];
       icmp_fields[ICMP_SLICE_LSB +: 3] <= slice_id;
-      icmp_fields[ICMP_GEN_LSB +: GEN_BITS] <= icmp_head[11:10];
-      icmp_fields[ICMP_SLOT_LSB +: 8] <= icmp_head[19:12];
-      icmp_fields[ICMP_TICK_LSB +: TICK_BITS] <= icmp_head[20 +: TICK_BITS];
-      icmp_fields[ICMP_TAG_LSB +: TAG_BITS] <= icmp_head[20 + TICK_BITS +: TAG_BITS];
+      icmp_fields[ICMP_GEN_LSB +: GEN_BITS] <= icmp_head[10 +: GEN_BITS];
+      icmp_fields[ICMP_SLOT_LSB +: 8] <= icmp_head[10 + GEN_BITS +: 8];
+      icmp_fields[ICMP_TICK_LSB +: TICK_BITS] <= icmp_head[18 + GEN_BITS +: TICK_BITS];
+      icmp_fields[ICMP_TAG_LSB +: TAG_BITS] <= icmp_head[18 + GEN_BITS + TICK_BITS +: TAG_BITS];
     end
   end
 

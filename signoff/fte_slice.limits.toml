@@ -34,3 +34,8 @@ uncertainty_ns = [0.008, 0.027]
 [[goal]]
 figure = "bench_slice_insert_permille"
 min = 500
+
+# outline fixed at RTL freeze: 167.67 x 111.78 um, 1.5:1 at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 18743

@@ -87,3 +87,8 @@ min = 1000
 [[goal]]
 figure = "bench_insert_latency_cycles"
 max = 12
+
+# outline fixed at RTL freeze: 708.912 x 354.510 um, 2:1 around the eight slices and the monitor
+[[goal]]
+figure = "die_area_um2"
+max = 251317

@@ -195,6 +195,7 @@ module fte_tb;
     int icmp_tick;
     int epoch;
     int tag;
+    logic [15:0] handle;
   } train_t;
 
   train_t trains [MAX_TRAINS];
@@ -207,6 +208,10 @@ module fte_tb;
   int poslist [8][1024][$];
   int occ [8][1024];
   int gen_last [8][1024];
+
+  // The buffer manager keys a train's buffers by slice, index and generation, so it holds the
+  // train of each such name that was created last and has not left.
+  int owner [int];
 
   typedef struct {
     logic [63:0] key;
@@ -385,6 +390,7 @@ module fte_tb;
     for (int t = train_base; t < train_count; t++) begin
       if (trains[t].state == T_LIVE) trains[t].state = T_DISCARD;
     end
+    owner.delete();
     train_base = train_count;
     live_trains = 0;
     desc_sent = 0;
@@ -649,7 +655,7 @@ module fte_tb;
       try_outcome(REFUSED_SET_FULL, -1, 0, 0, 0, -1, 0, -1);
       return;
     end
-    new_gen = (gen_last[ev_d.slice][free_way * 256 + cand_set[free_way]] + 1) % 4;
+    new_gen = (gen_last[ev_d.slice][free_way * 256 + cand_set[free_way]] + 1) % GEN_COUNT;
 
     count_slot = 0;
     victim = -1;
@@ -732,6 +738,10 @@ module fte_tb;
       trains[v].early = 1'b0;
   endfunction
 
+  function automatic int owner_key(int s, int index, int gen);
+    return (s * 1024 + index) * GEN_COUNT + gen;
+  endfunction
+
   function automatic int new_train(pend_t d, int index, int gen);
     int t;
     int p;
@@ -772,6 +782,8 @@ module fte_tb;
     trains[t].icmp_tick = -1;
     trains[t].epoch = (d.epoch == epoch && hist_now(H_ENABLE) == 1) ? epoch : -1;
     trains[t].tag = d.tag;
+    trains[t].handle = d.handle;
+    owner[owner_key(d.slice, index, gen)] = t;
     occ[d.slice][p] = t;
     gen_last[d.slice][p] = gen;
     poslist[d.slice][p].push_back(t);
@@ -1062,20 +1074,20 @@ module fte_tb;
     pend_t d;
 
     results_total++;
-    ev_code = int'(word[33:31]);
-    ev_index = int'(word[25:16]);
-    ev_gen = int'(word[30:29]);
-    ev_first = word[34];
-    ev_last = word[35];
-    s = int'(word[28:26]);
-    if (word[47:36] != 0) fail($sformatf("result %012h: bits 47:36 not 0", word));
+    ev_code = int'(word[RES_CODE_LSB +: 3]);
+    ev_index = int'(word[RES_INDEX_LSB +: 10]);
+    ev_gen = int'(word[RES_GEN_LSB +: GEN_BITS]);
+    ev_first = word[RES_FIRST];
+    ev_last = word[RES_LAST];
+    s = int'(word[RES_SLICE_LSB +: 3]);
+    if ((word >> (RES_LAST + 1)) != 0) fail($sformatf("result %012h: bits 47:%0d not 0", word, RES_LAST + 1));
     if (ev_code > 3) begin
       fail($sformatf("result %012h: code %0d", word, ev_code));
       return;
     end
     res_by_code[ev_code]++;
     if ((ev_code == REFUSED_SET_FULL || ev_code == REFUSED_QUOTA) &&
-        (word[25:16] != 0 || word[30:29] != 0 || word[35:34] != 0))
+        (ev_index != 0 || ev_gen != 0 || ev_first || ev_last))
       fail($sformatf("result %012h: refusal with index, generation or flags set", word));
 
     found_slice = -1;
@@ -1214,15 +1226,16 @@ module fte_tb;
     int u;
 
     index = int'(word[9:0]);
-    s = int'(word[12:10]);
+    s = int'(word[NOTICE_SLICE_LSB +: 3]);
     if (notice_log_on) notice_log.push_back(s);
-    gen = int'(word[14:13]);
-    reason = int'(word[16:15]);
-    first = word[17];
-    last = word[18];
-    slot = int'(word[26:19]);
-    tick = int'(word[27 +: TICK_BITS]);
-    if ((word >> (27 + TICK_BITS)) != 0) fail($sformatf("notice %016h: bits 63:%0d not 0", word, 27 + TICK_BITS));
+    gen = int'(word[NOTICE_GEN_LSB +: GEN_BITS]);
+    reason = int'(word[NOTICE_REASON_LSB +: 2]);
+    first = word[NOTICE_FIRST];
+    last = word[NOTICE_LAST];
+    slot = int'(word[NOTICE_SLOT_LSB +: 8]);
+    tick = int'(word[NOTICE_TICK_LSB +: TICK_BITS]);
+    if ((word >> (NOTICE_TICK_LSB + TICK_BITS)) != 0)
+      fail($sformatf("notice %016h: bits 63:%0d not 0", word, NOTICE_TICK_LSB + TICK_BITS));
     if (reason == 3) fail($sformatf("notice %016h: reason 3", word));
     notice_by_reason[reason]++;
 
@@ -1234,6 +1247,15 @@ module fte_tb;
                      reason_name(reason)));
       return;
     end
+    // the buffer manager frees the buffers of the train that it knows by the notice's name
+    u = owner.exists(owner_key(s, index, gen)) ? owner[owner_key(s, index, gen)] : -1;
+    if (u >= 0 && u != t && trains[u].state == T_LIVE)
+      fail({$sformatf("notice slice %0d index %0d generation %0d (%s) is for the train of handle %04h (entered ",
+                      s, index, gen, reason_name(reason), trains[t].handle),
+            $sformatf("cycle %0d), but the buffer manager has that name for the live train of handle %04h ",
+                      trains[t].entry, trains[u].handle),
+            $sformatf("(entered cycle %0d) and frees its buffers", trains[u].entry)});
+    if (u == t) owner.delete(owner_key(s, index, gen));
     if (slot != trains[t].slot)
       fail($sformatf("notice slice %0d index %0d: source slot %0d, expected %0d", s, index, slot, trains[t].slot));
     if (first != trains[t].first || last != trains[t].last)
@@ -1305,19 +1327,21 @@ module fte_tb;
     int tick;
     int t;
 
-    index = int'(word[25:16]);
-    s = int'(word[28:26]);
-    gen = int'(word[30:29]);
-    slot = int'(word[38:31]);
-    tick = int'(word[39 +: TICK_BITS]);
+    index = int'(word[ICMP_INDEX_LSB +: 10]);
+    s = int'(word[ICMP_SLICE_LSB +: 3]);
+    gen = int'(word[ICMP_GEN_LSB +: GEN_BITS]);
+    slot = int'(word[ICMP_SLOT_LSB +: 8]);
+    tick = int'(word[ICMP_TICK_LSB +: TICK_BITS]);
     if (word[7:0] != 8'd11 || word[15:8] != 8'd1)
       fail($sformatf("ICMP request type %0d code %0d", word[7:0], word[15:8]));
-    if ((word >> (48 + TAG_BITS)) != 0) fail($sformatf("ICMP request: bits 95:%0d not 0", 48 + TAG_BITS));
-    if (word[47:39 + TICK_BITS] != 0) fail($sformatf("ICMP request: bits 47:%0d not 0", 39 + TICK_BITS));
+    if ((word >> (ICMP_TAG_LSB + TAG_BITS)) != 0)
+      fail($sformatf("ICMP request: bits 95:%0d not 0", ICMP_TAG_LSB + TAG_BITS));
+    if (((word & ~({96{1'b1}} << ICMP_TAG_LSB)) >> (ICMP_TICK_LSB + TICK_BITS)) != 0)
+      fail($sformatf("ICMP request: bits %0d:%0d not 0", ICMP_TAG_LSB - 1, ICMP_TICK_LSB + TICK_BITS));
     if (trace) $display("TRACE cycle %0d icmp slice %0d index %0d gen %0d tick %0d", cycle, s, index, gen, tick);
     icmp_last[s] = cycle;
     icmp_last_tick[s] = tick;
-    t = find_icmp_train(s, index, gen, slot, word[48 +: TAG_BITS], tick);
+    t = find_icmp_train(s, index, gen, slot, word[ICMP_TAG_LSB +: TAG_BITS], tick);
     if (t < 0) t = find_train(s, index, gen, 1'b1);
     if (t < 0) begin
       fail($sformatf("ICMP request slice %0d index %0d generation %0d names no train evicted by timeout", s, index,
@@ -1327,9 +1351,9 @@ module fte_tb;
     if (slot != trains[t].slot)
       fail($sformatf("ICMP request slice %0d index %0d: source slot %0d, expected %0d", s, index, slot,
                      trains[t].slot));
-    if (word[48 +: TAG_BITS] != trains[t].key[KEY_MSB:8])
-      fail($sformatf("ICMP request slice %0d index %0d: tag %011h, expected %011h", s, index, word[48 +: TAG_BITS],
-                     trains[t].key[KEY_MSB:8]));
+    if (word[ICMP_TAG_LSB +: TAG_BITS] != trains[t].key[KEY_MSB:8])
+      fail($sformatf("ICMP request slice %0d index %0d: tag %011h, expected %011h", s, index,
+                     word[ICMP_TAG_LSB +: TAG_BITS], trains[t].key[KEY_MSB:8]));
     if (trains[t].state == T_GONE && trains[t].notice_tick != tick)
       fail($sformatf("ICMP request slice %0d index %0d: arrival tick %0d, notice says %0d", s, index, tick,
                      trains[t].notice_tick));
@@ -3244,6 +3268,64 @@ module fte_tb;
     drain("generations");
     case_end();
 
+    // Train A takes way 0 of a free set in slice 4 while evict_ready is low. Each train at that
+    // position is left to time out, so that each reuse adds only one waiting notice, and the next
+    // train is sent 36 tick periods after the last result, when that removal has finished. The
+    // position is reused until the slice takes no more descriptors because its notice path is
+    // full, or until a train has A's generation again. Once evict_ready rises, no notice may name
+    // a later train of the position in the buffer manager's view (owner).
+    case_begin("generation_wrap_waiting_notices");
+    reg_write(A_TICK_PERIOD, 32'd16);
+    wait_cycles(20);
+    begin
+      int wrap_set;
+      int reuses;
+      int wrap_tags [$];
+      bit stalled;
+      longint sent_at;
+      string generations;
+      string ending;
+      wrap_set = 60;
+      while (wrap_set < 256 && !set_free(4, wrap_set)) wrap_set++;
+      if (wrap_set == 256) fail("no set of slice 4 free in every way");
+      source = source_for(4, 30, $urandom());
+      evict_ready_low = 1'b1;
+      wait_cycles(4);
+      reuses = -1;
+      stalled = 1'b0;
+      while (wrap_set < 256 && reuses < GEN_COUNT) begin
+        key = key_for_sets(wrap_set, $urandom_range(255), $urandom_range(255), $urandom_range(255), 8'($urandom()),
+                           24'($urandom()));
+        tag = send_tagged(key, source, 1'b0, 1'b0);
+        sent_at = cycle;
+        while (!tag_code.exists(tag) && cycle - sent_at < 300) @(posedge clk);
+        if (!tag_code.exists(tag)) begin
+          stalled = 1'b1;
+          break;
+        end
+        if (tag_code[tag] != CREATED || tag_index[tag] != wrap_set) begin
+          fail($sformatf("train %0d of the position: %s at index %0d, expected index %0d", reuses + 1,
+                         code_name(tag_code[tag]), tag_index[tag], wrap_set));
+          break;
+        end
+        wrap_tags.push_back(tag);
+        reuses++;
+        if (reuses < GEN_COUNT) wait_cycles(36 * 16);
+      end
+      generations = "";
+      foreach (wrap_tags[i]) generations = {generations, $sformatf(" %0d", tag_gen[wrap_tags[i]])};
+      if (stalled) ending = "until the slice took no more descriptors";
+      else ending = "up to a wrap";
+      note($sformatf("slice 4 index %0d reused %0d times with its notices waiting, %s, generations%s", wrap_set, reuses,
+                     ending, generations));
+      if (reuses + 1 > NOTICE_WAIT_LIMIT)
+        fail($sformatf("%0d notices of slice 4 waited at once, at most %0d may", reuses + 1, NOTICE_WAIT_LIMIT));
+      evict_ready_low = 1'b0;
+      wait_quiet(2000, "wrap probe");
+    end
+    drain("generation wrap");
+    case_end();
+
     // The lap slice fills its eviction queue quickly, so a long stall leaves its sweep a lap behind
     // and its live tick must stand still. While its notice queue is full the slice takes no
     // descriptor, so the standing tick is read from the first train created after the stall.
@@ -3958,12 +4040,12 @@ module fte_tb;
   // how close inserts may follow a quota eviction, an ICMP drop and a reused position
   task automatic test_removal_races();
     logic [63:0] key;
-    logic [63:0] keys [5];
+    logic [63:0] keys [GEN_COUNT + 1];
     logic [31:0] source;
     logic [31:0] slot_source [4];
     logic [63:0] slot_keys [4][$];
     logic [31:0] drops;
-    int tags [5];
+    int tags [GEN_COUNT + 1];
     int pick;
     int t;
     longint start;
@@ -4045,8 +4127,8 @@ module fte_tb;
     case_end();
 
     // Train X's ICMP request is dropped behind ten earlier requests of slice 2 while icmp_ready is
-    // low. Its position (way 0, set 70) is then used by four more trains of other keys, so that the
-    // last one, Y, has X's generation again, and Y's request must be taken as Y's own.
+    // low. Its position (way 0, set 70) is then used by GEN_COUNT more trains of other keys, so that
+    // the last one, Y, has X's generation again, and Y's request must be taken as Y's own.
     case_begin("icmp_drop_generation_reuse");
     reg_write(A_TICK_PERIOD, 32'd16);
     wait_cycles(20);
@@ -4055,7 +4137,7 @@ module fte_tb;
     for (int i = 0; i < 10; i++)
       push_desc(key_for_sets(80 + i, 80 + i, 80 + i, 80 + i, 8'($urandom()), 24'($urandom())),
                 source_for(2, 60 + i, $urandom()), 1'b1, 1'b0, 0, 0);
-    for (int i = 0; i < 5; i++)
+    for (int i = 0; i <= GEN_COUNT; i++)
       keys[i] = key_for_sets(70, 90 + i, 100 + i, 110 + i, 8'($urandom()), 24'($urandom()));
     tags[0] = send_tagged(keys[0], source, 1'b1, 1'b0);
     wait_quiet(400, "trains ahead of X");
@@ -4067,15 +4149,15 @@ module fte_tb;
     wait_cycles(200);
     if (t < 0 || trains[t].state != T_GONE) fail("X did not time out");
     else if (trains[t].icmp_seen) fail("X's ICMP request was not dropped");
-    for (int i = 1; i < 5; i++) begin
-      send_wait(keys[i], source, i == 4, 1'b0, tags[i]);
-      expect_place(tags[i], 0, 70, (tag_gen[tags[0]] + i) % 4, $sformatf("train %0d at X's position", i));
+    for (int i = 1; i <= GEN_COUNT; i++) begin
+      send_wait(keys[i], source, i == GEN_COUNT, 1'b0, tags[i]);
+      expect_place(tags[i], 0, 70, (tag_gen[tags[0]] + i) % GEN_COUNT, $sformatf("train %0d at X's position", i));
       t = train_of(tags[i]);
       start = cycle;
       while (t >= 0 && trains[t].state != T_GONE && cycle - start < 2000) @(posedge clk);
       wait_cycles(100);
     end
-    t = train_of(tags[4]);
+    t = train_of(tags[GEN_COUNT]);
     if (t >= 0 && !trains[t].icmp_seen) fail("Y's ICMP request was not matched to Y");
     reg_read(A_ICMP_DROP_COUNT, drops);
     if (drops == 0) fail("no ICMP request dropped");

@@ -6,9 +6,41 @@ package fte_tb_pkg;
   localparam int TICK_BITS = $clog2(TICK_MOD);
   localparam int TOP_CREDITS = 16;
 
+  // generation of a position, counted modulo GEN_COUNT
+  localparam int GEN_BITS = 4;
+  localparam int GEN_COUNT = 1 << GEN_BITS;
+
+  // most notices of one slice that wait between its removals and evict_data
+  localparam int NOTICE_WAIT_LIMIT = 12;
+
   // the partial tag and the set index together fix key[KEY_MSB:0]
-  localparam int TAG_BITS = 64 - 1 - 2 - TICK_BITS - 2 - 8;
+  localparam int TAG_BITS = 64 - 1 - GEN_BITS - TICK_BITS - 2 - 8;
   localparam int KEY_MSB = 7 + TAG_BITS;
+
+  // result word
+  localparam int RES_INDEX_LSB = 16;
+  localparam int RES_SLICE_LSB = 26;
+  localparam int RES_GEN_LSB = 29;
+  localparam int RES_CODE_LSB = RES_GEN_LSB + GEN_BITS;
+  localparam int RES_FIRST = RES_CODE_LSB + 3;
+  localparam int RES_LAST = RES_FIRST + 1;
+
+  // eviction notice
+  localparam int NOTICE_SLICE_LSB = 10;
+  localparam int NOTICE_GEN_LSB = 13;
+  localparam int NOTICE_REASON_LSB = NOTICE_GEN_LSB + GEN_BITS;
+  localparam int NOTICE_FIRST = NOTICE_REASON_LSB + 2;
+  localparam int NOTICE_LAST = NOTICE_FIRST + 1;
+  localparam int NOTICE_SLOT_LSB = NOTICE_LAST + 1;
+  localparam int NOTICE_TICK_LSB = NOTICE_SLOT_LSB + 8;
+
+  // ICMP request
+  localparam int ICMP_INDEX_LSB = 16;
+  localparam int ICMP_SLICE_LSB = 26;
+  localparam int ICMP_GEN_LSB = 29;
+  localparam int ICMP_SLOT_LSB = ICMP_GEN_LSB + GEN_BITS;
+  localparam int ICMP_TICK_LSB = ICMP_SLOT_LSB + 8;
+  localparam int ICMP_TAG_LSB = 48;
 
   // result codes
   localparam int CREATED = 0;
