@@ -1,7 +1,9 @@
-# The final block against the targets that sign-off does not measure: SLVT share, utilization, and
-# the clock tree's insertion delay and skew at the slow and fast corners. Exits 1 on a miss.
+# The final block against the targets that sign-off does not measure: SLVT share, utilization, the
+# clock tree's insertion delay and skew at the slow and fast corners, and the top's floorplan.
+# Exits 1 on a miss.
 # openroad -exit flow/check_final.tcl, with FLOW_SETUP and FLOW_OUT set (FLOW_CHECK_SLVT_CASE=1 swaps
-# cells to SLVT first, to show the share check failing)
+# cells to SLVT first, to show the share check failing; FLOW_CHECK_CASE names a Tcl file that
+# changes the loaded database, to show the floorplan checks failing)
 set ::clock_tree_built 1
 source flow/lib/stage.tcl
 set block_name $design
@@ -13,8 +15,21 @@ proc check {ok text} {
     if {!$ok} { incr misses }
 }
 
+if {![file exists $out/6_final.odb]} {
+    check 0 "no final database at $out/6_final.odb"
+    puts "check_final $block_name: 1 miss"
+    exit 1
+}
 read_db $out/6_final.odb
 set block [ord::get_db_block]
+
+if {[info exists ::env(FLOW_CHECK_CASE)]} {
+    source $::env(FLOW_CHECK_CASE)
+}
+
+if {$block_name eq "fte_top"} {
+    source flow/fte_top/check_floorplan.tcl
+}
 
 # Cells are counted without fillers, taps and macros, which carry no logic.
 proc logic_cells {} {

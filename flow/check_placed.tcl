@@ -22,7 +22,8 @@ proc um {value} {
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set aspect [expr {double([$die dx]) / [$die dy]}]
-check [expr {abs($aspect - 1.5) < 0.02}] "outline [um [$die dx]] x [um [$die dy]] um, [format %.3f $aspect]:1 (1.5:1)"
+set outline_ok [expr {[$die xMin] == 0 && [$die yMin] == 0 && [$die dx] == round(167.67 * $unit) && [$die dy] == round(111.78 * $unit)}]
+check $outline_ok "outline [um [$die dx]] x [um [$die dy]] um, [format %.3f $aspect]:1 (167.67 x 111.78, 1.5:1, fixed at RTL freeze)"
 set start [odb::dbDoubleProperty_find $block start_utilization_pct]
 set start_pct [expr {$start eq "NULL" ? 0.0 : [$start getValue]}]
 check [expr {abs($start_pct - 54.0) <= 1.0}] "utilization at the floorplan [format %.1f $start_pct]% (54 +/- 1)"

@@ -228,8 +228,9 @@ ci-check-placed:
 	fi
 
 # The final block against the targets that sign-off does not measure, and the same check shown
-# failing on a copy of the block with every third cell swapped to SLVT
-.PHONY: check-final check-final-case
+# failing on a copy of the block with every third cell swapped to SLVT, and on a copy of the top
+# with its floorplan broken (check-final-floorplan-case)
+.PHONY: check-final check-final-case check-final-floorplan-case
 check-final:
 	@mkdir -p $(FLOW_OUT)/logs
 	@$(flow_env) $(flow_openroad) flow/check_final.tcl > $(FLOW_OUT)/logs/check_final.log 2>&1; \
@@ -243,4 +244,24 @@ check-final-case:
 		echo "case slvt_share: check_final failed on the SLVT share, as expected"; \
 	else \
 		echo "case slvt_share: check_final did not fail on the SLVT share"; exit 1; \
+	fi
+
+floorplan_case = tests/cases/fte_top_floorplan_breach.tcl
+floorplan_case_misses = 'monitor keep-out.* instances inside' 'monitor keep-out.* shapes on M1 to M7' 'plain channels' \
+	'slices' 'outline' 'register port' 'ICMP requests' 'clock, reset and test'
+
+check-final-floorplan-case: BLOCK = fte_top
+check-final-floorplan-case:
+	@mkdir -p $(FLOW_OUT)/logs
+	@$(flow_env) FLOW_CHECK_CASE=$(floorplan_case) $(flow_openroad) flow/check_final.tcl \
+		> $(FLOW_OUT)/logs/check_final_floorplan_case.log 2>&1; \
+	status=$$?; grep -E '^(case|MISS)' $(FLOW_OUT)/logs/check_final_floorplan_case.log; \
+	absent=""; \
+	for miss in $(floorplan_case_misses); do \
+		grep -q "^MISS $$miss" $(FLOW_OUT)/logs/check_final_floorplan_case.log || absent="$$absent, $$miss"; \
+	done; \
+	if [ $$status -eq 1 ] && [ -z "$$absent" ]; then \
+		echo "case floorplan_breach: check_final failed on each break of the floorplan, as expected"; \
+	else \
+		echo "case floorplan_breach: check_final did not fail on$${absent#,}"; exit 1; \
 	fi

@@ -2,29 +2,22 @@
 
 source flow/lib/floorplan.tcl
 
-# Outline: the die at the aspect ratio, with the core at the starting utilization. The core keeps
-# 2.16 um (eight rows) from the die edge, and the height is a whole number of rows. The margin is
-# also a multiple of the M4 track pitch (48 nm), so that the SRAMs on the south core edge have
-# their M4 pins on tracks: at 1.08 um they lay half a pitch off, and detailed routing could not
-# reach them (DRT-0255).
+# Outline from the setup. The core keeps 2.16 um (eight rows) from the die edge, and the height is
+# a whole number of rows. The margin is also a multiple of the M4 track pitch (48 nm), so that the
+# SRAMs on the south core edge have their M4 pins on tracks: at 1.08 um they lay half a pitch off,
+# and detailed routing could not reach them (DRT-0255).
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
-set cell_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $unit / $unit}]
-}
-set margin 2.16
+set margin $core_margin_um
 set row_height 0.27
 set site_width 0.054
-set core_area [expr {$cell_area * 100.0 / $utilization_pct}]
-set a [expr {1.0 / $aspect_width_to_height}]
-set b [expr {-2.0 * $margin * (1.0 + $a)}]
-set c [expr {4.0 * $margin * $margin - $core_area}]
-set width [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set rows [expr {round(($width * $a - 2.0 * $margin) / $row_height)}]
-set height [expr {$rows * $row_height + 2.0 * $margin}]
-set width [expr {round($height * $aspect_width_to_height / $site_width) * $site_width}]
+set width $die_width_um
+set height $die_height_um
+set rows [expr {($height - 2.0 * $margin) / $row_height}]
+set sites [expr {$width / $site_width}]
+if {abs($rows - round($rows)) > 1e-6 || abs($sites - round($sites)) > 1e-6} {
+    error "floorplan: outline $width x $height um is not whole rows and sites"
+}
 initialize_floorplan -die_area [list 0 0 $width $height] \
     -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]] -site $site
 source $platform_dir/openRoad/make_tracks.tcl

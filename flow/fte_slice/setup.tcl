@@ -13,8 +13,11 @@ set clock_period_ps 909
 set sdc(func) constraints/fte_slice.func.sdc
 set sdc(shift) constraints/fte_slice.shift.sdc
 
-set utilization_pct 54
-set aspect_width_to_height 1.5
+# The outline was fixed at RTL freeze (1.5:1, 54% starting utilization on that netlist), so that
+# a later RTL change can't move it under the top.
+set die_width_um 167.67
+set die_height_um 111.78
+set core_margin_um 2.16
 set max_routing_layer M6
 
 # The feedthrough unit, and those of its registers that drive a port and so are named after it.
