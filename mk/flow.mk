@@ -47,7 +47,7 @@ view_corners = slow typical fast
 flow_tcl = $(shell printf 'source flow/lib/platform.tcl; source $(FLOW_SETUP); puts [$(1)]' | tclsh)
 
 .PHONY: synth floorplan tapcell power global_place place cts global_route detail_route eco final gds views image \
-	check-place ci-place ci-early ci-check-placed flow-force
+	check-place ci-synth ci-slice-place ci-place ci-early ci-check-placed ci-check-placed-case flow-force
 
 # The top's stages, grid and views are in mk/flow_top.mk.
 ifeq ($(BLOCK),fte_top)
@@ -191,27 +191,34 @@ check-place: place
 	status=$$?; grep -E '^(MISS|check_layout)' $(FLOW_OUT)/logs/check_layout.log; exit $$status
 
 # The CI checks place the slice in a folder of their own and without timing repair, which they do
-# not judge and which takes most of the stage's time.
+# not judge and which takes most of the stage's time. The checks of the placed slice take the
+# placement as a prerequisite, so that make -j places it once before they start.
 ci_out = build/ci/fte_slice
 ci_place = $(MAKE) place BLOCK=fte_slice FLOW_OUT=$(ci_out) FLOW_PLACE_REPAIR=0
 
-ci-place:
+ci-synth:
+	$(MAKE) synth BLOCK=fte_slice FLOW_OUT=$(ci_out)
+
+ci-slice-place: ci-synth
+	$(ci_place)
+
+ci-place: ci-slice-place
 	$(MAKE) check-place BLOCK=fte_slice FLOW_OUT=$(ci_out) FLOW_PLACE_REPAIR=0
 
-ci-early:
-	$(ci_place)
-	signoff run signoff/fte_slice.toml --early $(ci_out)/3_place.odb --out build/ci/fte_slice.early
+ci-early: ci-slice-place
+	signoff run signoff/fte_slice.toml --early $(ci_out)/3_place.odb -j $(FLOW_THREADS) --out build/ci/fte_slice.early
 
 # The placed slice against its targets, and the check shown failing on a wrong copy of the settings
-# (a 2:1 outline) that is placed from the same netlist.
+# (a 2:1 outline) that is placed from the same netlist in a folder of its own.
 placed_case = tests/cases/fte_slice_outline_2to1
 placed_case_out = $(ci_out)/cases/outline_2to1
 
-ci-check-placed:
-	$(ci_place)
+ci-check-placed: ci-slice-place
 	@mkdir -p $(ci_out)/logs
 	@FLOW_OUT=$(ci_out) $(flow_openroad) flow/check_placed.tcl > $(ci_out)/logs/check_placed.log 2>&1; \
 	status=$$?; grep -E '^(ok|MISS|check_placed| )' $(ci_out)/logs/check_placed.log; exit $$status
+
+ci-check-placed-case: ci-synth
 	@mkdir -p $(placed_case_out)/logs
 	cp $(ci_out)/1_synth.v $(placed_case_out)/1_synth.v
 	@for stage in floorplan tapcell power global_place place; do \
