@@ -1,133 +1,130 @@
 Leros-FTE bus plan
 ==================
 
-Every bus between the top and a slice is one register-to-register hop of 909 ps. The top's
-stations sit in the spine, each slice registers every port right behind its pins, and the
-returns of slices 1 and 5 pass through the feedthrough registers of slices 2 and 6. This page
-lists the buses as they were routed, with the slack of each segment from flat timing. The
-planned split of a hop and the slice's port budgets are in *Leros-FTE plan*, section Port
-budgets.
+Every bus between the top and a slice is a chain of register-to-register hops of 909 ps, valid with
+credit return. The dispatch and return stations sit in the spine, each slice registers every port
+right behind its pins, and the returns of slices 1 and 5 pass through the feedthrough registers of
+slices 2 and 6. The planned split of a hop and the slice's port budgets are in *Leros-FTE plan*,
+section Port budgets, and the stations of an insert are in *Leros-FTE top level*, section Stages.
 
-Buses and stations
-------------------
+The segment tables on this page are written by ``make bus-plan`` from the routed databases and
+four flat timing sessions, and included from ``bus_plan_segments.rst``. That file is generated and
+is not edited by hand. The text around it says how the tables are made and what they showed on
+the signed-off build of commit ``254db57``.
+
+Buses
+-----
 
 .. list-table::
    :header-rows: 1
 
    * - Bus
-     - Wires
-     - Segment
-     - Registers at its ends
-     - Layers
+     - Hops
    * - descriptors and credit
-     - 130
-     - west pins to the dispatcher
-     - descriptor input register, dispatcher
-     - M4 in the spine
-   * - dispatch, south and north row
-     - 108 a row
-     - dispatch station to each slice of the row
-     - ``g_station[h].u_station``, slice input register (``u_input.in_word``, ``in_valid``)
-     - M4 and M6 in the spine, M5 at the slice pins
+     - west pins to the descriptor input register, and the credit register to ``desc_credit``
+   * - dispatch and dispatch credit
+     - dispatch register (one copy a half) to the dispatch station of the half, then the station to
+       each of its four slices' input registers, with each slice's dispatch credit back the same way
    * - tick and settings
-     - 23 a row (tick, quota, full limit)
-     - dispatch station to each slice
-     - the station's tick and settings copies, the slice's control registers
-     - as the dispatch bus
-   * - return bundle, slices 0, 2, 3, 4, 6 and 7
-     - 142
-     - slice port registers to the return station
-     - slice result, notice and ICMP registers, ``g_return[i].g_station.u_station``
-     - M4 and M6 in the spine, M5 at the slice pins
-   * - return bundle, slices 1 and 5
-     - 142
-     - slice port registers at the pin edge of slice 1 or 5, some 105 um along it and across the
-       column channel into the west feedthrough of slice 2 or 6, then from its east feedthrough
-       to the return station; each of the 213 wires that came within 30 ps of the west budget
-       has a BUFx12f driver at the source and a BUFx6f repeater halfway (the top's budget round)
-     - slice port registers, ``u_feedthrough`` registers of slice 2 or 6, return station
-     - M5 in the channel and at the pins, M7 over the slices
-   * - results, notices out
-     - 49, 66
-     - mergers to the east pins
-     - merger outputs, output registers
-     - M4
+     - tick generator and register block to each station, then the station's tick register of the
+       slice and its copy of ``ctl_quota`` and ``ctl_full_limit`` to the slice's control registers
+   * - return bundle of slices 0, 2, 3, 4, 6 and 7
+     - the slice's result, notice and ICMP registers to its return station, then the station to the
+       mergers' credit FIFOs, with the three credits back the same way
+   * - return bundle of slices 1 and 5
+     - the slice's port registers to the west feedthrough registers of slice 2 or 6, then its east
+       feedthrough registers to the mergers, with the credits back the same way
+   * - results
+     - result output register to the east pins
+   * - eviction notices
+     - notice output queue to the east pins, and ``evict_ready`` into the queue
    * - ICMP requests
-     - 98
-     - merger to the north pins
-     - ICMP output register
-     - M7 over the north row
+     - ICMP output queue to the north pins, and ``icmp_ready`` into the queue
    * - register port
-     - 85
-     - north pins to the port's ``clk_cfg`` registers
-     - ``u_cfg_port``
-     - M7 over the north row
+     - north pins to the ``clk_cfg`` registers of ``u_cfg_port`` and back
+   * - scan
+     - ``scan_in[i]`` into the first chain of slice *i*, each chain's last flop into the next chain
+       through the top, and the last chain through the top's own scan flops to ``scan_out[i]``
 
-Segment slack
--------------
+Making the tables
+-----------------
 
-The figures come from ``make flat-timing`` on the third run of "The top's budget round on the
-late side, and a routing clean-up" (``runs/2026-12-27-top-late-budget.rst``, commit ``bedac55``),
-with the signed-off slice's netlist and parasitics in all eight slices. They are the worst path
-that crosses each slice's boundary, in either direction, at the slow corner for setup and the fast
-corner for hold. A path that leaves a slice and enters it again (the scan chains, stitched through
-the top) counts on both sides.
+``make bus-plan`` runs four steps, each from the build root ``BUSPLAN_BUILD`` (``build`` unless set)
+into ``BUSPLAN_OUT`` (``build/busplan``).
 
-.. list-table:: Worst flat-timing slack across each slice's boundary, function mode, commit bedac55 (ps)
-   :header-rows: 1
+1. ``flow/busplan/segments.tcl`` (OpenROAD) reads ``fte_top/6_final.odb``. From every pin of every
+   slice instance it follows the wire through repeaters (BUF, INV and HB cells) back to its driver
+   or forward to its loads. From the stations found that way it goes on to the dispatcher, the
+   tick generator, the register block and the mergers, and from the top's pins to their first
+   registers. A synchronous reset puts one gate in front of a valid or credit register, and the
+   walk passes that gate on its other input. It writes one line per segment and the timing
+   queries of each segment.
+2. ``flow/busplan/ports.tcl`` does the same inside the slice on ``fte_slice/6_final.odb``, from each
+   port to its port register.
+3. ``flow/busplan/slack.tcl`` (OpenSTA) answers the queries in one session per mode and corner. The
+   session is set up as ``make flat-timing`` sets up its own. It reads both netlists, the slice's
+   SPEF once for every instance and the top's SDC of the mode with the clocks propagated, frees
+   ``scan_en`` in shift mode and gives the SRAMs the slice's derate. Each session takes about
+   8 GB and 5 minutes, so make runs them one after the other.
+4. ``flow/busplan/tables.py`` writes ``doc/bus_plan_segments.rst``.
 
-   * - Slice
-     - into the slice, setup at SS
-     - out of the slice, setup at SS
-     - into the slice, hold at FF
-     - out of the slice, hold at FF
-   * - 0
-     - 119.2
-     - 176.4
-     - 51.9
-     - 114.9
-   * - 1
-     - 297.2
-     - 272.7
-     - 49.6
-     - 103.4
-   * - 2
-     - 250.3
-     - 46.1
-     - 27.6
-     - 12.9
-   * - 3
-     - 96.8
-     - 217.4
-     - 32.0
-     - 24.8
-   * - 4
-     - 216.4
-     - 176.9
-     - 40.6
-     - 99.0
-   * - 5
-     - 229.8
-     - 259.4
-     - 39.7
-     - 74.4
-   * - 6
-     - 225.6
-     - 83.4
-     - 38.5
-     - 16.1
-   * - 7
-     - 85.2
-     - 135.8
-     - 31.9
-     - 31.3
+A missing input, an unparsed line, a name that a session can't find or a query without a result
+row stops the target. ``make bus-plan-case`` runs the last step on a slack file that lacks one
+query's row (``tests/cases/busplan_missing_query``) and passes only when it fails on that row.
 
-Every segment meets setup and hold. The closest are the returns out of slices 2 and 6 at FF
-(12.9 and 16.1 ps of hold) and the feedthrough returns of slice 2 to the result merger at SS
-(46.1 ps of setup). Shift mode gives the same hold figures, and setup in shift has over 4 ns to
-spare. The repeaters on each segment are placed by the top's repair, and on the west feedthrough
-by its budget round (above). On run r13b, before the new slice and the budget round, the closest
-were 3.5 ps of hold into slice 4 and 55.2 ps of setup out of slice 6.
+Each row of the tables holds both directions of a hop. The start column lists the registers that
+send the data and the credits, and the end column the registers that take them. Register names are
+those of the netlists, with the last index of a group written ``[*]``. Registers behind a logic load
+(up to three cells deep, such as a merger's arbiter) are listed with the end. Slice pins that the
+top ties low (the descriptor fields that the slices don't use) are counted beside the segment's
+name and not traced. The feedthrough pins of the slices other than 2 and 6 are tied low or left
+open at the top and have no segment.
+
+The top wire is the routed length of the segment's nets, by layer. A net shared by the hops of
+several slices, such as a station's word bit on its way to four slices, counts in each of them. The
+wire inside the slices is the same measure from each port of the segment to its port register,
+summed over the slice pins that the segment uses. The repeaters are the top's.
+
+The slack is that of the worst path of the segment, data or credit. A path belongs to a segment
+when it passes the segment's load pins, and when it starts at the segment's registers wherever those
+are the top's. Setup is read at SS and hold at FF, each in function and shift mode. A segment without
+a constrained path reads "untimed".
+
+Segments
+--------
+
+.. include:: bus_plan_segments.rst
+
+On the build of commit ``254db57``
+----------------------------------
+
+The tables above were last written from the signed-off build of commit ``254db57``, with the
+slice's netlist and parasitics in all eight instances.
+
+The placer put return stations 0 and 4 beside the mergers, with the centre of their cells at x 495
+and 460 um, while slices 0 and 4 span x 1 to 169 um. Their first hop therefore carries the spine
+crossing, 57 and 52 mm of top wire with about 450 repeaters each (mostly BUFx3), and the hop from
+the station to the mergers is short. Return stations 2, 3, 6 and 7 sit in front of their slices.
+Dispatch station 1 sits around x 247 um, west of the columns that it serves (x 360 to 708 um), so
+its hops to slices 3 and 7 are the longest dispatch hops (44 mm each) and have the least setup slack
+of the dispatch bus (96.8 and 85.2 ps).
+
+Inside slices 2 and 6 the feedthrough registers sit near the east edge. The wire between each
+west pin of the feedthrough and its register runs 157 to 175 um inside the slice, mostly on M4 and
+M6, and that of each east pin less than 30 um.
+
+The spine's hops run mostly on M2 to M5. M6 carries at most 4.8 mm of any segment (the return of
+slice 4), and M7 carries the ICMP and register-port buses over the north row (10.7 and 9.0 mm) but
+less than 250 um of each feedthrough's west leg and 1.3 to 1.6 mm of each east leg.
+
+Every timed segment meets hold in both modes. The least hold slack is on the hops from the return
+stations to the mergers (10.0 ps from station 0 into the ICMP merger's FIFO, 12.4 ps from station 4)
+and on the returns of slices 2 and 6 into their stations (12.9 and 16.1 ps). Hold is untimed only
+on the last hop of chain 7, whose last top flop before ``scan_out[7]`` is a register-port flop
+(``port_wdata[4]``). At SS in function mode the ICMP pin segment misses setup by 5.7 ps, on the
+paths from ``icmp_ready`` into the ICMP output queue. The next closest are the ICMP data pins
+(26.2 ps) and the east leg of slice 2's feedthrough into the result merger (46.1 ps). In shift mode
+every segment has more than 4 ns of setup slack.
 
 Port budgets
 ------------
@@ -200,22 +197,69 @@ slice 7), 299.7 ps of 310 in function mode and 304.4 ps in shift mode (west feed
 side met its minimum, the closest input at 26.4 ps (credits, slice 2, shift mode) and the closest
 output at -21.4 ps (``u_slice_6/scan_out[3]``).
 
+
 Latency
 -------
 
-.. list-table:: Insert latency, from the edge that samples ``desc_valid`` to the edge that samples ``res_valid``
+.. list-table:: Insert latency, from the edge that samples ``desc_valid`` to the edge that samples ``res_valid``, worst of a create and an update (cycles)
    :header-rows: 1
 
    * - Slice
-     - RTL
-     - slice netlist, synthesized
-     - slice netlist, routed
-   * - 0 to 7
-     - 11 cycles, create and update
-     - 11 cycles, create and update
-     - 11 cycles, create and update
+     - RTL, bench
+     - RTL, netlist testbench
+     - Netlists of both levels
+   * - 0
+     - 11
+     - 11
+     - 11
+   * - 1
+     - 11
+     - 11
+     - 11
+   * - 2
+     - 11
+     - 11
+     - 11
+   * - 3
+     - 11
+     - 11
+     - 11
+   * - 4
+     - 11
+     - 11
+     - 11
+   * - 5
+     - 11
+     - 11
+     - 11
+   * - 6
+     - 11
+     - 11
+     - 11
+   * - 7
+     - 11
+     - 11
+     - 11
 
-The RTL figures come from the bench's ``latency`` run, and the netlist figures from sign-off's
-gate-level runs of the same bench, with the slice's netlist in all eight slice instances (run
-*Slice to sign-off*). Every slice sees the same number of registers, so the figures are equal by
-construction, and the bound is 12 cycles.
+``make latency-netlist`` writes these figures. It runs the bench's ``latency`` run on the RTL, then
+its own testbench (``tb/netlist/latency_tb.sv``) on the RTL and on the top's final netlist with the
+slice's final netlist in all eight instances. The testbench resets both domains for 40 cycles, waits
+for the 256-cycle table clearing and the parser's 16 credits, and then sends one create and one
+update to each slice with nothing else in flight. It checks each result's handle and slice number
+and that only the addressed slice saw ``disp_valid``. ``scan_en`` and ``test_mode`` are held low
+and ``clk_scan`` is still.
+
+The netlist run is a zero-delay simulation in Icarus. It uses the platform's RVT cell models where
+they lie, and ``tb/netlist/prepare.py`` writes a wrapper around the RVT model for every LVT and SLVT
+cell of the netlists into the output folder and drops the filler and tap cells. The SRAMs are the
+project's own models (``rtl/models``), whose module and pin names are those of the macros in the
+slice's netlist. The target fails when a slice takes more than 12 cycles, when the netlists differ
+from the bench's RTL figure, or when the two testbenches count differently on the RTL.
+``make latency-netlist-case`` shows the check failing on a netlist log with slice 5 at 13 cycles
+(``tests/cases/busplan_latency``).
+
+The figures above are those of the netlists of commit ``254db57``, whose RTL had two generation
+bits, against the RTL with four. The result's handle and slice number, which the testbench reads,
+keep their place in both. Sign-off's gate-level runs put one level's netlist beside the other
+level's RTL, so this target is the only run of both netlists together. Every slice sees the same
+number of registers, and the bound is 12 cycles.
