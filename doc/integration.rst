@@ -137,6 +137,14 @@ over the interval of cycles given in *Leros-FTE interface*, section Resets. The 
 be asserted alone or together, in either order. The top's views give its clock insertion delay,
 which the chip's tree balances against the registers on the other side of each port.
 
+Every input and output delay of the top counts from the mean clock arrival over the top's own
+registers, midway between the early and the late arrival, with the registers inside the slices left
+out. The SDC sets each delay against the clock pin of the top's register nearest that mean. The
+top's sign-off, its views and flat timing all count from this mean, and sign-off and flat timing
+pick the same register. On the make run of ``254db57`` it is
+``u_icmp_merger.g_slice[2].u_fifo.entry[125]`` at the slow corner (mean 618.9 ps for ``clk``) and
+``g_return[0].g_station.u_station.out_icmp_data[26]`` at the fast corner (366.7 ps).
+
 Credits and streams
 -------------------
 
@@ -234,9 +242,9 @@ Monitor keep-out
 ----------------
 
 The die's process and voltage monitor sits in a 40 x 60 um keep-out inside the top, centred at 60%
-of the top's width and at half its height. As placed today it spans x 389.795 to 429.795 um and y
-140.775 to 200.775 um from the top's lower left corner (*Leros-FTE top floorplan*), and it moves
-with the die when the slice outline changes. The top
+of the top's width and at half its height. It spans x 405.347 to 445.347 um and y 147.255 to
+207.255 um from the top's lower left corner (*Leros-FTE top floorplan*). Both outlines are fixed,
+so it does not move. The top
 puts no cells, no signal routing and no power on M1 to M7 there, and only its M8 and M9 power cross
 it. The chip places the monitor in this keep-out. Its connections cannot cross the top on M1 to M7,
 which the top uses all around it. The keep-out is part of the top's layout, so both copies of the

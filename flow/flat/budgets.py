@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
-"""Port budgets of the slice in its eight places, from the flat timing runs."""
+"""Flat timing judged: every endpoint, each slice's insert path and the slice's port budgets."""
 
 import argparse
 import csv
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 MODES = ("func", "shift")
@@ -15,6 +16,11 @@ PHYSICAL_ONLY = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 
 # Groups that the top may leave unused in a given place (an unused feedthrough is tied low)
 OPTIONAL_GROUPS = ("feedthrough_west", "feedthrough_east")
+
+TOP_PATH_KINDS = ("input_to_register", "register_to_output", "top_register_to_register")
+LATENCY_FIGURE = "bench_insert_latency_cycles"
+SLICES = tuple(f"u_slice_{index}" for index in range(8))
+ENDPOINTS_NAMED = 10
 
 
 class Findings:
@@ -81,13 +87,15 @@ def read_uncertainty(path, findings):
     return found
 
 
-def read_csv(path, findings, columns):
+def read_csv(path, findings, columns, empty=False):
     if not path.is_file():
         findings.fail("missing", str(path))
         return []
     with path.open() as handle:
-        rows = list(csv.DictReader(handle))
-    if not rows or any(column not in rows[0] for column in columns):
+        reader = csv.DictReader(handle)
+        rows = list(reader)
+        header = reader.fieldnames or []
+    if any(column not in header for column in columns) or (not rows and not empty):
         findings.fail("section", f"{path} has no rows or lacks a column of {', '.join(columns)}")
         return []
     return rows
@@ -133,6 +141,34 @@ def number(text):
     return float(text) if text not in ("", None) else None
 
 
+def latency_bound(path, findings):
+    """The specification's insert latency bound, as the top's limits give it."""
+    if not path.is_file():
+        findings.fail("missing", f"limits file {path}")
+        return None
+    goals = tomllib.loads(path.read_text()).get("goal", [])
+    for goal in goals:
+        if goal.get("figure") == LATENCY_FIGURE and "max" in goal:
+            return int(goal["max"])
+    findings.fail("missing", f"goal {LATENCY_FIGURE} with a max in {path}")
+    return None
+
+
+def judge_endpoints(run, summary, rows, findings):
+    """Every endpoint that misses, named, and the count held against the run's own."""
+    for check in ("setup", "hold"):
+        misses = [row for row in rows if row["check"] == check]
+        counted = summary.get(f"{check}_violations")
+        if counted is not None and counted.isdigit() and int(counted) != len(misses):
+            findings.fail("section", f"{run}: {len(misses)} {check} misses listed, {counted} counted")
+        for row in misses[:ENDPOINTS_NAMED]:
+            findings.fail("endpoint", f"{run} {check} {float(row['slack_ps']):.1f} ps at {row['endpoint']} "
+                          f"from {row['startpoint']}")
+        if len(misses) > ENDPOINTS_NAMED:
+            findings.fail("endpoint", f"{run} {check}: {len(misses) - ENDPOINTS_NAMED} more endpoints miss, "
+                          f"listed in {run}/endpoints.csv")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--runs", type=Path, required=True, help="folder of the flat runs")
@@ -140,6 +176,9 @@ def main():
     parser.add_argument("--budgets", nargs=2, action="append", metavar=("MODE", "FILE"), default=[],
                         help="budget file of a mode; default: the slice's SDC of that mode")
     parser.add_argument("--sdc", default="constraints/fte_slice.{mode}.sdc")
+    parser.add_argument("--limits", type=Path, default=Path("signoff/fte_top.limits.toml"),
+                        help="the top's limits, for the insert latency bound")
+    parser.add_argument("--latency-bound", type=int, help="cycles; default: the limits file's")
     arguments = parser.parse_args()
 
     findings = Findings()
@@ -150,10 +189,27 @@ def main():
     budgets = {mode: read_tcl_values(budget_files[mode], budget_names, findings) for mode in MODES}
     uncertainty = {mode: read_uncertainty(Path(arguments.sdc.format(mode=mode)), findings) for mode in MODES}
 
-    summaries, pins, clocks, usage, crossing = {}, {}, {}, {}, {}
+    summaries, pins, clocks, usage, crossing, top_paths = {}, {}, {}, {}, {}, {}
     for run in RUNS:
         run_dir = arguments.runs / run
         summaries[run] = read_summary(run_dir, findings)
+
+        # every endpoint of the run, and the top's own paths by kind
+        judge_endpoints(run, summaries[run], read_csv(
+            run_dir / "endpoints.csv", findings, ("check", "slack_ps", "endpoint", "startpoint"), empty=True),
+            findings)
+        top_paths[run] = read_csv(run_dir / "top_paths.csv", findings,
+                                  ("kind", "check", "slack_ps", "startpoint", "endpoint"))
+        for row in top_paths[run]:
+            if row["slack_ps"] == "":
+                findings.fail("section", f"{run}: no {row['check']} path of kind {row['kind']}")
+            elif float(row["slack_ps"]) < 0:
+                findings.fail("endpoint", f"{run} {row['check']} {row['kind'].replace('_', ' ')}: "
+                              f"{float(row['slack_ps']):.1f} ps from {row['startpoint']} to {row['endpoint']}")
+        if top_paths[run] and len(top_paths[run]) != 2 * len(TOP_PATH_KINDS):
+            findings.fail("section", f"{run_dir / 'top_paths.csv'} lacks a kind of path")
+        if summaries[run] and not any(key.startswith("reference_") for key in summaries[run]):
+            findings.fail("section", f"reference of the port delays in {run_dir / 'summary.txt'}")
         usage[run] = read_run_log(run_dir, findings)
         pins[run] = read_csv(run_dir / "pins.csv", findings,
                              ("instance", "port", "direction", "arrival_max_ps", "arrival_min_ps",
@@ -327,6 +383,41 @@ def main():
                     margin = top_edge[0] - slice_edge[0]
                 room.append((group, side, slice_edge, top_edge, margin, len(ports)))
 
+    # Insert path of each slice: its cycle count against the bound, setup at the slow corner and hold
+    # at the fast one over all its stages
+    bound = arguments.latency_bound
+    if bound is None:
+        bound = latency_bound(arguments.limits, findings)
+    latency = {}
+    for corner, check in (("slow", "setup"), ("fast", "hold")):
+        for row in read_csv(arguments.runs / f"func_{corner}" / "latency.csv", findings,
+                            ("instance", "cycles", "registers", "check", "slack_ps", "startpoint", "endpoint")):
+            if row["check"] == check:
+                latency.setdefault(row["instance"], {})[check] = row
+    latency_lines = []
+    for instance in SLICES:
+        rows = latency.get(instance, {})
+        if set(rows) != {"setup", "hold"} or any(not row["cycles"] or not row["slack_ps"] for row in rows.values()):
+            findings.fail("section", f"insert path of {instance} in the latency.csv of func_slow and func_fast")
+            continue
+        cycles = {int(row["cycles"]) for row in rows.values()}
+        if len(cycles) != 1:
+            findings.fail("section", f"insert path of {instance}: {sorted(cycles)} cycles at the two corners")
+            continue
+        cycles = cycles.pop()
+        setup = float(rows["setup"]["slack_ps"])
+        hold = float(rows["hold"]["slack_ps"])
+        meets = bound is not None and cycles <= bound and min(setup, hold) >= 0
+        latency_lines.append(f"slice {instance.rsplit('_', 1)[1]}: {cycles} cycles, worst setup {setup:.1f} ps, "
+                             f"worst hold {hold:.1f} ps, {'meets' if meets else 'misses'}")
+        if bound is not None and cycles > bound:
+            findings.fail("latency", f"{instance}: {cycles} cycles from desc_valid to res_valid, over the bound "
+                          f"of {bound}")
+        for check, slack in (("setup", setup), ("hold", hold)):
+            if slack < 0:
+                findings.fail("latency", f"{instance} insert path {check} {slack:.1f} ps from "
+                              f"{rows[check]['startpoint']} to {rows[check]['endpoint']}")
+
     arguments.out.mkdir(parents=True, exist_ok=True)
     with (arguments.out / "budgets.csv").open("w", newline="") as handle:
         writer = csv.DictWriter(handle, fieldnames=list(table[0]) if table else ["mode"])
@@ -353,6 +444,33 @@ def main():
         text.append(f"The top has no clock tree in these runs. Its clock network is ideal, with a slew of "
                     f"{summaries['func_slow'].get('ideal_slew_ps', '?')} ps, and reaches the top's registers at the "
                     f"slices' mean insertion delay ({ideal} ps at the slow corner).")
+    for mode in MODES:
+        summary = summaries.get(f"{mode}_slow", {})
+        clock = "clk" if mode == "func" else "clk_scan"
+        if f"reference_{clock}" in summary:
+            text.append("")
+            text.append(f"Port delays of the top in {mode} mode count from {summary[f'reference_{clock}']}, the register "
+                        f"nearest the mean clock arrival over the top's own "
+                        f"{int(summary.get(f'reference_{clock}_registers', 0)):,} registers "
+                        f"({float(summary.get(f'reference_{clock}_mean_ps', 'nan')):.1f} ps at the slow corner), as the "
+                        f"top's sign-off and views count them. The mean over all "
+                        f"{int(summary.get(f'all_registers_{clock}_count', 0)):,} registers, the slices' included, is "
+                        f"{float(summary.get(f'all_registers_{clock}_mean_ps', 'nan')):.1f} ps.")
+    text.append("")
+    text.append("Every endpoint is judged in every run; the table above counts those that miss. Worst of the top's own "
+                "paths by kind:")
+    text.append("")
+    text.append(f"{'run':<11} {'kind':<25} {'check':<6} {'slack ps':>9}  path")
+    for run in RUNS:
+        for row in top_paths.get(run, []):
+            slack = float(row["slack_ps"]) if row["slack_ps"] else float("nan")
+            text.append(f"{run:<11} {row['kind']:<25} {row['check']:<6} {slack:>9.1f}  {row['startpoint']} -> "
+                        f"{row['endpoint']}")
+    text.append("")
+    text.append(f"Insert path of each slice, desc pins to res pins, against the bound of {bound} cycles (setup at the "
+                "slow corner, hold at the fast one, over every stage)")
+    text.append("")
+    text.extend(f"  {line}" for line in latency_lines)
     text.append("")
     minimums = budgets.get("func", {})
     text.append("Port budgets: the worst place of each group (late side at the slow corner against the budget, "
@@ -412,8 +530,9 @@ def main():
                 continue
             text.append(f"  {row['instance']}: {slack:.1f} ps flat ({slack - alone_slack:+.1f} ps)")
     text.append("")
-    text.extend(findings.lines or ["PASS: every place of every port group is within its budget, and every flat "
-                                   "path across a slice boundary meets timing"])
+    text.extend(findings.lines or ["PASS: every endpoint meets setup and hold, every place of every port group is "
+                                   "within its budget, every flat path across a slice boundary meets timing, and "
+                                   "every slice's insert path meets timing within the latency bound"])
     (arguments.out / "budgets.txt").write_text("\n".join(text) + "\n")
     print("\n".join(text))
     return 1 if findings.lines else 0

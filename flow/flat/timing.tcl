@@ -183,15 +183,83 @@ if {$top_clock eq "ideal"} {
 # that the two clocks have no common period says nothing here.
 suppress_msg 1010
 
+# The top's SDC counts every port delay from the register nearest the mean clock arrival
+# (at_mean_arrival). The top's sign-off and its views are timed with the slices as macros, which
+# that mean leaves out, so it is taken over the top's own registers. Read flat, the same SDC would
+# count every slice register as well: on the make run of 254db57 that moved the reference 13.8 ps
+# later at SS and failed the icmp_ready paths that sign-off passes. This session therefore reads a
+# copy of the SDC in which the reference is chosen the same way from the top's registers alone.
+proc top_mean_arrival {clock} {
+    global references mode
+
+    # The shift SDC holds scan_en at 1, and OpenSTA then passes no clock through the clock gates,
+    # which would leave the registers behind them out of the mean. Sign-off counts them, so scan_en
+    # is set free until the register is chosen.
+    if {$mode eq "shift"} {
+        unset_case_analysis [get_ports scan_en]
+    }
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {![dict size $means]} {
+        error "top_mean_arrival: $name reaches no register through a propagated clock"
+    }
+    set own [dict filter $pins script {pin corners} { expr {[string first / [get_full_name [$pin instance]]] < 0} }]
+    set times {}
+    dict for {pin corners} $own {
+        dict for {corner time} $corners { dict lappend times $corner $time }
+    }
+    set own_means [dict map {corner values} $times { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
+
+    # the register nearest that mean at every corner, on its rising edge
+    set ranked {}
+    dict for {pin corners} $own {
+        set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $rising $name]} continue
+        set off 0
+        dict for {corner time} [dict get $rising $name] {
+            set off [expr {max($off, abs($time - [dict get $own_means $corner]))}]
+        }
+        lappend ranked [list $off [get_full_name $pin] $pin]
+    }
+    if {![llength $ranked]} {
+        error "top_mean_arrival: $name reaches no register of the top on a rising edge"
+    }
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+    if {$mode eq "shift"} {
+        set_case_analysis 1 [get_ports scan_en]
+    }
+    dict set references $name [list $label [sta::time_sta_ui [lindex [dict values $own_means] 0]] [dict size $own] \
+        [sta::time_sta_ui [lindex [dict values $means] 0]] [dict size $pins]]
+    return [list -clock $name -reference_pin $pin]
+}
+
 # the top's constraints, with the clocks propagated
 set ::clock_tree_built 1
-read_sdc constraints/fte_top.$mode.sdc
+set references {}
+set channel [open constraints/fte_top.$mode.sdc]
+set sdc_text [read $channel]
+close $channel
+if {![regsub -all {\mat_mean_arrival\M} $sdc_text top_mean_arrival sdc_text]} {
+    error "constraints/fte_top.$mode.sdc takes no port delay from at_mean_arrival"
+}
+write_lines $run/fte_top.$mode.flat.sdc [list "# constraints/fte_top.$mode.sdc as flow/flat/timing.tcl reads it" $sdc_text]
+read_sdc $run/fte_top.$mode.flat.sdc
 set_propagated_clock [all_clocks]
+dict for {name reference} $references {
+    lassign $reference label own_mean own_count all_mean all_count
+    puts [format "flat: %s port delays from %s, mean %.1f ps over the top's %d registers (%.1f ps over all %d)" \
+        $name $label $own_mean $own_count $all_mean $all_count]
+}
+
 # OpenSTA passes no edge through an ICG whose test enable is held at 1, so in shift mode the
 # registers behind the clock gates would stay untimed; scan_en is set free there, which adds the
 # captures at clk_scan to the shift paths (as the top's ECO rounds and flow/report.tcl do).
 if {$mode eq "shift"} {
     unset_case_analysis [get_ports scan_en]
+}
+
+# a test case's constraints on top of the SDC (make flat-timing-case-clock)
+if {[info exists ::env(FLAT_CASE)] && $::env(FLAT_CASE) ne ""} {
+    source $::env(FLAT_CASE)
 }
 puts "flat: constraints read at [elapsed] s"
 
@@ -210,6 +278,12 @@ set summary [list "mode $mode" "corner $corner" "top_clock $top_clock" "clock $c
 if {$top_latency ne ""} {
     lappend summary [format "ideal_top_latency_ps %.1f" $top_latency] "ideal_slew_ps $slew"
 }
+dict for {name reference} $references {
+    lassign $reference label own_mean own_count all_mean all_count
+    lappend summary "reference_$name $label" [format "reference_${name}_mean_ps %.2f" $own_mean] \
+        "reference_${name}_registers $own_count" [format "all_registers_${name}_mean_ps %.2f" $all_mean] \
+        "all_registers_${name}_count $all_count"
+}
 foreach {check side} {setup max hold min} {
     set worst ""
     foreach path_end [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
@@ -223,6 +297,15 @@ foreach {check side} {setup max hold min} {
         "${check}_violations [sta::endpoint_violation_count $side]"
 }
 puts "flat: timing updated at [elapsed] s"
+
+# Each slice's mean clock arrival, from which its SDC counts its port budgets. It is read before any
+# path search with -from, -to or -through. Read after the searches for the top's own paths, the
+# same pin properties put six of the eight slices' clocks 27 ps earlier at SS.
+set means [list "instance,mean_clock_arrival_ps"]
+foreach slice $slices {
+    lappend means [format "%s,%.2f" $slice [slice_mean_arrival $slice/]]
+}
+write_lines $run/slice_clock.csv $means
 
 # worst paths
 set channel [open $run/worst_paths.txt w]
@@ -349,13 +432,51 @@ dict for {slice entries} $ports {
 }
 write_lines $run/pins.csv $rows
 
-# each slice's mean clock arrival, from which its SDC counts its port budgets
-set means [list "instance,mean_clock_arrival_ps"]
-foreach slice $slices {
-    lappend means [format "%s,%.2f" $slice [slice_mean_arrival $slice/]]
-}
-write_lines $run/slice_clock.csv $means
 puts "flat: boundary pins done at [elapsed] s"
+
+# Every endpoint that misses setup or hold, the top's own and the slices' alike
+set misses [list "check,slack_ps,endpoint,startpoint"]
+foreach {check side} {setup max hold min} {
+    set count [sta::endpoint_violation_count $side]
+    set listed {}
+    foreach path_end [find_timing_paths -path_delay $side -slack_max 0 -group_path_count [expr {$count + 1}] \
+                          -endpoint_path_count 1 -sort_by_slack] {
+        set slack [get_property $path_end slack]
+        set endpoint [get_full_name [get_property $path_end endpoint]]
+        if {$slack >= 0 || [dict exists $listed $endpoint]} continue
+        dict set listed $endpoint 1
+        lappend misses [join [list $check [format %.2f $slack] $endpoint \
+            [get_full_name [get_property $path_end startpoint]]] ,]
+    }
+}
+write_lines $run/endpoints.csv $misses
+
+# the top's own paths, worst of each kind
+set top_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+    if {[string first / [get_full_name [$pin instance]]] < 0} { lappend top_clock_pins $pin }
+}
+set top_data_pins {}
+foreach pin [all_registers -data_pins] {
+    if {[string first / [get_full_name [$pin instance]]] < 0} { lappend top_data_pins $pin }
+}
+set kinds [list input_to_register [list -from [all_inputs -no_clocks]] register_to_output [list -to [all_outputs]] \
+    top_register_to_register [list -from $top_clock_pins -to $top_data_pins]]
+set top_paths [list "kind,check,slack_ps,startpoint,endpoint"]
+foreach {kind selection} $kinds {
+    foreach {check side} {setup max hold min} {
+        set path_end [lindex [find_timing_paths -path_delay $side {*}$selection -group_path_count 1 \
+            -endpoint_path_count 1 -sort_by_slack] 0]
+        if {$path_end eq ""} {
+            lappend top_paths "$kind,$check,,,"
+            continue
+        }
+        lappend top_paths [join [list $kind $check [format %.2f [get_property $path_end slack]] \
+            [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]] ,]
+    }
+}
+write_lines $run/top_paths.csv $top_paths
+puts "flat: endpoints and the top's own paths done at [elapsed] s"
 
 # Hold inside each slice, register and SRAM to register and SRAM, for the comparison with the
 # slice timed alone
@@ -391,6 +512,286 @@ if {$corner eq "fast"} {
         }
     }
     write_lines $run/inside_hold.csv $inside_hold
+}
+
+# Insert path of each slice
+#
+# The register stages of an insert, from the desc pins through one slice's dispatch pins and out of
+# its result pins to the res pins, are found on the timing graph in three legs: over the top's
+# registers to the slice's dispatch registers, through the slice to the registers behind its result
+# pins, and over the top's registers and the other slices' feedthroughs to the res pins. A stage is
+# a register or an SRAM. Scan inputs and clock gates start no stage. The cycle count is the number of
+# registers on the shortest path of the valid bit, desc_valid to res_valid, which every stage passes
+# on. Every register that lies on a path of no more registers from a desc pin to a res pin is a stage
+# of the insert, and every path between two stages is timed.
+proc stage_node {pin} {
+    global stage_objects
+    if {[$pin is_top_level_port]} {
+        set name [get_full_name $pin]
+        dict set stage_objects $name [list port $pin]
+        return $name
+    }
+    if {[lindex [split [get_full_name $pin] /] end] in {SI SE}} {
+        return ""
+    }
+    set cell [$pin instance]
+    if {[string match ICG* [get_property $cell ref_name]]} {
+        return ""
+    }
+    set name [get_full_name $cell]
+    dict set stage_objects $name [list cell $cell]
+    return $name
+}
+
+proc stage_outputs {names} {
+    global stage_objects
+    set pins {}
+    foreach name $names {
+        lassign [dict get $stage_objects $name] kind object
+        if {$kind eq "port"} {
+            lappend pins $object
+        } else {
+            lappend pins {*}[get_pins -of_objects $object -filter "direction == output"]
+        }
+    }
+    return $pins
+}
+
+proc stage_inputs {names} {
+    global stage_objects
+    set pins {}
+    foreach name $names {
+        lassign [dict get $stage_objects $name] kind object
+        if {$kind eq "port"} {
+            lappend pins $object
+            continue
+        }
+        foreach pin [get_pins -of_objects $object -filter "direction == input"] {
+            if {[get_property $pin is_clock] || [lindex [split [get_full_name $pin] /] end] in {SI SE}} continue
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+proc keep {names counts} {
+    set kept {}
+    foreach name $names {
+        if {[dict exists $counts $name]} {
+            dict set kept $name [dict get $counts $name]
+        }
+    }
+    return $kept
+}
+
+# Stages from the sources (name to stage count) over the nodes that allowed accepts, up to limit, or
+# until one of the nodes named in until is reached. Nodes reached that allowed refuses come back
+# apart, with their count.
+proc stages_forward {sources allowed limit {until {}}} {
+    set count $sources
+    set refused {}
+    for {set step [tcl::mathfunc::min {*}[dict values $sources]]} {$step < $limit} {incr step} {
+        if {[llength [keep $until $count]]} break
+        set frontier [dict keys [dict filter $count value $step]]
+        if {![llength $frontier]} {
+            if {$step > [tcl::mathfunc::max {*}[dict values $count]]} break
+            continue
+        }
+        set pins [stage_outputs $frontier]
+        if {![llength $pins]} continue
+        foreach pin [get_fanout -from $pins -endpoints_only -flat] {
+            set name [stage_node $pin]
+            if {$name eq "" || [dict exists $count $name] || [dict exists $refused $name]} continue
+            if {[{*}$allowed $name]} {
+                dict set count $name [expr {$step + 1}]
+            } else {
+                dict set refused $name [expr {$step + 1}]
+            }
+        }
+    }
+    return [list $count $refused]
+}
+
+# Stages back to the sinks (name to stage count) over the nodes of within
+proc stages_backward {sinks within} {
+    set count $sinks
+    for {set step [tcl::mathfunc::min {*}[dict values $sinks]]} {$step <= [tcl::mathfunc::max {*}[dict values $count]]} {incr step} {
+        set pins [stage_inputs [dict keys [dict filter $count value $step]]]
+        if {![llength $pins]} continue
+        foreach pin [get_fanin -to $pins -startpoints_only -flat] {
+            set name [stage_node $pin]
+            if {$name eq "" || [dict exists $count $name] || ![dict exists $within $name]} continue
+            dict set count $name [expr {$step + 1}]
+        }
+    }
+    return $count
+}
+
+proc on_top {name} {
+    expr {[string first / $name] < 0}
+}
+
+proc in_slice {slice name} {
+    string match $slice/* $name
+}
+
+proc on_return {slice patterns name} {
+    if {[on_top $name]} {
+        return 1
+    }
+    if {[string match $slice/* $name]} {
+        return 0
+    }
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The stages of one slice's insert from the sources to the sinks (names), through the slice's
+# dispatch and result pins that match the two patterns, as the stage count at the nearest sink and
+# each stage's count from the sources. Without a bound only the shortest paths count, with one every
+# path of at most that many stages.
+proc insert_path {slice sources sinks dispatch_pins result_pins bound} {
+    global ports feedthrough_patterns
+    set limit [expr {$bound eq "" ? 24 : $bound}]
+
+    # dispatch registers, and the registers behind the result pins
+    set loads {}
+    set drivers {}
+    dict for {port entry} [dict get $ports $slice] {
+        lassign $entry direction port_loads pairs
+        if {[regexp $dispatch_pins $port]} {
+            lappend loads {*}$port_loads
+        } elseif {[regexp $result_pins $port]} {
+            foreach pair $pairs {
+                lappend drivers [lindex $pair 0]
+            }
+        }
+    }
+    set dispatch [lsort -unique [lmap pin [get_fanout -from $loads -endpoints_only -flat] { stage_node $pin }]]
+    set result [lsort -unique [lmap pin [get_fanin -to $drivers -startpoints_only -flat] { stage_node $pin }]]
+
+    set start {}
+    foreach name $sources {
+        dict set start $name 0
+    }
+    lassign [stages_forward $start on_top $limit] top_in refused
+    set entry [keep $dispatch $refused]
+    if {![dict size $entry]} {
+        return {}
+    }
+    lassign [stages_forward $entry [list in_slice $slice] $limit [expr {$bound eq "" ? $result : {}}]] inside
+    set exit [keep $result $inside]
+    if {![dict size $exit]} {
+        return {}
+    }
+    lassign [stages_forward $exit [list on_return $slice $feedthrough_patterns] $limit \
+        [expr {$bound eq "" ? $sinks : {}}]] top_out
+    set reached {}
+    foreach name $sinks {
+        if {[dict exists $top_out $name]} {
+            dict set reached $name 0
+        }
+    }
+    if {![dict size $reached]} {
+        return {}
+    }
+    if {$bound eq ""} {
+        set bound [tcl::mathfunc::min {*}[dict values [keep [dict keys $reached] $top_out]]]
+    }
+
+    set back_out [stages_backward $reached $top_out]
+    set back_inside [stages_backward [keep [dict keys $exit] $back_out] $inside]
+    set back_in [stages_backward [keep [dict keys $entry] $back_inside] [dict merge $top_in $entry]]
+    set stages {}
+    foreach {forward backward} [list $top_in $back_in $inside $back_inside $top_out $back_out] {
+        dict for {name count} $backward {
+            if {[dict exists $forward $name] && [dict get $forward $name] + $count <= $bound} {
+                dict set stages $name [dict get $forward $name]
+            }
+        }
+    }
+    return [list $bound $stages]
+}
+
+if {$mode eq "func"} {
+    set stage_objects {}
+    set feedthrough_patterns [lmap pattern $feedthrough_cells { string cat u_slice_*/ $pattern }]
+    set desc_ports {}
+    foreach port [get_ports {desc_valid desc_data[*]}] {
+        dict set stage_objects [get_full_name $port] [list port $port]
+        lappend desc_ports [get_full_name $port]
+    }
+    set res_ports [lmap port [get_ports {res_valid res_data[*]}] { get_full_name $port }]
+    lassign [expr {$corner eq "slow" ? {setup max} : {hold min}}] check side
+
+    set latency [list "instance,cycles,registers,check,slack_ps,startpoint,endpoint"]
+    set by_cycle [list "instance,cycle,registers,check,slack_ps,startpoint,endpoint"]
+    set chain_lines {}
+    foreach slice $slices {
+        lassign [insert_path $slice desc_valid res_valid {^disp_valid$} {^res_valid$} ""] last chain
+        if {$last eq ""} {
+            lappend latency "$slice,,,$check,,,"
+            continue
+        }
+        set cycles [expr {$last - 1}]
+        for {set cycle 1} {$cycle <= $cycles} {incr cycle} {
+            lappend chain_lines "$slice cycle $cycle: [lsort [dict keys [dict filter $chain value $cycle]]]"
+        }
+        lassign [insert_path $slice $desc_ports $res_ports {^disp_(valid|data\[)} {^res_(valid|data\[)} $last] - stages
+
+        # The worst path into each stage, from every stage, in one search. The endpoints come back
+        # with their stage, and each cycle keeps its worst.
+        set from {}
+        set to {}
+        set cycle_of {}
+        dict for {name cycle} $stages {
+            if {$cycle < $last} {
+                lappend from [lindex [dict get $stage_objects $name] 1]
+            }
+            foreach pin [stage_inputs [list $name]] {
+                lappend to $pin
+                dict set cycle_of [get_full_name $pin] $cycle
+            }
+        }
+        set worst {}
+        foreach path_end [find_timing_paths -path_delay $side -from $from -to $to -group_path_count [llength $to] \
+                              -endpoint_path_count 1] {
+            set endpoint [get_full_name [get_property $path_end endpoint]]
+            set cycle [dict get $cycle_of $endpoint]
+            set slack [get_property $path_end slack]
+            if {![dict exists $worst $cycle] || $slack < [lindex [dict get $worst $cycle] 0]} {
+                dict set worst $cycle [list $slack [get_full_name [get_property $path_end startpoint]] $endpoint]
+            }
+        }
+        set slice_worst {}
+        for {set cycle 1} {$cycle <= $last} {incr cycle} {
+            set registers [llength [dict keys [dict filter $stages value $cycle]]]
+            if {![dict exists $worst $cycle]} {
+                lappend by_cycle "$slice,$cycle,$registers,$check,,,"
+                continue
+            }
+            lassign [dict get $worst $cycle] slack start end
+            lappend by_cycle [join [list $slice $cycle $registers $check [format %.2f $slack] $start $end] ,]
+            if {![llength $slice_worst] || $slack < [lindex $slice_worst 0]} {
+                set slice_worst [list $slack $start $end]
+            }
+        }
+        if {[llength $slice_worst]} {
+            lset slice_worst 0 [format %.2f [lindex $slice_worst 0]]
+        } else {
+            set slice_worst {{} {} {}}
+        }
+        set registers [llength [dict keys [dict filter $stages script {name cycle} { expr {$cycle >= 1 && $cycle < $last} }]]]
+        lappend latency [join [list $slice $cycles $registers $check {*}$slice_worst] ,]
+    }
+    write_lines $run/latency.csv $latency
+    write_lines $run/latency_stages.csv $by_cycle
+    write_lines $run/latency_chain.txt $chain_lines
+    puts "flat: insert paths done at [elapsed] s"
 }
 
 # The clock's latency over every register of the flat design, the slices' included, for the top's
