@@ -36,6 +36,50 @@ foreach {layer adjustment} $route_layer_adjustments {
 set_routing_layers -signal M2-$max_routing_layer -clock M2-$max_routing_layer
 global_route -start_incremental
 unset_dont_use $eco_hold_cells
+
+# repair_timing -hold can leave endpoints that a buffer in front of the register would mend within
+# its setup slack (RSZ-0064): on the clean build of commit c75297b it left result_word[27] at
+# -7.1 ps (SS) with 49 ps of setup slack. Each endpoint under eco_touch_hold_ps gets a BUFx2 at
+# its pin, for a few rounds, where setup keeps eco_touch_setup_ps; the others are listed.
+set eco_touch_hold_ps 3
+set eco_touch_setup_ps 20
+set eco_touch_serial 0
+set unit [$block getDbUnitsPerMicron]
+proc touch_hold {} {
+    global block unit eco_touch_hold_ps eco_touch_setup_ps eco_touch_serial vts
+    for {set round 0} {$round < 4} {incr round} {
+        set touched 0
+        # the endpoints first: an inserted buffer invalidates the timer's path ends
+        set ends {}
+        foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $eco_touch_hold_ps] {
+            lappend ends [list [get_full_name [$path_end pin]] [get_property $path_end slack]]
+        }
+        foreach end $ends {
+            lassign $end name hold
+            set pin [get_pins -quiet $name]
+            set setup [expr {[llength $pin] ? [get_property $pin slack_max] : 0.0}]
+            if {![llength $pin] || $setup < $eco_touch_setup_ps} {
+                puts [format "eco: hold at %s left at %.1f ps, setup slack %.1f ps" $name $hold $setup]
+                continue
+            }
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            lassign [$inst getLocation] x y
+            set buffer hold_touch_$eco_touch_serial
+            insert_buffer -buffer_cell [cell_name BUFx2 $vts] -load_pins $pin -buffer_name $buffer \
+                -net_name ${buffer}_net -location [list [expr {$x / double($unit)}] [expr {$y / double($unit)}]]
+            puts [format "eco: %s in front of %s, hold %.1f ps, setup slack %.1f ps" $buffer $name $hold $setup]
+            incr eco_touch_serial
+            incr touched
+        }
+        if {!$touched} break
+    }
+}
+
+# The repairs below time hold on other parasitics than the extraction: on the build of commit
+# 54ea5ae they never saw disp_data[113] to u_input.in_word[61] at -9.1 ps (SS), which sign-off
+# read from the same extraction. So the endpoints are touched once on the extraction alone first.
+touch_hold
+
 # Slew: drivers of nets whose loads see more than the Liberty limit on extracted wires move up a
 # buffer size, for a few rounds. Buffering them anew is not possible here (see below).
 proc slew_violators {} {
@@ -89,40 +133,8 @@ repair_timing -setup -setup_margin $setup_margin_ps -max_iterations $eco_setup_i
 repair_timing -hold -setup_margin $setup_margin_ps -hold_margin $eco_hold_margin_ps \
     -max_buffer_percent $eco_hold_buffer_pct -verbose
 
-# repair_timing -hold can leave endpoints that a buffer in front of the register would mend within
-# its setup slack (RSZ-0064): on the clean build of commit c75297b it left result_word[27] at
-# -7.1 ps (SS) with 49 ps of setup slack. Each endpoint under eco_touch_hold_ps gets a BUFx2 at
-# its pin, for a few rounds, where setup keeps eco_touch_setup_ps; the others are listed.
-set eco_touch_hold_ps 3
-set eco_touch_setup_ps 30
-set eco_touch_serial 0
-set unit [$block getDbUnitsPerMicron]
-for {set round 0} {$round < 4} {incr round} {
-    set touched 0
-    # the endpoints first: an inserted buffer invalidates the timer's path ends
-    set ends {}
-    foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $eco_touch_hold_ps] {
-        lappend ends [list [get_full_name [$path_end pin]] [get_property $path_end slack]]
-    }
-    foreach end $ends {
-        lassign $end name hold
-        set pin [get_pins -quiet $name]
-        set setup [expr {[llength $pin] ? [get_property $pin slack_max] : 0.0}]
-        if {![llength $pin] || $setup < $eco_touch_setup_ps} {
-            puts [format "eco: hold at %s left at %.1f ps, setup slack %.1f ps" $name $hold $setup]
-            continue
-        }
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        lassign [$inst getLocation] x y
-        set buffer hold_touch_$eco_touch_serial
-        insert_buffer -buffer_cell [cell_name BUFx2 $vts] -load_pins $pin -buffer_name $buffer \
-            -net_name ${buffer}_net -location [list [expr {$x / double($unit)}] [expr {$y / double($unit)}]]
-        puts [format "eco: %s in front of %s, hold %.1f ps, setup slack %.1f ps" $buffer $name $hold $setup]
-        incr eco_touch_serial
-        incr touched
-    }
-    if {!$touched} break
-}
+# the endpoints that the hold repair left
+touch_hold
 
 # Only new and resized cells may move: the others are locked while the legalizer runs.
 set locked {}

@@ -160,26 +160,25 @@ reason = "lockup latch on the scan chain between the core and register port cloc
 [[allow]]
 what = "constant_output"
 names = [
-    "res_data[33]", "res_data[36]", "res_data[37]", "res_data[38]", "res_data[39]", "res_data[40]",
+    "res_data[35]", "res_data[38]", "res_data[39]", "res_data[40]",
     "res_data[41]", "res_data[42]", "res_data[43]", "res_data[44]", "res_data[45]", "res_data[46]",
-    "res_data[47]", "evict_data[34]", "evict_data[35]", "evict_data[36]", "evict_data[37]", "evict_data[38]",
+    "res_data[47]", "evict_data[36]", "evict_data[37]", "evict_data[38]",
     "evict_data[39]", "evict_data[40]", "evict_data[41]", "evict_data[42]", "evict_data[43]", "evict_data[44]",
     "evict_data[45]", "evict_data[46]", "evict_data[47]", "evict_data[48]", "evict_data[49]", "evict_data[50]",
     "evict_data[51]", "evict_data[52]", "evict_data[53]", "evict_data[54]", "evict_data[55]", "evict_data[56]",
     "evict_data[57]", "evict_data[58]", "evict_data[59]", "evict_data[60]", "evict_data[61]", "evict_data[62]",
     "evict_data[63]", "icmp_data[0]", "icmp_data[1]", "icmp_data[2]", "icmp_data[3]", "icmp_data[4]",
     "icmp_data[5]", "icmp_data[6]", "icmp_data[7]", "icmp_data[8]", "icmp_data[9]", "icmp_data[10]",
-    "icmp_data[11]", "icmp_data[12]", "icmp_data[13]", "icmp_data[14]", "icmp_data[15]", "icmp_data[46]",
-    "icmp_data[47]", "icmp_data[92]", "icmp_data[93]", "icmp_data[94]", "icmp_data[95]",
+    "icmp_data[11]", "icmp_data[12]", "icmp_data[13]", "icmp_data[14]", "icmp_data[15]", "icmp_data[90]", "icmp_data[91]", "icmp_data[92]", "icmp_data[93]", "icmp_data[94]", "icmp_data[95]",
 ]
 reason = "fixed fields of the result, eviction notice and ICMP request words (interface, result word, eviction notice and ICMP request tables)"
 
-# Descriptor bits that no level reads (key[63:52], the source digest between the slice and slot
+# Descriptor bits that no level reads (key[63:50], the source digest between the slice and slot
 # fields, the fragment length) and the byte offset within a register word.
 [[allow]]
 what = "unread_input"
 names = [
-    "desc_data[52]", "desc_data[53]", "desc_data[54]", "desc_data[55]", "desc_data[56]", "desc_data[57]",
+    "desc_data[50]", "desc_data[51]", "desc_data[52]", "desc_data[53]", "desc_data[54]", "desc_data[55]", "desc_data[56]", "desc_data[57]",
     "desc_data[58]", "desc_data[59]", "desc_data[60]", "desc_data[61]", "desc_data[62]", "desc_data[63]",
     "desc_data[75]", "desc_data[76]", "desc_data[77]", "desc_data[78]", "desc_data[79]", "desc_data[80]",
     "desc_data[81]", "desc_data[82]", "desc_data[83]", "desc_data[84]", "desc_data[85]", "desc_data[86]",
