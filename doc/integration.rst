@@ -61,44 +61,199 @@ corner: 207.8 against 198.1 ps). The top's own ECO times the slices' arcs with a
 0.90 for this reason; the chip's timing of the top's views needs the same care, or flat timing
 with the netlists and parasitics below.
 
-Hand-over
----------
+Hand-off files
+--------------
+
+``make handoff`` collects what chip integration takes into ``build/handoff``, from the final
+databases of both levels as ``make signoff`` leaves them. Nothing of the flow is run again. The
+GDS, abstracts, Liberty views, netlists and parasitics are copied as the flow wrote them, and the
+target writes the constraints, the pin tables and the flat netlist, and times the top, flat and
+alone, from the hand-off's own files. ``HANDOFF_BUILD`` names another build folder,
+``HANDOFF_FLAT`` the folder of ``make flat-timing`` and ``HANDOFF_OUT`` another output folder. On
+the build of commit ``254db57`` the target took 16 minutes with two sessions of two threads at a
+time, most of it in the six sessions on the flat design that write the top's constraints and the
+four that time it, about three minutes each. The four sessions of the top alone take half a minute
+each.
+
+Before it copies anything, the target compares each source that the sign-off runs read (both GDS
+files, both final databases and the slice's views) and the four constraint files of the checkout
+with the sha256 that the sign-off reports record, and it stops at the first difference. It also
+stops when the top's GDS log does not say that the eight slice instances took the slice's layout.
+``MANIFEST.txt`` then lists every file with its sha256 and source, the commit of the checkout
+(``git rev-parse HEAD``), the verdict and slacks of both sign-off runs, the final timing reports of
+both levels, the GDS merge, and the verdicts of flat timing and of the hand-off's own comparison.
+The build folder records no commit, so the manifest gives that of the checkout where
+``make handoff`` ran, which need not be the one that built the layout.
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - For
+   * - File
      - Contents
-   * - GDS
-     - top, slice
-     - the top with its eight slices, and the slice alone
-   * - LEF abstracts
-     - top, slice
-     - outline, pins, obstructions on M1 to M7 for the top and M1 to M6 for the slice, the
-       monitor keep-out in the top
-   * - Liberty views
-     - top, slice
-     - one view per corner: slow (SS, 0.63 V, 100 C), fast (FF, 0.77 V) and typical (TT,
-       0.70 V)
-   * - netlist and parasitics
-     - flat, both levels
-     - the final netlists of the top and the slice, and SPEF per corner for each, to be read
-       with the slices' parasitics under their instance paths
-   * - SDC
-     - top, slice
-     - one file for each mode, ``func`` and ``shift``, in ps and fF
-   * - pin order
-     - top, slice
-     - every pin with its edge, layer and position
-   * - bus plan
-     - top
-     - every top-level bus with its stations, layer, repeaters, feedthroughs and the flat-timing
-       slack of each segment, and the latency per slice measured in RTL and netlist simulation
-   * - port budgets
-     - top, slice
-     - the budgets of *Leros-FTE plan*, section Port budgets, as confirmed by flat timing in all
-       eight placed contexts
+     - From
+   * - ``gds/fte_top.gds``
+     - the top, with the slice's layout under each of ``u_slice_0`` to ``u_slice_7``
+     - ``build/fte_top/6_final.gds`` (``flow/lib/merge_gds.py``)
+   * - ``gds/fte_slice.gds``
+     - the slice alone
+     - ``build/fte_slice/6_final.gds``
+   * - ``lef/fte_top.lef``, ``lef/fte_slice.lef``
+     - abstracts of both levels
+     - the views of each level
+   * - ``lib/fte_top_CORNER.lib``, ``lib/fte_slice_CORNER.lib``
+     - Liberty views at ``slow`` (SS), ``typical`` (TT) and ``fast`` (FF)
+     - the views of each level
+   * - ``netlist/fte_top.v``, ``netlist/fte_slice.v``
+     - final netlists, the top with the slices as instances of ``fte_slice``
+     - ``6_final.v`` of each level
+   * - ``netlist/fte_top_flat.v``
+     - module ``fte_slice`` once, then ``fte_top``
+     - the two netlists above
+   * - ``spef/fte_top.spef``, ``spef/fte_slice.spef``
+     - parasitics of each level, one extraction for every corner
+     - ``6_final.spef`` of each level
+   * - ``sdc/fte_slice.MODE.CORNER.sdc``
+     - the slice's constraints in ``func`` and ``shift`` at each corner
+     - ``flow/handoff/write_sdc.tcl`` on ``build/fte_slice/6_final.odb``
+   * - ``sdc/fte_top.MODE.CORNER.sdc``
+     - the top's constraints in ``func`` and ``shift`` at each corner, for the flat netlist and for the
+       top's netlist with the slices as views
+     - ``flow/handoff/write_flat_sdc.tcl`` on ``netlist/fte_top_flat.v``
+   * - ``pins/fte_top.pins.csv``, ``pins/fte_slice.pins.csv``
+     - the signal pins of each level in order along each edge
+     - ``flow/handoff/pin_table.py`` on ``6_final.def`` of each level
+   * - ``sta_flat.tcl``
+     - flat timing of the top from the hand-off's files and the kit's Liberty
+     - ``flow/handoff/sta_flat.tcl``
+   * - ``sta_top.tcl``
+     - timing of the top alone, with the slices as their Liberty views
+     - ``flow/handoff/sta_top.tcl``
+   * - ``sta_check.txt``
+     - the worst setup and hold of both, beside those of ``make flat-timing`` and of the top's sign-off
+     - ``flow/handoff/sta_check.py``
+   * - ``README.txt``, ``MANIFEST.txt``
+     - how to read the files, and their provenance
+     - ``flow/handoff/README.txt``, ``flow/handoff/manifest.py``
+
+Netlist and parasitics
+~~~~~~~~~~~~~~~~~~~~~~
+
+The kit has one set of extraction rules, so each level is extracted once and its SPEF serves every
+corner. We hand over the top's SPEF and the slice's SPEF as the flow wrote them rather than one
+merged file, so that the chip reads exactly what flat timing read. The slice's file is read once
+under each instance path:
+
+.. code-block:: tcl
+
+   read_verilog netlist/fte_top_flat.v
+   link_design fte_top
+   read_spef spef/fte_top.spef
+   foreach slice {u_slice_0 u_slice_1 u_slice_2 u_slice_3 u_slice_4 u_slice_5 u_slice_6 u_slice_7} {
+       read_spef -path $slice spef/fte_slice.spef
+   }
+
+Both netlists keep the layout's filler and tap cells, which have no timing view and are read as
+empty black boxes.
+
+Constraints
+~~~~~~~~~~~
+
+Each SDC file is the project's SDC of one level and mode, read at one corner on the extracted
+parasitics and written out again with ``write_sdc``. It sources nothing, and every figure in it is
+in ps and fF. The clocks are propagated, and every input, the clock ports included, is driven by a
+``BUFx2_ASAP7_75t_R``. The port budgets count from the clock arrival at one register, named by
+``-reference_pin`` on each input and output delay. It is the register nearest the mean arrival at
+that corner, so it changes from corner to corner, and each corner has a file of its own.
+
+The slice's files are written on its final database, where the SRAMs are not counted in the mean,
+as the slice was signed off. Timed alone with them, the slice gives the slack of its sign-off run,
+8.0 ps of setup at the slow corner and 2.0 ps of hold at the fast one.
+
+The top's files are written on the flat netlist, but their register is chosen among the top's own
+registers only. That is the register of the top's sign-off, where the slices are Liberty views, and
+of ``make flat-timing``. Over every register of the flat design the mean would lie later,
+since the slices' registers sit deeper in the tree (634.5 ps against 618.9 ps at the slow corner in
+function mode). The register is one of the top's own, so the same files serve flat timing and the
+timing of the top alone on ``netlist/fte_top.v`` with ``lib/fte_slice_CORNER.lib``. In shift mode
+``scan_en`` is set free while the register is chosen, so that the registers behind the clock gates
+count. On the build of commit ``254db57`` every file named the register of the sign-off run's SDC
+at the same corner (``u_icmp_merger.g_slice[2].u_fifo.entry[125]`` for ``clk`` at the slow corner
+in function mode).
+
+Two settings are not in the top's SDC and must be made after it is read. In flat timing the SRAMs
+inside the slices take the slice's derate of 0.90 early and 1.10 late, since they have a typical
+view only and the top's SDC does not reach them. In shift mode ``scan_en`` is set free in both
+timings, since OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, and
+the registers behind the gates would be left untimed.
+
+Timing from the hand-off
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``sta_flat.tcl`` times the flat top from the hand-off's files and the kit's Liberty under
+``$FLOW_HOME/platforms/asap7`` (the cells in LVT, RVT and SLVT, and the three SRAMs).
+``sta_top.tcl`` times the top alone from ``netlist/fte_top.v`` and ``spef/fte_top.spef``, with
+``lib/fte_slice_CORNER.lib`` in place of each slice, and stops if a reference register of the SDC is
+not in the top's netlist. Both are run from anywhere, e.g. ``STA_MODE=func STA_CORNER=slow sta
+-no_splash -exit sta_top.tcl``, and print the worst path and the worst slack of setup and hold. A
+session of the flat design takes about 8.5 GB and one of the top alone about 3 GB.
+
+``make handoff`` runs both scripts in both modes at the slow and fast corners. It fails if a figure
+of ``sta_flat.tcl`` lies more than 1 ps from that of ``make flat-timing`` on the same build, or a
+figure of ``sta_top.tcl`` more than 1 ps from that of the top's sign-off report. On the build of
+commit ``254db57`` every figure matched to the last digit printed.
+
+.. list-table:: Worst slack of the top on the build of commit ``254db57`` (ps)
+   :header-rows: 1
+
+   * - Mode, corner
+     - Flat setup
+     - Flat hold
+     - Top alone setup
+     - Top alone hold
+   * - ``func``, slow
+     - 8.192
+     - 14.480
+     - 8.192
+     - 22.305
+   * - ``func``, fast
+     - 178.409
+     - 9.351
+     - 178.409
+     - 9.351
+   * - ``shift``, slow
+     - 369.215
+     - 14.480
+     - 369.215
+     - 22.305
+   * - ``shift``, fast
+     - 602.700
+     - 9.351
+     - 602.700
+     - 9.351
+
+The top alone gives the top's sign-off slack, 8.2 ps of setup at the slow corner and 9.4 ps of hold
+at the fast one. The two timings differ only in hold at the slow corner. The flat design's worst
+hold path there starts at an ICMP output register inside ``u_slice_2``, and the top alone times it
+through the slice's Liberty view, with more slack.
+
+Pin tables
+~~~~~~~~~~
+
+Each row gives a pin, its direction, its edge, its layer, the position of its centre along the edge
+and its width along the edge, in um from the die's lower left corner (x on the north and south
+edges, y on the east and west ones). The rows run along the north, east, south and west edges in
+turn. The first line names the script and the DEF that it read. The slice's table is that of the
+slice as drawn, so the north-row instances, placed mirrored about the x axis, see it mirrored. On
+the build of commit ``254db57`` both tables agreed with the pins of the LEF abstracts (449 pins of
+the top, 812 of the slice).
+
+``make handoff-case`` shows each of the target's checks failing on a bad input under
+``tests/cases``: timing figures of which one flat and one of the top alone lie 1.5 ps off, a DEF
+pin that touches no edge, and sign-off reports whose constraints differ from the checkout's.
+
+The bus plan (*Leros-FTE bus plan*), with the latency of every slice measured in RTL and netlist
+simulation, and the port budgets (*Leros-FTE plan*, section Port budgets) are part of the
+documents rather than of ``build/handoff``.
 
 Each Liberty view is written in a session that has only its own corner loaded, from constraints
 without a driving cell on the clock port. A view's clock-to-output therefore leaves out the port's

@@ -464,6 +464,10 @@ prints ``PASS`` or ``FAIL`` and exits non-zero on failure. Note that Icarus 13 r
 Mutants that no bench run reaches
 ---------------------------------
 
+The survivors below are those of the draws on the RTL of commit ``f304eff``. Both draws were run
+again on the RTL with the 4-bit generation (commit ``3e8f480``, ``make function``), and the same
+mutants survived at both levels, at the same lines.
+
 .. list-table::
    :header-rows: 1
 
