@@ -145,45 +145,54 @@ repair its hold: with the late side at 722 ps, ``u_input.in_word[42]`` had 58 ps
 BUFx2 at a time at each slice pin that misses the minimum with 16 ps to spare
 (``flow/fte_top/eco_budget.tcl``).
 
-A trial of that round on the clean build of commit ``f24124a``, with the slice of that build, put
-130 buffers at 70 slice pins, and flat timing of the result gave the early sides below (function
-mode, FF). The late sides are those of the first clean build, which the round moves by at most
-the delay of its buffers. Every crossing met hold flat at FF in both modes (+9.5 ps at the closest); the slow corner of the trial was not run.
+The table gives each group's late budget and early minimum with the worst place over all eight
+slices, from ``make flat-timing`` of the top of the clean run of commit ``54ea5ae`` with the slice
+of ``c35cdea`` in every instance ("The 4-bit generation, built from a clean checkout"), in
+function mode unless noted. Every place of every group lies within its budget in both modes.
 
-.. list-table:: Early side of the port budgets after the trial of the budget round, worst place of each group (ps)
+.. list-table:: Port budgets of the slice, worst place of each group in eight contexts (ps)
    :header-rows: 1
 
    * - Group
+     - Late budget
+     - Late side used (SS)
+     - Early minimum
      - Early side used (FF)
-     - Minimum
    * - dispatch
-     - 16.7 (slice 5, ``disp_data[41]``)
+     - 722
+     - 622.6 (slice 7, ``disp_data[120]``)
      - 15
+     - 18.3 (slice 1, ``disp_data[117]``)
    * - returns
-     - -21.2 (slice 6, ``res_data[10]``)
+     - 722
+     - 611.8 (slice 0, ``res_data[5]``)
      - -30
+     - -10.8 (slice 6, ``icmp_data[78]``)
    * - credits
-     - 25.5 (slice 0, ``icmp_credit``)
+     - 722
+     - 424.8 (slice 5, ``icmp_credit``)
      - 15
-   * - control
-     - 21.4 (slice 1, ``ctl_quota[1]``)
-     - 15
+     - 29.1 (slice 3, ``icmp_credit``)
    * - feedthrough west
-     - 52.1 (slice 6, ``ft_w_icmp_data[76]``)
+     - 310
+     - 305.2 (slice 6, ``ft_w_res_data[17]``); 308.8 in shift mode
      - 15
+     - 62.4 (slice 2, ``ft_w_icmp_data[68]``)
    * - feedthrough east
-     - -8.8 (slice 6, ``ft_e_evict_data[15]``)
-     - -30
+     - 722
+     - 642.0 (slice 6, ``ft_e_res_valid``)
+     - 15
+     - 33.0 (slice 2, ``ft_e_evict_credit``)
+   * - control
+     - 722
+     - 566.9 (slice 0, ``ctl_full_limit[1]``)
+     - 15
+     - 20.1 (slice 1, ``ctl_quota[1]``); 18.0 in shift mode
    * - scan
-     - -18.6 (slice 6, ``scan_out[3]``)
-     - -30
-
-On the first clean build the late sides used up to 655.2 ps of 722 (dispatch, slice 7), 299.7 ps
-of 310 (west feedthrough, slice 2) and 572.3 ps of the chains' 600 in function mode (5,484.4 ps
-of 5,700 in shift), with every other group 85 ps or more inside its budget. ``make flat-timing``
-judges every place of every group in both modes and fails on any that lies outside; its full
-table is ``budgets.csv`` in its output folder, and ``budgets.txt`` also gives the room for one
-budget a group as built.
+     - 600 (5,700 in shift)
+     - 483.4 (slice 7, ``scan_in[0]``); 5,396.1 in shift mode
+     - 0
+     - 18.7 (slice 2, ``scan_in[0]``)
 
 The west feedthrough's budget assumes a channel of at most 12 um from the neighbour's port
 registers, but the returns of slices 1 and 5 leave from their pin edge, some 105 um from the west

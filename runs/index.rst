@@ -49,4 +49,7 @@ top-late-budget, second run           c86a582                final, GDS     9.8 
 top-late-budget, third run            bedac55                final, GDS     9.8     0        9.4    0         0    --
 make-signoff-clean, slice             254db57                final, GDS     8.0     0        2.0    0         0    --
 make-signoff-clean, top               254db57                final, GDS     9.8     0        9.4    0         0    --
+generation-fix, slice of the run      54ea5ae                final, GDS     9.9     0        -9.0   0         0    --
+generation-fix, slice rebuilt         c35cdea                final, GDS     8.1     0        2.7    0         0    --
+generation-fix, top                   54ea5ae, c35cdea       final, GDS     11.8    0        -2.7   0         0    --
 ====================================  =====================  =============  ======  =======  =====  ========  ===  ==========

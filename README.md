@@ -13,29 +13,38 @@ The design is built as eight hardened slices (`fte_slice`, nine SRAM macros each
 level (`fte_top`), in ASAP7 at 1.1 GHz (909 ps). The specification is in `doc/` (start at
 `doc/index.rst`; the ports, formats and ordering rules are in `doc/interface.rst`).
 
-![Slice at sign-off: SRAMs along the south edge, logic above them, ports on the north edge](runs/2026-12-25-slice-signoff.png)
+![Slice at sign-off: SRAMs along the south edge, logic above them, ports on the north edge](runs/2026-12-28-generation-fix-slice.png)
 
-The picture is the routed slice of run "Slice to sign-off" (`runs/2026-12-25-slice-signoff.rst`).
+The picture is the routed slice of commit `c35cdea`, which is signed off ("The 4-bit generation, built
+from a clean checkout", `runs/2026-12-28-generation-fix.rst`).
 
 ## Status
 
-Both levels are signed off from one clean checkout: `make signoff THREADS=13 SIDE_THREADS=2
-RECORD=1` in a fresh clone of commit `254db57` (flow, RTL, constraints and sign-off configuration
-of `bedac55`; RTL of `f304eff`) with an empty build folder built both levels from RTL to GDS in
-3 hours 52 minutes, and every step passed ("make signoff of the signed-off flow, from a clean
-checkout", `runs/2026-12-28-make-signoff-clean.rst`):
+The RTL changed after the last sign-off of both levels: the generation that names a train in
+results and notices has four bits instead of two (commit `3e8f480`, design review row 17). Both
+levels are being closed again on it ("The 4-bit generation, built from a clean checkout",
+`runs/2026-12-28-generation-fix.rst`):
 
-- `signoff run signoff/fte_slice.toml`: SIGNOFF PASS (27 checks passed, 7 not applicable), setup
-  +8.0 ps at SS and hold +2.0 ps at FF.
-- `signoff run signoff/fte_top.toml`: SIGNOFF PASS (28 checks passed, 6 not applicable), setup
-  +8.2 ps at SS and hold +9.4 ps at FF, IR drop 1.48% (10.4 mV) (estimate), clock-pin slew 33.1 ps
-  at TT.
-- `make check-final`, `make scan-flush` and `make flat-timing` passed (west feedthrough 299.7 ps of
-  310 ps in function mode, 304.4 ps in shift mode).
+- `make signoff` in a fresh clone of `54ea5ae`, with the specification's lock beside it, failed at
+  the slice. Its sign-off failed on structure (the `[[allow]]` lists named the constant bits of the
+  old layout) and on hold, -9.0 ps at SS from `disp_data[113]` to `u_input.in_word[61]`, which the
+  slice's ECO repairs had not seen.
+- Commit `c35cdea` corrects both. Its slice, rebuilt from that run's routed database at the same
+  thread count, is signed off: `signoff run signoff/fte_slice.toml` gives SIGNOFF PASS (28 checks
+  passed, the lock compared), setup +8.1 ps at SS and hold +2.7 ps at FF.
+- `fte_top` of the same run (built on the views of the slice of `54ea5ae`, signed off with the
+  configuration of `c35cdea`): setup +11.8 ps at SS and hold +9.2 ps at FF in function mode, but
+  hold -2.7 ps at FF in shift mode from `cfg_wdata[31]` to `port_wdata[31]` (3 of 16,718
+  endpoints), so its sign-off fails on slack; structure, electrical, clocks and the other checks
+  read so far pass. Its drc and routing checks had not ended when this was written.
+- No single `make signoff` of one commit has yet passed at both levels on the new RTL, so there is
+  no release. That run, followed by `make handoff`, is the next step.
 
-Both levels came out file for file as in the earlier builds that they repeat (the slice's final
-netlist and views as in the make run of `2efafff`, the top's final netlist and DEF as in the third
-late-budget run of `bedac55`). Both levels' sign-off rows are in `runs/signoff.csv`.
+Before the change, `make signoff` of commit `254db57` (RTL `f304eff`) passed at both levels from a
+clean checkout in 3 hours 52 minutes ("make signoff of the signed-off flow, from a clean
+checkout", `runs/2026-12-28-make-signoff-clean.rst`): the slice with setup +8.0 ps at SS and hold
++2.0 ps at FF, the top with +8.2 ps and +9.4 ps, IR drop 1.48% (estimate). The hand-off, the bus
+plan's tables and the per-slice latency on netlists were first made on that build.
 
 The make run of commit `2efafff` had left the top with two misses: sign-off's electrical check
 read `input43/A` (the input buffer of `cfg_wdata[5]`) at 325.5 ps of slew against 320 ps, and
@@ -56,42 +65,80 @@ next values computed from registers alone in one AND-OR cell in front of each of
 (commit `25091e1`; synthesis had folded `icmp_ready` into merged enables six gates deep, setup
 -111.1 ps after the tree in run r5), and a full-limit create counts a sweep removal decided one
 cycle ahead as gone (commit `f304eff`; `hazards` with Verilator seeds 4 and 5 evicted one train too
-many at the full limit, design review row 18). The RTL is frozen at `f304eff`; a later change needs
-a reason from a report, a review or a failing test. Figures below come from the runs
-they name.
+many at the full limit, design review row 18). A fifth came after the sign-off of `254db57`: the
+generation that names a train in results and notices has four bits instead of two (commit
+`3e8f480`, design review row 17), so that a notice still waiting in the slice or the top can never
+name a later train of its position. The RTL is frozen at `3e8f480`; a later change needs a reason
+from a report, a review or a failing test. Figures below come from the runs they name.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slice, sign-off | 909 ps | setup +8.0 ps at SS, hold +2.0 ps at FF, every mode (`make signoff` of `254db57` from a clean checkout, RTL `f304eff`; +10.6 and +10.4 ps before the new budgets) | runs/2026-12-28-make-signoff-clean.rst, runs/2026-12-27-budgets-signoff.rst, runs/2026-12-25-slice-signoff.rst |
-| Core clock, top, sign-off | 909 ps | setup +8.2 ps at SS, hold +9.4 ps at FF, every mode and corner (`make signoff` of `254db57` from a clean checkout, as on the top of `bedac55`); the make run of `2efafff` before the fixes: slack met, electrical failed (`input43/A` 325.5 ps of 320 ps); old slice, clean build with the fourth round: +7.4 ps and +1.6 ps; r13b: +10.8 ps and +3.0 ps | runs/2026-12-28-make-signoff-clean.rst, runs/2026-12-27-top-late-budget.rst, runs/2026-12-27-make-signoff.rst, runs/2026-12-27-clean-signoff.rst |
+| Core clock, slice, sign-off | 909 ps | setup +8.1 ps at SS, hold +2.7 ps at FF, every mode (slice of `c35cdea`, rebuilt from the routed database of the clean run of `54ea5ae`; that run's own slice missed hold by 9.0 ps at SS; `make signoff` of `254db57`, old RTL: +8.0 and +2.0 ps) | runs/2026-12-28-generation-fix.rst, runs/2026-12-28-make-signoff-clean.rst |
+| Core clock, top, sign-off | 909 ps | new RTL (top of the clean run of `54ea5ae`): setup +11.8 ps at SS, hold +9.2 ps at FF in function mode, hold -2.7 ps at FF in shift mode (`cfg_wdata[31]` to `port_wdata[31]`), not met; old RTL (`make signoff` of `254db57`): +8.2 ps and +9.4 ps, every mode and corner | runs/2026-12-28-generation-fix.rst, runs/2026-12-28-make-signoff-clean.rst |
 | Descriptors at the top | 1000 per 1000 cycles | 1000 (`bench_top_desc_permille`) | slice sign-off run, bench |
 | Inserts in one slice | 500 per 1000 cycles | 500 (`bench_slice_insert_permille`) | same |
 | Inserts when each creates and evicts | reported | 151 | same |
 | Insert latency, any slice | at most 12 cycles | 11 in every slice, in RTL and in the slice's synthesized and routed netlists | same, bench and gatesim |
-| Slice cells | planned 25,000; sign-off's setting 50,000, synthesized cells at most 1.5 times it | 36,853 at synthesis, 41,926 in the routed block (fill and taps aside) | runs/2026-12-28-make-signoff-clean.rst |
+| Slice cells | planned 25,000; sign-off's setting 50,000, synthesized cells at most 1.5 times it | 37,019 at synthesis, 42,171 in the routed block (slice of `c35cdea`; 36,853 and 41,926 on the old RTL) | runs/2026-12-28-generation-fix.rst |
 | Top cells | planned 15,000; sign-off's setting 30,000, synthesized cells at most 1.5 times it | 26,839 at synthesis (RTL `25091e1`), 41,101 in the routed block (fill and taps aside, `make signoff` of `254db57`; 39,561 on the clean build with the old slice) | runs/2026-12-28-make-signoff-clean.rst, `make check-final` |
-| Slice outline | 1.5:1 at 54% | 167.67 x 111.78 um (1.5:1), 54% at the floorplan, 58.3% routed | runs/2026-12-27-budgets-signoff.rst |
-| Top outline | 2:1 | 708.912 x 354.510 um (2:1) with the signed-off slice views | runs/2026-12-26-top-tree.rst |
-| Mutants, slice | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | `signoff run signoff/fte_slice.toml --only bench,coverage,mutants`, commit `97f5303`; the same in the make run of `254db57` |
-| Mutants, top | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | `signoff run signoff/fte_top.toml --only bench,coverage,mutants`, commit `97f5303`; the same in the make run of `254db57` |
+| Slice outline | 1.5:1 at 54%; goal at most 18,743 um2 | 167.67 x 111.78 um (1.5:1), fixed in the setup since `54ea5ae`, 54.0% at the floorplan on the new RTL, 58.5% routed; 18,742 um2 | runs/2026-12-28-generation-fix.rst |
+| Top outline | 2:1; goal at most 251,317 um2 | 708.912 x 354.510 um (251,317 um2), 1.9997:1; `make check-final` finds every floorplan target met on the top of the clean run of `54ea5ae` | runs/2026-12-28-generation-fix.rst |
+| Mutants, slice | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 (same survivors on the RTL of `3e8f480` and of `f304eff`) | `make function` on `3e8f480`; slice sign-off of `c35cdea` |
+| Mutants, top | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 (same survivors on both RTLs) | `make function` on `3e8f480`; top sign-off of the run of `54ea5ae` |
 | Coverage | as the command judges | slice lines 99.6%, branches 99.1%; top lines 99.7%, branches 99.1% | same runs |
-| SLVT share | at most 25% a level | slice 2.8% (1,179 of 41,926 cells); top 0.0% (0 of 41,101 cells), both in the make run of `254db57` | `make check-final` |
-| Static IR drop | 1.0% slice, 2.0% top | slice 0.93% (estimate: SRAM power as specified, typical-only views; make runs of `2efafff` and `254db57`); top 1.48% (10.4 mV) (estimate, make run of `254db57`), worst at the slices' centre columns | sign-off runs, runs/2026-12-26-top-grid.rst |
-| Clock-pin slew at TT | 60 ps (ASAP7) | slice 27.2 ps (make runs of `2efafff` and `254db57`); top 33.1 ps (make run of `254db57`, sign-off's clocks) | sign-off runs |
+| SLVT share | at most 25% a level | slice 2.6% (1,091 of 42,171 cells, `c35cdea`); top 0.0% (0 of 41,391 cells, run of `54ea5ae`) | `make check-final` |
+| Static IR drop | 1.0% slice, 2.0% top | slice 0.87% on the slice of `c35cdea` (estimate), 0.93% (estimate: SRAM power as specified, typical-only views; make runs of `2efafff` and `254db57`); top 1.48% (10.4 mV) (estimate, make run of `254db57`), worst at the slices' centre columns | sign-off runs, runs/2026-12-26-top-grid.rst |
+| Clock-pin slew at TT | 60 ps (ASAP7) | slice 24.5 ps (`c35cdea`), 27.2 ps (make runs of `2efafff` and `254db57`); top 33.1 ps (make run of `254db57`, sign-off's clocks) | sign-off runs |
 | DRC, LVS | clean | slice clean; top (make run of `254db57`): drc and LVS pass (drc on a sample of windows; markers in rules that stock blocks break too are not judged), the router and sign-off's routing check left no violation | sign-off runs |
-| Scan chains | every chain flushes | slice: 4 chains of 1,243 to 1,244 flops pass on the routed netlist; top: 8 chains of 5,926 to 5,927 flops, each through one slice's four chains in RTL order, pass on the routed top of the make run of `254db57` with the slice's netlist | `make scan-flush` |
-| Flat timing and port budgets | met in all eight contexts | make run of `254db57` (as on the top of `bedac55`): every place of every port group within its budget in both modes (west feedthrough 299.7 ps of 310 in function mode and 304.4 ps in shift mode, 327.6 and 332.0 ps in the make run before the budget round's late side; inputs from 26.4 ps against 15 ps), every path across a slice boundary met (worst setup +46.1 ps at SS, hold +12.9 ps at FF); eleven top paths from `icmp_ready` read up to -5.7 ps flat, whose budget counts there from the mean over the slices' registers too (sign-off, over the top's registers, reads them met) | runs/2026-12-28-make-signoff-clean.rst, runs/2026-12-27-top-late-budget.rst, `make flat-timing`, doc/bus_plan.rst |
+| Scan chains | every chain flushes | new RTL: slice 4 chains of 1,244 to 1,245 flops, top 8 chains of 5,945 to 5,946 flops (7,731 top scan flops and one lockup latch), both pass on the routed netlists of the clean run of `54ea5ae` (the slice's that of `c35cdea`); old RTL: 1,243 to 1,244 and 5,926 to 5,927 | `make scan-flush`, runs/2026-12-28-generation-fix.rst |
+| Flat timing and port budgets | met in all eight contexts; every endpoint met; insert latency at most 12 cycles | new RTL (top of the clean run of `54ea5ae` with the slice of `c35cdea`): every place of every port group within its budget in both modes (west feedthrough 305.2 ps of 310, 308.8 ps in shift mode), every slice's insert path 11 cycles with +12.2 ps setup and +9.7 ps hold, every endpoint met but three of the register port in shift mode at FF (-2.7 ps, `cfg_wdata[31]` to `port_wdata[31]`, as in sign-off), so the check fails; old RTL (`254db57`, judged again with the new check): every endpoint met (+8.2 ps, +9.4 ps) | runs/2026-12-28-generation-fix.rst, `make flat-timing`, doc/bus_plan.rst |
 
 The SRAMs have typical-only Liberty, so every figure that rests on them (paths to and from the
 SRAMs, power, IR drop) is an estimate.
 
 ### Closed
+- Design review row 17: the generation has four bits (commit `3e8f480`). At most 12 notices of one
+  slice wait between its removal and the `evict_*` pins, and a wrap needs 16 (*Leros-FTE
+  interface*, Trains and indexing). The bench case `second_review`/`generation_wrap_waiting_notices`
+  failed on the RTL of `f304eff` after four reuses of one position and passes on the new RTL with
+  eleven; all thirteen runs, coverage and both mutation draws pass (`make function`), with the same
+  survivors. The tag gave the two bits, so false merges are four times as frequent as before (one
+  every 50 minutes per engine with four valid candidates, *Leros-FTE plan*, Table capacity and
+  false merges).
+- The slice's outline is fixed at 167.67 x 111.78 um in its setup (commit `54ea5ae`), and the
+  placed-slice check in CI holds it there; on the netlist of `f304eff` the new floorplan script
+  writes the same floorplan byte for byte. The specification's limits carry both outlines as goals,
+  and the slice of `c35cdea` meets its goal (18,742 of 18,743 um2).
+- `make check-final BLOCK=fte_top` holds the routed top to its floorplan: monitor keep-out free of
+  instances and of M1 to M7 shapes, plain channels at most 12 um, the 2:1 outline, R0 south and MX
+  north, every port group on its edge and layer. `make check-final-floorplan-case` breaks a loaded
+  top five ways and passes only when each miss is reported; `make signoff` runs both. Signal
+  routing above M7 is judged by sign-off's routing check (`top_layer = "M7"`), so the project
+  does not check it again.
+- `make flat-timing` judges every endpoint in both modes at SS and FF, counts the top's port
+  delays from the register that the top's sign-off picks (over the top's own registers), and prints
+  the insert path of every slice from the `desc_*` pins to the `res_*` pins against the bound of 12
+  cycles. On the build of `254db57`: every endpoint met (+8.2 ps setup at SS, +9.4 ps hold at FF, as
+  in sign-off), every slice 11 cycles with +12.0 ps setup and +12.4 ps hold.
+  `make flat-timing-case-clock` shows it failing.
+- `make handoff` writes the hand-off for chip integration (*Leros-FTE integration notes*, Hand-off
+  files) and checks that its own timing scripts reproduce flat timing and the top's sign-off slack
+  within 1 ps; on the build of `254db57` they agree to 0.000 ps. `make handoff-case` shows its
+  checks failing.
+- `make bus-plan` writes the bus plan's segment tables from the routed top and four flat sessions,
+  and `make latency-netlist` runs the top's final netlist with the slice's in all eight instances:
+  11 cycles in every slice, as in RTL (build of `254db57`).
+- `make ci` runs its checks side by side: 886 s against 1,515 s one after another (both measured on
+  a loaded machine).
+- The slice's ECO stage touches the hold endpoints on the extraction before its repairs, which had
+  left `disp_data[113]` to `u_input.in_word[61]` at -9.0 ps at SS in the clean run of `54ea5ae`;
+  the slice of `c35cdea` passes sign-off (above).
 - Specification and review tables: `doc/interface.rst`, `doc/plan.rst`, `doc/design_review.rst`.
 - Protocol models (`make model`, outside CI): both Murphi models pass, and each plan-era rule
   switched back makes its model fail (`make model-faults`). See `doc/models.rst`, whose reference
   model tables (`make refmodel`, given by occupancy and by wheel size) were run again unchanged and
   whose text now follows the defaults of 32 wheel slots and a full limit of 512.
-- Full RTL of both levels at full size, frozen at `f304eff`; the bench passes all thirteen runs, the
+- Full RTL of both levels at full size, frozen at `3e8f480`; the bench passes all thirteen runs, the
   four-state check in Icarus finds no unknown control output after reset, coverage passes at
   both levels without exclusions, and both mutation draws meet their bars.
 - Two faults of the bench's model, fixed in the bench: a descriptor that waits in its slice's queue
@@ -151,6 +198,21 @@ SRAMs, power, IR drop) is an estimate.
   all eight contexts (`make flat-timing`, failing on `make flat-timing-case`).
 
 ### Open
+- One `make signoff` of one commit that passes at both levels on the RTL of `3e8f480`, then
+  `make handoff` on it and release 1.0. The clean run of `54ea5ae` failed at the slice (fixed in
+  `c35cdea`, whose slice passes), and its top, built on that failing slice's views, misses hold
+  in shift mode at FF by 2.7 ps at three register-port inputs (`cfg_wdata[31]`, `[16]`, `[28]` to
+  `port_wdata`), which sign-off and flat timing both read; the shift round mends that mode and
+  the later function-mode rounds moved it again. An ECO on the routed top is the next step.
+- The bus plan's tables, the hand-off's figures, the clock-tree arcs and scan-chain counts of the
+  integration notes, and the netlist latency come from the build of `254db57` (old RTL) and must be
+  written again on the release build.
+- After a repair has changed nets, OpenROAD times them on other parasitics than the extraction
+  (`EST-0027`, wire-load models); the slice's ECO works around it with a touch pass on the
+  extraction first, and the cause is not mended.
+- Return stations 0 and 4 sit beside the mergers rather than beside their slices, which gives the
+  longest hops of the spine (57 and 52 mm of wire), and dispatch station 1 sits west of the columns
+  it serves (bus plan tables); the placement was not changed.
 - The budget round's detailed route leaves violations where its new cells crowd the pin edges of
   slices 1 and 5 (31 and 15 on the two late-budget runs, 15 in the make run of `254db57`), and its
   reroutes move long nets by the register port's pins (`cfg_rdata[29]` to 328 ps of slew on the
@@ -173,12 +235,16 @@ SRAMs, power, IR drop) is an estimate.
   hold +13.1 ps). The full check (`make flat-timing`) of the top of commit `bedac55` met every
   minimum at both corners and in both modes (inputs from 26.4 ps, outputs at -14.2 ps at the
   closest, the chains' at -21.4 ps) and every late budget.
-- Flat timing counts the top's own port budgets from the mean over every register, the slices'
-  included (679.1 ps on r13b against the top's 662.3 ps), so two `icmp_ready` paths read -6.0 ps
-  flat on r13b, one -0.6 ps on the clean build, 34 at up to -12.1 ps in the make run and 11 at up
-  to -5.7 ps on the top of commit `bedac55` (the new slice's registers are clocked later, 151.4 ps
-  after their pin at FF), that sign-off reads met; the flat check does
-  not judge them, since they cross no slice boundary.
+- `icmp_ready` is the top's worst path. All 152 registers of the ICMP output queue hang on its buffer
+  tree and capture 61 to 67 ps after the reference register at FF, and the first ECO round's hold
+  repair meets that with a buffer on the tree's trunk (60 ps at SS on every one of them), where
+  only a few registers fall under its margin without it. On the top of `254db57` it left +8.2 ps,
+  in the make run of `54ea5ae` -34.2 ps after that round, which the slew round's sizing recovered.
+  Keeping the repair off the tree (its 42 nets set dont_touch during the hold repair) was tried on
+  the first round of that run, on 3 threads: setup +11.8 ps at SS against -34.2 ps, and hold -11.2
+  ps with two misses, the worst at `u_slice_6` as in the run itself (-11.1 ps, two misses), which
+  the later rounds mend. The round inserted 1,090 hold buffers; where they went was not examined.
+  The later rounds were not run with it, so the change is not in the flow.
 - Every clock-to-output arc of the views, the slice's and the top's, is the late arrival at its
   corner: OpenSTA's `write_timing_model` builds those arcs from the late side only and sets the
   SDC's derates aside while it builds the model, so their early side is late by the difference of
@@ -202,17 +268,22 @@ SRAMs, power, IR drop) is an estimate.
   which holds back new inserts (a slowdown, not a wrong result).
 - Cell counts above the plan at both levels (nothing was padded or cut; the plan's sizes are
   corrected from the counts).
-- A weakness found by reasoning and not yet fixed, listed in `doc/design_review.rst`: the 2-bit
-  generation can wrap while notices wait.
+- Found by reasoning and not tested: an ICMP request can wait while its position is reused any
+  number of times, because the ICMP path drops requests rather than holding removals back, so the
+  generation in a waiting request can come round. The request also carries the tag, source slot
+  and arrival tick, which tell two trains of one name apart unless their tags match (2^-42).
 - The SDC sets no slew limit on clock paths, so the project measures no clock-path slew of its
   own; sign-off's clock-pin slew check at TT stands.
 
 ## Building and testing
 
-The test command is `make ci` (run by `.ci/run`). It runs the sign-off command's function checks
-(bench, coverage and mutants) on both levels, the four-state check, the flow through placement of
-`fte_slice`, the early sign-off on the placed slice and on the top's synthesized netlist, and the
-placed-slice target check with its failing case.
+The test command is `make ci` (run by `.ci/run`). It runs, side by side within the build
+machine's 15 cores, the sign-off command's function checks (bench, coverage and mutants) of both
+levels, the four-state check, synthesis and placement of `fte_slice` with its constraint, layout
+and target checks and the 2:1 outline case, the early sign-off of the placed slice and of the top's
+synthesized netlist, and the GDS merge case. It took 886 s from an empty build folder (1,230 s on
+commit `0a1985a` with a top ECO run beside it), against 1,515 s when the checks ran one after
+another. Each job writes its log under `build/ci/logs`, and a table of every job ends the run.
 
 | Command | What it does |
 |---|---|
@@ -224,7 +295,11 @@ placed-slice target check with its failing case.
 | `make top-views` | the top's views for chip integration, one corner a session |
 | `make check-final BLOCK=...` | SLVT share, utilization, clock insertion and spread of a final block |
 | `make scan-flush` | the scan flush through every chain of both levels' netlists |
-| `make flat-timing` | flat timing of both levels in both modes at SS and FF, and the port budgets |
+| `make flat-timing` | flat timing of both levels in both modes at SS and FF: every endpoint, the port budgets, the crossings and each slice's insert path |
+| `make check-final-floorplan-case` | the top's floorplan checks shown failing on a broken copy of the top |
+| `make bus-plan` | the bus plan's segment tables from the routed top and four flat sessions |
+| `make latency-netlist` | insert latency of every slice on the final netlists of both levels (Icarus) |
+| `make handoff` | the hand-off to chip integration in `build/handoff`, with its timing check |
 | `make signoff` | every level from RTL to GDS, the sign-off runs and the checks above, side by side where they read the same level (3 hours 52 minutes on 13 + 2 threads, `runs/2026-12-28-make-signoff-clean.rst`) |
 
 Tools the project needs, as installed on the build machine: the `signoff` command (the project's
