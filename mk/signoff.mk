@@ -10,9 +10,10 @@
 #
 #   make signoff            3 hours 52 minutes on 13 + 2 threads (commit 254db57, from RTL)
 #   make signoff RECORD=1   adds the sign-off rows to runs/signoff.csv
+#   make signoff RELEASE=1  runs the sign-off command with its release bars (--release) at both levels
 
 signoff_out := build/signoff
-signoff_record = $(if $(filter 1,$(RECORD)),--record)
+signoff_record = $(if $(filter 1,$(RECORD)),--record) $(if $(filter 1,$(RELEASE)),--release)
 SIDE_THREADS ?= 3
 
 .PHONY: signoff signoff-slice signoff-slice-flow signoff-slice-run signoff-top signoff-top-flow \

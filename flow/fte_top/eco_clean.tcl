@@ -1,7 +1,8 @@
 # fte_top routing clean-up round after the last ECO round: the cells beside each violation that the
 # detailed router left in 5_7_eco.drc.rpt are moved a little, among locked ones, buffers that drive
 # pins close to the slew limit are resized, and their nets and the violations' nets are routed
-# again (5_8_eco.odb). It repairs nothing else.
+# again (5_8_eco.odb). Registers whose shift-mode hold lies under eco_clean_shift_hold_ps at a
+# corner get a buffer in front of them (below). It repairs nothing else.
 #
 # The router can end a round with violations it cannot clear where new cells crowd one row: on the
 # budget round of commit cdc9dba (213 repeaters and drivers for the late budgets beside the 247
@@ -119,7 +120,50 @@ foreach line [split $text \n] {
 }
 set_max_transition 320 [current_design]
 puts "eco clean: $resized buffers resized for slew"
-if {![llength $violations] && !$resized} {
+
+# Shift-mode hold. The shift round (5_4_eco) repairs shift hold with a margin, but its buffers' wires
+# and the function rounds after it move those paths again, and the rounds time the corners together
+# while sign-off times them one at a time: on the top of commit c35cdea the shift round ended at
+# +2.7 ps and sign-off read cfg_wdata[31] to port_wdata[31] at -2.7 ps at FF (the reference of the
+# port delays then also differed; see read_mode_sdc in flow/lib/stage.tcl). Each corner of the
+# round's extraction is timed in shift mode in a session of its own (flow/fte_top/shift_hold_ends.tcl),
+# and every endpoint under eco_clean_shift_hold_ps there gets a BUFx2 in front of it, where its
+# function-mode setup slack in this session is at least eco_clean_shift_setup_ps. The buffers move and
+# are routed like the cells above.
+set eco_clean_shift_hold_ps 10
+set eco_clean_shift_setup_ps 20
+set shift_ends [dict create]
+foreach corner $repair_corners {
+    set ends_file $out/reports/$eco_clean_stage.shift_hold_$corner.txt
+    file delete $ends_file
+    set ::env(FLOW_SHIFT_STAGE) $eco_clean_from
+    set ::env(FLOW_SHIFT_CORNER) $corner
+    set ::env(FLOW_SHIFT_HOLD_PS) $eco_clean_shift_hold_ps
+    set ::env(FLOW_SHIFT_ENDS) $ends_file
+    if {[catch {exec openroad -no_splash -threads $::env(FLOW_THREADS) -exit flow/fte_top/shift_hold_ends.tcl \
+            > $out/logs/$eco_clean_stage.shift_hold_$corner.log 2>@1} message] || ![file exists $ends_file]} {
+        error "eco clean: the shift-mode hold session at $corner failed ($out/logs/$eco_clean_stage.shift_hold_$corner.log): $message"
+    }
+    set channel [open $ends_file]
+    foreach line [split [read $channel] \n] {
+        if {[string trim $line] eq ""} continue
+        if {![regexp {^(\S+) ([-0-9.]+)$} $line -> pin hold]} { error "eco clean: unparsed line in $ends_file: $line" }
+        if {![dict exists $shift_ends $pin] || $hold < [dict get $shift_ends $pin]} { dict set shift_ends $pin $hold }
+    }
+    close $channel
+}
+puts "eco clean: [dict size $shift_ends] shift-mode hold endpoints under $eco_clean_shift_hold_ps ps"
+set shift_touches {}
+dict for {name hold} $shift_ends {
+    set pin [get_pins -quiet $name]
+    set setup [expr {[llength $pin] ? [get_property $pin slack_max] : 0.0}]
+    if {![llength $pin] || $setup < $eco_clean_shift_setup_ps} {
+        puts [format "eco clean: shift hold at %s left at %.1f ps, function setup slack %.1f ps" $name $hold $setup]
+        continue
+    }
+    lappend shift_touches [list $name $hold $setup]
+}
+if {![llength $violations] && !$resized && ![llength $shift_touches]} {
     # nothing to clean: the round's database and extraction stand as they are
     puts "eco clean: nothing to clean"
     save_stage $eco_clean_stage
@@ -134,6 +178,28 @@ foreach {layer adjustment} $route_layer_adjustments {
 }
 global_route_layers_begin
 global_route -start_incremental
+set serial 0
+foreach touch $shift_touches {
+    lassign $touch name hold setup
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    set buffer shift_hold_touch_$serial
+    insert_buffer -buffer_cell [cell_name BUFx2 $vts] -load_pins [get_pins $name] -buffer_name $buffer \
+        -net_name ${buffer}_net -location [list [expr {$x / $unit}] [expr {$y / $unit}]]
+    # insert_buffer may add a number to the names that it is given: the buffer is found as the
+    # register pin's new driver
+    set inserted ""
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} { set inserted [[$other getInst] getName] }
+    }
+    if {![string match ${buffer}* $inserted]} { error "eco clean: no buffer in front of $name after insert_buffer" }
+    dict set moving $inserted 1
+    incr serial
+    puts [format "eco clean: %s in front of %s, shift hold %.1f ps, function setup slack %.1f ps" $inserted $name $hold $setup]
+}
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]]} {

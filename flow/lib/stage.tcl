@@ -35,6 +35,47 @@ proc read_corner_views {corners} {
     }
 }
 
+# A mode's SDC. The shift SDC holds scan_en at 1, and OpenSTA then passes no clock edge through a
+# clock gate, so at_mean_arrival would choose the port delays' reference register from the
+# registers outside the gates alone, while sign-off counts every register. On the top of commit
+# c35cdea the flow chose g_return[2].g_station.u_station.out_res_data[8] at FF and sign-off
+# u_evict_merger.g_slice[2].u_fifo.entry_tag[8], 3.6 ps earlier, and sign-off read cfg_wdata[31]
+# to port_wdata[31] at -2.7 ps of hold where the flow read +0.9 ps on the same parasitics. In shift
+# mode the ports of repair_free_ports (held at 1 there) are therefore set free while the reference
+# is chosen, as flow/flat/timing.tcl does, and held again after.
+proc read_mode_sdc {mode} {
+    global sdc out repair_free_ports
+    if {$mode ne "shift" || ![info exists repair_free_ports] || ![llength $repair_free_ports]} {
+        read_sdc $sdc($mode)
+        return
+    }
+    set channel [open $sdc($mode)]
+    set text [read $channel]
+    close $channel
+    if {![regsub -all {\mat_mean_arrival\M} $text at_mean_arrival_counting_gates text]} {
+        read_sdc $sdc($mode)
+        return
+    }
+    set copy $out/[file rootname [file tail $sdc($mode)]].reference.sdc
+    set channel [open $copy w]
+    puts $channel "# $sdc($mode) as flow/lib/stage.tcl reads it, the reference chosen over every register"
+    puts $channel $text
+    close $channel
+    read_sdc $copy
+}
+
+proc at_mean_arrival_counting_gates {clock} {
+    global repair_free_ports
+    foreach port $repair_free_ports {
+        unset_case_analysis [get_ports $port]
+    }
+    set reference [at_mean_arrival $clock]
+    foreach port $repair_free_ports {
+        set_case_analysis 1 [get_ports $port]
+    }
+    return $reference
+}
+
 # The stage's database with the function-mode constraints (or another mode's), at the slow corner
 # unless more are named. Once the tree is built (::clock_tree_built), the clocks are propagated and
 # the SDC's port budgets count from the registers' mean arrival.
@@ -61,7 +102,7 @@ proc open_stage {odb {corners slow} {spef ""} {mode func}} {
             read_spef $spef
         }
     }
-    read_sdc $sdc($mode)
+    read_mode_sdc $mode
     source $platform_dir/setRC.tcl
     set_dont_use $dont_use_cells
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
