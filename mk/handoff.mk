@@ -41,8 +41,11 @@ handoff_record = $(HANDOFF_WORK)/sources.txt
 
 .PHONY: handoff handoff-sources handoff-files handoff-case
 
+# The top's views for chip integration are not part of make signoff, which judges the layout: in the
+# build folder of make signoff they are written here first, from its final database.
 handoff:
 	@rm -f $(HANDOFF_OUT)/MANIFEST.txt
+	$(if $(filter build,$(HANDOFF_BUILD)),@$(MAKE) --no-print-directory top-views)
 	@$(MAKE) --no-print-directory handoff-sources
 	@$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-files
 	python3 flow/handoff/sta_check.py --flat $(HANDOFF_FLAT) --signoff $(HANDOFF_BUILD)/signoff/fte_top/report.json \
@@ -57,7 +60,7 @@ handoff-sources:
 	@mkdir -p $(HANDOFF_WORK) $(HANDOFF_OUT)
 	@for pair in $(handoff_sources); do \
 		source=$${pair#*=}; \
-		[ -f $$source ] || { echo "handoff: no $$source, which make signoff writes" >&2; exit 1; }; \
+		[ -f $$source ] || { echo "handoff: no $$source, which make signoff (and make top-views) writes" >&2; exit 1; }; \
 		echo "$${pair%%=*} $$(realpath $$source) $$(stat -c '%s %Y' $$source)"; \
 	done > $(handoff_record).new
 	python3 flow/handoff/manifest.py check --build $(HANDOFF_BUILD) --sources $(handoff_record).new
