@@ -47,7 +47,7 @@ CI_CHECK_THREADS ?= 1
 CI_JOBS ?= 12
 
 ci_logs := build/ci/logs
-ci_jobs := fte_top.function fte_slice.function xcheck merge_gds fte_top.early fte_slice.synth \
+ci_jobs := fte_top.function fte_slice.function xcheck merge_gds router_case fte_top.early fte_slice.synth \
 	fte_slice.place fte_slice.check_place fte_slice.early fte_slice.check_placed fte_slice.outline_case
 
 .PHONY: ci ci-jobs $(ci_jobs:%=ci-job-%)
@@ -91,12 +91,15 @@ ci-job-fte_top.function:
 ci-job-fte_slice.function:
 	$(call ci_job,fte_slice.function,$(MAKE) function-slice FUNCTION_THREADS=$(CI_SLICE_THREADS))
 
-# four-state check and the GDS merge case
+# four-state check, the GDS merge case and the router report's case
 ci-job-xcheck:
 	$(call ci_job,xcheck,$(MAKE) xcheck)
 
 ci-job-merge_gds:
 	$(call ci_job,merge_gds,$(MAKE) check-merge-gds)
+
+ci-job-router_case:
+	$(call ci_job,router_case,$(MAKE) check-router-case)
 
 # top synthesis and its early sign-off
 ci-job-fte_top.early:

@@ -253,6 +253,25 @@ check-final-case:
 		echo "case slvt_share: check_final did not fail on the SLVT share"; exit 1; \
 	fi
 
+# The detailed router's violation report of the routing stage that the final stage reads (the
+# top's second clean-up pass, else the slice's ECO or its route), with its log: it passes only at
+# zero violations (flow/check_router.py). check-router-case shows it failing on the report and log
+# of a clean-up round that left 19 (tests/cases/router_report_shorts).
+router_stage = $(if $(filter fte_top,$(BLOCK)),5_9_eco,$(basename $(notdir $(final_source))))
+router_case = tests/cases/router_report_shorts
+.PHONY: check-router check-router-case
+check-router:
+	@mkdir -p $(FLOW_OUT)/logs
+	@python3 flow/check_router.py --report $(FLOW_OUT)/reports/$(router_stage).drc.rpt \
+		--log $(FLOW_OUT)/logs/$(router_stage).log > $(FLOW_OUT)/logs/check_router.log 2>&1; \
+	status=$$?; cat $(FLOW_OUT)/logs/check_router.log; exit $$status
+
+check-router-case:
+	@if python3 flow/check_router.py --report $(router_case)/5_8_eco.drc.rpt --log $(router_case)/5_8_eco.log; then \
+		echo "case router_report_shorts: check_router passed 19 violations"; exit 1; \
+	elif [ $$? -eq 1 ]; then echo "case router_report_shorts: check_router failed on the violations, as expected"; \
+	else echo "case router_report_shorts: check_router failed for another reason"; exit 1; fi
+
 floorplan_case = tests/cases/fte_top_floorplan_breach.tcl
 floorplan_case_misses = 'monitor keep-out.* instances inside' 'monitor keep-out.* shapes on M1 to M7' 'plain channels' \
 	'slices' 'outline' 'register port' 'ICMP requests' 'clock, reset and test'

@@ -1,7 +1,7 @@
 # Sign-off of both levels from RTL: the slice to GDS and views, the top to GDS on those views, the
 # sign-off command on each level, and the project's own checks of the targets that the command does
-# not measure (four-state reset check, SLVT share, clock tree figures, the top's floorplan, scan
-# flush, flat timing with the port budgets).
+# not measure (four-state reset check, SLVT share, clock tree figures, the top's floorplan, the
+# router's last violation report, scan flush, flat timing with the port budgets).
 # Every step runs even when an earlier one fails, and the target fails if any did.
 #
 # Steps that read the same finished level run side by side: the slice's sign-off run beside the
@@ -45,6 +45,8 @@ signoff-own:
 	$(MAKE) check-final BLOCK=fte_slice
 	$(MAKE) check-final BLOCK=fte_top FLOW_SETUP=flow/fte_top/setup.tcl FLOW_OUT=build/fte_top
 	$(MAKE) check-final-floorplan-case FLOW_SETUP=flow/fte_top/setup.tcl FLOW_OUT=build/fte_top
+	$(MAKE) check-router BLOCK=fte_slice
+	$(MAKE) check-router BLOCK=fte_top FLOW_SETUP=flow/fte_top/setup.tcl FLOW_OUT=build/fte_top
 	$(MAKE) scan-flush
 	$(MAKE) flat-timing
 	$(MAKE) xcheck
