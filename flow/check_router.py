@@ -1,15 +1,9 @@
 #!/usr/bin/env python3
-"""The detailed router's last word on a block's final routing.
+"""The detailed router's last violation report of a block, which must be empty.
 
-Reads the violation report that the block's last routing stage wrote (-output_drc of
-detailed_route) and that stage's log, and passes only when the report exists, every line of it
-parses, its count equals the last "Number of violations" line of the log, and that count is 0.
-Sign-off's routing check and its drc sample do not read this report: the top of the release
-candidate kept two router shorts on M2 that neither reported.
-
-    check_router.py --report build/fte_top/reports/5_9_eco.drc.rpt --log build/fte_top/logs/5_9_eco.log
-
-Exit status 0 on a pass, 1 on any miss, a missing file or a line that does not parse.
+Sign-off's routing check and its drc sample do not read this report, and the top of the release
+candidate kept two router shorts on M2 that neither of them showed. The report's count must also
+equal the router's last count in its log, so that a report from an older run is not taken.
 """
 import argparse
 import collections
