@@ -13,7 +13,7 @@ busplan_slice_netlist = $(BUSPLAN_BUILD)/fte_slice/6_final.v
 busplan_slice_spef = $(BUSPLAN_BUILD)/fte_slice/6_final.spef
 busplan_sessions = func_slow func_fast shift_slow shift_fast
 busplan_timing_inputs = $(busplan_top_netlist) $(busplan_top_spef) $(busplan_slice_netlist) $(busplan_slice_spef) \
-	flow/busplan/slack.tcl constraints/fte_top.func.sdc constraints/fte_top.shift.sdc
+	flow/busplan/slack.tcl flow/flat/top_sdc.tcl constraints/fte_top.func.sdc constraints/fte_top.shift.sdc
 
 .PHONY: bus-plan bus-plan-case latency-netlist latency-netlist-case
 

@@ -38,7 +38,7 @@ flat-check:
 $(FLAT_OUT)/stamps/inputs.hash: flat-force
 	@for file in $(flat_inputs); do [ -f $$file ] || { echo "flat: missing input $$file"; exit 1; }; done
 	@mkdir -p $(@D)
-	@hash=$$({ sha256sum $(flat_inputs) flow/flat/timing.tcl flow/flat/slice_alone.tcl \
+	@hash=$$({ sha256sum $(flat_inputs) flow/flat/timing.tcl flow/flat/top_sdc.tcl flow/flat/slice_alone.tcl \
 		constraints/fte_top.*.sdc constraints/fte_slice.*.sdc flow/lib/platform.tcl; echo '$(flat_settings)'; } \
 		| sha256sum | cut -d' ' -f1); \
 	if [ ! -f $@ ] || [ "$$(cat $@)" != "$$hash" ]; then echo $$hash > $@; fi

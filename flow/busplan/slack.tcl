@@ -31,8 +31,12 @@ foreach slice $slices {
 # constraints, as the flat sessions read them
 suppress_msg 1010
 set ::clock_tree_built 1
-read_sdc constraints/fte_top.$mode.sdc
+source flow/flat/top_sdc.tcl
+read_top_flat_sdc $out/fte_top.${mode}_$corner.sdc
 set_propagated_clock [all_clocks]
+dict for {name reference} $references {
+    puts "busplan: $name port delays from [lindex $reference 0]"
+}
 
 # OpenSTA passes no edge through an ICG whose test enable is held at 1, so in shift mode scan_en is
 # set free, as the flat sessions do.
