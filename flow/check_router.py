@@ -7,6 +7,7 @@ equal the router's last count in its log, so that a report from an older run is 
 """
 import argparse
 import collections
+import os
 import re
 import sys
 
@@ -14,6 +15,7 @@ TYPE = re.compile(r'^violation type: (.+)$')
 SRCS = re.compile(r'^\s+srcs:(.*)$')
 BBOX = re.compile(r'^\s+bbox = \(\s*(-?[\d.]+),\s*(-?[\d.]+)\) - \(\s*(-?[\d.]+),\s*(-?[\d.]+)\) on Layer (\S+)$')
 COUNT = re.compile(r'\[INFO DRT-0199\]\s+Number of violations = (\d+)\.')
+SOURCE = re.compile(r'^eco clean: \d+ violations in (\S+\.drc\.rpt)', re.MULTILINE)
 
 
 def fail(message):
@@ -57,15 +59,32 @@ def read_report(path):
     return violations
 
 
-def read_count(path):
+def read_count(report, log):
+    """The router's last count for the report; a clean-up pass that had nothing to clean and routed
+    nothing copied its source stage's report, and that stage's log is read instead."""
     try:
-        with open(path) as file:
-            counts = COUNT.findall(file.read())
+        with open(log) as file:
+            text = file.read()
     except OSError as error:
-        fail(f'no log {path}: {error.strerror}')
-    if not counts:
-        fail(f'{path}: no "Number of violations" line; the router did not finish')
-    return int(counts[-1])
+        fail(f'no log {log}: {error.strerror}')
+    counts = COUNT.findall(text)
+    if counts:
+        return int(counts[-1])
+    source = SOURCE.search(text)
+    if 'eco clean: nothing to clean' not in text or not source:
+        fail(f'{log}: no "Number of violations" line; the router did not finish')
+    stage = os.path.basename(source.group(1))[:-len('.drc.rpt')]
+    source_report = os.path.join(os.path.dirname(report), f'{stage}.drc.rpt')
+    source_log = os.path.join(os.path.dirname(log), f'{stage}.log')
+    try:
+        with open(report, 'rb') as first, open(source_report, 'rb') as second:
+            same = first.read() == second.read()
+    except OSError as error:
+        fail(f'no report {error.filename}: {error.strerror}')
+    if not same:
+        fail(f'{log} routed nothing, but {report} differs from {source_report}')
+    print(f'check_router: {log} routed nothing; its report is that of {stage}')
+    return read_count(source_report, source_log)
 
 
 def main():
@@ -75,7 +94,7 @@ def main():
     args = parser.parse_args()
 
     violations = read_report(args.report)
-    logged = read_count(args.log)
+    logged = read_count(args.report, args.log)
     print(f'check_router: {args.report}: {len(violations)} violations; {args.log}: router ended at {logged}')
     if logged != len(violations):
         fail(f'the report holds {len(violations)} violations and the log ends at {logged}')

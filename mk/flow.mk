@@ -255,10 +255,12 @@ check-final-case:
 
 # The detailed router's violation report of the routing stage that the final stage reads (the
 # top's second clean-up pass, else the slice's ECO or its route), with its log: it passes only at
-# zero violations (flow/check_router.py). check-router-case shows it failing on the report and log
-# of a clean-up round that left 19 (tests/cases/router_report_shorts).
+# zero violations (flow/check_router.py). A second clean-up pass with nothing to clean routes
+# nothing and copies its source's report, whose log is then read. check-router-case shows the check
+# failing on the report and log of a clean-up round that left 19, and on a copy that differs.
 router_stage = $(if $(filter fte_top,$(BLOCK)),5_9_eco,$(basename $(notdir $(final_source))))
-router_case = tests/cases/router_report_shorts
+router_case = tests/cases/router_report
+router_case_log = $(FLOW_OUT)/logs/check_router_case.log
 .PHONY: check-router check-router-case
 check-router:
 	@mkdir -p $(FLOW_OUT)/logs
@@ -267,10 +269,17 @@ check-router:
 	status=$$?; cat $(FLOW_OUT)/logs/check_router.log; exit $$status
 
 check-router-case:
-	@if python3 flow/check_router.py --report $(router_case)/5_8_eco.drc.rpt --log $(router_case)/5_8_eco.log; then \
+	@mkdir -p $(FLOW_OUT)/logs
+	@if python3 flow/check_router.py --report $(router_case)_shorts/5_8_eco.drc.rpt --log $(router_case)_shorts/5_8_eco.log; then \
 		echo "case router_report_shorts: check_router passed 19 violations"; exit 1; \
 	elif [ $$? -eq 1 ]; then echo "case router_report_shorts: check_router failed on the violations, as expected"; \
 	else echo "case router_report_shorts: check_router failed for another reason"; exit 1; fi
+	@if python3 flow/check_router.py --report $(router_case)_copy/5_9_eco.drc.rpt --log $(router_case)_copy/5_9_eco.log \
+		> $(router_case_log) 2>&1; then \
+		cat $(router_case_log); echo "case router_report_copy: check_router passed a report that is not its source's"; exit 1; \
+	elif grep -q '^MISS router: .* routed nothing, but .* differs from' $(router_case_log); then \
+		cat $(router_case_log); echo "case router_report_copy: check_router failed on the report that differs, as expected"; \
+	else cat $(router_case_log); echo "case router_report_copy: check_router failed for another reason"; exit 1; fi
 
 floorplan_case = tests/cases/fte_top_floorplan_breach.tcl
 floorplan_case_misses = 'monitor keep-out.* instances inside' 'monitor keep-out.* shapes on M1 to M7' 'plain channels' \
