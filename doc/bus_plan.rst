@@ -4,13 +4,14 @@ Leros-FTE bus plan
 Every bus between the top and a slice is a chain of register-to-register hops of 909 ps, valid with
 credit return. The dispatch and return stations sit in the spine, each slice registers every port
 right behind its pins, and the returns of slices 1 and 5 pass through the feedthrough registers of
-slices 2 and 6. The planned split of a hop and the slice's port budgets are in *Leros-FTE plan*,
-section Port budgets, and the stations of an insert are in *Leros-FTE top level*, section Stages.
+slices 2 and 6. The planned split of a hop is in *Leros-FTE plan*, section Port budgets, the
+slice's port budgets as built are in section Port budgets below, and the stations of an insert are
+in *Leros-FTE top level*, section Stages.
 
 The segment tables on this page are written by ``make bus-plan`` from the routed databases and
 four flat timing sessions, and included from ``bus_plan_segments.rst``. That file is generated and
-is not edited by hand. The text around it says how the tables are made and what they showed on
-the signed-off build of commit ``254db57``.
+is not edited by hand. The text around it says how the tables are made and what they show on the
+release run, *Release 1.0: make signoff of commit f7da66f from a clean checkout*.
 
 Buses
 -----
@@ -63,9 +64,10 @@ into ``BUSPLAN_OUT`` (``build/busplan``).
    port to its port register.
 3. ``flow/busplan/slack.tcl`` (OpenSTA) answers the queries in one session per mode and corner. The
    session is set up as ``make flat-timing`` sets up its own. It reads both netlists, the slice's
-   SPEF once for every instance and the top's SDC of the mode with the clocks propagated, frees
-   ``scan_en`` in shift mode and gives the SRAMs the slice's derate. Each session takes about
-   8 GB and 5 minutes, so make runs them one after the other.
+   SPEF once for every instance and the top's SDC of the mode with the clocks propagated. It counts
+   the top's port delays from the top's register nearest the mean clock arrival over the top's own
+   registers, frees ``scan_en`` in shift mode and gives the SRAMs the slice's derate. Each session
+   takes about 8 GB and four minutes, so make runs them one after the other.
 4. ``flow/busplan/tables.py`` writes ``doc/bus_plan_segments.rst``.
 
 A missing input, an unparsed line, a name that a session can't find or a query without a result
@@ -95,122 +97,143 @@ Segments
 
 .. include:: bus_plan_segments.rst
 
-On the build of commit ``254db57``
-----------------------------------
+On the release run
+------------------
 
-The tables above were last written from the signed-off build of commit ``254db57``, with the
+The tables above are written from the final databases and netlists of the release run, with the
 slice's netlist and parasitics in all eight instances.
 
-The placer put return stations 0 and 4 beside the mergers, with the centre of their cells at x 495
-and 460 um, while slices 0 and 4 span x 1 to 169 um. Their first hop therefore carries the spine
-crossing, 57 and 52 mm of top wire with about 450 repeaters each (mostly BUFx3), and the hop from
-the station to the mergers is short. Return stations 2, 3, 6 and 7 sit in front of their slices.
-Dispatch station 1 sits around x 247 um, west of the columns that it serves (x 360 to 708 um), so
-its hops to slices 3 and 7 are the longest dispatch hops (44 mm each) and have the least setup slack
-of the dispatch bus (96.8 and 85.2 ps).
+The placer put return stations 0 and 4 beside the mergers, with the centre of their registers at
+x 487 and 471 um, while slices 0 and 4 span x 1 to 169 um. Their first hop therefore carries the
+spine crossing, 60.8 and 55.4 mm of top wire with 502 and 487 repeaters (nearly all BUFx3), and
+the hop from the station to the mergers is short (4.3 and 3.1 mm). Return stations 2, 3, 6 and 7
+sit in front of their slices, so their long hop is the one to the mergers, up to 21.4 mm from
+station 3. Dispatch station 1 sits around x 344 um, just west of the columns that it serves
+(x 360 to 708 um), so its hops to slices 3 and 7 are the longest dispatch hops (34.7 and 30.7 mm).
+The hop to slice 3 has the least setup slack of the dispatch bus, 165.8 ps.
 
-Inside slices 2 and 6 the feedthrough registers sit near the east edge. The wire between each
-west pin of the feedthrough and its register runs 157 to 175 um inside the slice, mostly on M4 and
-M6, and that of each east pin less than 30 um.
+Inside slices 2 and 6 the feedthrough registers sit at the east edge. The wire between each west
+pin of the feedthrough and its register runs 157 to 170 um inside the slice, mostly on M4 and M6,
+and that of each east pin at most 32 um.
 
-The spine's hops run mostly on M2 to M5. M6 carries at most 4.8 mm of any segment (the return of
-slice 4), and M7 carries the ICMP and register-port buses over the north row (10.7 and 9.0 mm) but
-less than 250 um of each feedthrough's west leg and 1.3 to 1.6 mm of each east leg.
+The spine's hops run mostly on M2 to M5. M6 carries at most 5.5 mm of any segment (the return of
+slice 4). M7 carries the ICMP and register-port buses over the north row (10.5 and 9.0 mm), 1.5
+and 2.0 mm of the east legs of the feedthroughs of slices 6 and 2, 0.7 and 0.4 mm of the west legs
+into slices 6 and 2, and at most 228 um of any other segment.
 
-Every timed segment meets hold in both modes. The least hold slack is on the hops from the return
-stations to the mergers (10.0 ps from station 0 into the ICMP merger's FIFO, 12.4 ps from station 4)
-and on the returns of slices 2 and 6 into their stations (12.9 and 16.1 ps). Hold is untimed only
-on the last hop of chain 7, whose last top flop before ``scan_out[7]`` is a register-port flop
-(``port_wdata[4]``). At SS in function mode the ICMP pin segment misses setup by 5.7 ps, on the
-paths from ``icmp_ready`` into the ICMP output queue. The next closest are the ICMP data pins
-(26.2 ps) and the east leg of slice 2's feedthrough into the result merger (46.1 ps). In shift mode
-every segment has more than 4 ns of setup slack.
+Every segment is timed in both modes and meets hold in both. The least hold slack is on the hops
+from the return stations to the mergers (10.1 ps from station 2 into the ICMP merger's FIFO, and
+10.7 and 11.0 ps from stations 4 and 6 into the eviction merger's) and on the hop from the
+dispatcher to dispatch station 1 (11.7 ps). The least setup slack at SS is on the ICMP pin segment,
+8.9 ps from ``icmp_ready`` into the ICMP output queue, which is also the worst path of flat timing.
+Between registers it is on the east leg of slice 6's feedthrough into the result merger's clock gate
+(34.6 ps) and then on the east leg of slice 2's (40.4 ps). In shift mode every segment has more than
+4.3 ns of setup slack.
+
+The segments at the top's pins count the port delays from the same register as sign-off and
+``make flat-timing``, and read as flat timing does (29.4 ps of setup on ``icmp_data`` at SS, and
+17.3 ps of hold on ``icmp_ready`` at FF).
 
 Port budgets
 ------------
 
-Each slice port has a late budget (the outside delay that the top may use, counted from the
-slice's mean clock arrival) and an early minimum. The late budgets are 722 ps for a normal port,
-310 ps on the west side of the feedthrough and 600 ps for the chains in function mode (5,700 ps in
-shift). On the early side an input must arrive 15 ps or more after the slice's mean clock (the
-chains' inputs 0 ps), and an output is asked to hold no longer than 30 ps after it. The slice's
-SDC (``constraints/fte_slice.func.sdc``) derives them.
+Each slice port has a late budget, the outside delay that the top may use, counted from the
+slice's mean clock arrival. It also has an early minimum, the earliest that an input may arrive
+after that mean, or for an output the negated time for which it is asked to hold after it. The
+slice's SDC (``constraints/fte_slice.func.sdc``) sets both from the planned split of a hop, and the
+table below gives them by port group.
 
-The minimums lie between what each level gave on the first clean build ("Both levels from a clean
-checkout"). The slice, repaired against 40 ps for inputs and 0 ps for outputs, took inputs from
-23.8 ps and held its outputs to 37.5 ps, while the top delivered inputs as early as 4.2 ps before
-the mean and asked outputs to hold up to 21.1 ps. A slice built against -20 ps for inputs could not
-repair its hold: with the late side at 722 ps, ``u_input.in_word[42]`` had 58 ps of setup slack for
-57 ps of hold delay. The top therefore lifts its remaining early inputs in its fifth ECO round, a
-BUFx2 at a time at each slice pin that misses the minimum with 16 ps to spare
-(``flow/fte_top/eco_budget.tcl``).
+The minimums lie between what each level gave on the first clean build. A slice built against
+-20 ps for its inputs could not repair hold, because with the late side at 722 ps the window of
+some inputs closed (``u_input.in_word[42]`` had 58 ps of setup slack for 57 ps of hold delay). The
+top lifts its early slice inputs instead, a BUFx2 at a time at each slice pin that misses the
+minimum with 16 ps to spare (``flow/fte_top/eco_budget.tcl``).
+
+The west feedthrough's budget assumes a channel of at most 12 um from the neighbour's port
+registers, but the returns of slices 1 and 5 leave from their pin edge, some 105 um from the west
+pins of slices 2 and 6. The budget round therefore gives each slice input within 30 ps of its late
+budget a repeater halfway and a strong driver. The clean-up round (``flow/fte_top/eco_clean.tcl``)
+runs the budget round's repairs again with the clocks as routed, because routing the new cells can
+move a slice's clock. Where a slice's west feedthrough still reads over its budget, the round swaps
+the slice tree's buffers that clock that slice to RVT, so that the slice is clocked later. On the
+release run the budget round mended nine west feedthrough inputs of slices 2 and 6 and the
+clean-up round one more of slice 2. No slice's west feedthrough read over its budget after that,
+so no buffer of the slice tree was swapped.
 
 The table gives each group's late budget and early minimum with the worst place over all eight
-slices, from ``make flat-timing`` of the top of the clean run of commit ``54ea5ae`` with the slice
-of ``c35cdea`` in every instance ("The 4-bit generation, built from a clean checkout"), in
-function mode unless noted. Every place of every group lies within its budget in both modes.
+slices, from ``make flat-timing`` of the release run, in function and in shift mode. The worst place
+of each group is the same pin in both modes. The early minimum is that of the worst place, and an
+output of any group has -30 ps. Every place of every group lies within its late budget and above its
+early minimum in both modes.
 
-.. list-table:: Port budgets of the slice, worst place of each group in eight contexts (ps)
+.. list-table:: Port budgets of the slice, worst place of each group in eight contexts, release run (ps)
    :header-rows: 1
 
    * - Group
      - Late budget
-     - Late side used (SS)
+     - Late side used at SS, func / shift
+     - Worst late place
      - Early minimum
-     - Early side used (FF)
+     - Early side used at FF, func / shift
+     - Worst early place
    * - dispatch
      - 722
-     - 622.6 (slice 7, ``disp_data[120]``)
+     - 558.4 / 561.4
+     - slice 7, ``disp_data[114]``
      - 15
-     - 18.3 (slice 1, ``disp_data[117]``)
+     - 25.7 / 23.3
+     - slice 5, ``disp_data[27]``
    * - returns
      - 722
-     - 611.8 (slice 0, ``res_data[5]``)
+     - 553.2 / 550.3
+     - slice 4, ``res_data[13]``
      - -30
-     - -10.8 (slice 6, ``icmp_data[78]``)
+     - -6.4 / -4.0
+     - slice 3, ``icmp_data[88]``
    * - credits
      - 722
-     - 424.8 (slice 5, ``icmp_credit``)
+     - 456.9 / 459.8
+     - slice 5, ``icmp_credit``
      - 15
-     - 29.1 (slice 3, ``icmp_credit``)
+     - 29.1 / 26.7
+     - slice 2, ``res_credit``
    * - feedthrough west
      - 310
-     - 305.2 (slice 6, ``ft_w_res_data[17]``); 308.8 in shift mode
+     - 269.6 / 272.6
+     - slice 2, ``ft_w_res_data[21]``
      - 15
-     - 62.4 (slice 2, ``ft_w_icmp_data[68]``)
+     - 43.1 / 40.7
+     - slice 6, ``ft_w_icmp_data[69]``
    * - feedthrough east
      - 722
-     - 642.0 (slice 6, ``ft_e_res_valid``)
+     - 647.0 / 644.0
+     - slice 6, ``ft_e_res_valid``
      - 15
-     - 33.0 (slice 2, ``ft_e_evict_credit``)
+     - 34.3 / 32.0
+     - slice 6, ``ft_e_res_credit``
    * - control
      - 722
-     - 566.9 (slice 0, ``ctl_full_limit[1]``)
+     - 572.9 / 575.8
+     - slice 7, ``ctl_quota[7]``
      - 15
-     - 20.1 (slice 1, ``ctl_quota[1]``); 18.0 in shift mode
+     - 25.9 / 23.6
+     - slice 5, ``ctl_full_limit[2]``
    * - scan
-     - 600 (5,700 in shift)
-     - 483.4 (slice 7, ``scan_in[0]``); 5,396.1 in shift mode
+     - 600 / 5,700
+     - 512.3 / 5,422.7
+     - slice 4, ``scan_in[0]``
      - 0
-     - 18.7 (slice 2, ``scan_in[0]``)
+     - 18.8 / 16.9
+     - slice 2, ``scan_in[0]``
 
-The west feedthrough's budget assumes a channel of at most 12 um from the neighbour's port
-registers, but the returns of slices 1 and 5 leave from their pin edge, some 105 um from the west
-pins of slices 2 and 6: the make run of commit ``2efafff`` read 327.6 ps of 310 there in function
-mode and 332.0 ps in shift mode (``u_slice_2/ft_w_res_data[0]``, 226 ps of slew at the pin). The
-top's budget round now gives each slice input within 30 ps of its late budget a repeater halfway
-and a strong driver (``flow/fte_top/eco_budget.tcl``). On the third run of "The top's budget round
-on the late side, and a routing clean-up" the late sides used up to 679.5 ps of 722 (dispatch,
-slice 7), 299.7 ps of 310 in function mode and 304.4 ps in shift mode (west feedthrough, slice 6,
-``ft_w_evict_data[0]``) and 557.7 ps of the chains' 600 (5,475.2 of 5,700 in shift); every early
-side met its minimum, the closest input at 26.4 ps (credits, slice 2, shift mode) and the closest
-output at -21.4 ps (``u_slice_6/scan_out[3]``).
-
+The closest margins are on the early side at slice 5, at ``disp_data[27]`` (10.7 ps, 8.3 ps in
+shift mode) and at ``ctl_full_limit[2]`` (10.9 ps, 8.6 ps in shift mode). The west feedthrough
+keeps 40.4 ps of its late budget at slice 2 (37.4 ps in shift mode).
 
 Latency
 -------
 
-.. list-table:: Insert latency, from the edge that samples ``desc_valid`` to the edge that samples ``res_valid``, worst of a create and an update (cycles)
+.. list-table:: Insert latency on the release run, from the edge that samples ``desc_valid`` to the edge that samples ``res_valid``, worst of a create and an update (cycles)
    :header-rows: 1
 
    * - Slice
@@ -267,8 +290,9 @@ from the bench's RTL figure, or when the two testbenches count differently on th
 ``make latency-netlist-case`` shows the check failing on a netlist log with slice 5 at 13 cycles
 (``tests/cases/busplan_latency``).
 
-The figures above are those of the netlists of commit ``254db57``, whose RTL had two generation
-bits, against the RTL with four. The result's handle and slice number, which the testbench reads,
-keep their place in both. Sign-off's gate-level runs put one level's netlist beside the other
-level's RTL, so this target is the only run of both netlists together. Every slice sees the same
-number of registers, and the bound is 12 cycles.
+The figures above are those of the final netlists of both levels of the release run, against the
+RTL of the same commit. Sign-off's gate-level runs put one level's netlist beside the other level's
+RTL, so this target is the only simulation of both netlists together. Every slice sees the same
+number of registers, and the bound is 12 cycles. Flat timing of the same run counts 11 registers on
+every slice's insert path as well, and meets setup and hold on each of them (12.2 ps of setup, and
+hold from 11.5 ps).

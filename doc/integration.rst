@@ -6,20 +6,22 @@ slices (``fte_slice``). The chip places two copies of the top, one for each pack
 connects each to its parser, buffer manager, exception queue and register host. The ports, formats
 and ordering rules are specified in *Leros-FTE interface*, and the sizes and the floorplan in
 *Leros-FTE plan*. The items below come from the flow's build folders
-(``build/fte_top``, ``build/fte_slice``) and are not kept in the repository. Both levels are signed
-off on the build of *make signoff of the signed-off flow, from a clean checkout*: ``make signoff``
-of commit ``254db57`` in a fresh clone with an empty build folder, which built both levels from RTL
-to GDS. The top's views below were written from that build (``make top-views``, after its GDS) and
-compared with the flat timing of the same build.
+(``build/fte_top``, ``build/fte_slice``) and are not kept in the repository. Every figure on this
+page is from the release run, *Release 1.0: make signoff of commit f7da66f from a clean checkout*,
+unless another run is named. That run is ``make signoff`` of commit ``f7da66f`` in a fresh clone
+with an empty build folder, which built both levels from RTL to GDS and signed them off, followed
+by ``make handoff`` in the same build folder, which wrote the top's views from its final database
+and collected the files below.
 
 The top's views (``make top-views``, ``flow/fte_top/abstract.tcl``) write each clock's clock tree
-arcs again after ``write_timing_model`` (*Views and budgets studied on r13b*). ``write_timing_model`` picks the earliest and latest
-register clock pin by their whole latency, the slices' own clock tree arcs included, but writes only
-the top's network part of it; the latest pin of ``clk`` is a slice's clock pin, so the late arc
-left out the slice's own tree (385.8 ps where 645.9 ps was meant, at the slow corner). The arcs
-now come from ``report_clock_latency -include_internal_latency`` in the model's own conditions.
+arcs again after ``write_timing_model`` (*Views and budgets studied on r13b*).
+``write_timing_model`` picks the earliest and latest register clock pin by their whole latency, the
+slices' own clock tree arcs included, but writes only the top's network part of it. The latest pin
+of ``clk`` is a slice's clock pin, so the late arc would leave out the slice's own tree (383.3 ps
+where 657.1 ps is meant, at the slow corner). The arcs therefore come from ``report_clock_latency
+-include_internal_latency`` in the model's own conditions.
 
-.. list-table:: Clock tree arcs of the top's views, rising edge, make run of ``254db57`` (ps)
+.. list-table:: Clock tree arcs of the top's views, rising edge, release run (ps)
    :header-rows: 1
 
    * - Clock, corner
@@ -27,53 +29,66 @@ now come from ``report_clock_latency -include_internal_latency`` in the model's 
      - max
      - flat timing, min and max, with the SDC's driving cell
    * - ``clk``, slow
-     - 476.0
-     - 634.5
-     - 522.3 and 690.6
+     - 452.3
+     - 657.1
+     - 502.0 and 716.9
    * - ``clk``, fast
-     - 301.1
-     - 407.1
-     - 317.7 and 426.7
+     - 285.5
+     - 421.4
+     - 302.4 and 441.4
    * - ``clk``, typical
-     - 366.3
-     - 489.4
+     - 346.3
+     - 505.4
      - not run
    * - ``clk_cfg``, slow
-     - 510.5
-     - 565.2
-     - 586.4 and 641.8
+     - 530.2
+     - 589.0
+     - 598.8 and 659.1
+   * - ``clk_cfg``, fast
+     - 314.4
+     - 352.1
+     - 339.4 and 377.5
+   * - ``clk_cfg``, typical
+     - 393.9
+     - 439.2
+     - not run
 
-The flat figures are those of ``make flat-timing`` of the same build (``clock_latency.txt`` of
+The flat figures are those of ``make flat-timing`` of the same run (``clock_latency.txt`` of
 ``func_slow`` and ``func_fast``), without derates, as the views are written. The views leave out
-the clock pin's driver, which the chip's timing adds. The earliest clock pin in flat timing is one
-of the top's own at both corners (``scan_lockup_7`` at the slow corner, a dispatcher register at
-the fast one), so the difference there is taken for the driving cell alone: 46.3 ps at the slow
-corner and 16.6 ps at the fast one (46.1 and 16.1 ps on run r13b). Less that, the flat design's latest register (in ``u_slice_4``) lies
-9.8 ps beyond the late arc at the slow corner and 3.0 ps at the fast one; on run r13b, timed on the
-slice views with the driving cell, the same comparison read 8.2 and 1.6 ps (*Views and budgets
-studied on r13b*). ``clk_scan`` has no arcs: the views are written in function mode.
+the clock pin's driver, which the chip's timing adds. The earliest clock pin is the same in the
+views and in flat timing at both corners (``scan_lockup_7`` for ``clk``), so the difference there
+is the driving cell alone: 49.7 ps at the slow corner and 16.9 ps at the fast one. Less that, the
+flat design's latest clock pin (an SRAM of ``u_slice_3`` at the slow corner, a register of the same
+slice at the fast one) lies 10.1 ps beyond the late arc at the slow corner and 3.1 ps at the fast
+one. Where the chip's own margins are thinner than that, it must time the top flat with the
+netlists and parasitics below. Every register of ``clk_cfg`` is one of the top's, and there the
+two differ by the driving cell alone, 68.6 to 70.1 ps at the slow corner and 25.0 to 25.4 ps at the
+fast one. ``clk_scan`` has no arcs, because the views are written in function mode.
 
-Every clock-to-output arc of these views, as of the slice's, is the late arrival at its corner:
+Every clock-to-output arc of these views, as of the slice's, is the late arrival at its corner.
 OpenSTA's ``write_timing_model`` builds those arcs from the late side only, and sets the SDC's
 derates aside while it builds the model. The early side that the chip reads is therefore late by
-the difference of the two arrivals at one corner (4.9% at the slice's ``icmp_data[16]`` at the fast
-corner: 207.8 against 198.1 ps). The top's own ECO times the slices' arcs with an early derate of
-0.90 for this reason; the chip's timing of the top's views needs the same care, or flat timing
-with the netlists and parasitics below.
+the difference of the two arrivals at one corner. For example, the slice of the release run, timed
+alone at the fast corner with its views' constraints and no derates, gives ``icmp_data[16]`` an
+early arrival of 210.1 ps and a late one of 218.5 ps (falling), 4.0% apart, and the fast view's arc
+starts at 217.3 ps at its smallest load. The top's own ECO times the slices' arcs with an early
+derate of 0.90 for this reason. The chip's hold timing on the top's views needs the same care, or
+flat timing with the netlists and parasitics below.
 
 Hand-off files
 --------------
 
 ``make handoff`` collects what chip integration takes into ``build/handoff``, from the final
-databases of both levels as ``make signoff`` leaves them. Nothing of the flow is run again. The
-GDS, abstracts, Liberty views, netlists and parasitics are copied as the flow wrote them, and the
-target writes the constraints, the pin tables and the flat netlist, and times the top, flat and
-alone, from the hand-off's own files. ``HANDOFF_BUILD`` names another build folder,
-``HANDOFF_FLAT`` the folder of ``make flat-timing`` and ``HANDOFF_OUT`` another output folder. On
-the build of commit ``254db57`` the target took 16 minutes with two sessions of two threads at a
-time, most of it in the six sessions on the flat design that write the top's constraints and the
-four that time it, about three minutes each. The four sessions of the top alone take half a minute
-each.
+databases of both levels as ``make signoff`` leaves them. ``make signoff`` judges the layout and
+does not write the top's views, so in its build folder (``build``) the target first writes them from
+the top's final database (``make top-views``). Nothing else of the flow is run again. The GDS,
+abstracts, Liberty views, netlists and parasitics are copied as the flow wrote them, and the target
+writes the constraints, the pin tables and the flat netlist, and times the top, flat and alone, from
+the hand-off's own files. ``HANDOFF_BUILD`` names another build folder, ``HANDOFF_FLAT`` the folder
+of ``make flat-timing`` and ``HANDOFF_OUT`` another output folder. After the views, the release
+run's target took 15 minutes with two sessions of two threads at a time, most of it in the six
+sessions on the flat design that write the top's constraints and the four that time it, about two
+and a half minutes each. The four sessions of the top alone take about half a minute each.
 
 Before it copies anything, the target compares each source that the sign-off runs read (both GDS
 files, both final databases and the slice's views) and the four constraint files of the checkout
@@ -166,19 +181,21 @@ in ps and fF. The clocks are propagated, and every input, the clock ports includ
 that corner, so it changes from corner to corner, and each corner has a file of its own.
 
 The slice's files are written on its final database, where the SRAMs are not counted in the mean,
-as the slice was signed off. Timed alone with them, the slice gives the slack of its sign-off run,
-8.0 ps of setup at the slow corner and 2.0 ps of hold at the fast one.
+as the slice was signed off. Timed alone with them, the slice of the release run gives the slack
+of its sign-off run, 8.1 ps of setup at the slow corner (at the west feedthrough's credit register
+``ft_w_evict_credit``, from ``ft_e_evict_credit``) and 2.7 ps of hold at the fast one (from
+``disp_data[31]``).
 
 The top's files are written on the flat netlist, but their register is chosen among the top's own
 registers only. That is the register of the top's sign-off, where the slices are Liberty views, and
 of ``make flat-timing``. Over every register of the flat design the mean would lie later,
-since the slices' registers sit deeper in the tree (634.5 ps against 618.9 ps at the slow corner in
+since the slices' registers sit deeper in the tree (664.5 ps against 630.5 ps at the slow corner in
 function mode). The register is one of the top's own, so the same files serve flat timing and the
 timing of the top alone on ``netlist/fte_top.v`` with ``lib/fte_slice_CORNER.lib``. In shift mode
 ``scan_en`` is set free while the register is chosen, so that the registers behind the clock gates
-count. On the build of commit ``254db57`` every file named the register of the sign-off run's SDC
-at the same corner (``u_icmp_merger.g_slice[2].u_fifo.entry[125]`` for ``clk`` at the slow corner
-in function mode).
+count. On the release run every file names the register of the sign-off run's SDC at the same
+corner and mode (``u_result_merger.g_slice[3].u_fifo.entry[72]`` for ``clk`` at the slow corner in
+function mode).
 
 Two settings are not in the top's SDC and must be made after it is read. In flat timing the SRAMs
 inside the slices take the slice's derate of 0.90 early and 1.10 late, since they have a typical
@@ -199,10 +216,10 @@ session of the flat design takes about 8.5 GB and one of the top alone about 3 G
 
 ``make handoff`` runs both scripts in both modes at the slow and fast corners. It fails if a figure
 of ``sta_flat.tcl`` lies more than 1 ps from that of ``make flat-timing`` on the same build, or a
-figure of ``sta_top.tcl`` more than 1 ps from that of the top's sign-off report. On the build of
-commit ``254db57`` every figure matched to the last digit printed.
+figure of ``sta_top.tcl`` more than 1 ps from that of the top's sign-off report. On the release
+run every figure matched to the last digit printed.
 
-.. list-table:: Worst slack of the top on the build of commit ``254db57`` (ps)
+.. list-table:: Worst slack of the top on the release run (ps)
    :header-rows: 1
 
    * - Mode, corner
@@ -211,30 +228,30 @@ commit ``254db57`` every figure matched to the last digit printed.
      - Top alone setup
      - Top alone hold
    * - ``func``, slow
-     - 8.192
-     - 14.480
-     - 8.192
-     - 22.305
+     - 8.933
+     - 18.081
+     - 8.933
+     - 18.081
    * - ``func``, fast
-     - 178.409
-     - 9.351
-     - 178.409
-     - 9.351
+     - 168.815
+     - 10.002
+     - 168.815
+     - 10.002
    * - ``shift``, slow
-     - 369.215
-     - 14.480
-     - 369.215
-     - 22.305
+     - 446.380
+     - 18.081
+     - 446.380
+     - 18.081
    * - ``shift``, fast
-     - 602.700
-     - 9.351
-     - 602.700
-     - 9.351
+     - 647.746
+     - 10.002
+     - 647.746
+     - 10.002
 
-The top alone gives the top's sign-off slack, 8.2 ps of setup at the slow corner and 9.4 ps of hold
-at the fast one. The two timings differ only in hold at the slow corner. The flat design's worst
-hold path there starts at an ICMP output register inside ``u_slice_2``, and the top alone times it
-through the slice's Liberty view, with more slack.
+The top alone gives the top's sign-off slack, 8.9 ps of setup at the slow corner and 10.0 ps of
+hold at the fast one, in both modes. The two timings agree in every mode and corner, because each
+worst path lies in the top's own logic or at its pins (setup from ``icmp_ready`` into the ICMP
+output queue), so no slice's timing enters it.
 
 Pin tables
 ~~~~~~~~~~
@@ -244,16 +261,16 @@ and its width along the edge, in um from the die's lower left corner (x on the n
 edges, y on the east and west ones). The rows run along the north, east, south and west edges in
 turn. The first line names the script and the DEF that it read. The slice's table is that of the
 slice as drawn, so the north-row instances, placed mirrored about the x axis, see it mirrored. On
-the build of commit ``254db57`` both tables agreed with the pins of the LEF abstracts (449 pins of
-the top, 812 of the slice).
+the release run both tables agree with the pins of the LEF abstracts in name and direction (449
+pins of the top, 812 of the slice).
 
 ``make handoff-case`` shows each of the target's checks failing on a bad input under
 ``tests/cases``: timing figures of which one flat and one of the top alone lie 1.5 ps off, a DEF
 pin that touches no edge, and sign-off reports whose constraints differ from the checkout's.
 
-The bus plan (*Leros-FTE bus plan*), with the latency of every slice measured in RTL and netlist
-simulation, and the port budgets (*Leros-FTE plan*, section Port budgets) are part of the
-documents rather than of ``build/handoff``.
+The bus plan (*Leros-FTE bus plan*), which holds the latency of every slice measured in RTL and
+netlist simulation and the slice's port budgets, and the top's port budgets (*Leros-FTE plan*,
+section Port budgets) are part of the documents rather than of ``build/handoff``.
 
 Each Liberty view is written in a session that has only its own corner loaded, from constraints
 without a driving cell on the clock port. A view's clock-to-output therefore leaves out the port's
@@ -293,12 +310,37 @@ be asserted alone or together, in either order. The top's views give its clock i
 which the chip's tree balances against the registers on the other side of each port.
 
 Every input and output delay of the top counts from the mean clock arrival over the top's own
-registers, midway between the early and the late arrival, with the registers inside the slices left
-out. The SDC sets each delay against the clock pin of the top's register nearest that mean. The
-top's sign-off, its views and flat timing all count from this mean, and sign-off and flat timing
-pick the same register. On the make run of ``254db57`` it is
-``u_icmp_merger.g_slice[2].u_fifo.entry[125]`` at the slow corner (mean 618.9 ps for ``clk``) and
-``g_return[0].g_station.u_station.out_icmp_data[26]`` at the fast corner (366.7 ps).
+registers, with the registers inside the slices left out. The SDC sets each delay against the
+clock pin of the top's register nearest that mean. The top's sign-off, its views and flat timing
+all count from this mean, and sign-off and flat timing pick the same register. This mean is the
+insertion delay that the chip balances to:
+
+.. list-table:: Mean clock arrival over the top's registers, release run, with the SDC's driving cell (ps)
+   :header-rows: 1
+
+   * - Clock (mode)
+     - Slow corner
+     - Fast corner
+     - Register nearest the mean, slow and fast
+   * - ``clk`` (``func``)
+     - 630.5
+     - 376.0
+     - ``u_result_merger.g_slice[3].u_fifo.entry[72]``,
+       ``u_icmp_merger.g_slice[7].u_fifo.entry[70]``
+   * - ``clk_cfg`` (``func``)
+     - 630.3
+     - 360.1
+     - ``u_cfg_port.cfg_rdata[14]``, ``u_cfg_port.cfg_rdata[9]``
+   * - ``clk_scan`` (``shift``)
+     - 683.2
+     - 416.7
+     - ``u_icmp_merger.g_slice[7].u_fifo.entry[112]``,
+       ``u_icmp_merger.g_slice[4].u_fifo.entry[99]``
+
+The figures are those of ``make flat-timing`` (``summary.txt`` of each session). They include the
+SDC's BUFx2 on the clock pin (for ``clk`` the 49.7 and 16.9 ps above), which the chip replaces with
+its own driver. The typical corner is not timed flat, and its register is named in
+``sdc/fte_top.MODE.typical.sdc``.
 
 Credits and streams
 -------------------
@@ -336,7 +378,7 @@ Scan and test
      - 1 shifts the chains; 0 in function and in capture
    * - ``scan_in``, ``scan_out``
      - 8, 8
-     - eight chains balanced within one flip-flop, 5,926 or 5,927 each
+     - eight chains balanced within one flip-flop, 5,945 or 5,946 each
 
 All scan and test pins are on the south edge. ``test_mode`` is static: the chip sets it before the
 clocks start and never changes it while they run, because the clock mux behind it has no glitch
@@ -347,11 +389,11 @@ and the parity of each chain is given below.
 Chain *i* runs from ``scan_in[i]`` through the four chains of slice *i*, in index order, as the
 RTL connects them, and then through an eighth of the top's own flip-flops, which the flow stitches
 by location, to ``scan_out[i]``. The register port's flip-flops, on ``clk_cfg`` in function mode,
-all sit at the end of one chain behind a lockup latch (DLLx1, open while the core side's clock is
-low), so that the shift from the core's clock tree into the register port's keeps half a shift
-cycle of hold. Each chain is measured by ``make scan-flush`` on the placed top's netlist with the
-signed-off slice netlist in every slice (run *Top with shared ties, chains through the slices and
-the new clock tree*); which chain takes the register port follows the placement.
+all sit at the end of one chain behind a lockup latch (``scan_lockup_7``, a DLL cell, open while
+the core side's clock is low), so that the shift from the core's clock tree into the register
+port's keeps half a shift cycle of hold. Each chain was traced and flushed by ``make scan-flush``
+on the final netlists of both levels of the release run. Which chain takes the register port
+follows the placement. A full load takes 5,946 shift cycles, about 59.5 us at 10 ns.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -361,49 +403,48 @@ the new clock tree*); which chain takes the register port follows the placement.
      - Slice
      - ``scan_out`` against ``scan_in``
    * - 0
-     - 5,926
+     - 5,945
      - 0
-     - not inverted
+     - inverted
    * - 1
-     - 5,926
+     - 5,945
      - 1
-     - not inverted
+     - inverted
    * - 2
-     - 5,927
+     - 5,946
      - 2
-     - inverted
+     - not inverted
    * - 3
-     - 5,926
+     - 5,945
      - 3
-     - not inverted
+     - inverted
    * - 4
-     - 5,926
+     - 5,945
      - 4
-     - not inverted
+     - inverted
    * - 5
-     - 5,927
+     - 5,946
      - 5
-     - inverted
-   * - 6
-     - 5,926
-     - 6
      - not inverted
-   * - 7
-     - 5,927 and the lockup latch
-     - 7
+   * - 6
+     - 5,945
+     - 6
      - inverted
+   * - 7
+     - 5,946 and the lockup latch
+     - 7
+     - not inverted
 
 Monitor keep-out
 ----------------
 
 The die's process and voltage monitor sits in a 40 x 60 um keep-out inside the top, centred at 60%
-of the top's width and at half its height. It spans x 405.347 to 445.347 um and y 147.255 to
-207.255 um from the top's lower left corner (*Leros-FTE top floorplan*). Both outlines are fixed,
-so it does not move. The top
-puts no cells, no signal routing and no power on M1 to M7 there, and only its M8 and M9 power cross
-it. The chip places the monitor in this keep-out. Its connections cannot cross the top on M1 to M7,
-which the top uses all around it. The keep-out is part of the top's layout, so both copies of the
-top carry it.
+of the top's width and at half its height. It spans x 405.347 to 445.347 um and y 147.255 to 207.255
+um from the top's lower left corner (*Leros-FTE top floorplan*). Both outlines are fixed, so it does
+not move. The top puts no cells, no signal routing and no power on M1 to M7 there, and only its M8
+and M9 power cross it. The chip places the monitor in this keep-out. Its connections cannot cross
+the top on M1 to M7, which the top uses all around it. The keep-out is part of the top's layout, so
+both copies of the top carry it.
 
 Power
 -----
@@ -412,7 +453,26 @@ The top's supply pins are on M9, and the top is fed at the chip's bump positions
 all its straps. The static drop of each rail is held at 3% in all, 1.0% inside a slice and 2.0% in
 the top, on the assumption of 2.5 mW for each 256x64 SRAM, 1.5 mW for each 256x32 SRAM and 2 mW
 for each 128x64 two-port SRAM (18 mW a slice). Sign-off's power check on the final netlists of
-the make run of ``254db57`` reads 481.7 mW for the top at TT on the workload run, each slice
-counted with the 58.9 mW of its own run. This is an estimate: the SRAMs' power is what their
-typical-only views and the figures above give, and the activity comes from a run without cell
-delays, so glitch power is left out.
+the release run reads 483.1 mW for the top at TT on the workload run, each slice counted with the
+59.0 mW of its own run. This is an estimate, because the SRAMs' power is what their typical-only
+views and the figures above give, and the activity comes from a run without cell delays, so
+glitch power is left out.
+
+.. list-table:: Static drop, sign-off of the release run (estimate)
+   :header-rows: 1
+
+   * - Level
+     - VDD
+     - VSS
+     - Limit
+   * - ``fte_top``, fed at its 65 VDD and 66 VSS pin shapes on M9
+     - 1.49% (10.4 mV)
+     - 1.37% (9.57 mV)
+     - 2.0%
+   * - ``fte_slice``, fed at its 20 pin shapes of each rail on M6
+     - 0.87% (6.05 mV)
+     - 0.82% (5.75 mV)
+     - 1.0%
+
+The two levels' drops add, to 2.35% of the 3% on VDD at worst. Both figures assume ideal supplies
+at the pins, so any drop in the chip's own grid up to the top's M9 pins comes on top of them.

@@ -844,7 +844,8 @@ The 3% static drop per rail is split between the levels, because their drops add
 ends on M6 with its block pins there. The top adds M7 straps over the slices to reach its M8 and
 M9 grid, and only M8 and M9 over the monitor. The top is fed at bump positions rather than along
 all its straps. The cells' power comes from the workload run on the final netlist: sign-off reads
-481.7 mW for the top at TT, each slice counted at 58.9 mW (estimate, make run of ``254db57``).
+483.1 mW for the top at TT, each slice counted at its own 59.0 mW (estimate, release run *Release
+1.0: make signoff of commit f7da66f from a clean checkout*).
 
 Scan
 ----
@@ -855,12 +856,11 @@ of slice *i* in index order, as the RTL connects them, so that stitching rewires
 then an eighth of the top's flip-flops, stitched by location between the slice's last chain and
 ``scan_out[i]``. The register port's flip-flops (``clk_cfg`` in function mode) go onto one chain,
 behind a lockup latch, so no other chain crosses between the clock trees. No chain ends on a
-synchronizer's first stage. On the placed top (run *Top with shared ties, chains through the slices
-and the new clock tree*, on the slice with the 2-bit generation) each top chain holds 953 or 954 of
-the top's 7,627 flip-flops after four slice chains of 1,243 or 1,244 of the slice's 4,973, which
-gives 5,926 or 5,927 flip-flops, so a load takes about 59 us at 10 ns. ``make scan-flush`` traced
-and flushed every chain. With the 4-bit generation the placed slice has 4,979 flip-flops in chains
-of 1,244 and 1,245, and the top's chains have not been measured on it.
+synchronizer's first stage. On the release run (*Release 1.0: make signoff of commit f7da66f from
+a clean checkout*) the slice's 4,979 flip-flops form chains of 1,244 and 1,245, and each top chain
+holds 966 or 967 of the top's 7,731 after the four chains of its slice. That gives 5,945 or 5,946
+flip-flops a chain, so a load takes about 59.5 us at 10 ns. ``make scan-flush`` traced every chain
+of both levels on the final netlists of that run and flushed each from three initial states.
 
 Margins
 -------
