@@ -55,4 +55,6 @@ generation-fix, top                   54ea5ae, c35cdea       final, GDS     11.8
 release-candidate, slice              026ff44                final, GDS     10.3    0        2.9    0         0    --
 release-candidate, top                026ff44                final, GDS     11.2    0        4.3    0         6    --
 release-candidate, top of f8155a9     f8155a9, from 5_7_eco  final, GDS     12.0    0        5.5    0         0    --
+release-1.0, slice                    f7da66f                final, GDS     8.1     0        2.7    0         0    --
+release-1.0, top                      f7da66f                final, GDS     8.9     0        10.0   0         0    --
 ====================================  =====================  =============  ======  =======  =====  ========  ===  ==========

@@ -13,43 +13,37 @@ The design is built as eight hardened slices (`fte_slice`, nine SRAM macros each
 level (`fte_top`), in ASAP7 at 1.1 GHz (909 ps). The specification is in `doc/` (start at
 `doc/index.rst`; the ports, formats and ordering rules are in `doc/interface.rst`).
 
-![The routed top of the release candidate: eight slices as abstracts in two rows, the top's logic in the channel between them and the monitor keep-out right of centre](runs/2026-12-28-release-candidate.png)
+![The routed top of release 1.0: eight slices as abstracts in two rows, the top's logic in the channel between them and the monitor keep-out right of centre](runs/2026-12-28-release-1.0.png)
 
-The picture is the routed top of commit `f8155a9` ("Release candidate: make signoff of commit
-026ff44 from a clean checkout", `runs/2026-12-28-release-candidate.rst`), with the slices drawn as
-their abstracts.
+The picture is the routed top of release 1.0 ("Release 1.0: make signoff of commit f7da66f from a
+clean checkout", `runs/2026-12-28-release-1.0.rst`), with the slices drawn as their abstracts.
 
 ## Status
 
-Release 1.0 is not made yet. Its condition is one `make signoff` of one commit from a fresh clone
-with an empty build folder that passes at both levels, with the sign-off command's release bars,
-followed by `make handoff`.
+Release 1.0 is commit `f7da66f`. A fresh clone of it, with the specification's lock beside it and an
+empty build folder, ran `make signoff THREADS=13 SIDE_THREADS=2 RELEASE=1` in 3 hours 34 minutes:
+both levels from RTL to GDS, the sign-off command with its release bars at both levels, and every
+own check, and every step passed. `make handoff` followed in the same clone and passed. The figures
+below come from that run ("the release run") unless a row names another.
 
-- The release candidate, `make signoff` of commit `026ff44` (RTL `3e8f480`) in a fresh clone with
-  the specification's lock beside it, built both levels from RTL in 3 hours 34 minutes. The slice
-  passed sign-off with the release bars: `SIGNOFF PASS fte_slice: 29 passed`, setup +10.3 ps at SS
-  and hold +2.9 ps at FF. The top failed sign-off's electrical check on one pin (the port clock
-  mux, 322.5 ps of slew at SS against 320 ps), and flat timing missed four port budgets (slice 1's
-  early side by up to 12.3 ps, the west feedthrough into slices 6 and 2 by up to 18.3 ps); every
-  endpoint met timing in both modes, and the shift-mode hold that the build before had missed is met.
-- Commits `eb9a476` to `f8155a9` mend each cause in the top's clean-up round: the gate behind the
-  slew takes its LVT twin in place, the port budgets are judged again with the clocks as the
-  budget round routed them, a slice whose west feedthrough reads over budget has its own branch of
-  the slice tree swapped to RVT in place (slices 4 and 5 were clocked 46.6 ps after slice 6, their
-  branch being routed on M4), and a second pass clears the violations that the round's router leaves.
-- The top of `f8155a9`, built again from its budget round in a copy of the candidate's build
-  folder: `signoff run signoff/fte_top.toml --release` gives SIGNOFF PASS (30 passed, the lock and the record compared), setup +12.0 ps at SS and hold +5.5 ps at FF; every own check passes (flat timing with every endpoint and every port budget
-  met, the west feedthrough at 298.9 ps of 310, scan flush, the four-state check, check-final at
-  both levels). `make handoff` on that build passed: its own STA scripts, reading only the hand-off's files and
-  the kit's Liberty, give the worst setup and hold of flat timing and of the top's sign-off at SS and
-  FF in both modes to 0.000 ps.
-- That is not a clean run of one commit. The next step is `make signoff RELEASE=1` and then
-  `make handoff` in a fresh clone of the commit that holds these fixes.
+- `SIGNOFF PASS fte_slice: 29 passed`: setup +8.1 ps at SS, hold +2.7 ps at FF.
+- `SIGNOFF PASS fte_top: 30 passed`: setup +8.9 ps at SS (`icmp_ready` into the ICMP output queue),
+  hold +10.0 ps at FF (inside the ICMP merger).
+- `make flat-timing`: every endpoint met in both modes at SS and FF (setup +8.9 ps, hold +10.0 ps,
+  as in sign-off), every place of every port group within its budget (west feedthrough 269.6 ps of
+  310, inputs from 23.3 ps against 15), every slice's insert path 11 cycles.
+- `make handoff`: its own STA scripts, reading only the hand-off's files and the kit's Liberty,
+  reproduce flat timing and the top's sign-off at SS and FF in both modes (figures in the run record).
 
-Before the 4-bit generation, `make signoff` of commit `254db57` (RTL `f304eff`) passed at both
-levels from a clean checkout ("make signoff of the signed-off flow, from a clean checkout",
-`runs/2026-12-28-make-signoff-clean.rst`). The hand-off, the bus plan's tables and the per-slice
-latency on netlists were first made on that build, and the integration notes' figures still name it.
+Commits after `f7da66f` add the router report's check (`make check-router`, run on the release
+build afterwards and passing at both levels), make the bus plan's sessions count the top's port
+delays as flat timing does, and bring the documents, the record and this file up to the release run;
+none of them changes a stage of the flow.
+
+The clean run before it, of commit `026ff44` (the release candidate,
+`runs/2026-12-28-release-candidate.rst`), passed at the slice and failed at the top on one slew pin
+(322.5 ps of 320) and in flat timing on four port budgets; commits `eb9a476` to `f8155a9` mended the
+causes in the top's clean-up round.
 
 The RTL was frozen at commit `c687032`. Four changes came after it, each from a report or a failing test: the top's
 scan chains now run through the slices in the RTL (commit `3f2c203`; sign-off's equiv and rtl
@@ -64,45 +58,50 @@ many at the full limit, design review row 18). A fifth came after the sign-off o
 generation that names a train in results and notices has four bits instead of two (commit
 `3e8f480`, design review row 17), so that a notice still waiting in the slice or the top can never
 name a later train of its position. The RTL is frozen at `3e8f480`; a later change needs a reason
-from a report, a review or a failing test. Figures below come from the runs they name: "the
-candidate" is the clean run of `026ff44`, "the top of `f8155a9`" its top rebuilt from the budget
-round (both in `runs/2026-12-28-release-candidate.rst`).
+from a report, a review or a failing test.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slice, sign-off | 909 ps | setup +10.3 ps at SS, hold +2.9 ps at FF, every mode; SIGNOFF PASS with the release bars (the candidate) | runs/2026-12-28-release-candidate.rst |
-| Core clock, top, sign-off | 909 ps | setup +12.0 ps at SS (`u_slice_6/ft_e_res_valid` to the result merger's clock gate), hold +5.5 ps at FF in shift mode, every mode and corner; SIGNOFF PASS with the release bars (top of `f8155a9`); the candidate's top failed on one slew (below) | runs/2026-12-28-release-candidate.rst |
-| Descriptors at the top | 1000 per 1000 cycles | 1000 (`bench_top_desc_permille`) | sign-off bench, both runs |
+| Core clock, slice, sign-off | 909 ps | setup +8.1 ps at SS (`ft_e_evict_credit` to `ft_w_evict_credit`), hold +2.7 ps at FF (`disp_data[31]`), every mode; SIGNOFF PASS with the release bars | runs/2026-12-28-release-1.0.rst |
+| Core clock, top, sign-off | 909 ps | setup +8.9 ps at SS (`icmp_ready` into the ICMP output queue), hold +10.0 ps at FF (inside the ICMP merger), every mode and corner; SIGNOFF PASS with the release bars | runs/2026-12-28-release-1.0.rst |
+| Descriptors at the top | 1000 per 1000 cycles | 1000 (`bench_top_desc_permille`) | sign-off bench, release run |
 | Inserts in one slice | 500 per 1000 cycles | 500 (`bench_slice_insert_permille`) | same |
 | Inserts when each creates and evicts | reported | 151 | same |
-| Insert latency, any slice | at most 12 cycles | 11 in every slice: in RTL, in the slice's netlists (gatesim), and in flat timing's insert path of every slice (setup +12.9 ps, hold from +10.1 ps) | same, `make flat-timing` on the top of `f8155a9` |
-| Slice cells | planned 25,000; sign-off's setting 50,000, synthesized cells at most 1.5 times it | 37,019 at synthesis, 42,172 in the routed block | runs/2026-12-28-release-candidate.rst |
-| Top cells | planned 15,000; sign-off's setting 30,000, synthesized cells at most 1.5 times it | 27,374 at synthesis, 41,712 in the routed block (top of `f8155a9`) | runs/2026-12-28-release-candidate.rst, `make check-final` |
-| Slice outline | 1.5:1 at 54%; goal at most 18,743 um2 | 167.67 x 111.78 um (1.5:1), 18,742 um2, 58.5% routed; goal met | runs/2026-12-28-release-candidate.rst |
-| Top outline | 2:1; goal at most 251,317 um2 | 708.912 x 354.510 um (251,317 um2), 1.9997:1; goal met; `make check-final` finds every floorplan target met | runs/2026-12-28-release-candidate.rst |
-| Mutants, slice | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 (survivors 2, 14, 16, 17, 101) | the candidate's slice sign-off |
-| Mutants, top | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 (survivors 14, 30, 91, 102, 111) | top sign-off of `f8155a9` |
-| Coverage | as the command judges | slice lines 99.6%, branches 99.1%; top lines 99.7%, branches 99.2% | same runs |
-| SLVT share | at most 25% a level | slice 2.6% (1,085 of 42,172 cells); top 0.0% (0 of 41,712) | `make check-final` |
-| Static IR drop | 1.0% slice, 2.0% top | slice 0.87% (estimate); top 1.49% (10.4 mV, estimate), worst at the slices' centre columns | the candidate's slice sign-off, top sign-off of `f8155a9` |
-| Clock-pin slew at TT | 60 ps (ASAP7) | slice 24.6 ps; top 44.9 ps (`u_registers.access_wdata[21]`) | same runs |
-| Signal slew at SS | 320 ps | slice 257.8 ps; top 313.1 ps at the port clock mux (322.5 ps in the candidate, before the gate's LVT swap) | same runs |
-| DRC, LVS | clean | both levels pass drc (on a sample of windows: 512 of 2,556 at the top; markers in rules that stock blocks break too are not judged) and LVS (metal traced to the cells' pins: no short, no open); the top's router left no violation after the clean-up round's second pass | same runs |
-| Scan chains | every chain flushes | slice 4 chains of 1,244 to 1,245 flops, top 8 chains of 5,945 to 5,946 flops, on the routed netlists | `make scan-flush`, runs/2026-12-28-release-candidate.rst |
-| Flat timing and port budgets | met in all eight contexts; every endpoint met; insert latency at most 12 cycles | top of `f8155a9`: every endpoint met in both modes at SS and FF (setup +8.2 ps, hold +5.5 ps), every place of every port group within its budget (west feedthrough 298.9 ps of 310, 301.4 ps in shift mode; inputs from 21.6 ps against 15), every slice 11 cycles; the candidate missed four budgets (above) | `make flat-timing`, runs/2026-12-28-release-candidate.rst |
+| Insert latency, any slice | at most 12 cycles | 11 in every slice: in RTL (bench), in the final netlists of both levels together (`make latency-netlist`), and in flat timing's insert path of every slice (setup +12.2 ps, hold from +11.5 ps) | runs/2026-12-28-release-1.0.rst, `make flat-timing`, `make latency-netlist` on the release build |
+| Slice cells | planned 25,000; sign-off's setting 50,000, synthesized cells at most 1.5 times it | 37,019 at synthesis, 42,171 in the routed block | runs/2026-12-28-release-1.0.rst |
+| Top cells | planned 15,000; sign-off's setting 30,000, synthesized cells at most 1.5 times it | 27,374 at synthesis, 41,741 in the routed block | runs/2026-12-28-release-1.0.rst |
+| Slice outline | 1.5:1 at 54%; goal at most 18,743 um2 | 167.67 x 111.78 um (1.5:1), 18,742 um2, 58.5% routed; goal met | runs/2026-12-28-release-1.0.rst |
+| Top outline | 2:1; goal at most 251,317 um2 | 708.912 x 354.510 um (251,316 um2), 1.9997:1; goal met; `make check-final` finds every floorplan target met | runs/2026-12-28-release-1.0.rst |
+| Mutants, slice | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 (survivors 2, 14, 16, 17, 101) | runs/2026-12-28-release-1.0.rst |
+| Mutants, top | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 (survivors 14, 30, 91, 102, 111) | runs/2026-12-28-release-1.0.rst |
+| Coverage | as the command judges | slice lines 99.6%, branches 99.1%; top lines 99.7%, branches 99.2% | runs/2026-12-28-release-1.0.rst |
+| SLVT share | at most 25% a level | slice 2.6% (1,091 of 42,171 cells); top 0.0% (0 of 41,741) | `make check-final`, runs/2026-12-28-release-1.0.rst |
+| Static IR drop | 1.0% slice, 2.0% top | slice 0.87% (6.05 mV, estimate); top 1.49% (10.4 mV, estimate) | runs/2026-12-28-release-1.0.rst |
+| Clock-pin slew at TT | 60 ps (ASAP7) | slice 24.5 ps; top 37.2 ps (`port_wdata[0]`) | runs/2026-12-28-release-1.0.rst |
+| Signal slew at SS | 320 ps | slice 259.1 ps; top 313.7 ps (`u_slice_6/disp_data[123]`) | runs/2026-12-28-release-1.0.rst |
+| DRC, LVS | clean | both levels pass drc (on the command's sample of windows: 41 of 204 at the slice, 512 of 2,556 at the top; markers in rules that stock blocks break too are not judged) and LVS (metal traced to the cells' pins: no short, no open); every detailed route of both levels ended at 0 violations (`make check-router`) | runs/2026-12-28-release-1.0.rst |
+| Scan chains | every chain flushes | slice 4 chains of 1,244 to 1,245 flops, top 8 chains of 5,945 to 5,946 flops, on the routed netlists | `make scan-flush`, runs/2026-12-28-release-1.0.rst |
+| Flat timing and port budgets | met in all eight contexts; every endpoint met; insert latency at most 12 cycles | every endpoint met in both modes at SS and FF (setup +8.9 ps, hold +10.0 ps), every place of every port group within its budget (west feedthrough 269.6 ps of 310; inputs from 23.3 ps against 15), every slice 11 cycles | `make flat-timing`, runs/2026-12-28-release-1.0.rst |
 
 The SRAMs have typical-only Liberty, so every figure that rests on them (paths to and from the
 SRAMs, power, IR drop) is an estimate.
 
 ### Closed
+- Release 1.0 (commit `f7da66f`): `make signoff RELEASE=1` and `make handoff` from a fresh clone
+  with an empty build folder, every step passed (above, `runs/2026-12-28-release-1.0.rst`).
+- The router's last report: `make check-router` reads the violation report of the routing stage
+  that each level's final stage starts from (following a clean-up pass that routed nothing back to
+  its source), with the router's count in its log, and passes only at zero; `make signoff` runs it
+  at both levels and `make ci` shows it failing on a round that left 19 violations and on a copied
+  report that differs. On the release build it passed at both levels (run afterwards).
 - The top's shift-mode hold at the register port (`cfg_wdata[31]` to `port_wdata[31]`, -2.7 ps at FF
   on the top of `54ea5ae`): the flow now counts shift mode's port delays from the register that
   sign-off picks, and the clean-up round buffers every shift endpoint under 10 ps, each corner
-  timed in a session of its own (`5ce358f`). The candidate's worst shift hold is +4.3 ps, the top
-  of `f8155a9`'s +5.5 ps, both inside the register port.
-- The candidate's three misses, on the top of `f8155a9` (above): the port clock mux's slew (313.1 ps
-  at SS after the gate's LVT swap), slice 1's early port budgets (from 21.6 ps against 15) and the
-  west feedthrough (298.9 ps of 310, 301.4 ps in shift mode). `make signoff` refuses `RECORD=1`
+  timed in a session of its own (`5ce358f`). The release run's worst shift hold is +10.0 ps at FF,
+  inside the ICMP merger.
+- The release candidate's three misses: the port clock mux's slew (its gate now takes its LVT twin
+  in the clean-up round), slice 1's early port budgets (judged again with the clocks as routed) and
+  the west feedthrough (298.9 ps of 310 on the top of `f8155a9`, 269.6 ps in the release run). `make signoff` refuses `RECORD=1`
   with `RELEASE=1`, which the sign-off command does not run together (`eb9a476`).
 - Design review row 17: the generation has four bits (commit `3e8f480`). At most 12 notices of one
   slice wait between its removal and the `evict_*` pins, and a wrap needs 16 (*Leros-FTE
@@ -125,16 +124,17 @@ SRAMs, power, IR drop) is an estimate.
 - `make flat-timing` judges every endpoint in both modes at SS and FF, counts the top's port
   delays from the register that the top's sign-off picks (over the top's own registers), and prints
   the insert path of every slice from the `desc_*` pins to the `res_*` pins against the bound of 12
-  cycles. On the build of `254db57`: every endpoint met (+8.2 ps setup at SS, +9.4 ps hold at FF, as
-  in sign-off), every slice 11 cycles with +12.0 ps setup and +12.4 ps hold.
-  `make flat-timing-case-clock` shows it failing.
+  cycles. In the release run: every endpoint met (+8.9 ps setup at SS, +10.0 ps hold at FF, as in
+  sign-off), every slice 11 cycles. `make flat-timing-case-clock` shows it failing.
 - `make handoff` writes the hand-off for chip integration (*Leros-FTE integration notes*, Hand-off
   files) and checks that its own timing scripts reproduce flat timing and the top's sign-off slack
-  within 1 ps; on the build of `254db57` and on the top of `f8155a9` they agree to 0.000 ps. `make handoff-case` shows its
-  checks failing.
+  within 1 ps; in the release run they agree to 0.000 ps. `make handoff-case` shows its checks
+  failing.
 - `make bus-plan` writes the bus plan's segment tables from the routed top and four flat sessions,
-  and `make latency-netlist` runs the top's final netlist with the slice's in all eight instances:
-  11 cycles in every slice, as in RTL (build of `254db57`).
+  counting the top's port delays as flat timing does (commit `c2049fc`; before it the pin segments
+  read about 53 ps off), and `make latency-netlist` runs the top's final netlist with the slice's
+  in all eight instances: 11 cycles in every slice, as in RTL. Both were run on the release build,
+  and *Leros-FTE bus plan* and *Leros-FTE integration notes* give its figures.
 - `make ci` runs its checks side by side: 886 s against 1,515 s one after another (both measured on
   a loaded machine).
 - The slice's ECO stage touches the hold endpoints on the extraction before its repairs, which had
@@ -205,34 +205,26 @@ SRAMs, power, IR drop) is an estimate.
   all eight contexts (`make flat-timing`, failing on `make flat-timing-case`).
 
 ### Open
-- Release 1.0: one `make signoff RELEASE=1` of one commit from a fresh clone with an empty build
-  folder that passes at both levels, then `make handoff`. The clean run of `026ff44` failed in the
-  top's electrical check and in flat timing's port budgets; the fixes (`eb9a476` to `f8155a9`) were
-  run on that build from the top's budget round, not from a clean checkout (above).
 - `runs/signoff.csv` holds the rows of the slice of `c35cdea` and of the top of `254db57`; the
   candidate's figures lie within its bounds (sign-off's record check passed at both levels), and
   the rows are not yet written from a release build (`make signoff RECORD=1`, a run of its own).
-- The slice tree's two branches from `clkbuf_slice_row1` are routed on different layers (M4 to
-  slices 4 and 5, M6 to slices 6 and 7), which clocks slices 4 and 5 46.6 ps after slice 6 at SS.
-  The clean-up round balances the west feedthrough by swapping `clkbuf_slice_row1_half1` to RVT
-  (24.1 ps later at SS for slices 6 and 7); the at-cause mend, routing the tree's trunks on one
-  layer pair at global route, is not made. The swap leaves `u_slice_6/ft_e_res_valid` to the result
-  merger's clock gate at 8.2 ps of setup in flat timing (37.0 ps before it); the round's guard
-  takes back any swap that leaves under 10 ps at the delayed slices' outputs on the views.
-- The router left 6 violations in the candidate's final top, two of them M2 shorts between the
-  shift-hold touch nets and their neighbours, and sign-off's routing check and its drc sample
-  (512 of 2,556 windows) reported none of them. The flow's second clean-up pass now routes such
-  nets again (0 left on the top of `f8155a9`), but no check of the project reads the router's last
-  report.
-- The bus plan's tables, the hand-off's figures, the clock-tree arcs and scan-chain counts of the
-  integration notes, and the netlist latency come from the build of `254db57` (old RTL) and must be
-  written again on the release build.
+- The slice tree's row branches: in the release candidate the two branches from
+  `clkbuf_slice_row1` were routed on different layers (M4 to slices 4 and 5, M6 to slices 6 and 7)
+  and clocked slices 4 and 5 46.6 ps after slice 6 at SS; the clean-up round balanced it by an RVT
+  swap. In the release run the slices' mean clock arrivals lie within 21.4 ps and the round swapped
+  nothing (west feedthrough 269.6 ps of 310). The at-cause mend, routing the tree's trunks on one
+  layer pair at global route, is not made, so the skew depends on how a build's router draws them.
+- The slice's flow is not repeatable run to run from its placement stage on, at a fixed thread
+  count: the release run's slice differs from the candidate's from `3_place.odb` on, with the same
+  netlist and global placement (its figures equal those of the slice of `c35cdea`). The top's
+  clean-up round gave the same database in two runs from the same input. The cause was not looked
+  for.
 - After a repair has changed nets, OpenROAD times them on other parasitics than the extraction
   (`EST-0027`, wire-load models); the slice's ECO works around it with a touch pass on the
   extraction first, and the cause is not mended.
 - Return stations 0 and 4 sit beside the mergers rather than beside their slices, which gives the
-  longest hops of the spine (57 and 52 mm of wire), and dispatch station 1 sits west of the columns
-  it serves (bus plan tables); the placement was not changed.
+  longest hops of the spine (60.8 and 55.4 mm of wire in the release run), and dispatch station 1
+  sits just west of the columns it serves (*Leros-FTE bus plan*); the placement was not changed.
 - The budget round's detailed route leaves violations where its new cells crowd the pin edges of
   slices 1 and 5 (31 and 15 on the two late-budget runs, 15 in the make run of `254db57`), and its
   reroutes move long nets by the register port's pins (`cfg_rdata[29]` to 328 ps of slew on the
@@ -306,7 +298,7 @@ The test command is `make ci` (run by `.ci/run`). It runs, side by side within t
 machine's 15 cores, the sign-off command's function checks (bench, coverage and mutants) of both
 levels, the four-state check, synthesis and placement of `fte_slice` with its constraint, layout
 and target checks and the 2:1 outline case, the early sign-off of the placed slice and of the top's
-synthesized netlist, and the GDS merge case. It took 886 s from an empty build folder (1,230 s on
+synthesized netlist, the GDS merge case and the router report's cases. It took 886 s from an empty build folder (1,230 s on
 commit `0a1985a` with a top ECO run beside it), against 1,515 s when the checks ran one after
 another. Each job writes its log under `build/ci/logs`, and a table of every job ends the run.
 
@@ -321,11 +313,12 @@ another. Each job writes its log under `build/ci/logs`, and a table of every job
 | `make check-final BLOCK=...` | SLVT share, utilization, clock insertion and spread of a final block |
 | `make scan-flush` | the scan flush through every chain of both levels' netlists |
 | `make flat-timing` | flat timing of both levels in both modes at SS and FF: every endpoint, the port budgets, the crossings and each slice's insert path |
+| `make check-router BLOCK=...` | the router's last violation report of a final block must be empty (`make check-router-case` shows it failing) |
 | `make check-final-floorplan-case` | the top's floorplan checks shown failing on a broken copy of the top |
 | `make bus-plan` | the bus plan's segment tables from the routed top and four flat sessions |
 | `make latency-netlist` | insert latency of every slice on the final netlists of both levels (Icarus) |
 | `make handoff` | the hand-off to chip integration in `build/handoff`, with its timing check |
-| `make signoff` | every level from RTL to GDS, the sign-off runs and the checks above, side by side where they read the same level (3 hours 52 minutes on 13 + 2 threads, `runs/2026-12-28-make-signoff-clean.rst`) |
+| `make signoff` | every level from RTL to GDS, the sign-off runs and the checks above, side by side where they read the same level (3 hours 34 minutes on 13 + 2 threads, `runs/2026-12-28-release-1.0.rst`); `RELEASE=1` adds the command's release bars, `RECORD=1` (a run of its own) writes `runs/signoff.csv` |
 
 Tools the project needs, as installed on the build machine: the `signoff` command (the project's
 sign-off; only SIGNOFF PASS is signed off), Yosys with read_slang, OpenROAD, Verilator, Icarus
