@@ -37,8 +37,9 @@ below come from that run ("the release run") unless a row names another.
 
 Commits after `f7da66f` add the router report's check (`make check-router`, run on the release
 build afterwards and passing at both levels), make the bus plan's sessions count the top's port
-delays as flat timing does, and bring the documents, the record and this file up to the release run;
-none of them changes a stage of the flow.
+delays as flat timing does (flat timing's own script now shares that procedure and gave the same
+files on a rerun), and bring the documents, the record and this file up to the release run; none of
+them changes a stage of the flow.
 
 The clean run before it, of commit `026ff44` (the release candidate,
 `runs/2026-12-28-release-candidate.rst`), passed at the slice and failed at the top on one slew pin
@@ -187,12 +188,11 @@ SRAMs, power, IR drop) is an estimate.
   (the flow read `icmp_data[85]` +11.1 ps, sign-off -12.7 ps); and OpenSTA passes no edge through
   an ICG whose test enable is held at 1, so the shift round could not see the access registers'
   hold (-83.6 ps at sign-off). See `runs/2026-12-26-top-views.rst`.
-- The top's views for chip integration (`make top-views`), written from the make run of `254db57`
-  after its GDS, one corner a session: their clock tree arcs include the slices' own trees
-  (`write_timing_model` had left them out of the late arc on r13b: 385.8 ps where 645.9 ps was
-  meant for `clk` at SS), and the flat design's latest register lies 9.8 ps beyond the late arc at
-  SS and 3.0 ps at FF once the SDC's driving cell is counted (8.2 and 1.6 ps on r13b;
-  `doc/integration.rst`, `runs/2026-12-26-views-study.rst`).
+- The top's views for chip integration (`make top-views`, run by `make handoff`), one corner a
+  session: their clock tree arcs include the slices' own trees (`write_timing_model` had left them
+  out of the late arc on r13b: 385.8 ps where 645.9 ps was meant for `clk` at SS). In the release
+  run the flat design's latest clock pin lies 10.1 ps beyond the late arc at SS and 3.1 ps at FF
+  once the SDC's driving cell is counted (`doc/integration.rst`, `runs/2026-12-26-views-study.rst`).
 - Top drc: the markers of the stopped run on r8 were in rules that stock blocks break too; the
   top's GDS now merges the slice's layout without doubling the shared cells
   (`flow/lib/merge_gds.py`, tested in `make ci` by `tests/cases/merge_gds`), and drc passes on
