@@ -195,8 +195,11 @@ RECORD=1``, each with its own output folder).
 
 The slice's record run (2 threads, 20:50 to 21:33) passed (``SIGNOFF PASS fte_slice: 28 passed``,
 record not applicable) and wrote its 16 figures: they equal the rows already in
-``runs/signoff.csv`` to the last digit, so the slice's rows do not change. The top's record run was
-started after ``make handoff``; its rows are not in this record yet.
+``runs/signoff.csv`` to the last digit, so the slice's rows do not change. The top's record run
+(11 threads, 23:31 to 00:29, beside ``make ci``) passed (``SIGNOFF PASS fte_top: 29 passed``, record
+not applicable) and wrote its 17 figures, which replace the rows of the top of ``254db57``: setup
+slack 8.933 ps, hold slack 10.002 ps, power 483.058 mW, 27,374 cells at synthesis, 33,833 timed
+endpoints, wire length 621,392 um.
 
 Not run or not checked
 ----------------------

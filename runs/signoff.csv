@@ -19,16 +19,16 @@ fte_top,bench_insert_latency_cycles,11
 fte_top,bench_slice_insert_permille,500
 fte_top,bench_slice_insert_worst_permille,151
 fte_top,bench_top_desc_permille,1000
-fte_top,cell_area_um2,5985.96
+fte_top,cell_area_um2,6014.18
 fte_top,core_area_um2,249024
 fte_top,die_area_um2,251316
 fte_top,excepted_endpoints,174
 fte_top,exceptions,14
-fte_top,hold_slack_ns,0.009351
+fte_top,hold_slack_ns,0.010002
 fte_top,max_delays_ns,0.909
 fte_top,period_ns,0.909
-fte_top,power_mw,481.722
-fte_top,setup_slack_ns,0.008192
-fte_top,synth_cells,26839
-fte_top,timed_endpoints,33419
-fte_top,wire_length_um,616181
+fte_top,power_mw,483.058
+fte_top,setup_slack_ns,0.008933
+fte_top,synth_cells,27374
+fte_top,timed_endpoints,33833
+fte_top,wire_length_um,621392

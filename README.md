@@ -131,6 +131,9 @@ SRAMs, power, IR drop) is an estimate.
   files) and checks that its own timing scripts reproduce flat timing and the top's sign-off slack
   within 1 ps; in the release run they agree to 0.000 ps. `make handoff-case` shows its checks
   failing.
+- `runs/signoff.csv`, which the sign-off command compares with every later run, holds the rows of
+  the release build, written by `signoff run --record` for each level in a run of its own on that
+  build (the slice's rows came out equal to those before).
 - `make bus-plan` writes the bus plan's segment tables from the routed top and four flat sessions,
   counting the top's port delays as flat timing does (commit `c2049fc`; before it the pin segments
   read about 53 ps off), and `make latency-netlist` runs the top's final netlist with the slice's
@@ -205,9 +208,6 @@ SRAMs, power, IR drop) is an estimate.
   all eight contexts (`make flat-timing`, failing on `make flat-timing-case`).
 
 ### Open
-- `runs/signoff.csv` holds the rows of the slice of `c35cdea` and of the top of `254db57`; the
-  candidate's figures lie within its bounds (sign-off's record check passed at both levels), and
-  the rows are not yet written from a release build (`make signoff RECORD=1`, a run of its own).
 - The slice tree's row branches: in the release candidate the two branches from
   `clkbuf_slice_row1` were routed on different layers (M4 to slices 4 and 5, M6 to slices 6 and 7)
   and clocked slices 4 and 5 46.6 ps after slice 6 at SS; the clean-up round balanced it by an RVT
