@@ -139,8 +139,8 @@ SRAMs, power, IR drop) is an estimate.
   read about 53 ps off), and `make latency-netlist` runs the top's final netlist with the slice's
   in all eight instances: 11 cycles in every slice, as in RTL. Both were run on the release build,
   and *Leros-FTE bus plan* and *Leros-FTE integration notes* give its figures.
-- `make ci` runs its checks side by side: 886 s against 1,515 s one after another (both measured on
-  a loaded machine).
+- `make ci` runs its checks side by side: 715 s on commit `5d479fc` (886 s when first measured, on a
+  loaded machine), against 1,515 s one after another.
 - The slice's ECO stage touches the hold endpoints on the extraction before its repairs, which had
   left `disp_data[113]` to `u_input.in_word[61]` at -9.0 ps at SS in the clean run of `54ea5ae`;
   the slice of `c35cdea` passes sign-off (above).
@@ -298,9 +298,7 @@ The test command is `make ci` (run by `.ci/run`). It runs, side by side within t
 machine's 15 cores, the sign-off command's function checks (bench, coverage and mutants) of both
 levels, the four-state check, synthesis and placement of `fte_slice` with its constraint, layout
 and target checks and the 2:1 outline case, the early sign-off of the placed slice and of the top's
-synthesized netlist, the GDS merge case and the router report's cases. It took 886 s from an empty build folder (1,230 s on
-commit `0a1985a` with a top ECO run beside it), against 1,515 s when the checks ran one after
-another. Each job writes its log under `build/ci/logs`, and a table of every job ends the run.
+synthesized netlist, the GDS merge case and the router report's cases. It took 715 s from an empty build folder on commit `5d479fc` with nothing else running (886 s when first run side by side, 1,230 s on commit `0a1985a` with a top ECO run beside it), against 1,515 s when the checks ran one after another. Each job writes its log under `build/ci/logs`, and a table of every job ends the run.
 
 | Command | What it does |
 |---|---|
