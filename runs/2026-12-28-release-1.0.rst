@@ -173,7 +173,7 @@ line is read before the final stage loads its parasitics and is not a figure of 
 Bus plan and latency on this build
 ----------------------------------
 
-From ``/work/main`` at commit ``c2049fc`` (whose bus plan sessions count the top's port delays from
+From a checkout of commit ``c2049fc`` (whose bus plan sessions count the top's port delays from
 the top's own registers, as flat timing does), on this build folder, at low priority on 2 threads:
 ``make bus-plan`` passed in 962 s (49 segments, 95 queries, ``doc/bus_plan_segments.rst``) and
 ``make latency-netlist`` in 200 s (every slice 11 cycles in the bench on RTL, in the netlist
