@@ -172,6 +172,7 @@ module fte_slice
   logic [7:0]                lookup_slot;
   logic [4:0]                pending_increments;
   logic [4:0]                pending_decrements;
+  logic                      oldest_open;
   logic                      list_drop;
 
   logic                      result_push;
@@ -273,6 +274,7 @@ module fte_slice
     .lookup_slot(lookup_slot),
     .pending_increments(pending_increments),
     .pending_decrements(pending_decrements),
+    .oldest_open(oldest_open),
     .list_drop(list_drop),
     .takeover_head(takeover_head),
     .takeover_head_early(takeover_head_early),
@@ -308,6 +310,7 @@ module fte_slice
     .lookup_slot(lookup_slot),
     .pending_increments(pending_increments),
     .pending_decrements(pending_decrements),
+    .oldest_open(oldest_open),
     .source_port_busy(source_busy),
     .source_read(list_source_read),
     .source_read_address(list_source_address),
@@ -361,6 +364,7 @@ module fte_slice
     .rst_n(slice_rst_n),
     .scan_en(scan_en),
     .tick(tick_q),
+    .create(push_create),
     .live_tick(live_tick),
     .read_slot(wheel_read_slot),
     .read_head(wheel_head),

@@ -66,6 +66,7 @@ module fte_slice_insert
   output logic [7:0]                 lookup_slot,
   input  logic [4:0]                 pending_increments,
   input  logic [4:0]                 pending_decrements,
+  input  logic                       oldest_open,
   input  logic                       list_drop,
   input  logic                       takeover_head,
   input  logic                       takeover_head_early,
@@ -148,6 +149,7 @@ module fte_slice_insert
   logic            issue_list;
   logic            issue_sweep;
   logic            issue_any;
+  logic            oldest_hold;
 
   assign in_flight = 2'(a_valid) + 2'(r_valid) + 2'(d_valid);
   assign in_flight_inserts = 2'(a_valid && a_insert) + 2'(r_valid && r_insert) + 2'(d_valid && d_insert);
@@ -183,7 +185,7 @@ module fte_slice_insert
   end
 
   // Inserts go first but never in two consecutive cycles, so removals get every other cycle.
-  assign issue_insert = clear_done && desc_avail && !(a_valid && a_insert)
+  assign issue_insert = clear_done && desc_avail && !(a_valid && a_insert) && !oldest_hold
                         && list_room && result_room && notice_room && buffer_room;
   assign issue_list = clear_done && !issue_insert && list_remove_request && buffer_room
                       && (remove_urgent || !bank_backlog[list_remove_index[9:8]]);
@@ -620,6 +622,24 @@ module fte_slice_insert
                      + 11'(takeover_q);
     end
   end
+
+  // Near the full limit a create ahead may ask for the slice's oldest train, whose source slot is
+  // unknown until its removal has pushed the unlink. An insert then waits until the create has
+  // decided without such a request, or until the list unit has closed it, so that its lookup
+  // counts the victim out of its slot. Only a create into an empty source slot can ask for it.
+  logic full_near;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      full_near <= 1'b0;
+    end else begin
+      full_near <= 12'(slice_count) + 12'd8 >= 12'(full_limit);
+    end
+  end
+
+  assign oldest_hold = oldest_open
+                       || (full_near && r_valid && r_insert)
+                       || (full_near && d_valid && d_insert && d_count_zero && !d_quota_reached);
 
   always_ff @(posedge clk) begin
     last_create <= insert_create;

@@ -29,6 +29,7 @@ module fte_slice_list
   input  logic [7:0]                 lookup_slot,
   output logic [4:0]                 pending_increments,
   output logic [4:0]                 pending_decrements,
+  output logic                       oldest_open,
 
   // source table
   input  logic                       source_port_busy,
@@ -1192,6 +1193,37 @@ module fte_slice_list
       named_slot[name_position[NAMED_BITS-1:0]] <= current_slot;
       named_slot_known[name_position[NAMED_BITS-1:0]] <= name_head;
       named_reason[name_position[NAMED_BITS-1:0]] <= current_reason;
+    end
+  end
+
+  // A request for the slice's oldest train leaves its victim's source slot unknown until the
+  // removal pushes the unlink, so the lookups miss it in that slot's count. It stays open from the
+  // push to that point, and the insert pipeline takes no descriptor meanwhile.
+  logic oldest_waiting;
+
+  always_comb begin
+    oldest_waiting = push_remove && push_remove_kind == LIST_ROLDEST;
+    if (state == SEARCH_MASK || state == SEARCH_SPLIT || state == SEARCH_FIRST || state == SEARCH_READ
+        || state == SEARCH_DECIDE) begin
+      oldest_waiting = 1'b1;
+    end
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      if (queue_valid[entry] && !queue_taken[entry] && queue_kind[entry] == LIST_ROLDEST) begin
+        oldest_waiting = 1'b1;
+      end
+    end
+    for (int entry = 0; entry < NAMED; entry++) begin
+      if (named_valid[entry] && !named_slot_known[entry] && 3'(entry) >= pushed_count) begin
+        oldest_waiting = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      oldest_open <= 1'b0;
+    end else begin
+      oldest_open <= oldest_waiting;
     end
   end
 

@@ -9,6 +9,7 @@ module fte_slice_wheel
   input  logic                 rst_n,
   input  logic                 scan_en,
   input  logic                 tick,
+  input  logic                 create,
   output logic [TICK_BITS-1:0] live_tick,
 
   // read port of the list unit, data in the next cycle
@@ -164,6 +165,7 @@ module fte_slice_wheel
   logic [SLOT_BITS-1:0] due_distance;
   logic                 due_full;
   logic                 tick_held;
+  logic                 held_live;
   logic                 sweep_active;
   logic                 slot_done;
   logic                 tick_apply;
@@ -196,7 +198,11 @@ module fte_slice_wheel
   assign sweep_settling = pending_any && pending_slot == sweep_slot;
   assign sweep_active = (due_full || due_distance != '0) && !sweep_settling;
   assign slot_done = sweep_active && !in_flight && !peek_pending && !head_due;
-  assign tick_apply = (tick || tick_held) && (!due_full || slot_done);
+  // A train created while a tick is held takes the live tick as its arrival, though the held tick
+  // came before it. Applying that tick later would make the train due one tick early, so the
+  // create drops it and the trains in the table leave a tick late instead.
+  assign held_live = tick_held && !create;
+  assign tick_apply = (tick || held_live) && (!due_full || slot_done);
 
   assign sweep_request = sweep_active && candidate_due && !peek_pending && !sweep_mark_valid[1] && !list_resolving
                          && !list_marked;
@@ -239,9 +245,11 @@ module fte_slice_wheel
       end
 
       if (due_full && !slot_done) begin
-        tick_held <= tick_held || tick;
+        tick_held <= held_live || tick;
       end else if (tick_apply) begin
-        tick_held <= tick_held && tick;
+        tick_held <= held_live && tick;
+      end else begin
+        tick_held <= held_live;
       end
     end
   end
