@@ -356,8 +356,9 @@ cycles.
 Results have no back-pressure, so the buffer manager must accept a result in every cycle. Eviction
 notices and ICMP requests wait for ``evict_ready`` and ``icmp_ready``. A notice is never dropped,
 and a long stall of ``evict_ready`` stops the sweep and any create that needs an eviction, and
-delays timeouts. ICMP requests are dropped inside the slices when ``icmp_ready`` is low long
-enough, and counted in ``ICMP_DROP_COUNT``. Results and notices name a train by slice, index and
+delays timeouts. A slice drops an ICMP request when its queue of two is full, which can happen
+with ``icmp_ready`` high when several slices time out trains with the first flag together; drops
+are counted in ``ICMP_DROP_COUNT``. Results and notices name a train by slice, index and
 generation, and a notice leaves only after every result of its slice that left the slice before it
 (*Leros-FTE interface*, section Ordering where requests meet).
 
@@ -393,7 +394,8 @@ all sit at the end of one chain behind a lockup latch (``scan_lockup_7``, a DLL 
 the core side's clock is low), so that the shift from the core's clock tree into the register
 port's keeps half a shift cycle of hold. Each chain was traced and flushed by ``make scan-flush``
 on the final netlists of both levels of the release run. Which chain takes the register port
-follows the placement. A full load takes 5,946 shift cycles, about 59.5 us at 10 ns.
+follows the placement. ``scan_out`` is defined only in test mode; in function mode it changes and
+must not be sampled. A full load takes 5,946 shift cycles, about 59.5 us at 10 ns.
 
 .. list-table:: Scan chains
    :header-rows: 1

@@ -200,7 +200,12 @@ Each descriptor gives exactly one result. The slice decides it in this order:
    result is ``UPDATED``.
 2. Otherwise, if all four candidate positions hold valid trains, the result is
    ``REFUSED_SET_FULL``. Nothing is evicted for it. A position whose train is being removed
-   counts as taken until the removal has finished.
+   counts as taken until the removal has finished, which is the list unit's unlink of the train.
+   The unlink ends within 24 cycles of the removal's decision (the list unit's search in
+   progress, up to three unlinks ahead of it, and a re-read for a link write in flight), the
+   notice needs at least 6 cycles from that decision to the pins, and a descriptor is looked up 5
+   cycles after it enters the top. A position is therefore free again for every descriptor that
+   enters the top 14 cycles or more after its train's notice left the top.
 3. Otherwise, if the source slot holds ``quota`` trains or more, the slot's oldest train is
    evicted (reason quota). If the slot still holds ``quota`` trains or more, the result is
    ``REFUSED_QUOTA``. Otherwise the train is created.
@@ -263,36 +268,48 @@ Codes 4 to 7 are never sent.
 Latency
 -------
 
-Without contention an insert's result appears at ``res_valid`` 11 cycles after its descriptor:
+An insert is without contention when its slice has taken no descriptor in the three cycles before
+it, has no removal or eviction under way and is more than 8 trains below its full limit, and no
+other slice's result reaches the result merger in the same cycle. Without contention an insert's
+result appears at ``res_valid`` 11 cycles after its descriptor:
 if the top samples ``desc_valid`` on edge *n*, the bench samples ``res_valid`` high on edge
 *n* + 11, for every slice. The bound is 12. Every slice sees the same number of registers, so
 uncontended results leave in descriptor order. Under contention results of different slices can
 be delayed and reordered, and the handle matches a result to its descriptor. Results of one slice
-always leave in the order of that slice's descriptors.
+always leave in the order of that slice's descriptors. A slice fed at its full rate, one
+descriptor every two cycles, falls behind by every cycle in which it held an insert back (for
+list unit work, or for a request for its oldest train) and does not catch up while the feed
+lasts.
 
 Timeout and the timer wheel
 ---------------------------
 
 The tick generator counts ``clk`` cycles and gives a tick every ``tick_period`` cycles while
 ``CONTROL.tick_enable`` is set. The timeout is ``WHEEL_SLOTS`` tick periods. A slice
-counts ticks modulo 4 x ``WHEEL_SLOTS`` (its live tick). A train created while the live tick is
-*t* has arrival tick *t* and sits in wheel slot *t* mod ``WHEEL_SLOTS``. At live tick *T* the
-sweep works on slot (*T* - 1) mod ``WHEEL_SLOTS`` and evicts its oldest trains while their age
-(*T* minus the arrival tick, modulo 4 x ``WHEEL_SLOTS``) is more than ``WHEEL_SLOTS``. A train
+counts ticks modulo 4 x ``WHEEL_SLOTS`` (its live tick). After ``rst_n`` every slice's live
+tick is 0. A train created while the live tick is *t* has arrival tick *t* and sits in wheel
+slot *t* mod ``WHEEL_SLOTS``. At live tick *T* the sweep works on slot (*T* - 1) mod
+``WHEEL_SLOTS`` and evicts its oldest trains while their age (*T* minus the arrival tick, modulo
+4 x ``WHEEL_SLOTS``) is more than ``WHEEL_SLOTS``. A train
 therefore leaves between one timeout and one timeout plus one tick period after it was created,
 plus the time the sweep takes to reach it.
 
 For a bench: a timeout notice never leaves the top sooner than ``WHEEL_SLOTS * tick_period``
-cycles after the descriptor that created its train entered the top. With ``evict_ready`` high
-and at most 16 trains expiring in one tick, it leaves within ``(WHEEL_SLOTS + 1) * tick_period +
-256`` cycles.
+cycles after the descriptor that created its train entered the top. It leaves within
+``(WHEEL_SLOTS + 1) * tick_period + 256`` cycles while ``evict_ready`` is high and trains fall due
+no faster than they can leave: at most 16 trains of the engine in one tick, whichever slices hold
+them, and at most ``tick_period`` / 6 of them in one slice (16 trains of one slice need a
+``tick_period`` of 96). A slice that also takes the creates of those trains removed about one train
+every five cycles in the bench, and the notice merger takes one notice a cycle for the engine.
+Trains that fall due faster leave later, as the hold rules below allow.
 
 If the sweep cannot finish a slot before the next tick (``evict_ready`` low, or many trains in one
 slot), it keeps the number of due slots and catches up in order. When it is a full lap behind,
 the live tick does not advance: one further tick is held back and applied when the sweep
-finishes a slot, and any tick beyond that is dropped. Trains can then leave late, never early and
-never out of order within a source slot. The smallest ``tick_period`` is 16 cycles, and a
-smaller value written to ``TICK_PERIOD`` acts as 16.
+finishes a slot, and any tick beyond that is dropped. A create while a tick is held back drops
+that tick too, since the new train's arrival tick is the live tick. Trains can then leave late,
+never early and never out of order within a source slot. The smallest ``tick_period`` is 16
+cycles, and a smaller value written to ``TICK_PERIOD`` acts as 16.
 
 Evictions and ICMP requests
 ---------------------------
@@ -377,9 +394,17 @@ Insert against sweep and eviction
    eviction is asked for by the create that needs it, but its removal starts only when the slice
    serves that request, after every earlier eviction of the same source slot has been unlinked.
    Updates go on at the insert rate in the meantime, so the removal can start several descriptors
-   after the create. The source slot's count and age list and the slice's count still change at
-   the create, in descriptor order (Same source slot), so a train that later fragments can still
-   join no longer counts toward the quota or the full limit.
+   after the create. With ``evict_ready`` high the removal starts within 150 cycles after the
+   create's result leaves the top. At most four eviction requests are ahead of it in the list
+   unit, and at worst each one waits for the one before it to be unlinked, taking 35 cycles: its
+   decision (6, with a search), its issue into the pipeline (2), its removal (3) and its unlink
+   (24). A request for the slice's oldest train is the exception to the updates going on, because
+   its victim's source slot is known only once the removal has read the train: from the create
+   until then, the slice takes no descriptor. Within 8 trains of the full limit the slice also
+   issues an insert only after the insert ahead has decided, so that it takes one insert every
+   three or four cycles there. The source slot's count and age list and the slice's count still
+   change at the create, in descriptor order (Same source slot), so a train that later fragments
+   can still join no longer counts toward the quota or the full limit.
 
    Within these rules the cycle in which a removal starts is free, and with it whether a
    descriptor that meets the removal joins the train. What a buffer manager can rely on is the
@@ -409,7 +434,8 @@ high. For a read, ``cfg_rdata`` is valid while ``cfg_ack`` is high. The host the
 ``cfg_req`` and starts no new request until ``cfg_ack`` is low. The registers live in the core
 domain, so each access takes a few cycles of both clocks. Addresses are byte addresses of 32-bit
 registers, and ``cfg_addr[1:0]`` is ignored. A read of an unlisted address returns 0, and a write
-to it or to a read-only register is acknowledged and has no effect.
+to it or to a read-only register is acknowledged and has no effect. ``clk_cfg`` may stop low
+between transfers, with ``cfg_req`` and ``cfg_ack`` low.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -529,12 +555,15 @@ an output without a register in between.
    ``desc_credit`` appears within 300 cycles and ``STATUS`` bit 0 is then set. A register request
    that is pending during ``rst_n`` waits and is served after the reset ends. The core's read-data
    register is not cleared by ``rst_n``, and the ``clk_cfg`` side withdraws its request as soon as
-   the core's acknowledge arrives, so a request is served once; if ``rst_n`` falls while an
-   acknowledge is on its way, the request can be served again, which has the same outcome.
+   the core's acknowledge arrives, so a request is served once. If ``rst_n`` falls while an
+   acknowledge is on its way, the request can be served again after the reset, and the host sees
+   one acknowledge either way. A write whose acknowledge meets ``rst_n`` may end at its written
+   value or at the reset value.
 ``rst_cfg_n`` alone
    Resets the ``clk_cfg`` side of the register port. ``cfg_ack`` is low while it is asserted and
    requests are ignored. A transfer that was under way is abandoned, and the host must start it
-   again. After the reset ends, a request raised in the first cycle of ``clk_cfg`` is served.
+   again. After the reset ends, a request raised in the first cycle of ``clk_cfg`` is served. A
+   request that is still high when the reset ends is served as a new one.
    Descriptors, results, notices and the tables are not affected.
 
 Slice ports

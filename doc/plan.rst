@@ -300,7 +300,9 @@ on through slots 11 to 15, each against live tick 48.
 
 At *D* = 32 the sweep is a full lap behind, and the slot it works on is the live slot itself. The
 live tick then does not advance. One further tick is held back and applied when the sweep
-finishes a slot, and any tick beyond that is dropped. Without the hold, the sweep would later
+finishes a slot, and any tick beyond that is dropped. A create while the tick is held back drops
+it as well: the new train takes the live tick as its arrival, and the held tick, which came
+before it, would make it due a tick early. Without the hold, the sweep would later
 judge a current-lap train of that slot as due while an older train of the same source still waits
 in the next slot, and it would remove a train that is not its source's head. In the example, a
 stall that starts on slot 10 at live tick 43 reaches *D* = 32 at live tick 74, and creates go on

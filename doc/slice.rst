@@ -104,7 +104,11 @@ stage counts the operations in A, R and D.
      - 1 entry
 
 Inserts therefore wait while the notice queue is full, which is how a create that needs an
-eviction waits for a full eviction queue. Inserts go first. A removal is held back while its bank
+eviction waits for a full eviction queue. An insert also waits while a request for the slice's
+oldest train is open, from the create that pushes it until its removal pushes the unlink, since
+only then is the victim's source slot known to the pending count. Within 8 trains of the full
+limit it waits as well while the insert ahead is in R, or in D with an empty source slot under
+its quota, because that insert may push such a request. Inserts go first. A removal is held back while its bank
 has two writes waiting, so that it does not keep them from draining, but only for two cycles,
 after which it takes the next free cycle.
 

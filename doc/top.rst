@@ -332,9 +332,12 @@ Clocks and scan
 Two ``fte_clock_mux`` instances select ``clk_scan`` for the core domain and for the
 ``clk_cfg`` domain while ``test_mode`` is 1. The slices' ``clk`` pins take the muxed core clock.
 With ``test_mode`` at 1 both reset synchronizers and every reset leaf are held released.
-``scan_en`` goes to every slice and to the test enable of every clock gate. In the RTL
-``scan_out`` is tied low and the slices' ``scan_in`` pins are tied low, and the flow stitches
-the chains.
+``scan_en`` goes to every slice and to the test enable of every clock gate. In the RTL each
+``scan_in[i]`` passes through the four scan ports of slice *i* to ``scan_out[i]``, the slice
+joins its ``scan_in`` to its ``scan_out``, and the flow stitches the chains. In the netlist
+``scan_out[i]`` is the last flip-flop of chain *i*. On the chain that ends in the register port
+that flip-flop holds write data on ``clk_cfg``, so ``scan_out`` changes in function mode at every
+register access.
 
 The storage registers use ``fte_clock_gate`` instead of load multiplexers: one gate per entry
 of the dispatch queue and of each credit FIFO, one per half for the dispatch register, one for

@@ -109,13 +109,13 @@ load_ff = 3
 
 # Scan link between the clock domains: one chain runs from the core's registers through a lockup
 # latch into the register port's registers, which end on a port_wdata register, and from there to
-# scan_out. Both domains take clk_scan in shift, and in function mode scan_en holds every scan
-# input off, so this path never carries data between the clocks.
+# scan_out. Both domains take clk_scan in shift. In function mode scan_en holds off only the scan
+# inputs, so that register still drives scan_out, which carries no function data there.
 [[crossing]]
 scheme = "other"
 from = ["port_wdata"]
 to = ["scan_out"]
-reason = "scan links, which only shift on clk_scan with scan_en high and are held off in function mode"
+reason = "scan link, which shifts on clk_scan with scan_en high; in function mode the last port_wdata register still drives scan_out, which carries no function data and is not sampled then (integration notes, Scan and test)"
 
 # register port handshake between clk_cfg and clk
 [[crossing]]
@@ -126,7 +126,7 @@ reason = "request and acknowledge of the register port, each through a two-flop 
 [[crossing]]
 scheme = "qualified"
 from = ["port_we", "port_addr", "port_wdata"]
-reason = "request fields, held by the clk_cfg side from before port_req rises until the acknowledge returns, and read only after the synchronised request"
+reason = "request fields, loaded on the clk_cfg edge on which port_req rises and held until the acknowledge returns; the core captures them on the clk edge after its synchroniser's output rises, at least two clk edges after port_req is first sampled, and the 909 ps bound on these wires has them settled by then"
 
 [[crossing]]
 scheme = "qualified"
@@ -139,14 +139,14 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_reset_tree.u_sync.stage_1"]
 modes = ["func"]
-reason = "core reset, asserted asynchronously and released through its reset synchroniser"
+reason = "core reset, sampled as data by its reset synchroniser, so that assertion and release both take effect on clk, at the sixth edge after the pin changes"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_cfg_n"]
 to = ["u_port_reset_sync.stage_1"]
 modes = ["func"]
-reason = "register port reset, asserted asynchronously and released through its reset synchroniser"
+reason = "register port reset, sampled as data by its reset synchroniser, so that assertion and release both take effect on clk_cfg, at the third edge after the pin changes"
 
 # The chain that holds the register port's flops crosses from the core's clock tree to the port's
 # behind a lockup latch, which the flow adds with the chains.
