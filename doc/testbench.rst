@@ -118,7 +118,9 @@ Decisions where the specification is silent
   example, in ``sweep_stalled_lap_slice_0`` with ``+verilator+seed+9`` a create enters one cycle
   after such a notice, just after the stall, and still finds the position taken.
 * The slice's oldest train, when several have the same arrival tick, may be any of them that
-  heads its own source slot's list.
+  heads its own source slot's list. The model accepts each of them, while the directed cases
+  ``full_limit_each_slice``, ``full_limit_under_sweep`` and ``full_limit_victim_slot_reused``
+  expect the trains of one arrival tick to go in creation order.
 * A quota or full-limit notice may leave before the result of the descriptor that caused it,
   because that result has not left the slice yet.
 * "Only after" is strict: a result that names a train must leave in an earlier cycle than the
@@ -266,6 +268,16 @@ Directed cases
      - all 64 trains share one arrival tick *a*, and the probe's arrival tick is *a* + 65, since
        the live tick stood at *a* + 64 once the sweep was a lap behind and the tick held back was
        applied when the sweep finished the slot
+   * - ``create_while_tick_held``
+     - tick period 128, quota and full limit 1024, 30 trains of slice 4 within one tick and
+       ``evict_ready`` low from then on, so that the sweep stops on their slot when they fall due
+       and is a full lap behind 32 ticks later. From 36 ticks after they fall due, six windows of
+       ``evict_ready`` high for 4 to 9 cycles, each followed by one create in slice 4 while it is
+       low again, then ``evict_ready`` high. Done twice, with 20 cycles and with 20 to 60 cycles
+       between a create and the next window.
+     - every train created in the hold times out, and no timeout notice leaves sooner than
+       4,096 cycles after its descriptor entered (the check that every run makes). The case notes
+       the shortest life of these trains.
    * - ``quota_lowered_mid_traffic``
      - quota 8 with eight trains in one slot, traffic in the other slices, quota 4, five
        creates, then quota 2 with creates in flight
@@ -326,6 +338,20 @@ Directed cases
        one at a time
      - each of the five is created and evicts exactly one train for the full limit, since the
        slice holds exactly the full limit of young trains
+   * - ``full_limit_victim_slot_reused``
+     - ``CONTROL`` 0, quota 1, full limit 10, slice 5: trains P1 to P9 in slots 144 to 152 and A
+       in slot 143, then twelve rounds of eleven creates, one a cycle: nine from empty slots, C
+       from another empty slot and D in slot 143. From the second round on, the train that the
+       last D created plays A.
+     - all created. The nine evict the nine oldest trains, C evicts slot 143's train and D the
+       first of the nine, each for the full limit, and slice 5 then holds exactly 10 trains. With
+       every train of one arrival tick, the case takes the oldest in creation order.
+   * - ``full_limit_victim_slot_reused_limit_2``
+     - ``CONTROL`` 0, quota 1, full limit 2, slice 3: T1 (slot 31), Y (slot 81), T2 (slot 31),
+       C1 (slot 91) and C2 (slot 92) one a cycle, D (slot 31) two cycles after C2, E (slot 31)
+       22 cycles after D
+     - T2 evicts T1 for the quota, C1 evicts Y and C2 evicts T2 for the full limit, D evicts C1
+       for the full limit, E evicts D for the quota, and slice 3 then holds C2 and E
    * - ``full_limit_previous_lap``
      - tick period 64, the tick phase found from 64 probes, train A just after a tick, then 32
        ticks later (A still in the live slot) a train B and a create from a new slot at the full

@@ -448,7 +448,8 @@ module fte_tb;
 
   // scratch state of one result's evaluation
   localparam int MAX_REL = 12;
-  localparam int MAX_VICT = 8;
+  // every slot head can share the oldest arrival tick, so every one can be a victim
+  localparam int MAX_VICT = 256;
 
   pend_t ev_d;
   int ev_code;
@@ -1996,6 +1997,14 @@ module fte_tb;
                                                     reason_name(trains[t].notice_reason)));
   endfunction
 
+  function automatic int slice_trains(int s);
+    int count;
+    count = 0;
+    for (int t = train_base; t < train_count; t++)
+      if (trains[t].slice == s && trains[t].state == T_LIVE) count++;
+    return count;
+  endfunction
+
   // shared steps of the directed cases
   task automatic send_wait(input logic [63:0] key, input logic [31:0] source, input bit first, input bit last,
                            output int tag);
@@ -2785,6 +2794,52 @@ module fte_tb;
     reg_write(A_CONTROL, 32'h1);
     drain("held tick");
     case_end();
+
+    // Slice 4 gets 30 trains within one tick and evict_ready goes low, so the sweep stops on their
+    // slot when they fall due, and 32 ticks later it is a full lap behind with one tick held back.
+    // Short evict_ready windows then let a few notices out, each followed by one create while the
+    // tick is still held. Such a train takes the standing live tick as its arrival tick, so the
+    // held tick, applied after its create, must not shorten its timeout. The timeout bound itself
+    // is judged at every timeout notice, and the case notes the shortest life of these trains.
+    case_begin("create_while_tick_held");
+    reg_write(A_TICK_PERIOD, 32'd128);
+    reg_write(A_QUOTA, 32'd1024);
+    reg_write(A_FULL_LIMIT, 32'd1024);
+    wait_cycles(20);
+    for (int variant = 0; variant < 2; variant++) begin
+      int held_tags [$];
+      longint shortest;
+      tags.delete();
+      for (int i = 0; i < 30; i++) tags.push_back(send_tagged(random_key(), source_for(4, i, $urandom()), 1'b0, 1'b0));
+      wait_quiet(200, "trains of one tick");
+      evict_ready_low = 1'b1;
+      wait_cycles((2 * WHEEL_SLOTS + 5) * 128 - 200);
+      held_tags.delete();
+      for (int k = 0; k < 6; k++) begin
+        evict_ready_low = 1'b0;
+        wait_cycles($urandom_range(4, 9));
+        evict_ready_low = 1'b1;
+        held_tags.push_back(send_tagged(random_key(), source_for(4, 40 + k, $urandom()), 1'b0, 1'b0));
+        wait_cycles($urandom_range(20, 20 + 40 * variant));
+      end
+      evict_ready_low = 1'b0;
+      wait_left((WHEEL_SLOTS + 4) * 128 + 2000, "trains created while the tick was held");
+      shortest = NEVER;
+      foreach (held_tags[k]) begin
+        t = train_of(held_tags[k]);
+        if (t < 0) continue;
+        if (trains[t].state != T_GONE || trains[t].notice_reason != REASON_TIMEOUT)
+          fail($sformatf("variant %0d: train %0d created while the tick was held did not time out", variant, k));
+        else if (trains[t].notice_time - trains[t].entry < shortest)
+          shortest = trains[t].notice_time - trains[t].entry;
+      end
+      note($sformatf("variant %0d: shortest life of a train created in the hold %0d cycles, the least is %0d", variant,
+                     shortest, WHEEL_SLOTS * 128));
+    end
+    reg_write(A_QUOTA, 32'd32);
+    reg_write(A_FULL_LIMIT, FULL_LIMIT_RESET);
+    drain("tick held at creates");
+    case_end();
   endtask
 
   // quota and full limit at their edges
@@ -3038,6 +3093,120 @@ module fte_tb;
       drain("full limit after takeovers");
       wait_cycles(20);
     end
+    case_end();
+
+    // Slice 5 holds ten trains at full limit 10 and quota 1. The tick is off, so every train has
+    // one arrival tick, and the case expects the oldest to go in creation order. Each round sends
+    // one descriptor a cycle: nine creates from empty slots, which take the nine oldest trains, a
+    // create C from another empty slot, which takes the train of slot 143, and a create D in slot
+    // 143. C's eviction leaves slot 143's count at C's create, while its removal still waits
+    // behind the nine, so D finds its slot empty and must take the oldest train, the first of the
+    // nine, for the full limit.
+    case_begin("full_limit_victim_slot_reused");
+    reg_write(A_TICK_PERIOD, 32'd4096);
+    reg_write(A_CONTROL, 32'h0);
+    reg_write(A_QUOTA, 32'd1);
+    reg_write(A_FULL_LIMIT, 32'd10);
+    wait_cycles(20);
+    begin
+      int older [$];
+      int nine [9];
+      int c_tag;
+      int d_tag;
+      int slot;
+      int held;
+      for (int i = 0; i < 9; i++) older.push_back(send_tagged(random_key(), source_for(5, 144 + i, $urandom()), 1'b1, 1'b0));
+      older.push_back(send_tagged(random_key(), source_for(5, 143, $urandom()), 1'b1, 1'b0));
+      wait_quiet(400, "ten trains of slice 5");
+      slot = 153;
+      for (int round = 0; round < 12; round++) begin
+        for (int i = 0; i < 9; i++) begin
+          nine[i] = send_tagged(random_key(), source_for(5, slot, $urandom()), 1'b1, 1'b0);
+          slot = (slot + 1) % 256;
+        end
+        c_tag = send_tagged(random_key(), source_for(5, slot + 1, $urandom()), 1'b1, 1'b0);
+        slot = (slot + 2) % 256;
+        d_tag = send_tagged(random_key(), source_for(5, 143, $urandom()), 1'b1, 1'b0);
+        wait_quiet(400, "creates at the full limit");
+        wait_cycles(100);
+        if (tag_entry.exists(nine[0]) && tag_entry.exists(d_tag) && tag_entry[d_tag] != tag_entry[nine[0]] + 10)
+          fail($sformatf("round %0d: the eleven creates took %0d cycles to enter, not one a cycle", round,
+                         tag_entry[d_tag] - tag_entry[nine[0]] + 1));
+        foreach (nine[i]) expect_result(nine[i], CREATED, $sformatf("round %0d create %0d", round, i));
+        expect_result(c_tag, CREATED, $sformatf("round %0d create C", round));
+        expect_result(d_tag, CREATED, $sformatf("round %0d create D in slot 143", round));
+        for (int i = 0; i < 9; i++)
+          expect_notice(older[i], REASON_FULL, $sformatf("round %0d: train %0d of the slice's oldest nine", round, i));
+        expect_notice(older[9], REASON_FULL, $sformatf("round %0d: slot 143's train, C's victim", round));
+        expect_notice(nine[0], REASON_FULL, $sformatf("round %0d: first of the nine, D's victim", round));
+        for (int i = 1; i < 9; i++) expect_live(nine[i], $sformatf("round %0d create %0d", round, i));
+        expect_live(c_tag, $sformatf("round %0d create C", round));
+        expect_live(d_tag, $sformatf("round %0d create D", round));
+        held = slice_trains(5);
+        if (held != 10) fail($sformatf("round %0d: slice 5 holds %0d trains at full limit 10", round, held));
+        older.delete();
+        for (int i = 1; i < 9; i++) older.push_back(nine[i]);
+        older.push_back(c_tag);
+        older.push_back(d_tag);
+      end
+    end
+    case_end();
+
+    // The same fault at full limit 2 in slice 3. T2 takes T1 of slot 31 for the quota, C1 and C2
+    // take Y and T2 as the slice's oldest, so slot 31 is empty for D, which must take C1 for the
+    // full limit, and E then takes D for the quota.
+    case_begin("full_limit_victim_slot_reused_limit_2");
+    reg_write(A_FULL_LIMIT, 32'd2);
+    wait_cycles(20);
+    begin
+      int t1_tag;
+      int y_tag;
+      int t2_tag;
+      int c1_tag;
+      int c2_tag;
+      int d_tag;
+      int e_tag;
+      int held;
+      longint start;
+      start = cycle + 4;
+      t1_tag = new_tag();
+      y_tag = new_tag();
+      t2_tag = new_tag();
+      c1_tag = new_tag();
+      c2_tag = new_tag();
+      d_tag = new_tag();
+      e_tag = new_tag();
+      push_desc(random_key(), source_for(3, 31, $urandom()), 1'b1, 1'b0, t1_tag, start);
+      push_desc(random_key(), source_for(3, 81, $urandom()), 1'b1, 1'b0, y_tag, start);
+      push_desc(random_key(), source_for(3, 31, $urandom()), 1'b1, 1'b0, t2_tag, start);
+      push_desc(random_key(), source_for(3, 91, $urandom()), 1'b1, 1'b0, c1_tag, start);
+      push_desc(random_key(), source_for(3, 92, $urandom()), 1'b1, 1'b0, c2_tag, start);
+      push_desc(random_key(), source_for(3, 31, $urandom()), 1'b1, 1'b0, d_tag, start + 6);
+      push_desc(random_key(), source_for(3, 31, $urandom()), 1'b1, 1'b0, e_tag, start + 28);
+      wait_quiet(400, "creates at full limit 2");
+      wait_cycles(100);
+      if (!tag_entry.exists(t1_tag) || !tag_entry.exists(d_tag) || !tag_entry.exists(e_tag) ||
+          tag_entry[d_tag] != tag_entry[t1_tag] + 6 || tag_entry[e_tag] != tag_entry[t1_tag] + 28)
+        fail("descriptors did not enter at the planned cycles");
+      expect_result(t2_tag, CREATED, "T2 at the quota");
+      expect_notice(t1_tag, REASON_QUOTA, "T1, T2's victim");
+      expect_result(c1_tag, CREATED, "C1 at the full limit");
+      expect_notice(y_tag, REASON_FULL, "Y, C1's victim");
+      expect_result(c2_tag, CREATED, "C2 at the full limit");
+      expect_notice(t2_tag, REASON_FULL, "T2, C2's victim");
+      expect_result(d_tag, CREATED, "D in the emptied slot");
+      expect_notice(c1_tag, REASON_FULL, "C1, D's victim");
+      expect_result(e_tag, CREATED, "E at the quota");
+      expect_notice(d_tag, REASON_QUOTA, "D, E's victim");
+      expect_live(c2_tag, "C2");
+      expect_live(e_tag, "E");
+      held = slice_trains(3);
+      if (held != 2) fail($sformatf("slice 3 holds %0d trains at full limit 2", held));
+    end
+    reg_write(A_FULL_LIMIT, FULL_LIMIT_RESET);
+    reg_write(A_QUOTA, 32'd32);
+    reg_write(A_CONTROL, 32'h1);
+    drain("victim slot reused");
     case_end();
   endtask
 
