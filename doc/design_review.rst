@@ -9,7 +9,7 @@ failing cases held for the plan as it then stood, and the fixes are the rules no
 the protocol models and the RTL.
 
 Tests are named by the run and case of the top-level testbench (*Leros-FTE testbench*). All
-thirteen runs of ``make bench`` pass on the RTL at 32 wheel slots, with every case ``PASS``, and the
+twelve runs of ``make bench`` pass on the RTL at 32 wheel slots, with every case ``PASS``, and the
 protocol models pass with the rules of the plan, as *Leros-FTE protocol models* records. A row
 without a test says so.
 
@@ -232,11 +232,10 @@ without a test says so.
        its source slot, which can be several descriptors after the create. The bound it gives is
        the notice. A descriptor that enters the top after the train's notice has left sees no
        train, and every result that joined the train leaves before the notice.
-     - run ``removal_races``, now one of the runs of ``make bench``, cases
-       ``joins_behind_quota_evictions`` and ``shared_sets_storm_fast``. The bench fails a join by a
-       descriptor that entered after the notice, and both cases pass, with joins up to 9 and 7
-       descriptors behind the create (12 at most with ``+verilator+seed+1`` to ``10``, as
-       *Leros-FTE testbench* lists under Runs and figures)
+     - run ``hazards``, cases ``joins_behind_quota_evictions`` and ``shared_sets_storm_fast``.
+       The bench fails a join by a descriptor that entered after the notice, and both cases pass,
+       with joins up to 9 and 7 descriptors behind the create (13 at most with
+       ``+verilator+seed+1`` to ``10``, as *Leros-FTE testbench* lists under Runs and figures)
    * - 21
      - One faster variant of ``shared_sets_storm`` gave ``REFUSED_QUOTA`` where the bench's model
        expected an update or a set-full refusal. The descriptor had entered before the write of
@@ -255,4 +254,4 @@ without a test says so.
      - low
      - Fixed in the bench: a request is matched to the oldest train that agrees in index,
        generation, slot, tag and, once its notice is known, arrival tick.
-     - run ``removal_races``, case ``icmp_drop_generation_reuse``
+     - run ``second_review``, case ``icmp_drop_generation_reuse``

@@ -16,7 +16,9 @@ The bench is built by Verilator (``--binary --timing``) from ``tb/fte_tb_pkg.sv`
 macro models in ``rtl/models/``. ``tb/ICGx1_ASAP7_75t_R.sv`` (a latch clock gate) and
 ``tb/DFFHQNx1_ASAP7_75t_R.sv`` model the two kit cells that the RTL instantiates for our own runs,
 so the sign-off's bench list must leave them out (the sign-off supplies kit cells itself). The
-thirteen runs take about 35 s together on the current RTL, and the build about 75 s.
+twelve runs take about 38 s together on the current RTL (29 s in the sign-off's bench check), and
+the build about 100 s. The sign-off takes its runs from the ``plusargs`` lists of the two design
+files, which hold the same twelve runs as ``SIM_TESTS`` in ``mk/sim.mk``.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +26,7 @@ thirteen runs take about 35 s together on the current RTL, and the build about 7
    * - Target
      - Does
    * - ``make bench``
-     - builds in ``build/sim/`` and runs all thirteen runs, printing the last line of each
+     - builds in ``build/sim/`` and runs all twelve runs, printing the last line of each
    * - ``make bench-run TEST=wheel``
      - one run, with its full output
    * - ``make xcheck``
@@ -155,9 +157,6 @@ Runs and figures
      - directed cases (table below)
    * - ``reset_core``, ``reset_cfg``, ``reset_transfer``, ``reset_random``
      - the reset cases
-   * - ``removal_races``
-     - inserts close behind quota evictions, and an ICMP drop followed by reuse of the position
-       (table below)
 
 A figure counts results per 1000 cycles, rounded down, over a window of 3,000 cycles that starts
 after the phase has run for at least 400 cycles (1,000 in the create and evict phase, whose first
@@ -185,10 +184,11 @@ removal has finished) and at least 90 % of the creates evicted a train.
        the edge that samples ``res_valid`` high
      - at most 12 (the run fails above)
 
-Run ``removal_races`` also notes how far behind the evicting create a descriptor still joined
-the evicted train, counted in descriptors of that slice and in cycles between the two descriptors
-entering the top. The interface gives no such bound (only the one at the train's notice), so
-these figures are measurements and no target. On the RTL at commit ``f304eff`` they were:
+The cases ``joins_behind_quota_evictions`` and ``shared_sets_storm_fast`` of run ``hazards`` also
+note how far behind the evicting create a descriptor still joined the evicted train, counted in
+descriptors of that slice and in cycles between the two descriptors entering the top. The
+interface gives no such bound (only the one at the train's notice), so these figures are
+measurements and no target. On the RTL at commit ``e3ee9e9`` they were:
 
 .. list-table::
    :header-rows: 1
@@ -197,14 +197,14 @@ these figures are measurements and no target. On the RTL at commit ``f304eff`` t
      - Default seed
      - Largest with ``+verilator+seed+1`` to ``+verilator+seed+10``
    * - ``joins_behind_quota_evictions``, tick period 4096
-     - 9 descriptors, 62 cycles
-     - 12 descriptors (seeds 4 and 7), 76 cycles (seed 4)
+     - 9 descriptors, 67 cycles
+     - 13 descriptors (seed 4), 76 cycles (seed 8)
    * - ``joins_behind_quota_evictions``, tick period 16
-     - 8 descriptors, 47 cycles
-     - 9 descriptors (seeds 2, 3 and 8), 61 cycles (seed 10)
+     - 8 descriptors, 53 cycles
+     - 9 descriptors (seeds 6, 7 and 8), 59 cycles (seed 10)
    * - ``shared_sets_storm_fast``
-     - 7 descriptors, 23 cycles
-     - 9 descriptors (seeds 1, 3, 4 and 9), 34 cycles (seeds 2 and 6)
+     - 7 descriptors, 28 cycles
+     - 10 descriptors (seed 5), 31 cycles (seed 6)
 
 Directed cases
 --------------
@@ -391,17 +391,17 @@ Directed cases
        period between the release and the probe's result. Repeated for slice 0 as
        ``sweep_stalled_lap_slice_0``
    * - ``joins_behind_quota_evictions``
-     - run ``removal_races``: quota 1 on four slots of slice 5, 3,000 descriptors of which a quarter
+     - run ``hazards``: quota 1 on four slots of slice 5, 3,000 descriptors of which a quarter
        create and the rest are fragments of each slot's last three keys, once with tick period 4096
        and once with tick period 16 and single trains of other slots
      - the common checks, and a note of the furthest join behind an evicting create (Runs and
        figures)
    * - ``shared_sets_storm_fast``
-     - run ``removal_races``: the quota 2 and full limit 12 phase of ``shared_sets_storm`` at one
+     - run ``hazards``: the quota 2 and full limit 12 phase of ``shared_sets_storm`` at one
        descriptor in two cycles
      - the common checks, and the same note
    * - ``icmp_drop_generation_reuse``
-     - run ``removal_races``: train X of slice 2 in way 0 of set 70 times out behind ten others
+     - run ``second_review``: train X of slice 2 in way 0 of set 70 times out behind ten others
        with ``icmp_ready`` low, so that its request is dropped, then 16 trains of other keys at
        X's position (one for each generation), the last (Y) with the first flag and X's generation
      - X's request dropped and counted, Y's request matched to Y

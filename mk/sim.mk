@@ -6,7 +6,7 @@ SIM_CELLS := tb/ICGx1_ASAP7_75t_R.sv tb/DFFHQNx1_ASAP7_75t_R.sv tb/AO22x1_ASAP7_
 SIM_BENCH := tb/fte_tb_pkg.sv tb/fte_tb.sv
 SIM_PERIOD_NS := 0.909
 SIM_TESTS := workload latency hazards wheel limits second_review backpressure registers \
-             reset_core reset_cfg reset_transfer reset_random removal_races
+             reset_core reset_cfg reset_transfer reset_random
 SIM_EXE := $(SIM_BUILD)/obj/Vfte_tb
 
 .PHONY: bench bench-build bench-run xcheck

@@ -2154,7 +2154,7 @@ module fte_tb;
     int first_tag [$];
     int t;
     int joined;
-    watchdog_limit = 120000;
+    watchdog_limit = 200000;
     boot("hazards");
 
     case_begin("same_set_back_to_back");
@@ -2379,7 +2379,7 @@ module fte_tb;
       end
 
       // Timeouts and set conflicts at full rate, then quota and full-limit evictions at one
-      // descriptor in eight cycles. Run removal_races has the second phase at one in two.
+      // descriptor in eight cycles. Case shared_sets_storm_fast repeats the second phase at one in two.
       for (int phase = 0; phase < 2; phase++) begin
         if (phase == 1) begin
           reg_write(A_QUOTA, 32'd2);
@@ -2646,6 +2646,86 @@ module fte_tb;
       wait_left(16 * WHEEL_SLOTS + 1000, "updates under the sweep");
     end
     drain("updates under the sweep");
+    case_end();
+
+    // Four source slots of slice 5 at quota 1. A quarter of the descriptors are creates, which
+    // evict their slot's train, and the rest are fragments of the last three keys of a slot, so
+    // that fragments follow the creates that evict their trains while other evictions queue.
+    // The second pass keeps the sweep of the slice busy with single trains of other slots.
+    case_begin("joins_behind_quota_evictions");
+    begin
+      logic [31:0] slot_source [4];
+      logic [63:0] slot_keys [4][$];
+      int pick;
+      reg_write(A_QUOTA, 32'd1);
+      for (int pass = 0; pass < 2; pass++) begin
+        reg_write(A_TICK_PERIOD, pass == 0 ? 32'd4096 : 32'd16);
+        wait_cycles(20);
+        join_furthest = 0;
+        join_furthest_cycles = 0;
+        for (int i = 0; i < 4; i++) begin
+          slot_source[i] = source_for(5, 20 + i, $urandom());
+          slot_keys[i].delete();
+          slot_keys[i].push_back(random_key());
+          push_desc(slot_keys[i][0], slot_source[i], 1'b1, 1'b0, 0, 0);
+        end
+        wait_quiet(400, "trains of the four slots");
+        for (int n = 0; n < 3000; n++) begin
+          pick = $urandom_range(3);
+          if ($urandom_range(3) == 0) begin
+            key = random_key();
+            slot_keys[pick].push_back(key);
+            if (slot_keys[pick].size() > 3) void'(slot_keys[pick].pop_front());
+            push_desc(key, slot_source[pick], 1'b1, 1'b0, 0, 0);
+          end else begin
+            push_desc(slot_keys[pick][$urandom_range(slot_keys[pick].size() - 1)], slot_source[pick], 1'b0,
+                      1'($urandom_range(1)), 0, 0);
+          end
+          if (pass == 1 && $urandom_range(2) == 0)
+            push_desc(random_key(), source_for(5, 64 + $urandom_range(191), $urandom()), 1'b1, 1'b0, 0, 0);
+          while (send_q.size() > 4) @(posedge clk);
+        end
+        wait_quiet(4000, "joins behind quota evictions");
+        note($sformatf("pass %0d: furthest join %0d descriptors (%0d cycles) behind the evicting create", pass,
+                       join_furthest, join_furthest_cycles));
+      end
+      reg_write(A_QUOTA, 32'd32);
+      drain("joins behind quota evictions");
+    end
+    case_end();
+
+    // The second phase of shared_sets_storm at one descriptor in two cycles.
+    case_begin("shared_sets_storm_fast");
+    reg_write(A_TICK_PERIOD, 32'd16);
+    reg_write(A_QUOTA, 32'd2);
+    reg_write(A_FULL_LIMIT, 32'd12);
+    wait_cycles(20);
+    begin
+      logic [63:0] pool_key [24];
+      logic [31:0] pool_source [4];
+      int sets [4];
+      int pick;
+      for (int i = 0; i < 4; i++) pool_source[i] = source_for(0, 90 + i, $urandom());
+      for (int i = 0; i < 24; i++) begin
+        for (int w = 0; w < 4; w++) sets[w] = 30 + $urandom_range(3);
+        pool_key[i] = key_for_sets(sets[0], sets[1], sets[2], sets[3], 8'($urandom()), 24'($urandom()));
+      end
+      join_furthest = 0;
+      join_furthest_cycles = 0;
+      for (int c = 0; c < 2400; c++) begin
+        if (c % 2 == 0 && send_q.size() < 2) begin
+          pick = $urandom_range(23);
+          push_desc(pool_key[pick], pool_source[pick % 4], 1'($urandom_range(1)), 1'($urandom_range(3) == 0), 0, 0);
+        end
+        @(posedge clk);
+      end
+    end
+    wait_quiet(4000, "fast shared sets storm");
+    note($sformatf("furthest join %0d descriptors (%0d cycles) behind the evicting create", join_furthest,
+                   join_furthest_cycles));
+    reg_write(A_QUOTA, 32'd32);
+    reg_write(A_FULL_LIMIT, FULL_LIMIT_RESET);
+    drain("fast shared sets storm");
     case_end();
   endtask
 
@@ -3572,6 +3652,50 @@ module fte_tb;
       arrival_check_enable = 1'b1;
       case_end();
     end
+
+    // Train X's ICMP request is dropped behind ten earlier requests of slice 2 while icmp_ready is
+    // low. Its position (way 0, set 70) is then used by GEN_COUNT more trains of other keys, so that
+    // the last one, Y, has X's generation again, and Y's request must be taken as Y's own.
+    case_begin("icmp_drop_generation_reuse");
+    begin
+      logic [63:0] reuse_keys [GEN_COUNT + 1];
+      int reuse_tags [GEN_COUNT + 1];
+      logic [31:0] drops;
+      longint start;
+      reg_write(A_TICK_PERIOD, 32'd16);
+      wait_cycles(20);
+      source = source_for(2, 50, $urandom());
+      icmp_ready_low = 1'b1;
+      for (int i = 0; i < 10; i++)
+        push_desc(key_for_sets(80 + i, 80 + i, 80 + i, 80 + i, 8'($urandom()), 24'($urandom())),
+                  source_for(2, 60 + i, $urandom()), 1'b1, 1'b0, 0, 0);
+      for (int i = 0; i <= GEN_COUNT; i++)
+        reuse_keys[i] = key_for_sets(70, 90 + i, 100 + i, 110 + i, 8'($urandom()), 24'($urandom()));
+      reuse_tags[0] = send_tagged(reuse_keys[0], source, 1'b1, 1'b0);
+      wait_quiet(400, "trains ahead of X");
+      t = train_of(reuse_tags[0]);
+      start = cycle;
+      while (t >= 0 && trains[t].state != T_GONE && cycle - start < 2000) @(posedge clk);
+      wait_cycles(100);
+      icmp_ready_low = 1'b0;
+      wait_cycles(200);
+      if (t < 0 || trains[t].state != T_GONE) fail("X did not time out");
+      else if (trains[t].icmp_seen) fail("X's ICMP request was not dropped");
+      for (int i = 1; i <= GEN_COUNT; i++) begin
+        send_wait(reuse_keys[i], source, i == GEN_COUNT, 1'b0, reuse_tags[i]);
+        expect_place(reuse_tags[i], 0, 70, (tag_gen[reuse_tags[0]] + i) % GEN_COUNT, $sformatf("train %0d at X's position", i));
+        t = train_of(reuse_tags[i]);
+        start = cycle;
+        while (t >= 0 && trains[t].state != T_GONE && cycle - start < 2000) @(posedge clk);
+        wait_cycles(100);
+      end
+      t = train_of(reuse_tags[GEN_COUNT]);
+      if (t >= 0 && !trains[t].icmp_seen) fail("Y's ICMP request was not matched to Y");
+      reg_read(A_ICMP_DROP_COUNT, drops);
+      if (drops == 0) fail("no ICMP request dropped");
+      drain("ICMP drop and generation reuse");
+    end
+    case_end();
   endtask
 
   // random and long stalls on both valid/ready outputs
@@ -4206,134 +4330,6 @@ module fte_tb;
     end
   endtask
 
-  // how close inserts may follow a quota eviction, an ICMP drop and a reused position
-  task automatic test_removal_races();
-    logic [63:0] key;
-    logic [63:0] keys [GEN_COUNT + 1];
-    logic [31:0] source;
-    logic [31:0] slot_source [4];
-    logic [63:0] slot_keys [4][$];
-    logic [31:0] drops;
-    int tags [GEN_COUNT + 1];
-    int pick;
-    int t;
-    longint start;
-    watchdog_limit = 200000;
-    boot("removal_races");
-
-    // Four source slots of slice 5 at quota 1. A quarter of the descriptors are creates, which
-    // evict their slot's train, and the rest are fragments of the last three keys of a slot, so
-    // that fragments follow the creates that evict their trains while other evictions queue.
-    // The second pass keeps the sweep of the slice busy with single trains of other slots.
-    case_begin("joins_behind_quota_evictions");
-    reg_write(A_QUOTA, 32'd1);
-    for (int pass = 0; pass < 2; pass++) begin
-      reg_write(A_TICK_PERIOD, pass == 0 ? 32'd4096 : 32'd16);
-      wait_cycles(20);
-      join_furthest = 0;
-      join_furthest_cycles = 0;
-      for (int i = 0; i < 4; i++) begin
-        slot_source[i] = source_for(5, 20 + i, $urandom());
-        slot_keys[i].delete();
-        slot_keys[i].push_back(random_key());
-        push_desc(slot_keys[i][0], slot_source[i], 1'b1, 1'b0, 0, 0);
-      end
-      wait_quiet(400, "trains of the four slots");
-      for (int n = 0; n < 3000; n++) begin
-        pick = $urandom_range(3);
-        if ($urandom_range(3) == 0) begin
-          key = random_key();
-          slot_keys[pick].push_back(key);
-          if (slot_keys[pick].size() > 3) void'(slot_keys[pick].pop_front());
-          push_desc(key, slot_source[pick], 1'b1, 1'b0, 0, 0);
-        end else begin
-          push_desc(slot_keys[pick][$urandom_range(slot_keys[pick].size() - 1)], slot_source[pick], 1'b0,
-                    1'($urandom_range(1)), 0, 0);
-        end
-        if (pass == 1 && $urandom_range(2) == 0)
-          push_desc(random_key(), source_for(5, 64 + $urandom_range(191), $urandom()), 1'b1, 1'b0, 0, 0);
-        while (send_q.size() > 4) @(posedge clk);
-      end
-      wait_quiet(4000, "joins behind quota evictions");
-      note($sformatf("pass %0d: furthest join %0d descriptors (%0d cycles) behind the evicting create", pass,
-                     join_furthest, join_furthest_cycles));
-    end
-    reg_write(A_QUOTA, 32'd32);
-    drain("joins behind quota evictions");
-    case_end();
-
-    // The second phase of shared_sets_storm at one descriptor in two cycles.
-    case_begin("shared_sets_storm_fast");
-    reg_write(A_TICK_PERIOD, 32'd16);
-    reg_write(A_QUOTA, 32'd2);
-    reg_write(A_FULL_LIMIT, 32'd12);
-    wait_cycles(20);
-    begin
-      logic [63:0] pool_key [24];
-      logic [31:0] pool_source [4];
-      int sets [4];
-      for (int i = 0; i < 4; i++) pool_source[i] = source_for(0, 90 + i, $urandom());
-      for (int i = 0; i < 24; i++) begin
-        for (int w = 0; w < 4; w++) sets[w] = 30 + $urandom_range(3);
-        pool_key[i] = key_for_sets(sets[0], sets[1], sets[2], sets[3], 8'($urandom()), 24'($urandom()));
-      end
-      join_furthest = 0;
-      join_furthest_cycles = 0;
-      for (int c = 0; c < 2400; c++) begin
-        if (c % 2 == 0 && send_q.size() < 2) begin
-          pick = $urandom_range(23);
-          push_desc(pool_key[pick], pool_source[pick % 4], 1'($urandom_range(1)), 1'($urandom_range(3) == 0), 0, 0);
-        end
-        @(posedge clk);
-      end
-    end
-    wait_quiet(4000, "fast shared sets storm");
-    note($sformatf("furthest join %0d descriptors (%0d cycles) behind the evicting create", join_furthest,
-                   join_furthest_cycles));
-    reg_write(A_QUOTA, 32'd32);
-    reg_write(A_FULL_LIMIT, FULL_LIMIT_RESET);
-    drain("fast shared sets storm");
-    case_end();
-
-    // Train X's ICMP request is dropped behind ten earlier requests of slice 2 while icmp_ready is
-    // low. Its position (way 0, set 70) is then used by GEN_COUNT more trains of other keys, so that
-    // the last one, Y, has X's generation again, and Y's request must be taken as Y's own.
-    case_begin("icmp_drop_generation_reuse");
-    reg_write(A_TICK_PERIOD, 32'd16);
-    wait_cycles(20);
-    source = source_for(2, 50, $urandom());
-    icmp_ready_low = 1'b1;
-    for (int i = 0; i < 10; i++)
-      push_desc(key_for_sets(80 + i, 80 + i, 80 + i, 80 + i, 8'($urandom()), 24'($urandom())),
-                source_for(2, 60 + i, $urandom()), 1'b1, 1'b0, 0, 0);
-    for (int i = 0; i <= GEN_COUNT; i++)
-      keys[i] = key_for_sets(70, 90 + i, 100 + i, 110 + i, 8'($urandom()), 24'($urandom()));
-    tags[0] = send_tagged(keys[0], source, 1'b1, 1'b0);
-    wait_quiet(400, "trains ahead of X");
-    t = train_of(tags[0]);
-    start = cycle;
-    while (t >= 0 && trains[t].state != T_GONE && cycle - start < 2000) @(posedge clk);
-    wait_cycles(100);
-    icmp_ready_low = 1'b0;
-    wait_cycles(200);
-    if (t < 0 || trains[t].state != T_GONE) fail("X did not time out");
-    else if (trains[t].icmp_seen) fail("X's ICMP request was not dropped");
-    for (int i = 1; i <= GEN_COUNT; i++) begin
-      send_wait(keys[i], source, i == GEN_COUNT, 1'b0, tags[i]);
-      expect_place(tags[i], 0, 70, (tag_gen[tags[0]] + i) % GEN_COUNT, $sformatf("train %0d at X's position", i));
-      t = train_of(tags[i]);
-      start = cycle;
-      while (t >= 0 && trains[t].state != T_GONE && cycle - start < 2000) @(posedge clk);
-      wait_cycles(100);
-    end
-    t = train_of(tags[GEN_COUNT]);
-    if (t >= 0 && !trains[t].icmp_seen) fail("Y's ICMP request was not matched to Y");
-    reg_read(A_ICMP_DROP_COUNT, drops);
-    if (drops == 0) fail("no ICMP request dropped");
-    drain("ICMP drop and generation reuse");
-    case_end();
-  endtask
-
   // long steps, run by one service process so that each is built once
   localparam int SVC_QUIET = 1;
   localparam int SVC_CREDITS = 2;
@@ -4408,7 +4404,7 @@ module fte_tb;
 
   // each run in its own process, so that no single process grows too large to build
   int run_index = -1;
-  string run_names [13] = '{"workload", "latency", "hazards", "wheel", "limits", "second_review", "backpressure", "registers", "reset_core", "reset_cfg", "reset_transfer", "reset_random", "removal_races"};
+  string run_names [12] = '{"workload", "latency", "hazards", "wheel", "limits", "second_review", "backpressure", "registers", "reset_core", "reset_cfg", "reset_transfer", "reset_random"};
   bit run_done = 1'b0;
 
   initial begin
@@ -4483,12 +4479,6 @@ module fte_tb;
     run_done = 1'b1;
   end
 
-  initial begin
-    wait (run_index == 12);
-    test_removal_races();
-    run_done = 1'b1;
-  end
-
 
 
   initial begin
@@ -4499,7 +4489,7 @@ module fte_tb;
     void'($value$plusargs("test=%s", test_name));
     trace = $test$plusargs("trace");
     void'($value$plusargs("trace_handle=%h", trace_handle));
-    for (int i = 0; i < 13; i++) begin
+    for (int i = 0; i < 12; i++) begin
       if (test_name == run_names[i]) run_index = i;
     end
     if (run_index >= 0) begin

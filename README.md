@@ -108,7 +108,7 @@ SRAMs, power, IR drop) is an estimate.
   slice wait between its removal and the `evict_*` pins, and a wrap needs 16 (*Leros-FTE
   interface*, Trains and indexing). The bench case `second_review`/`generation_wrap_waiting_notices`
   failed on the RTL of `f304eff` after four reuses of one position and passes on the new RTL with
-  eleven; all thirteen runs, coverage and both mutation draws pass (`make function`), with the same
+  eleven; all twelve runs, coverage and both mutation draws pass (`make function`), with the same
   survivors. The tag gave the two bits, so false merges are four times as frequent as before (one
   every 50 minutes per engine with four valid candidates, *Leros-FTE plan*, Table capacity and
   false merges).
@@ -149,7 +149,7 @@ SRAMs, power, IR drop) is an estimate.
   switched back makes its model fail (`make model-faults`). See `doc/models.rst`, whose reference
   model tables (`make refmodel`, given by occupancy and by wheel size) were run again unchanged and
   whose text now follows the defaults of 32 wheel slots and a full limit of 512.
-- Full RTL of both levels at full size, frozen at `3e8f480`; the bench passes all thirteen runs, the
+- Full RTL of both levels at full size, frozen at `3e8f480`; the bench passes all twelve runs, the
   four-state check in Icarus finds no unknown control output after reset, coverage passes at
   both levels without exclusions, and both mutation draws meet their bars.
 - Two faults of the bench's model, fixed in the bench: a descriptor that waits in its slice's queue
@@ -162,10 +162,10 @@ SRAMs, power, IR drop) is an estimate.
   too many at the limit (`hazards` with Verilator seeds 4 and 5, design review row 18).
 - The join bound behind quota evictions (design review row 20): *Leros-FTE interface* now says
   that a quota or full-limit removal starts when the slice serves the request, and that a
-  descriptor entering after the train's notice has left sees no train. The run `removal_races`
-  judges exactly that and passes with seeds 1 to 10 (furthest join 9 descriptors behind the
-  evicting create with the default seed, 12 over the seeds); it is now one of the runs of
-  `make bench`.
+  descriptor entering after the train's notice has left sees no train. The cases
+  `joins_behind_quota_evictions` and `shared_sets_storm_fast` of run `hazards` judge exactly that
+  and pass with seeds 1 to 10 (furthest join 9 descriptors behind the evicting create with the
+  default seed, 13 over the seeds), in `make bench`, `make function` and sign-off alike.
 - Design review row 19 (a quota request whose victim the sweep removes) is judged by the bench's
   `hazards` case `sweep_takes_quota_request`. With the sweep's takeover switched off in the RTL (a
   local change, not kept) that case and `shared_sets_storm` fail, and the bench ends `BENCH FAIL`.
@@ -302,7 +302,7 @@ synthesized netlist, the GDS merge case and the router report's cases. It took 7
 
 | Command | What it does |
 |---|---|
-| `make bench` | the testbench's thirteen runs on the RTL (Verilator) |
+| `make bench` | the testbench's twelve runs on the RTL (Verilator), the same runs that `make function` and sign-off take |
 | `make xcheck` | the four-state reset check (Icarus) |
 | `make model` | the two Murphi models (about six minutes, outside CI) |
 | `make gds views BLOCK=fte_slice` | the slice from RTL to GDS and its views, one corner a session |
