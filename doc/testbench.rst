@@ -16,7 +16,9 @@ The bench is built by Verilator (``--binary --timing``) from ``tb/fte_tb_pkg.sv`
 macro models in ``rtl/models/``. ``tb/ICGx1_ASAP7_75t_R.sv`` (a latch clock gate) and
 ``tb/DFFHQNx1_ASAP7_75t_R.sv`` model the two kit cells that the RTL instantiates for our own runs,
 so the sign-off's bench list must leave them out (the sign-off supplies kit cells itself). The
-thirteen runs take about 35 s together on the current RTL, and the build about 75 s.
+twelve runs take about 38 s together on the current RTL (29 s in the sign-off's bench check), and
+the build about 100 s. The sign-off takes its runs from the ``plusargs`` lists of the two design
+files, which hold the same twelve runs as ``SIM_TESTS`` in ``mk/sim.mk``.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +26,7 @@ thirteen runs take about 35 s together on the current RTL, and the build about 7
    * - Target
      - Does
    * - ``make bench``
-     - builds in ``build/sim/`` and runs all thirteen runs, printing the last line of each
+     - builds in ``build/sim/`` and runs all twelve runs, printing the last line of each
    * - ``make bench-run TEST=wheel``
      - one run, with its full output
    * - ``make xcheck``
@@ -118,7 +120,9 @@ Decisions where the specification is silent
   example, in ``sweep_stalled_lap_slice_0`` with ``+verilator+seed+9`` a create enters one cycle
   after such a notice, just after the stall, and still finds the position taken.
 * The slice's oldest train, when several have the same arrival tick, may be any of them that
-  heads its own source slot's list.
+  heads its own source slot's list. The model accepts each of them, while the directed cases
+  ``full_limit_each_slice``, ``full_limit_under_sweep`` and ``full_limit_victim_slot_reused``
+  expect the trains of one arrival tick to go in creation order.
 * A quota or full-limit notice may leave before the result of the descriptor that caused it,
   because that result has not left the slice yet.
 * "Only after" is strict: a result that names a train must leave in an earlier cycle than the
@@ -153,9 +157,6 @@ Runs and figures
      - directed cases (table below)
    * - ``reset_core``, ``reset_cfg``, ``reset_transfer``, ``reset_random``
      - the reset cases
-   * - ``removal_races``
-     - inserts close behind quota evictions, and an ICMP drop followed by reuse of the position
-       (table below)
 
 A figure counts results per 1000 cycles, rounded down, over a window of 3,000 cycles that starts
 after the phase has run for at least 400 cycles (1,000 in the create and evict phase, whose first
@@ -183,10 +184,11 @@ removal has finished) and at least 90 % of the creates evicted a train.
        the edge that samples ``res_valid`` high
      - at most 12 (the run fails above)
 
-Run ``removal_races`` also notes how far behind the evicting create a descriptor still joined
-the evicted train, counted in descriptors of that slice and in cycles between the two descriptors
-entering the top. The interface gives no such bound (only the one at the train's notice), so
-these figures are measurements and no target. On the RTL at commit ``f304eff`` they were:
+The cases ``joins_behind_quota_evictions`` and ``shared_sets_storm_fast`` of run ``hazards`` also
+note how far behind the evicting create a descriptor still joined the evicted train, counted in
+descriptors of that slice and in cycles between the two descriptors entering the top. The
+interface gives no such bound (only the one at the train's notice), so these figures are
+measurements and no target. On the RTL at commit ``e3ee9e9`` they were:
 
 .. list-table::
    :header-rows: 1
@@ -195,14 +197,14 @@ these figures are measurements and no target. On the RTL at commit ``f304eff`` t
      - Default seed
      - Largest with ``+verilator+seed+1`` to ``+verilator+seed+10``
    * - ``joins_behind_quota_evictions``, tick period 4096
-     - 9 descriptors, 62 cycles
-     - 12 descriptors (seeds 4 and 7), 76 cycles (seed 4)
+     - 9 descriptors, 67 cycles
+     - 13 descriptors (seed 4), 76 cycles (seed 8)
    * - ``joins_behind_quota_evictions``, tick period 16
-     - 8 descriptors, 47 cycles
-     - 9 descriptors (seeds 2, 3 and 8), 61 cycles (seed 10)
+     - 8 descriptors, 53 cycles
+     - 9 descriptors (seeds 6, 7 and 8), 59 cycles (seed 10)
    * - ``shared_sets_storm_fast``
-     - 7 descriptors, 23 cycles
-     - 9 descriptors (seeds 1, 3, 4 and 9), 34 cycles (seeds 2 and 6)
+     - 7 descriptors, 28 cycles
+     - 10 descriptors (seed 5), 31 cycles (seed 6)
 
 Directed cases
 --------------
@@ -266,6 +268,16 @@ Directed cases
      - all 64 trains share one arrival tick *a*, and the probe's arrival tick is *a* + 65, since
        the live tick stood at *a* + 64 once the sweep was a lap behind and the tick held back was
        applied when the sweep finished the slot
+   * - ``create_while_tick_held``
+     - tick period 128, quota and full limit 1024, 30 trains of slice 4 within one tick and
+       ``evict_ready`` low from then on, so that the sweep stops on their slot when they fall due
+       and is a full lap behind 32 ticks later. From 36 ticks after they fall due, six windows of
+       ``evict_ready`` high for 4 to 9 cycles, each followed by one create in slice 4 while it is
+       low again, then ``evict_ready`` high. Done twice, with 20 cycles and with 20 to 60 cycles
+       between a create and the next window.
+     - every train created in the hold times out, and no timeout notice leaves sooner than
+       4,096 cycles after its descriptor entered (the check that every run makes). The case notes
+       the shortest life of these trains.
    * - ``quota_lowered_mid_traffic``
      - quota 8 with eight trains in one slot, traffic in the other slices, quota 4, five
        creates, then quota 2 with creates in flight
@@ -326,6 +338,20 @@ Directed cases
        one at a time
      - each of the five is created and evicts exactly one train for the full limit, since the
        slice holds exactly the full limit of young trains
+   * - ``full_limit_victim_slot_reused``
+     - ``CONTROL`` 0, quota 1, full limit 10, slice 5: trains P1 to P9 in slots 144 to 152 and A
+       in slot 143, then twelve rounds of eleven creates, one a cycle: nine from empty slots, C
+       from another empty slot and D in slot 143. From the second round on, the train that the
+       last D created plays A.
+     - all created. The nine evict the nine oldest trains, C evicts slot 143's train and D the
+       first of the nine, each for the full limit, and slice 5 then holds exactly 10 trains. With
+       every train of one arrival tick, the case takes the oldest in creation order.
+   * - ``full_limit_victim_slot_reused_limit_2``
+     - ``CONTROL`` 0, quota 1, full limit 2, slice 3: T1 (slot 31), Y (slot 81), T2 (slot 31),
+       C1 (slot 91) and C2 (slot 92) one a cycle, D (slot 31) two cycles after C2, E (slot 31)
+       22 cycles after D
+     - T2 evicts T1 for the quota, C1 evicts Y and C2 evicts T2 for the full limit, D evicts C1
+       for the full limit, E evicts D for the quota, and slice 3 then holds C2 and E
    * - ``full_limit_previous_lap``
      - tick period 64, the tick phase found from 64 probes, train A just after a tick, then 32
        ticks later (A still in the live slot) a train B and a create from a new slot at the full
@@ -365,17 +391,17 @@ Directed cases
        period between the release and the probe's result. Repeated for slice 0 as
        ``sweep_stalled_lap_slice_0``
    * - ``joins_behind_quota_evictions``
-     - run ``removal_races``: quota 1 on four slots of slice 5, 3,000 descriptors of which a quarter
+     - run ``hazards``: quota 1 on four slots of slice 5, 3,000 descriptors of which a quarter
        create and the rest are fragments of each slot's last three keys, once with tick period 4096
        and once with tick period 16 and single trains of other slots
      - the common checks, and a note of the furthest join behind an evicting create (Runs and
        figures)
    * - ``shared_sets_storm_fast``
-     - run ``removal_races``: the quota 2 and full limit 12 phase of ``shared_sets_storm`` at one
+     - run ``hazards``: the quota 2 and full limit 12 phase of ``shared_sets_storm`` at one
        descriptor in two cycles
      - the common checks, and the same note
    * - ``icmp_drop_generation_reuse``
-     - run ``removal_races``: train X of slice 2 in way 0 of set 70 times out behind ten others
+     - run ``second_review``: train X of slice 2 in way 0 of set 70 times out behind ten others
        with ``icmp_ready`` low, so that its request is dropped, then 16 trains of other keys at
        X's position (one for each generation), the last (Y) with the first flag and X's generation
      - X's request dropped and counted, Y's request matched to Y

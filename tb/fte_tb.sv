@@ -448,7 +448,8 @@ module fte_tb;
 
   // scratch state of one result's evaluation
   localparam int MAX_REL = 12;
-  localparam int MAX_VICT = 8;
+  // every slot head can share the oldest arrival tick, so every one can be a victim
+  localparam int MAX_VICT = 256;
 
   pend_t ev_d;
   int ev_code;
@@ -1996,6 +1997,14 @@ module fte_tb;
                                                     reason_name(trains[t].notice_reason)));
   endfunction
 
+  function automatic int slice_trains(int s);
+    int count;
+    count = 0;
+    for (int t = train_base; t < train_count; t++)
+      if (trains[t].slice == s && trains[t].state == T_LIVE) count++;
+    return count;
+  endfunction
+
   // shared steps of the directed cases
   task automatic send_wait(input logic [63:0] key, input logic [31:0] source, input bit first, input bit last,
                            output int tag);
@@ -2145,7 +2154,7 @@ module fte_tb;
     int first_tag [$];
     int t;
     int joined;
-    watchdog_limit = 120000;
+    watchdog_limit = 200000;
     boot("hazards");
 
     case_begin("same_set_back_to_back");
@@ -2370,7 +2379,7 @@ module fte_tb;
       end
 
       // Timeouts and set conflicts at full rate, then quota and full-limit evictions at one
-      // descriptor in eight cycles. Run removal_races has the second phase at one in two.
+      // descriptor in eight cycles. Case shared_sets_storm_fast repeats the second phase at one in two.
       for (int phase = 0; phase < 2; phase++) begin
         if (phase == 1) begin
           reg_write(A_QUOTA, 32'd2);
@@ -2638,6 +2647,86 @@ module fte_tb;
     end
     drain("updates under the sweep");
     case_end();
+
+    // Four source slots of slice 5 at quota 1. A quarter of the descriptors are creates, which
+    // evict their slot's train, and the rest are fragments of the last three keys of a slot, so
+    // that fragments follow the creates that evict their trains while other evictions queue.
+    // The second pass keeps the sweep of the slice busy with single trains of other slots.
+    case_begin("joins_behind_quota_evictions");
+    begin
+      logic [31:0] slot_source [4];
+      logic [63:0] slot_keys [4][$];
+      int pick;
+      reg_write(A_QUOTA, 32'd1);
+      for (int pass = 0; pass < 2; pass++) begin
+        reg_write(A_TICK_PERIOD, pass == 0 ? 32'd4096 : 32'd16);
+        wait_cycles(20);
+        join_furthest = 0;
+        join_furthest_cycles = 0;
+        for (int i = 0; i < 4; i++) begin
+          slot_source[i] = source_for(5, 20 + i, $urandom());
+          slot_keys[i].delete();
+          slot_keys[i].push_back(random_key());
+          push_desc(slot_keys[i][0], slot_source[i], 1'b1, 1'b0, 0, 0);
+        end
+        wait_quiet(400, "trains of the four slots");
+        for (int n = 0; n < 3000; n++) begin
+          pick = $urandom_range(3);
+          if ($urandom_range(3) == 0) begin
+            key = random_key();
+            slot_keys[pick].push_back(key);
+            if (slot_keys[pick].size() > 3) void'(slot_keys[pick].pop_front());
+            push_desc(key, slot_source[pick], 1'b1, 1'b0, 0, 0);
+          end else begin
+            push_desc(slot_keys[pick][$urandom_range(slot_keys[pick].size() - 1)], slot_source[pick], 1'b0,
+                      1'($urandom_range(1)), 0, 0);
+          end
+          if (pass == 1 && $urandom_range(2) == 0)
+            push_desc(random_key(), source_for(5, 64 + $urandom_range(191), $urandom()), 1'b1, 1'b0, 0, 0);
+          while (send_q.size() > 4) @(posedge clk);
+        end
+        wait_quiet(4000, "joins behind quota evictions");
+        note($sformatf("pass %0d: furthest join %0d descriptors (%0d cycles) behind the evicting create", pass,
+                       join_furthest, join_furthest_cycles));
+      end
+      reg_write(A_QUOTA, 32'd32);
+      drain("joins behind quota evictions");
+    end
+    case_end();
+
+    // The second phase of shared_sets_storm at one descriptor in two cycles.
+    case_begin("shared_sets_storm_fast");
+    reg_write(A_TICK_PERIOD, 32'd16);
+    reg_write(A_QUOTA, 32'd2);
+    reg_write(A_FULL_LIMIT, 32'd12);
+    wait_cycles(20);
+    begin
+      logic [63:0] pool_key [24];
+      logic [31:0] pool_source [4];
+      int sets [4];
+      int pick;
+      for (int i = 0; i < 4; i++) pool_source[i] = source_for(0, 90 + i, $urandom());
+      for (int i = 0; i < 24; i++) begin
+        for (int w = 0; w < 4; w++) sets[w] = 30 + $urandom_range(3);
+        pool_key[i] = key_for_sets(sets[0], sets[1], sets[2], sets[3], 8'($urandom()), 24'($urandom()));
+      end
+      join_furthest = 0;
+      join_furthest_cycles = 0;
+      for (int c = 0; c < 2400; c++) begin
+        if (c % 2 == 0 && send_q.size() < 2) begin
+          pick = $urandom_range(23);
+          push_desc(pool_key[pick], pool_source[pick % 4], 1'($urandom_range(1)), 1'($urandom_range(3) == 0), 0, 0);
+        end
+        @(posedge clk);
+      end
+    end
+    wait_quiet(4000, "fast shared sets storm");
+    note($sformatf("furthest join %0d descriptors (%0d cycles) behind the evicting create", join_furthest,
+                   join_furthest_cycles));
+    reg_write(A_QUOTA, 32'd32);
+    reg_write(A_FULL_LIMIT, FULL_LIMIT_RESET);
+    drain("fast shared sets storm");
+    case_end();
   endtask
 
   // wheel timing, back-pressure across ticks, smallest tick period
@@ -2784,6 +2873,52 @@ module fte_tb;
     reg_write(A_QUOTA, 32'd32);
     reg_write(A_CONTROL, 32'h1);
     drain("held tick");
+    case_end();
+
+    // Slice 4 gets 30 trains within one tick and evict_ready goes low, so the sweep stops on their
+    // slot when they fall due, and 32 ticks later it is a full lap behind with one tick held back.
+    // Short evict_ready windows then let a few notices out, each followed by one create while the
+    // tick is still held. Such a train takes the standing live tick as its arrival tick, so the
+    // held tick, applied after its create, must not shorten its timeout. The timeout bound itself
+    // is judged at every timeout notice, and the case notes the shortest life of these trains.
+    case_begin("create_while_tick_held");
+    reg_write(A_TICK_PERIOD, 32'd128);
+    reg_write(A_QUOTA, 32'd1024);
+    reg_write(A_FULL_LIMIT, 32'd1024);
+    wait_cycles(20);
+    for (int variant = 0; variant < 2; variant++) begin
+      int held_tags [$];
+      longint shortest;
+      tags.delete();
+      for (int i = 0; i < 30; i++) tags.push_back(send_tagged(random_key(), source_for(4, i, $urandom()), 1'b0, 1'b0));
+      wait_quiet(200, "trains of one tick");
+      evict_ready_low = 1'b1;
+      wait_cycles((2 * WHEEL_SLOTS + 5) * 128 - 200);
+      held_tags.delete();
+      for (int k = 0; k < 6; k++) begin
+        evict_ready_low = 1'b0;
+        wait_cycles($urandom_range(4, 9));
+        evict_ready_low = 1'b1;
+        held_tags.push_back(send_tagged(random_key(), source_for(4, 40 + k, $urandom()), 1'b0, 1'b0));
+        wait_cycles($urandom_range(20, 20 + 40 * variant));
+      end
+      evict_ready_low = 1'b0;
+      wait_left((WHEEL_SLOTS + 4) * 128 + 2000, "trains created while the tick was held");
+      shortest = NEVER;
+      foreach (held_tags[k]) begin
+        t = train_of(held_tags[k]);
+        if (t < 0) continue;
+        if (trains[t].state != T_GONE || trains[t].notice_reason != REASON_TIMEOUT)
+          fail($sformatf("variant %0d: train %0d created while the tick was held did not time out", variant, k));
+        else if (trains[t].notice_time - trains[t].entry < shortest)
+          shortest = trains[t].notice_time - trains[t].entry;
+      end
+      note($sformatf("variant %0d: shortest life of a train created in the hold %0d cycles, the least is %0d", variant,
+                     shortest, WHEEL_SLOTS * 128));
+    end
+    reg_write(A_QUOTA, 32'd32);
+    reg_write(A_FULL_LIMIT, FULL_LIMIT_RESET);
+    drain("tick held at creates");
     case_end();
   endtask
 
@@ -3038,6 +3173,120 @@ module fte_tb;
       drain("full limit after takeovers");
       wait_cycles(20);
     end
+    case_end();
+
+    // Slice 5 holds ten trains at full limit 10 and quota 1. The tick is off, so every train has
+    // one arrival tick, and the case expects the oldest to go in creation order. Each round sends
+    // one descriptor a cycle: nine creates from empty slots, which take the nine oldest trains, a
+    // create C from another empty slot, which takes the train of slot 143, and a create D in slot
+    // 143. C's eviction leaves slot 143's count at C's create, while its removal still waits
+    // behind the nine, so D finds its slot empty and must take the oldest train, the first of the
+    // nine, for the full limit.
+    case_begin("full_limit_victim_slot_reused");
+    reg_write(A_TICK_PERIOD, 32'd4096);
+    reg_write(A_CONTROL, 32'h0);
+    reg_write(A_QUOTA, 32'd1);
+    reg_write(A_FULL_LIMIT, 32'd10);
+    wait_cycles(20);
+    begin
+      int older [$];
+      int nine [9];
+      int c_tag;
+      int d_tag;
+      int slot;
+      int held;
+      for (int i = 0; i < 9; i++) older.push_back(send_tagged(random_key(), source_for(5, 144 + i, $urandom()), 1'b1, 1'b0));
+      older.push_back(send_tagged(random_key(), source_for(5, 143, $urandom()), 1'b1, 1'b0));
+      wait_quiet(400, "ten trains of slice 5");
+      slot = 153;
+      for (int round = 0; round < 12; round++) begin
+        for (int i = 0; i < 9; i++) begin
+          nine[i] = send_tagged(random_key(), source_for(5, slot, $urandom()), 1'b1, 1'b0);
+          slot = (slot + 1) % 256;
+        end
+        c_tag = send_tagged(random_key(), source_for(5, slot + 1, $urandom()), 1'b1, 1'b0);
+        slot = (slot + 2) % 256;
+        d_tag = send_tagged(random_key(), source_for(5, 143, $urandom()), 1'b1, 1'b0);
+        wait_quiet(400, "creates at the full limit");
+        wait_cycles(100);
+        if (tag_entry.exists(nine[0]) && tag_entry.exists(d_tag) && tag_entry[d_tag] != tag_entry[nine[0]] + 10)
+          fail($sformatf("round %0d: the eleven creates took %0d cycles to enter, not one a cycle", round,
+                         tag_entry[d_tag] - tag_entry[nine[0]] + 1));
+        foreach (nine[i]) expect_result(nine[i], CREATED, $sformatf("round %0d create %0d", round, i));
+        expect_result(c_tag, CREATED, $sformatf("round %0d create C", round));
+        expect_result(d_tag, CREATED, $sformatf("round %0d create D in slot 143", round));
+        for (int i = 0; i < 9; i++)
+          expect_notice(older[i], REASON_FULL, $sformatf("round %0d: train %0d of the slice's oldest nine", round, i));
+        expect_notice(older[9], REASON_FULL, $sformatf("round %0d: slot 143's train, C's victim", round));
+        expect_notice(nine[0], REASON_FULL, $sformatf("round %0d: first of the nine, D's victim", round));
+        for (int i = 1; i < 9; i++) expect_live(nine[i], $sformatf("round %0d create %0d", round, i));
+        expect_live(c_tag, $sformatf("round %0d create C", round));
+        expect_live(d_tag, $sformatf("round %0d create D", round));
+        held = slice_trains(5);
+        if (held != 10) fail($sformatf("round %0d: slice 5 holds %0d trains at full limit 10", round, held));
+        older.delete();
+        for (int i = 1; i < 9; i++) older.push_back(nine[i]);
+        older.push_back(c_tag);
+        older.push_back(d_tag);
+      end
+    end
+    case_end();
+
+    // The same fault at full limit 2 in slice 3. T2 takes T1 of slot 31 for the quota, C1 and C2
+    // take Y and T2 as the slice's oldest, so slot 31 is empty for D, which must take C1 for the
+    // full limit, and E then takes D for the quota.
+    case_begin("full_limit_victim_slot_reused_limit_2");
+    reg_write(A_FULL_LIMIT, 32'd2);
+    wait_cycles(20);
+    begin
+      int t1_tag;
+      int y_tag;
+      int t2_tag;
+      int c1_tag;
+      int c2_tag;
+      int d_tag;
+      int e_tag;
+      int held;
+      longint start;
+      start = cycle + 4;
+      t1_tag = new_tag();
+      y_tag = new_tag();
+      t2_tag = new_tag();
+      c1_tag = new_tag();
+      c2_tag = new_tag();
+      d_tag = new_tag();
+      e_tag = new_tag();
+      push_desc(random_key(), source_for(3, 31, $urandom()), 1'b1, 1'b0, t1_tag, start);
+      push_desc(random_key(), source_for(3, 81, $urandom()), 1'b1, 1'b0, y_tag, start);
+      push_desc(random_key(), source_for(3, 31, $urandom()), 1'b1, 1'b0, t2_tag, start);
+      push_desc(random_key(), source_for(3, 91, $urandom()), 1'b1, 1'b0, c1_tag, start);
+      push_desc(random_key(), source_for(3, 92, $urandom()), 1'b1, 1'b0, c2_tag, start);
+      push_desc(random_key(), source_for(3, 31, $urandom()), 1'b1, 1'b0, d_tag, start + 6);
+      push_desc(random_key(), source_for(3, 31, $urandom()), 1'b1, 1'b0, e_tag, start + 28);
+      wait_quiet(400, "creates at full limit 2");
+      wait_cycles(100);
+      if (!tag_entry.exists(t1_tag) || !tag_entry.exists(d_tag) || !tag_entry.exists(e_tag) ||
+          tag_entry[d_tag] != tag_entry[t1_tag] + 6 || tag_entry[e_tag] != tag_entry[t1_tag] + 28)
+        fail("descriptors did not enter at the planned cycles");
+      expect_result(t2_tag, CREATED, "T2 at the quota");
+      expect_notice(t1_tag, REASON_QUOTA, "T1, T2's victim");
+      expect_result(c1_tag, CREATED, "C1 at the full limit");
+      expect_notice(y_tag, REASON_FULL, "Y, C1's victim");
+      expect_result(c2_tag, CREATED, "C2 at the full limit");
+      expect_notice(t2_tag, REASON_FULL, "T2, C2's victim");
+      expect_result(d_tag, CREATED, "D in the emptied slot");
+      expect_notice(c1_tag, REASON_FULL, "C1, D's victim");
+      expect_result(e_tag, CREATED, "E at the quota");
+      expect_notice(d_tag, REASON_QUOTA, "D, E's victim");
+      expect_live(c2_tag, "C2");
+      expect_live(e_tag, "E");
+      held = slice_trains(3);
+      if (held != 2) fail($sformatf("slice 3 holds %0d trains at full limit 2", held));
+    end
+    reg_write(A_FULL_LIMIT, FULL_LIMIT_RESET);
+    reg_write(A_QUOTA, 32'd32);
+    reg_write(A_CONTROL, 32'h1);
+    drain("victim slot reused");
     case_end();
   endtask
 
@@ -3403,6 +3652,50 @@ module fte_tb;
       arrival_check_enable = 1'b1;
       case_end();
     end
+
+    // Train X's ICMP request is dropped behind ten earlier requests of slice 2 while icmp_ready is
+    // low. Its position (way 0, set 70) is then used by GEN_COUNT more trains of other keys, so that
+    // the last one, Y, has X's generation again, and Y's request must be taken as Y's own.
+    case_begin("icmp_drop_generation_reuse");
+    begin
+      logic [63:0] reuse_keys [GEN_COUNT + 1];
+      int reuse_tags [GEN_COUNT + 1];
+      logic [31:0] drops;
+      longint start;
+      reg_write(A_TICK_PERIOD, 32'd16);
+      wait_cycles(20);
+      source = source_for(2, 50, $urandom());
+      icmp_ready_low = 1'b1;
+      for (int i = 0; i < 10; i++)
+        push_desc(key_for_sets(80 + i, 80 + i, 80 + i, 80 + i, 8'($urandom()), 24'($urandom())),
+                  source_for(2, 60 + i, $urandom()), 1'b1, 1'b0, 0, 0);
+      for (int i = 0; i <= GEN_COUNT; i++)
+        reuse_keys[i] = key_for_sets(70, 90 + i, 100 + i, 110 + i, 8'($urandom()), 24'($urandom()));
+      reuse_tags[0] = send_tagged(reuse_keys[0], source, 1'b1, 1'b0);
+      wait_quiet(400, "trains ahead of X");
+      t = train_of(reuse_tags[0]);
+      start = cycle;
+      while (t >= 0 && trains[t].state != T_GONE && cycle - start < 2000) @(posedge clk);
+      wait_cycles(100);
+      icmp_ready_low = 1'b0;
+      wait_cycles(200);
+      if (t < 0 || trains[t].state != T_GONE) fail("X did not time out");
+      else if (trains[t].icmp_seen) fail("X's ICMP request was not dropped");
+      for (int i = 1; i <= GEN_COUNT; i++) begin
+        send_wait(reuse_keys[i], source, i == GEN_COUNT, 1'b0, reuse_tags[i]);
+        expect_place(reuse_tags[i], 0, 70, (tag_gen[reuse_tags[0]] + i) % GEN_COUNT, $sformatf("train %0d at X's position", i));
+        t = train_of(reuse_tags[i]);
+        start = cycle;
+        while (t >= 0 && trains[t].state != T_GONE && cycle - start < 2000) @(posedge clk);
+        wait_cycles(100);
+      end
+      t = train_of(reuse_tags[GEN_COUNT]);
+      if (t >= 0 && !trains[t].icmp_seen) fail("Y's ICMP request was not matched to Y");
+      reg_read(A_ICMP_DROP_COUNT, drops);
+      if (drops == 0) fail("no ICMP request dropped");
+      drain("ICMP drop and generation reuse");
+    end
+    case_end();
   endtask
 
   // random and long stalls on both valid/ready outputs
@@ -4037,134 +4330,6 @@ module fte_tb;
     end
   endtask
 
-  // how close inserts may follow a quota eviction, an ICMP drop and a reused position
-  task automatic test_removal_races();
-    logic [63:0] key;
-    logic [63:0] keys [GEN_COUNT + 1];
-    logic [31:0] source;
-    logic [31:0] slot_source [4];
-    logic [63:0] slot_keys [4][$];
-    logic [31:0] drops;
-    int tags [GEN_COUNT + 1];
-    int pick;
-    int t;
-    longint start;
-    watchdog_limit = 200000;
-    boot("removal_races");
-
-    // Four source slots of slice 5 at quota 1. A quarter of the descriptors are creates, which
-    // evict their slot's train, and the rest are fragments of the last three keys of a slot, so
-    // that fragments follow the creates that evict their trains while other evictions queue.
-    // The second pass keeps the sweep of the slice busy with single trains of other slots.
-    case_begin("joins_behind_quota_evictions");
-    reg_write(A_QUOTA, 32'd1);
-    for (int pass = 0; pass < 2; pass++) begin
-      reg_write(A_TICK_PERIOD, pass == 0 ? 32'd4096 : 32'd16);
-      wait_cycles(20);
-      join_furthest = 0;
-      join_furthest_cycles = 0;
-      for (int i = 0; i < 4; i++) begin
-        slot_source[i] = source_for(5, 20 + i, $urandom());
-        slot_keys[i].delete();
-        slot_keys[i].push_back(random_key());
-        push_desc(slot_keys[i][0], slot_source[i], 1'b1, 1'b0, 0, 0);
-      end
-      wait_quiet(400, "trains of the four slots");
-      for (int n = 0; n < 3000; n++) begin
-        pick = $urandom_range(3);
-        if ($urandom_range(3) == 0) begin
-          key = random_key();
-          slot_keys[pick].push_back(key);
-          if (slot_keys[pick].size() > 3) void'(slot_keys[pick].pop_front());
-          push_desc(key, slot_source[pick], 1'b1, 1'b0, 0, 0);
-        end else begin
-          push_desc(slot_keys[pick][$urandom_range(slot_keys[pick].size() - 1)], slot_source[pick], 1'b0,
-                    1'($urandom_range(1)), 0, 0);
-        end
-        if (pass == 1 && $urandom_range(2) == 0)
-          push_desc(random_key(), source_for(5, 64 + $urandom_range(191), $urandom()), 1'b1, 1'b0, 0, 0);
-        while (send_q.size() > 4) @(posedge clk);
-      end
-      wait_quiet(4000, "joins behind quota evictions");
-      note($sformatf("pass %0d: furthest join %0d descriptors (%0d cycles) behind the evicting create", pass,
-                     join_furthest, join_furthest_cycles));
-    end
-    reg_write(A_QUOTA, 32'd32);
-    drain("joins behind quota evictions");
-    case_end();
-
-    // The second phase of shared_sets_storm at one descriptor in two cycles.
-    case_begin("shared_sets_storm_fast");
-    reg_write(A_TICK_PERIOD, 32'd16);
-    reg_write(A_QUOTA, 32'd2);
-    reg_write(A_FULL_LIMIT, 32'd12);
-    wait_cycles(20);
-    begin
-      logic [63:0] pool_key [24];
-      logic [31:0] pool_source [4];
-      int sets [4];
-      for (int i = 0; i < 4; i++) pool_source[i] = source_for(0, 90 + i, $urandom());
-      for (int i = 0; i < 24; i++) begin
-        for (int w = 0; w < 4; w++) sets[w] = 30 + $urandom_range(3);
-        pool_key[i] = key_for_sets(sets[0], sets[1], sets[2], sets[3], 8'($urandom()), 24'($urandom()));
-      end
-      join_furthest = 0;
-      join_furthest_cycles = 0;
-      for (int c = 0; c < 2400; c++) begin
-        if (c % 2 == 0 && send_q.size() < 2) begin
-          pick = $urandom_range(23);
-          push_desc(pool_key[pick], pool_source[pick % 4], 1'($urandom_range(1)), 1'($urandom_range(3) == 0), 0, 0);
-        end
-        @(posedge clk);
-      end
-    end
-    wait_quiet(4000, "fast shared sets storm");
-    note($sformatf("furthest join %0d descriptors (%0d cycles) behind the evicting create", join_furthest,
-                   join_furthest_cycles));
-    reg_write(A_QUOTA, 32'd32);
-    reg_write(A_FULL_LIMIT, FULL_LIMIT_RESET);
-    drain("fast shared sets storm");
-    case_end();
-
-    // Train X's ICMP request is dropped behind ten earlier requests of slice 2 while icmp_ready is
-    // low. Its position (way 0, set 70) is then used by GEN_COUNT more trains of other keys, so that
-    // the last one, Y, has X's generation again, and Y's request must be taken as Y's own.
-    case_begin("icmp_drop_generation_reuse");
-    reg_write(A_TICK_PERIOD, 32'd16);
-    wait_cycles(20);
-    source = source_for(2, 50, $urandom());
-    icmp_ready_low = 1'b1;
-    for (int i = 0; i < 10; i++)
-      push_desc(key_for_sets(80 + i, 80 + i, 80 + i, 80 + i, 8'($urandom()), 24'($urandom())),
-                source_for(2, 60 + i, $urandom()), 1'b1, 1'b0, 0, 0);
-    for (int i = 0; i <= GEN_COUNT; i++)
-      keys[i] = key_for_sets(70, 90 + i, 100 + i, 110 + i, 8'($urandom()), 24'($urandom()));
-    tags[0] = send_tagged(keys[0], source, 1'b1, 1'b0);
-    wait_quiet(400, "trains ahead of X");
-    t = train_of(tags[0]);
-    start = cycle;
-    while (t >= 0 && trains[t].state != T_GONE && cycle - start < 2000) @(posedge clk);
-    wait_cycles(100);
-    icmp_ready_low = 1'b0;
-    wait_cycles(200);
-    if (t < 0 || trains[t].state != T_GONE) fail("X did not time out");
-    else if (trains[t].icmp_seen) fail("X's ICMP request was not dropped");
-    for (int i = 1; i <= GEN_COUNT; i++) begin
-      send_wait(keys[i], source, i == GEN_COUNT, 1'b0, tags[i]);
-      expect_place(tags[i], 0, 70, (tag_gen[tags[0]] + i) % GEN_COUNT, $sformatf("train %0d at X's position", i));
-      t = train_of(tags[i]);
-      start = cycle;
-      while (t >= 0 && trains[t].state != T_GONE && cycle - start < 2000) @(posedge clk);
-      wait_cycles(100);
-    end
-    t = train_of(tags[GEN_COUNT]);
-    if (t >= 0 && !trains[t].icmp_seen) fail("Y's ICMP request was not matched to Y");
-    reg_read(A_ICMP_DROP_COUNT, drops);
-    if (drops == 0) fail("no ICMP request dropped");
-    drain("ICMP drop and generation reuse");
-    case_end();
-  endtask
-
   // long steps, run by one service process so that each is built once
   localparam int SVC_QUIET = 1;
   localparam int SVC_CREDITS = 2;
@@ -4239,7 +4404,7 @@ module fte_tb;
 
   // each run in its own process, so that no single process grows too large to build
   int run_index = -1;
-  string run_names [13] = '{"workload", "latency", "hazards", "wheel", "limits", "second_review", "backpressure", "registers", "reset_core", "reset_cfg", "reset_transfer", "reset_random", "removal_races"};
+  string run_names [12] = '{"workload", "latency", "hazards", "wheel", "limits", "second_review", "backpressure", "registers", "reset_core", "reset_cfg", "reset_transfer", "reset_random"};
   bit run_done = 1'b0;
 
   initial begin
@@ -4314,12 +4479,6 @@ module fte_tb;
     run_done = 1'b1;
   end
 
-  initial begin
-    wait (run_index == 12);
-    test_removal_races();
-    run_done = 1'b1;
-  end
-
 
 
   initial begin
@@ -4330,7 +4489,7 @@ module fte_tb;
     void'($value$plusargs("test=%s", test_name));
     trace = $test$plusargs("trace");
     void'($value$plusargs("trace_handle=%h", trace_handle));
-    for (int i = 0; i < 13; i++) begin
+    for (int i = 0; i < 12; i++) begin
       if (test_name == run_names[i]) run_index = i;
     end
     if (run_index >= 0) begin
