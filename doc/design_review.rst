@@ -5,8 +5,8 @@ The plan was reviewed against the requirements before design work began, by work
 through it. Findings 1 to 11 come from that review of the plan. Findings 12 to 16 come from a second
 reading of the plan and the requirements, in which nothing was run. Every one of these sixteen
 failing cases held for the plan as it then stood, and the fixes are the rules now stated in
-*Leros-FTE interface* and *Leros-FTE plan*. Findings 17 to 19 are weaknesses found since then, in
-the protocol models and the RTL.
+*Leros-FTE interface* and *Leros-FTE plan*. Findings 17 to 24 are weaknesses found since then, in
+the protocol models, the RTL and the bench.
 
 Tests are named by the run and case of the top-level testbench (*Leros-FTE testbench*). All
 twelve runs of ``make bench`` pass on the RTL at 32 wheel slots, with every case ``PASS``, and the
@@ -255,3 +255,27 @@ without a test says so.
      - Fixed in the bench: a request is matched to the oldest train that agrees in index,
        generation, slot, tag and, once its notice is known, arrival tick.
      - run ``second_review``, case ``icmp_drop_generation_reuse``
+   * - 23
+     - At the full limit a create from an empty source slot asks for the slice's oldest train, whose
+       source slot is known only once its removal reads it. A create of that slot decided in
+       between still counted the victim: with quota 1 it asked for its own slot's head instead of
+       the slice's oldest train, the request found the slot empty and was dropped, and the slice
+       ended one train over its full limit each time (22 trains at a full limit of 10 after twelve
+       rounds).
+     - high
+     - Fixed in the RTL (commit ``716da1d``). The slice takes no descriptor while a request for its
+       oldest train is open, and within 8 trains of the full limit it issues an insert only once the
+       one ahead has decided (interface, Ordering where requests meet).
+     - run ``limits``, cases ``full_limit_victim_slot_reused`` and
+       ``full_limit_victim_slot_reused_limit_2``, which failed on the RTL of ``e3ee9e9`` (slice 5
+       held 11 trains in every round, C1 was never evicted in slice 3) and pass after the fix
+   * - 24
+     - While the sweep is a full lap behind, a tick is held back. A create in that window took the
+       live tick as its arrival although the held tick had come before it, so the train fell due a
+       tick early once the tick was applied (4,052 to 4,091 cycles after its descriptor, against
+       the 4,096 of the interface).
+     - high
+     - Fixed in the RTL (commit ``716da1d``). A create drops a held tick, so the trains in the table
+       leave a tick late instead (interface, Timeout and the timer wheel).
+     - run ``wheel``, case ``create_while_tick_held``, with the bench's timeout bound on every
+       notice; it failed on the RTL of ``e3ee9e9`` and passes after the fix
