@@ -106,9 +106,14 @@ foreach line [split $text \n] {
         puts "eco clean: $pin at $slew ps, driven by a port, left"
         continue
     }
-    set name [get_full_name [get_cells -of_objects $driver]]
+    # The database keeps the brackets of generated instance names escaped and the timer's full
+    # name does not, so the cell is passed on as the timer's object and named as the database
+    # names it, which get_cells also takes.
+    set cell [get_cells -of_objects $driver]
+    set inst [sta::sta_to_db_inst $cell]
+    set name [$inst getName]
     if {[dict exists $moving $name]} continue
-    set master [[[$block findInst $name] getMaster] getName]
+    set master [[$inst getMaster] getName]
     if {![regexp {^(BUFx\w+)_ASAP7_75t_(\w+)$} $master -> size flavour]} {
         # A logic gate, such as the AND of test_mode and clk_scan that synthesis shares between
         # the two clock muxes: on the release candidate of commit 026ff44 it sat beside the core's
@@ -117,7 +122,7 @@ foreach line [split $text \n] {
         # the same footprint and pins, so it takes the cell's place without a move or new wires:
         # the same extraction then read 313.3 ps.
         if {[regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} twin] && [[ord::get_db] findMaster $twin] ne "NULL"} {
-            replace_cell $name $twin
+            replace_cell $cell $twin
             incr swapped
             puts "eco clean: $pin at $slew ps: $name $master to $twin in place"
         } else {
@@ -132,7 +137,7 @@ foreach line [split $text \n] {
     }
     set larger [lindex $eco_clean_buffers [expr {min($index + 3, [llength $eco_clean_buffers] - 1)}]]_ASAP7_75t_$flavour
     if {$larger eq $master} continue
-    replace_cell $name $larger
+    replace_cell $cell $larger
     dict set moving $name 1
     incr resized
     puts "eco clean: $pin at $slew ps: $name $master to $larger"
