@@ -16,7 +16,7 @@ The bench is built by Verilator (``--binary --timing``) from ``tb/fte_tb_pkg.sv`
 macro models in ``rtl/models/``. ``tb/ICGx1_ASAP7_75t_R.sv`` (a latch clock gate) and
 ``tb/DFFHQNx1_ASAP7_75t_R.sv`` model the two kit cells that the RTL instantiates for our own runs,
 so the sign-off's bench list must leave them out (the sign-off supplies kit cells itself). The
-twelve runs take about 38 s together on the current RTL (29 s in the sign-off's bench check), and
+twelve runs take about 38 s together on the current RTL (30 to 32 s in the sign-off's bench check), and
 the build about 100 s. The sign-off takes its runs from the ``plusargs`` lists of the two design
 files, which hold the same twelve runs as ``SIM_TESTS`` in ``mk/sim.mk``.
 
