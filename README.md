@@ -13,18 +13,31 @@ The design is built as eight hardened slices (`fte_slice`, nine SRAM macros each
 level (`fte_top`), in ASAP7 at 1.1 GHz (909 ps). The specification is in `doc/` (start at
 `doc/index.rst`; the ports, formats and ordering rules are in `doc/interface.rst`).
 
-![The routed top of release 1.0: eight slices as abstracts in two rows, the top's logic in the channel between them and the monitor keep-out right of centre](runs/2026-12-28-release-1.0.png)
+![The routed top of commit 1681eb7: eight slices as abstracts in two rows, the top's logic in the channel between them and the monitor keep-out right of centre](runs/2026-12-29-slice-repair.png)
 
-The picture is the routed top of release 1.0 ("Release 1.0: make signoff of commit f7da66f from a
-clean checkout", `runs/2026-12-28-release-1.0.rst`), with the slices drawn as their abstracts.
+The picture is the routed top of commit `1681eb7` ("The slice's two RTL mends laid out again and
+signed off at both levels", `runs/2026-12-29-slice-repair.rst`), with the slices drawn as their
+abstracts.
 
 ## Status
+
+Commit `716da1d` mends two faults of the slice RTL (design review rows 23 and 24): a full-limit
+eviction of the slice's oldest train was still counted in its source slot by a create decided
+before the victim was known, and a create while the wheel held a tick back could time out a tick
+early. Both levels were laid out again from RTL with it (the top's clean-up round needed the mend of
+commit `1681eb7`) and signed off, as `runs/2026-12-29-slice-repair.rst` records ("the repair run"):
+
+- `SIGNOFF PASS fte_slice: 29 passed`: setup +8.8 ps at SS, hold +3.4 ps at FF.
+TOPLINES
+The figures in the table below come from the repair run where its Run column names it, and from
+release 1.0 otherwise. The hand-off, the bus plan's segment tables and the netlist latency were not
+made again on this build and are those of release 1.0.
 
 Release 1.0 is commit `f7da66f`. A fresh clone of it, with the specification's lock beside it and an
 empty build folder, ran `make signoff THREADS=13 SIDE_THREADS=2 RELEASE=1` in 3 hours 34 minutes:
 both levels from RTL to GDS, the sign-off command with its release bars at both levels, and every
-own check, and every step passed. `make handoff` followed in the same clone and passed. The figures
-below come from that run ("the release run") unless a row names another.
+own check, and every step passed. `make handoff` followed in the same clone and passed. Its figures
+("the release run") were:
 
 - `SIGNOFF PASS fte_slice: 29 passed`: setup +8.1 ps at SS, hold +2.7 ps at FF.
 - `SIGNOFF PASS fte_top: 30 passed`: setup +8.9 ps at SS (`icmp_ready` into the ICMP output queue),
@@ -63,17 +76,17 @@ from a report, a review or a failing test.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slice, sign-off | 909 ps | setup +8.1 ps at SS (`ft_e_evict_credit` to `ft_w_evict_credit`), hold +2.7 ps at FF (`disp_data[31]`), every mode; SIGNOFF PASS with the release bars | runs/2026-12-28-release-1.0.rst |
+| Core clock, slice, sign-off | 909 ps | setup +8.8 ps at SS (`evict_credit` to `u_output.evict_credit_q`), hold +3.4 ps at FF (`ctl_quota[9]`), every mode; SIGNOFF PASS | runs/2026-12-29-slice-repair.rst |
 | Core clock, top, sign-off | 909 ps | setup +8.9 ps at SS (`icmp_ready` into the ICMP output queue), hold +10.0 ps at FF (inside the ICMP merger), every mode and corner; SIGNOFF PASS with the release bars | runs/2026-12-28-release-1.0.rst |
 | Descriptors at the top | 1000 per 1000 cycles | 1000 (`bench_top_desc_permille`) | sign-off bench, release run |
 | Inserts in one slice | 500 per 1000 cycles | 500 (`bench_slice_insert_permille`) | same |
 | Inserts when each creates and evicts | reported | 151 | same |
 | Insert latency, any slice | at most 12 cycles | 11 in every slice: in RTL (bench), in the final netlists of both levels together (`make latency-netlist`), and in flat timing's insert path of every slice (setup +12.2 ps, hold from +11.5 ps) | runs/2026-12-28-release-1.0.rst, `make flat-timing`, `make latency-netlist` on the release build |
-| Slice cells | planned 25,000; sign-off's setting 50,000, synthesized cells at most 1.5 times it | 37,019 at synthesis, 42,171 in the routed block | runs/2026-12-28-release-1.0.rst |
+| Slice cells | planned 25,000; sign-off's setting 50,000, synthesized cells at most 1.5 times it | 37,141 at synthesis, 45,008 instances in the routed block (taps and fill aside) | runs/2026-12-29-slice-repair.rst |
 | Top cells | planned 15,000; sign-off's setting 30,000, synthesized cells at most 1.5 times it | 27,374 at synthesis, 41,741 in the routed block | runs/2026-12-28-release-1.0.rst |
 | Slice outline | 1.5:1 at 54%; goal at most 18,743 um2 | 167.67 x 111.78 um (1.5:1), 18,742 um2, 58.5% routed; goal met | runs/2026-12-28-release-1.0.rst |
 | Top outline | 2:1; goal at most 251,317 um2 | 708.912 x 354.510 um (251,316 um2), 1.9997:1; goal met; `make check-final` finds every floorplan target met | runs/2026-12-28-release-1.0.rst |
-| Mutants, slice | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 (survivors 2, 14, 16, 17, 101) | runs/2026-12-28-release-1.0.rst |
+| Mutants, slice | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 (survivors 2, 15, 17, 18, 100, 102) | runs/2026-12-29-slice-repair.rst |
 | Mutants, top | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 (survivors 14, 30, 91, 102, 111) | runs/2026-12-28-release-1.0.rst |
 | Coverage | as the command judges | slice lines 99.6%, branches 99.1%; top lines 99.7%, branches 99.2% | runs/2026-12-28-release-1.0.rst |
 | SLVT share | at most 25% a level | slice 2.6% (1,091 of 42,171 cells); top 0.0% (0 of 41,741) | `make check-final`, runs/2026-12-28-release-1.0.rst |
@@ -88,6 +101,24 @@ The SRAMs have typical-only Liberty, so every figure that rests on them (paths t
 SRAMs, power, IR drop) is an estimate.
 
 ### Closed
+- The full-limit victim counted in its slot (design review row 23): cases
+  `full_limit_victim_slot_reused` and `full_limit_victim_slot_reused_limit_2` of run `limits`
+  failed on the RTL of `e3ee9e9` (slice 5 held 11 trains at a full limit of 10 in every round) and
+  pass on `716da1d`. The create during a held tick (row 24): case `create_while_tick_held` of run
+  `wheel` failed (a timeout notice 4,077 cycles after its descriptor, against 4,096) and passes.
+  Both levels were laid out again and signed off on the new RTL (the repair run).
+- The removal race cases (`joins_behind_quota_evictions`, `shared_sets_storm_fast`,
+  `icmp_drop_generation_reuse`) are in runs `hazards` and `second_review`, so `make bench`,
+  `make function`, CI and sign-off take the same twelve runs; the sign-off's bench took 30 to 32 s
+  at both levels.
+- *Leros-FTE interface* states the conditions of the timeout bound, the bounds on a position's
+  reuse after a notice (14 cycles) and on a quota or full-limit removal's start (150 cycles),
+  contention for the latency bound, the live tick after `rst_n`, a write that meets `rst_n`, a
+  request held through `rst_cfg_n` and a stopped `clk_cfg`; the top level and integration notes
+  give `scan_out` and the ICMP drops as the RTL has them, and the crossings' reasons in the top's
+  sign-off configuration say what the design does.
+- The top's clean-up round found no instance for a slew violator's driver whose name holds a
+  bracket and stopped on the relaid top; commit `1681eb7` mends it.
 - Release 1.0 (commit `f7da66f`): `make signoff RELEASE=1` and `make handoff` from a fresh clone
   with an empty build folder, every step passed (above, `runs/2026-12-28-release-1.0.rst`).
 - The router's last report: `make check-router` reads the violation report of the routing stage
@@ -269,12 +300,15 @@ SRAMs, power, IR drop) is an estimate.
   ECO times the slices' arcs with an early derate of 0.90 for this (`slice_view_early_derate`), and
   flat timing checks the crossings; the chip must allow for it on the top's views
   (`doc/integration.rst`). See "Views and budgets studied on r13b" (`runs/2026-12-26-views-study.rst`).
-- Four of the slice's general mutants and one of its control mutants survive (2, 14, 16, 17 and
-  101 of the draw). Four of them act only in a state that the slice never reaches (a pending peek
-  with no sweep removal in flight, the second peeked word while it is empty, a waiting job older
-  than the job that issues in its bank, and the eighth posted-write entry), and one only moves a
-  removal by up to two cycles, which the specification leaves free. `doc/testbench.rst` gives the
-  argument for each. None is proved equivalent by sign-off.
+- Four of the slice's general mutants and two of its control mutants survive in the repair run's
+  draw (2, 15, 17, 18, 100 and 102). Control mutant 100, the sweep's takeover of a head request
+  held off (`fte_slice_list.sv`, the takeover loop), did not survive before and has no test that
+  kills it yet; the others were not examined again on this draw (`doc/testbench.rst` argues the
+  survivors of the release's draw). None is proved equivalent by sign-off.
+- The bench's cases for row 23 judge the victims in creation order among trains of one arrival
+  tick, which the interface does not fix, and `create_while_tick_held` reaches the held tick by
+  where its evict_ready windows fall, not by construction.
+- The Murphi model of the insert pipeline has no full limit, so it does not cover row 23.
 - Two of the top's general mutants and three of its control mutants survive (14, 30, 91, 102 and
   111 of the draw on the RTL of `f304eff`). Bit 24 of `DESC_COUNT` needs 2^24 descriptors, the port clock mux's test
   input acts only with `test_mode` high, and the extra write of a link job's read is never read
