@@ -55,7 +55,30 @@ Its stages took 2 hours 57 minutes on the new slice, most of it in the five ECO 
 swapped one gate to its low-threshold twin and resized one output buffer for slew, and its router
 left no violation.
 
-TOPRESULT
+Sign-off (12 threads, beside ``make signoff-own``)::
+
+    PASS  slack        30 of 30 items passed
+            setup/func/SS 0.017268 ns, u_evict_merger.g_slice[4].u_fifo.read_pointer[1] to u_evict_merger.u_output.u_merge_gate.u_icg/ENA
+            hold/func/FF 0.010033 ns, u_dispatcher.g_queue[12].word[43] to u_dispatcher.g_queue[13].word[43]/SI
+            hold/shift/FF 0.009243 ns, cfg_wdata[0] to port_wdata[0]/D
+    PASS  electrical   (slew: worst _41601_/B 0.3021 ns of 0.32 at SS)
+    PASS  ir           1.484% on VDD, 10.4 mV (estimate)
+    PASS  mutants      28 of 30 and 16 of 20 (survivors 14, 30, 91, 98, 102, 106)
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS fte_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make signoff-own`` passed (every step). Flat timing::
+
+    run          setup WNS        TNS  fail  hold WNS       TNS  fail
+    func_slow         11.5        0.0     0      14.4       0.0     0
+    func_fast        180.0        0.0     0      10.0       0.0     0
+    shift_slow       468.0        0.0     0      14.4       0.0     0
+    shift_fast       670.1        0.0     0       9.2       0.0     0
+
+West feedthrough 274.5 ps of 310, every slice's insert path 11 cycles (setup 18.9 ps, hold 11.0
+ps). check-final: SLVT 899 of 42,203 slice cells (2.1%), 0 of 41,154 top cells. check-router,
+scan-flush and the four-state check passed. ``.ci/run`` passed in 775 s on a clean clone of
+``e18740c``.
 
 What was not run or is open
 ---------------------------

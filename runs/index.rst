@@ -57,4 +57,6 @@ release-candidate, top                026ff44                final, GDS     11.2
 release-candidate, top of f8155a9     f8155a9, from 5_7_eco  final, GDS     12.0    0        5.5    0         0    --
 release-1.0, slice                    f7da66f                final, GDS     8.1     0        2.7    0         0    --
 release-1.0, top                      f7da66f                final, GDS     8.9     0        10.0   0         0    --
+slice-repair, slice                   716da1d, 1d5ce70       final, GDS     8.8     0        3.4    0         0    --
+slice-repair, top                     1681eb7                final, GDS     17.3    0        9.2    0         0    --
 ====================================  =====================  =============  ======  =======  =====  ========  ===  ==========

@@ -28,7 +28,12 @@ early. Both levels were laid out again from RTL with it (the top's clean-up roun
 commit `1681eb7`) and signed off, as `runs/2026-12-29-slice-repair.rst` records ("the repair run"):
 
 - `SIGNOFF PASS fte_slice: 29 passed`: setup +8.8 ps at SS, hold +3.4 ps at FF.
-TOPLINES
+- `SIGNOFF PASS fte_top: 30 passed`: setup +17.3 ps at SS (inside the eviction merger), hold +9.2 ps
+  at FF (`cfg_wdata[0]` to `port_wdata[0]`, shift mode), +10.0 ps in function mode.
+- `make signoff-own` passed: flat timing met every endpoint in both modes at SS and FF (setup
+  +11.5 ps, hold +9.2 ps), every port budget in all eight contexts (west feedthrough 274.5 ps of
+  310) and every slice's insert path at 11 cycles; check-final, check-router, scan-flush and the
+  four-state check passed.
 The figures in the table below come from the repair run where its Run column names it, and from
 release 1.0 otherwise. The hand-off, the bus plan's segment tables and the netlist latency were not
 made again on this build and are those of release 1.0.
@@ -87,6 +92,7 @@ from a report, a review or a failing test.
 | Slice outline | 1.5:1 at 54%; goal at most 18,743 um2 | 167.67 x 111.78 um (1.5:1), 18,742 um2, 58.5% routed; goal met | runs/2026-12-28-release-1.0.rst |
 | Top outline | 2:1; goal at most 251,317 um2 | 708.912 x 354.510 um (251,316 um2), 1.9997:1; goal met; `make check-final` finds every floorplan target met | runs/2026-12-28-release-1.0.rst |
 | Mutants, slice | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 (survivors 2, 15, 17, 18, 100, 102) | runs/2026-12-29-slice-repair.rst |
+| Mutants, top, repair run | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 (survivors 14, 30, 91, 98, 102, 106) | runs/2026-12-29-slice-repair.rst |
 | Mutants, top | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 (survivors 14, 30, 91, 102, 111) | runs/2026-12-28-release-1.0.rst |
 | Coverage | as the command judges | slice lines 99.6%, branches 99.1%; top lines 99.7%, branches 99.2% | runs/2026-12-28-release-1.0.rst |
 | SLVT share | at most 25% a level | slice 2.6% (1,091 of 42,171 cells); top 0.0% (0 of 41,741) | `make check-final`, runs/2026-12-28-release-1.0.rst |
