@@ -149,7 +149,7 @@ module fte_slice_insert
   logic            issue_list;
   logic            issue_sweep;
   logic            issue_any;
-  logic            oldest_hold;
+  logic            kill_insert;
 
   assign in_flight = 2'(a_valid) + 2'(r_valid) + 2'(d_valid);
   assign in_flight_inserts = 2'(a_valid && a_insert) + 2'(r_valid && r_insert) + 2'(d_valid && d_insert);
@@ -184,15 +184,60 @@ module fte_slice_insert
     end
   end
 
+  // replay register
+  // A create that asks for the slice's oldest train leaves the victim's source slot unknown until
+  // its removal has pushed the unlink. The insert behind it, still in A, is then taken back and
+  // issued again from here once the list unit has closed the request, so that its lookup counts the
+  // victim out of its slot.
+  logic                      replay_valid;
+  logic [SLICE_KEY_BITS-1:0] replay_key;
+  logic [7:0]                replay_slot;
+  logic                      replay_first;
+  logic                      replay_last;
+  logic [15:0]               replay_handle;
+  logic                      next_avail;
+  logic [SLICE_KEY_BITS-1:0] next_key;
+  logic [7:0]                next_slot;
+  logic                      next_first;
+  logic                      next_last;
+  logic [15:0]               next_handle;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_valid <= 1'b0;
+    end else if (kill_insert) begin
+      replay_valid <= 1'b1;
+    end else if (issue_insert) begin
+      replay_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (kill_insert) begin
+      replay_key <= a_key;
+      replay_slot <= a_slot;
+      replay_first <= a_first;
+      replay_last <= a_last;
+      replay_handle <= a_handle;
+    end
+  end
+
+  assign next_avail = replay_valid || desc_avail;
+  assign next_key = replay_valid ? replay_key : desc_key;
+  assign next_slot = replay_valid ? replay_slot : desc_slot;
+  assign next_first = replay_valid ? replay_first : desc_first;
+  assign next_last = replay_valid ? replay_last : desc_last;
+  assign next_handle = replay_valid ? replay_handle : desc_handle;
+
   // Inserts go first but never in two consecutive cycles, so removals get every other cycle.
-  assign issue_insert = clear_done && desc_avail && !(a_valid && a_insert) && !oldest_hold
+  assign issue_insert = clear_done && next_avail && !(a_valid && a_insert) && !oldest_open
                         && list_room && result_room && notice_room && buffer_room;
   assign issue_list = clear_done && !issue_insert && list_remove_request && buffer_room
                       && (remove_urgent || !bank_backlog[list_remove_index[9:8]]);
   assign issue_sweep = clear_done && !issue_insert && !list_remove_request && sweep_request
                        && notice_room && buffer_room && (remove_urgent || !bank_backlog[sweep_index[9:8]]);
   assign issue_any = issue_insert || issue_list || issue_sweep;
-  assign desc_take = issue_insert;
+  assign desc_take = issue_insert && !replay_valid;
   assign list_remove_grant = issue_list;
   assign sweep_grant = issue_sweep;
 
@@ -206,7 +251,7 @@ module fte_slice_insert
 
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
-      issue_set[way] = issue_insert ? (desc_key[7:0] ^ desc_key[8 * way + 8 +: 8]) : issue_index[7:0];
+      issue_set[way] = issue_insert ? (next_key[7:0] ^ next_key[8 * way + 8 +: 8]) : issue_index[7:0];
     end
   end
 
@@ -222,11 +267,11 @@ module fte_slice_insert
   always_ff @(posedge clk) begin
     a_insert <= issue_insert;
     a_sweep <= issue_sweep;
-    a_key <= desc_key;
-    a_slot <= desc_slot;
-    a_first <= desc_first;
-    a_last <= desc_last;
-    a_handle <= desc_handle;
+    a_key <= next_key;
+    a_slot <= next_slot;
+    a_first <= next_first;
+    a_last <= next_last;
+    a_handle <= next_handle;
     a_set <= issue_set;
     a_way <= issue_index[9:8];
     a_reason <= list_remove_request ? list_remove_reason : EVICT_TIMEOUT;
@@ -283,7 +328,7 @@ module fte_slice_insert
     if (!rst_n) begin
       r_valid <= 1'b0;
     end else begin
-      r_valid <= a_valid;
+      r_valid <= a_valid && !kill_insert;
     end
   end
 
@@ -623,23 +668,9 @@ module fte_slice_insert
     end
   end
 
-  // Near the full limit a create ahead may ask for the slice's oldest train, whose source slot is
-  // unknown until its removal has pushed the unlink. An insert then waits until the create has
-  // decided without such a request, or until the list unit has closed it, so that its lookup
-  // counts the victim out of its slot. Only a create into an empty source slot can ask for it.
-  logic full_near;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      full_near <= 1'b0;
-    end else begin
-      full_near <= 12'(slice_count) + 12'd8 >= 12'(full_limit);
-    end
-  end
-
-  assign oldest_hold = oldest_open
-                       || (full_near && r_valid && r_insert)
-                       || (full_near && d_valid && d_insert && d_count_zero && !d_quota_reached);
+  // An insert in A while the create one ahead asks for the oldest train, or in the cycle after,
+  // when the request has just opened, is taken back.
+  assign kill_insert = a_valid && a_insert && ((insert_evict && evict_oldest) || oldest_open);
 
   always_ff @(posedge clk) begin
     last_create <= insert_create;
