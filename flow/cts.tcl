@@ -33,6 +33,7 @@ clock_tree_synthesis -root_buf [lindex $clock_buffers 0] -buf_list $clock_buffer
 # clock edge at that leaf's flops past the clock slew limit.
 set tree_nets [list $root_net]
 set branches {}
+set parent_net [dict create]
 for {set index 0} {$index < [llength $tree_nets]} {incr index} {
     set net [lindex $tree_nets $index]
     set drives_leaf 0
@@ -42,6 +43,7 @@ for {set index 0} {$index < [llength $tree_nets]} {incr index} {
         set output [$inst findITerm Y]
         if {[$output getNet] eq "NULL"} continue
         lappend tree_nets [$output getNet]
+        dict set parent_net [[$output getNet] getName] $net
         foreach load [[$output getNet] getITerms] {
             if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
                 set drives_leaf 1
@@ -65,6 +67,16 @@ foreach iterm $late_sinks {
         list [lindex $branch 0] [expr {abs([lindex $branch 1] - $x) + abs([lindex $branch 2] - $y)}]
     }]] 0]
     lassign $nearest branch distance
+
+    # an SRAM whose read path sets the clock hangs that many tree levels higher
+    set macro_name [[$iterm getInst] getName]
+    if {[info exists clock_early_sinks] && [dict exists $clock_early_sinks $macro_name]} {
+        for {set level 0} {$level < [dict get $clock_early_sinks $macro_name]} {incr level} {
+            if {[dict exists $parent_net [$branch getName]]} {
+                set branch [dict get $parent_net [$branch getName]]
+            }
+        }
+    }
 
     # beside the pin, outside the macro; detailed placement makes it legal
     set macro [$iterm getInst]
