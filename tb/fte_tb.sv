@@ -451,6 +451,8 @@ module fte_tb;
   // every slot head can share the oldest arrival tick, so every one can be a victim
   localparam int MAX_VICT = 256;
 
+  longint state_limit = 40000;
+
   pend_t ev_d;
   int ev_code;
   int ev_index;
@@ -911,7 +913,7 @@ module fte_tb;
 
     combos = 1;
     for (int i = 0; i < rel_count; i++) combos *= rel_nopt[i];
-    if (!fits || combos * (pg_train.size() + 1) > 40000) begin
+    if (!fits || combos * (pg_train.size() + 1) > state_limit) begin
       unchecked_results++;
       note($sformatf("result of handle %04h not checked: %0d table states possible", d.handle, combos));
       if (trace) begin
@@ -2928,6 +2930,8 @@ module fte_tb;
     int tags [16];
     int codes [5];
     logic [31:0] source;
+    localparam int RATE_SETTLE = 1000;
+    localparam int RATE_WINDOW = 4000;
     watchdog_limit = 120000;
     boot("limits");
 
@@ -3287,6 +3291,128 @@ module fte_tb;
     reg_write(A_QUOTA, 32'd32);
     reg_write(A_CONTROL, 32'h1);
     drain("victim slot reused");
+    case_end();
+
+    // Slice 2 holds 64 trains at full limit 64 with the tick off, and the parser sends a descriptor
+    // whenever it holds a credit, each an update of one of the 64 trains. An update neither creates
+    // nor evicts, so the slice must keep one insert every two cycles at the full limit as it does
+    // far below it. A window of 4000 cycles over that cadence holds 2000 results whatever its phase,
+    // and one result is allowed for a cadence that slips by a cycle at the window's end.
+    case_begin("full_limit_update_rate");
+
+    // The period is set although the tick is off, because the model takes a train for due after
+    // 32 periods whether the tick runs or not.
+    reg_write(A_TICK_PERIOD, 32'd4096);
+    reg_write(A_CONTROL, 32'h0);
+    reg_write(A_QUOTA, 32'd1024);
+    reg_write(A_FULL_LIMIT, 32'd64);
+    wait_cycles(20);
+    begin
+      logic [63:0] train_key [64];
+      logic [31:0] train_source [64];
+      int fill_tags [64];
+      bit set_used [256];
+      int step_limits [2] = '{64, 1024};
+      longint window_start;
+      longint counted;
+      longint results_before;
+      longint updates_before;
+      longint notices_before;
+      int pick;
+
+      // distinct sets in way 0, so that no create of the fill can be refused
+      foreach (set_used[i]) set_used[i] = 1'b0;
+      for (int i = 0; i < 64; i++) begin
+        do train_key[i] = random_key(); while (set_used[set_of(train_key[i], 0)]);
+        set_used[set_of(train_key[i], 0)] = 1'b1;
+        train_source[i] = source_for(2, $urandom_range(255), $urandom());
+        fill_tags[i] = send_tagged(train_key[i], train_source[i], 1'b1, 1'b0);
+      end
+      wait_quiet(2000, "64 trains of slice 2");
+      foreach (fill_tags[i]) expect_result(fill_tags[i], CREATED, $sformatf("create %0d up to the full limit", i));
+      if (slice_trains(2) != 64) fail($sformatf("slice 2 holds %0d trains, expected 64", slice_trains(2)));
+
+      foreach (step_limits[step]) begin
+        if (step > 0) begin
+          reg_write(A_FULL_LIMIT, 32'(step_limits[step]));
+          wait_cycles(20);
+        end
+        results_before = results_total;
+        updates_before = res_by_code[UPDATED];
+        notices_before = notice_by_reason[REASON_TIMEOUT] + notice_by_reason[REASON_QUOTA] +
+                         notice_by_reason[REASON_FULL];
+        for (int c = 0; c < RATE_SETTLE + RATE_WINDOW; c++) begin
+          while (send_q.size() < 4) begin
+            pick = $urandom_range(63);
+            push_desc(train_key[pick], train_source[pick], 1'($urandom_range(1)), 1'($urandom_range(1)), 0, 0);
+          end
+          if (c == RATE_SETTLE) window_start = results_total;
+          @(posedge clk);
+        end
+        counted = results_total - window_start;
+        wait_quiet(400, "updates of slice 2");
+        $display("FIGURE full_limit_%0d_update_permille %0d", step_limits[step], counted * 1000 / RATE_WINDOW);
+        if (res_by_code[UPDATED] - updates_before != results_total - results_before)
+          fail($sformatf("full limit %0d: %0d of %0d results not UPDATED", step_limits[step],
+                         (results_total - results_before) - (res_by_code[UPDATED] - updates_before),
+                         results_total - results_before));
+        if (notice_by_reason[REASON_TIMEOUT] + notice_by_reason[REASON_QUOTA] + notice_by_reason[REASON_FULL] !=
+            notices_before)
+          fail($sformatf("full limit %0d: updates caused evictions", step_limits[step]));
+        if (counted < RATE_WINDOW / 2 - 1)
+          fail($sformatf("full limit %0d: %0d updates in %0d cycles, below one every two cycles", step_limits[step],
+                         counted, RATE_WINDOW));
+      end
+      if (slice_trains(2) != 64) fail($sformatf("slice 2 holds %0d trains after the updates", slice_trains(2)));
+    end
+    case_end();
+
+    // Measured only: slice 2 stays at full limit 64 and every descriptor is a new key in a random
+    // source slot, so that every create evicts one train for the full limit. With the tick off
+    // every slot head can be the slice's oldest, so the model soon holds most trains as possible
+    // victims and its work per result grows steeply. The model leaves a result unjudged here
+    // beyond 1000 table states, to keep the run short, and the case checks only the counts.
+    case_begin("full_limit_create_rate");
+    reg_write(A_FULL_LIMIT, 32'd64);
+    wait_cycles(20);
+    state_limit = 1000;
+    begin
+      longint window_start;
+      longint counted;
+      longint creates_start;
+      longint evictions_start;
+      longint creates;
+      longint evictions;
+      for (int c = 0; c < RATE_SETTLE + RATE_WINDOW; c++) begin
+        while (send_q.size() < 4)
+          push_desc(random_key(), source_for(2, $urandom_range(255), $urandom()), 1'($urandom_range(1)),
+                    1'($urandom_range(1)), 0, 0);
+        if (c == RATE_SETTLE) begin
+          window_start = results_total;
+          creates_start = res_by_code[CREATED];
+          evictions_start = notice_by_reason[REASON_FULL];
+        end
+        @(posedge clk);
+      end
+      counted = results_total - window_start;
+      creates = res_by_code[CREATED] - creates_start;
+      evictions = notice_by_reason[REASON_FULL] - evictions_start;
+      wait_quiet(2000, "creates at the full limit");
+      wait_cycles(200);
+      state_limit = 40000;
+      $display("FIGURE full_limit_64_create_permille %0d", counted * 1000 / RATE_WINDOW);
+      note($sformatf("create window: %0d results, %0d creates, %0d full-limit evictions", counted, creates,
+                     evictions));
+      if (counted == 0) fail("no results in the measuring window");
+      if (creates * 100 < counted * 95 || evictions * 100 < creates * 90)
+        fail($sformatf("%0d results, %0d creates and %0d full-limit evictions in the window", counted, creates,
+                       evictions));
+      if (slice_trains(2) != 64) fail($sformatf("slice 2 holds %0d trains at full limit 64", slice_trains(2)));
+    end
+    reg_write(A_FULL_LIMIT, FULL_LIMIT_RESET);
+    reg_write(A_QUOTA, 32'd32);
+    reg_write(A_CONTROL, 32'h1);
+    drain("rates at the full limit");
     case_end();
   endtask
 
