@@ -264,8 +264,9 @@ without a test says so.
        rounds).
      - high
      - Fixed in the RTL (commit ``716da1d``). The slice takes no descriptor while a request for its
-       oldest train is open, and within 8 trains of the full limit it issues an insert only once the
-       one ahead has decided (interface, Ordering where requests meet).
+       oldest train is open. The insert issued behind the create before the request opened is taken
+       back in A and issued again from a replay register once the request is closed (commit
+       ``6d14761``; interface, Ordering where requests meet).
      - run ``limits``, cases ``full_limit_victim_slot_reused`` and
        ``full_limit_victim_slot_reused_limit_2``, which failed on the RTL of ``e3ee9e9`` (slice 5
        held 11 trains in every round, C1 was never evicted in slice 3) and pass after the fix

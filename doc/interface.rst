@@ -269,8 +269,7 @@ Latency
 -------
 
 An insert is without contention when its slice has taken no descriptor in the three cycles before
-it, has no removal or eviction under way and is more than 8 trains below its full limit, and no
-other slice's result reaches the result merger in the same cycle. Without contention an insert's
+it and has no removal or eviction under way, and no other slice's result reaches the result merger in the same cycle. Without contention an insert's
 result appears at ``res_valid`` 11 cycles after its descriptor:
 if the top samples ``desc_valid`` on edge *n*, the bench samples ``res_valid`` high on edge
 *n* + 11, for every slice. The bound is 12. Every slice sees the same number of registers, so
@@ -400,9 +399,10 @@ Insert against sweep and eviction
    decision (6, with a search), its issue into the pipeline (2), its removal (3) and its unlink
    (24). A request for the slice's oldest train is the exception to the updates going on, because
    its victim's source slot is known only once the removal has read the train: from the create
-   until then, the slice takes no descriptor. Within 8 trains of the full limit the slice also
-   issues an insert only after the insert ahead has decided, so that it takes one insert every
-   three or four cycles there. The source slot's count and age list and the slice's count still
+   until then, the slice takes no descriptor. A descriptor that it had already issued behind the
+   create is taken back and issued again once the request is closed. No other insert waits, so
+   at the full limit updates and creates that ask for no victim still go at one insert every two
+   cycles. The source slot's count and age list and the slice's count still
    change at the create, in descriptor order (Same source slot), so a train that later fragments
    can still join no longer counts toward the quota or the full limit.
 

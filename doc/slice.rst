@@ -106,9 +106,11 @@ stage counts the operations in A, R and D.
 Inserts therefore wait while the notice queue is full, which is how a create that needs an
 eviction waits for a full eviction queue. An insert also waits while a request for the slice's
 oldest train is open, from the create that pushes it until its removal pushes the unlink, since
-only then is the victim's source slot known to the pending count. Within 8 trains of the full
-limit it waits as well while the insert ahead is in R, or in D with an empty source slot under
-its quota, because that insert may push such a request. Inserts go first. A removal is held back while its bank
+only then is the victim's source slot known to the pending count. The insert behind such a
+create has already been issued and is in A when the create decides, so it is taken back there
+(it leaves no operation in R) and kept in a replay register, from which it is issued again ahead
+of the input FIFO once the request is closed. Nothing else holds an insert near the full limit.
+Inserts go first. A removal is held back while its bank
 has two writes waiting, so that it does not keep them from draining, but only for two cycles,
 after which it takes the next free cycle.
 

@@ -60,7 +60,8 @@ Because a slice's sweep removes its trains in creation order, and so does the fu
 takes the slice's oldest train, the undecided trains of a slice count as one group, of which only
 an oldest part can be gone. This keeps the number of combinations small even when the sweep is
 far behind. A result that would need more than 40,000 combinations is reported with a ``NOTE``
-and not judged; none of the runs does this on the current RTL.
+and not judged. Only ``limits`` does this on the current RTL, in ``full_limit_create_rate``, whose
+bound is lowered to 1,000 combinations to keep the run short (about 320 results not judged).
 
 The following checks hold for every run.
 
@@ -352,6 +353,20 @@ Directed cases
        22 cycles after D
      - T2 evicts T1 for the quota, C1 evicts Y and C2 evicts T2 for the full limit, D evicts C1
        for the full limit, E evicts D for the quota, and slice 3 then holds C2 and E
+   * - ``full_limit_update_rate``
+     - ``CONTROL`` 0, quota 1024, full limit 64, slice 2: 64 creates from new keys in random slots,
+       then updates of those trains (random first and last flags) offered whenever the slice's
+       dispatch credits allow, 1,000 cycles to settle and 4,000 counted; then full limit 1024 and
+       the same again
+     - every result ``UPDATED`` and no notice, at least 1,999 results in each 4,000 cycles. The
+       RTL of ``6127e62`` gave 1,333 at full limit 64.
+   * - ``full_limit_create_rate``
+     - ``CONTROL`` 0, full limit 64, slice 2: a new key in a random slot whenever the credits allow,
+       1,000 cycles to settle and 4,000 counted
+     - at least 95% of results created and at least 90% of creates evicting for the full limit.
+       The rate is only printed (``full_limit_64_create_permille``). The bench model judges at
+       most 1,000 candidate orders of the many trains of one arrival tick here, so about 320 of
+       these results are counted as not judged in the run's summary.
    * - ``full_limit_previous_lap``
      - tick period 64, the tick phase found from 64 probes, train A just after a tick, then 32
        ticks later (A still in the live slot) a train B and a create from a new slot at the full
