@@ -94,38 +94,6 @@ proc slew_violators {} {
     }
     return $pins
 }
-# A net whose far loads miss the slew limit on its extracted wire first gets a buffer beside those
-# loads, which takes them off the long wire. A larger driver alone makes it worse there: on the
-# slice of commit ec052ee it took place6529 from BUFx5 to BUFx8, its net was routed again, and the
-# far loads went from 308 to 368 ps.
-set split_nets [dict create]
-foreach pin [slew_violators] {
-    set found [get_pins -quiet $pin]
-    if {![llength $found] || [get_property $found direction] ne "input"} continue
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $found]]
-    if {[[$inst getMaster] isBlock]} continue
-    set net [get_nets -quiet -of_objects $found]
-    if {![llength $net]} continue
-    dict lappend split_nets [get_full_name $net] $found
-}
-set split_serial 0
-dict for {net_name loads} $split_nets {
-    set x 0.0
-    set y 0.0
-    foreach load $loads {
-        lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] load_x load_y
-        set x [expr {$x + $load_x}]
-        set y [expr {$y + $load_y}]
-    }
-    set x [expr {$x / [llength $loads] / double($unit)}]
-    set y [expr {$y / [llength $loads] / double($unit)}]
-    set buffer eco_split_$split_serial
-    insert_buffer -buffer_cell [cell_name BUFx4 $vts] -load_pins $loads -buffer_name $buffer \
-        -net_name ${buffer}_net -location [list $x $y]
-    puts [format "eco: %s for %d far loads of %s at (%.1f, %.1f)" $buffer [llength $loads] $net_name $x $y]
-    incr split_serial
-}
-
 for {set round 0} {$round < $eco_slew_rounds} {incr round} {
     set drivers {}
     foreach pin [slew_violators] {
