@@ -40,8 +40,10 @@ set route_layer_adjustments {M2 0.5 M3 0.35 M4 0.2 M5 0.15 M6 0.15}
 set route_setup_floor_ps 50
 
 # Repair at global route keeps slews this far under the Liberty limit: with none, a 106-load net
-# from placement buffering reached 371 ps against 320 on its extracted wires.
-set route_slew_margin_pct 20
+# from placement buffering reached 371 ps against 320 on its extracted wires. With 20%, the
+# write-data select net of bank 3 (41 loads, 70 um across) passed at 248 ps and read 308 to 341 ps
+# once routed.
+set route_slew_margin_pct 30
 
 # Setup repair at global route is bounded: on the slice it gained nothing on the worst path in
 # 3,500 moves and 25 minutes, only total slack.
