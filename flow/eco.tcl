@@ -80,6 +80,14 @@ proc touch_hold {} {
 # read from the same extraction. So the endpoints are touched once on the extraction alone first.
 touch_hold
 
+# masters that the block's settings give by instance name
+if {[info exists eco_masters]} {
+    dict for {name master} $eco_masters {
+        replace_cell $name $master
+        puts "eco: $name to $master"
+    }
+}
+
 # Slew: drivers of nets whose loads see more than the Liberty limit on extracted wires move up a
 # buffer size, for a few rounds. Buffering them anew is not possible here (see below).
 proc slew_violators {} {

@@ -13,3 +13,7 @@ set eco_setup_iterations 300
 # Buffer sizes, from small to large, for drivers whose loads miss the slew limit
 set eco_slew_buffers {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
 set eco_slew_rounds 7
+
+# The source table's two clock leaf buffers drive one SRAM pin each. As BUFx12 beside the macro they
+# set the block's worst VSS drop, 1.02% against 1.0%, in the replay run's sign-off.
+set eco_masters [dict create clkbuf_sram_0 [cell_name BUFx6f $vts] clkbuf_sram_1 [cell_name BUFx6f $vts]]
