@@ -59,4 +59,9 @@ release-1.0, slice                    f7da66f                final, GDS     8.1 
 release-1.0, top                      f7da66f                final, GDS     8.9     0        10.0   0         0    --
 slice-repair, slice                   716da1d, 1d5ce70       final, GDS     8.8     0        3.4    0         0    --
 slice-repair, top                     1681eb7                final, GDS     17.3    0        9.2    0         0    --
+insert-replay r14, slice              6d14761                global route   -53.8   -985     3.6    0         --   --
+insert-replay r14, source clock       ec052ee, r14 placed    final, GDS     -25.4   -243     3.3    0         0    --
+insert-replay r14, far-load buffer    47b16e0, r14 routed    eco            -35.8   -218     2.5    0         --   --
+insert-replay r15, slice              dc11c92                final, GDS     3.6     0        2.9    0         0    --
+insert-replay r15, leaf buffers       012fcb2, r15 routed    final, GDS     3.7     0        2.9    0         0    --
 ====================================  =====================  =============  ======  =======  =====  ========  ===  ==========

@@ -1,20 +1,23 @@
 name,figure,value
+fte_slice,bench_full_limit_1024_update_permille,500
+fte_slice,bench_full_limit_64_create_permille,71
+fte_slice,bench_full_limit_64_update_permille,500
 fte_slice,bench_insert_latency_cycles,11
 fte_slice,bench_slice_insert_permille,500
 fte_slice,bench_slice_insert_worst_permille,151
 fte_slice,bench_top_desc_permille,1000
-fte_slice,cell_area_um2,5692.32
+fte_slice,cell_area_um2,5827.28
 fte_slice,core_area_um2,17553.6
 fte_slice,die_area_um2,18742.2
 fte_slice,excepted_endpoints,0
 fte_slice,exceptions,2
-fte_slice,hold_slack_ns,0.002688
+fte_slice,hold_slack_ns,0.002852
 fte_slice,period_ns,0.909
-fte_slice,power_mw,59.0181
-fte_slice,setup_slack_ns,0.008069
-fte_slice,synth_cells,37019
-fte_slice,timed_endpoints,22020
-fte_slice,wire_length_um,367706
+fte_slice,power_mw,59.2257
+fte_slice,setup_slack_ns,0.003737
+fte_slice,synth_cells,37320
+fte_slice,timed_endpoints,22364
+fte_slice,wire_length_um,395365
 fte_top,bench_insert_latency_cycles,11
 fte_top,bench_slice_insert_permille,500
 fte_top,bench_slice_insert_worst_permille,151

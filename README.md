@@ -21,7 +21,37 @@ abstracts.
 
 ## Status
 
-Commit `716da1d` mends two faults of the slice RTL (design review rows 23 and 24): a full-limit
+Commit `6d14761` mends the slice's insert rate at its full limit (design review row 23): the slice
+had held every insert there while the insert ahead was in flight, so it took one insert every three
+cycles, updates included. Now only the insert behind a create that asks for the slice's oldest train
+is taken back and issued again once the request is closed. The bench case `full_limit_update_rate`
+(run `limits`) gave 1,333 results in 4,000 cycles at full limit 64 on `6127e62` and gives 2,000 now.
+
+The slice was laid out again from RTL with it, in one `make signoff THREADS=12 SIDE_THREADS=3` from
+a fresh clone of `dc11c92` with an empty build folder (`runs/2026-12-30-insert-replay.rst`, "the
+replay run"). Two flow changes came first, each from a failed attempt on an earlier build: the source
+table's SRAM is clocked from one tree level higher (`ec052ee`), and global route keeps slews 30%
+under the limit instead of 20% (`dc11c92`). Its sign-off failed once on the static drop (VSS 1.02% of
+1.0%, at a clock leaf buffer of the source table); commit `012fcb2` gives the two buffers there a
+smaller size in the slice's ECO stage, and the same build went on from that stage. The sign-off
+command then passed every check on the slice but `record`, which compares the run with
+`runs/signoff.csv`: the new RTL has more cells (cell area +2.4%, wire length +7.5%) and three new
+bench figures. Sign-off with `--record` on the same build (`make signoff-slice-run RECORD=1`, a run of its own)
+then gave `SIGNOFF PASS fte_slice: 28 passed`: setup +3.7 ps at SS (`u_source.u_macro` to
+`u_list.next_index[7]`), hold +2.9 ps at FF (`disp_data[10]` to `u_input.in_word[10]`), static drop
+0.865% on VDD and 0.854% on VSS (estimates), and it wrote the slice's rows of `runs/signoff.csv`.
+The slice's layout thus comes from one make run of `dc11c92` continued from its ECO stage with
+`012fcb2`, not from a single uninterrupted run.
+
+The top was not laid out again on this slice. Its flow takes about three hours, so it was stopped at its
+clock tree stage when the slice's ECO stage had to run again, and the top's sign-off, `make signoff-own` (flat timing, scan flush, the top's checks),
+the hand-off, the bus plan's tables and the netlist latency were not made on the current RTL. **The
+design is not signed off on the current RTL**: the top's figures below come from the repair run and
+release 1.0, whose slices had the RTL before this mend (the repair run's slice, `716da1d`, has the
+three-cycle insert rate near the full limit; release 1.0's also has the two faults that the repair
+mended). The pending list names this (`project:top_on_current_slice`).
+
+The repair run (commits `716da1d` and `1681eb7`) mends two faults of the slice RTL (design review rows 23 and 24): a full-limit
 eviction of the slice's oldest train was still counted in its source slot by a create decided
 before the victim was known, and a create while the wheel held a tick back could time out a tick
 early. Both levels were laid out again from RTL with it (the top's clean-up round needed the mend of
@@ -81,22 +111,22 @@ from a report, a review or a failing test.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slice, sign-off | 909 ps | setup +8.8 ps at SS (`evict_credit` to `u_output.evict_credit_q`), hold +3.4 ps at FF (`ctl_quota[9]`), every mode; SIGNOFF PASS | runs/2026-12-29-slice-repair.rst |
+| Core clock, slice, sign-off | 909 ps | setup +3.7 ps at SS, hold +2.9 ps at FF, every mode (replay run, slice of `012fcb2`); SIGNOFF PASS (the record run) | runs/2026-12-30-insert-replay.rst |
 | Core clock, top, sign-off | 909 ps | setup +8.9 ps at SS (`icmp_ready` into the ICMP output queue), hold +10.0 ps at FF (inside the ICMP merger), every mode and corner; SIGNOFF PASS with the release bars | runs/2026-12-28-release-1.0.rst |
 | Descriptors at the top | 1000 per 1000 cycles | 1000 (`bench_top_desc_permille`) | sign-off bench, release run |
-| Inserts in one slice | 500 per 1000 cycles | 500 (`bench_slice_insert_permille`) | same |
-| Inserts when each creates and evicts | reported | 151 | same |
+| Inserts in one slice | 500 per 1000 cycles | 500 (`bench_slice_insert_permille`); at the full limit with updates only, 500 at full limits 64 and 1024 (`full_limit_64_update_permille`, `full_limit_1024_update_permille`) | same; the full-limit figures from the replay run's sign-off bench |
+| Inserts when each creates and evicts | reported | 151 when each create evicts from its own source slot (quota); 71 when each evicts by the full limit (full limit 64, `full_limit_64_create_permille`) | same; the full-limit figure from the replay run's sign-off bench |
 | Insert latency, any slice | at most 12 cycles | 11 in every slice: in RTL (bench), in the final netlists of both levels together (`make latency-netlist`), and in flat timing's insert path of every slice (setup +12.2 ps, hold from +11.5 ps) | runs/2026-12-28-release-1.0.rst, `make flat-timing`, `make latency-netlist` on the release build |
-| Slice cells | planned 25,000; sign-off's setting 50,000, synthesized cells at most 1.5 times it | 37,141 at synthesis, 45,008 instances in the routed block (taps and fill aside) | runs/2026-12-29-slice-repair.rst |
+| Slice cells | planned 25,000; sign-off's setting 50,000, synthesized cells at most 1.5 times it | 37,320 at synthesis (sign-off's `synth_cells`) | runs/2026-12-30-insert-replay.rst |
 | Top cells | planned 15,000; sign-off's setting 30,000, synthesized cells at most 1.5 times it | 27,374 at synthesis, 41,741 in the routed block | runs/2026-12-28-release-1.0.rst |
 | Slice outline | 1.5:1 at 54%; goal at most 18,743 um2 | 167.67 x 111.78 um (1.5:1), 18,742 um2, 58.5% routed; goal met | runs/2026-12-28-release-1.0.rst |
 | Top outline | 2:1; goal at most 251,317 um2 | 708.912 x 354.510 um (251,316 um2), 1.9997:1; goal met; `make check-final` finds every floorplan target met | runs/2026-12-28-release-1.0.rst |
-| Mutants, slice | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 (survivors 2, 15, 17, 18, 100, 102) | runs/2026-12-29-slice-repair.rst |
+| Mutants, slice | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 (survivors 2, 15, 17, 18, 101, 103) | runs/2026-12-30-insert-replay.rst |
 | Mutants, top, repair run | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 (survivors 14, 30, 91, 98, 102, 106) | runs/2026-12-29-slice-repair.rst |
 | Mutants, top | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 (survivors 14, 30, 91, 102, 111) | runs/2026-12-28-release-1.0.rst |
 | Coverage | as the command judges | slice lines 99.6%, branches 99.1%; top lines 99.7%, branches 99.2% | runs/2026-12-28-release-1.0.rst |
 | SLVT share | at most 25% a level | slice 2.6% (1,091 of 42,171 cells); top 0.0% (0 of 41,741) | `make check-final`, runs/2026-12-28-release-1.0.rst |
-| Static IR drop | 1.0% slice, 2.0% top | slice 0.87% (6.05 mV, estimate); top 1.49% (10.4 mV, estimate) | runs/2026-12-28-release-1.0.rst |
+| Static IR drop | 1.0% slice, 2.0% top | slice 0.865% VDD, 0.854% VSS (6.05 mV, estimate; replay run); top 1.49% (10.4 mV, estimate; release 1.0) | runs/2026-12-30-insert-replay.rst, runs/2026-12-28-release-1.0.rst |
 | Clock-pin slew at TT | 60 ps (ASAP7) | slice 24.5 ps; top 37.2 ps (`port_wdata[0]`) | runs/2026-12-28-release-1.0.rst |
 | Signal slew at SS | 320 ps | slice 259.1 ps; top 313.7 ps (`u_slice_6/disp_data[123]`) | runs/2026-12-28-release-1.0.rst |
 | DRC, LVS | clean | both levels pass drc (on the command's sample of windows: 41 of 204 at the slice, 512 of 2,556 at the top; markers in rules that stock blocks break too are not judged) and LVS (metal traced to the cells' pins: no short, no open); every detailed route of both levels ended at 0 violations (`make check-router`) | runs/2026-12-28-release-1.0.rst |
@@ -107,6 +137,10 @@ The SRAMs have typical-only Liberty, so every figure that rests on them (paths t
 SRAMs, power, IR drop) is an estimate.
 
 ### Closed
+- The insert rate at the full limit: case `full_limit_update_rate` of run `limits` gave 1,333
+  updates in 4,000 cycles at full limit 64 on `6127e62` and gives 2,000 at full limits 64 and 1024
+  on `6d14761`; the victim cases of row 23 still pass. The slice was laid out again from RTL and
+  passed every sign-off check but `record` (`SIGNOFF PASS` in the record run).
 - The full-limit victim counted in its slot (design review row 23): cases
   `full_limit_victim_slot_reused` and `full_limit_victim_slot_reused_limit_2` of run `limits`
   failed on the RTL of `e3ee9e9` (slice 5 held 11 trains at a full limit of 10 in every round) and
@@ -306,11 +340,22 @@ SRAMs, power, IR drop) is an estimate.
   ECO times the slices' arcs with an early derate of 0.90 for this (`slice_view_early_derate`), and
   flat timing checks the crossings; the chip must allow for it on the top's views
   (`doc/integration.rst`). See "Views and budgets studied on r13b" (`runs/2026-12-26-views-study.rst`).
-- Four of the slice's general mutants and two of its control mutants survive in the repair run's
-  draw (2, 15, 17, 18, 100 and 102). Control mutant 100, the sweep's takeover of a head request
-  held off (`fte_slice_list.sv`, the takeover loop), did not survive before and has no test that
-  kills it yet; the others were not examined again on this draw (`doc/testbench.rst` argues the
+- Four of the slice's general mutants and two of its control mutants survive in the replay run's
+  draw (2, 15, 17, 18, 101 and 103). Control mutant 101, the sweep's takeover of a head request
+  held off (`fte_slice_list.sv`, the takeover loop; 100 in the repair run's draw), has no test that
+  kills it yet, and 103 (`fte_slice_insert.sv`, the posted-write buffer's drain order) was not
+  examined; the others were not examined again on this draw (`doc/testbench.rst` argues the
   survivors of the release's draw). None is proved equivalent by sign-off.
+- The top has not been laid out again on the replay run's slice (pending list,
+  `project:top_on_current_slice`), so no `make signoff` has yet passed at both levels on the
+  current RTL, and the hand-off, the bus plan's tables and the netlist latency are those of
+  release 1.0.
+- Bank 3's write-data select net (`net6529`, 41 loads over about 70 um) reads 248 ps of slew at
+  global route and up to 368 ps once routed and sized in the ECO, which cost -25.4 ps of setup on
+  one build of the slice; on the replay run's build the same net met. The 30% slew margin at global
+  route did not buffer it, so a placement that routes it as on that build can miss again.
+- `full_limit_create_rate` lowers the bench model's bound to 1,000 combinations, so about 320 of
+  its results are not judged (`doc/testbench.rst`).
 - The bench's cases for row 23 judge the victims in creation order among trains of one arrival
   tick, which the interface does not fix, and `create_while_tick_held` reaches the held tick by
   where its evict_ready windows fall, not by construction.
