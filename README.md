@@ -64,7 +64,7 @@ commit `1681eb7`) and signed off, as `runs/2026-12-29-slice-repair.rst` records 
   +11.5 ps, hold +9.2 ps), every port budget in all eight contexts (west feedthrough 274.5 ps of
   310) and every slice's insert path at 11 cycles; check-final, check-router, scan-flush and the
   four-state check passed.
-The figures in the table below come from the repair run where its Run column names it, and from
+The figures in the table below come from the replay run or the repair run where its Run column names it, and from
 release 1.0 otherwise. The hand-off, the bus plan's segment tables and the netlist latency were not
 made again on this build and are those of release 1.0.
 
