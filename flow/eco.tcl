@@ -7,10 +7,24 @@ source flow/$design/eco.tcl
 # read before the SDC, whose port budgets count from a register chosen by its arrival. Read after
 # it, they left that register 9 ps off: the stage read hold at +2.0 ps where sign-off read
 # slice_id[1] to result_word[27] at -7.4 ps (SS) on the clean build of commit c2e5075.
-open_stage 5_2_route.odb $repair_corners $out/5_3_eco.before.spef
+#
+# The stage runs in rounds (FLOW_ECO_ROUND, FLOW_ECO_ROUNDS). The first reads the routed database;
+# each later one reads the database and the extraction that the round before it saved, so that it
+# repairs what the first round's repairs left on the wires they were actually given. The repairs
+# time changed nets on estimated parasitics (EST-0027): on the clean build of commit 94cdf17 one
+# round ended at -3.9 ps on its own extraction (u_source.u_macro to u_list.next_index[7]).
+set eco_round [expr {[info exists ::env(FLOW_ECO_ROUND)] ? $::env(FLOW_ECO_ROUND) : 1}]
+set eco_rounds [expr {[info exists ::env(FLOW_ECO_ROUNDS)] ? $::env(FLOW_ECO_ROUNDS) : 1}]
+if {$eco_round == 1} {
+    open_stage 5_2_route.odb $repair_corners $out/5_3_eco.before.spef
+} else {
+    open_stage 5_3_eco.odb $repair_corners $out/5_3_eco.round$eco_round.spef
+}
+# reports of a round before the last carry its number; the last round's are those of the stage
+set eco_report [expr {$eco_round < $eco_rounds ? "5_3_eco_round$eco_round" : "5_3_eco"}]
 set block [ord::get_db_block]
 free_ports $repair_free_ports
-report_timing_summary 5_3_eco_unrepaired
+report_timing_summary ${eco_report}_unrepaired
 
 # connections and masters before the repair, to find the nets it touches
 proc net_signature {net} {
@@ -40,13 +54,28 @@ unset_dont_use $eco_hold_cells
 # repair_timing -hold can leave endpoints that a buffer in front of the register would mend within
 # its setup slack (RSZ-0064): on the clean build of commit c75297b it left result_word[27] at
 # -7.1 ps (SS) with 49 ps of setup slack. Each endpoint under eco_touch_hold_ps gets a BUFx2 at
-# its pin, for a few rounds, where setup keeps eco_touch_setup_ps; the others are listed.
+# its pin, for a few passes, where setup keeps eco_touch_setup_ps; the others are listed.
+# An endpoint gets one such buffer in the whole stage: one that a touch buffer already drives is
+# listed and left. On the clean build of commit 94cdf17 a second pass read result_word[28] with its
+# new buffer at the same hold as before it (2.3 against 2.5 ps, on estimated wires) and put a second
+# BUFx2 in series, which left that input path at +0.9 ps of setup at SS in sign-off.
 set eco_touch_hold_ps 3
 set eco_touch_setup_ps 20
 set eco_touch_serial 0
+set eco_touch_prefix [expr {$eco_round == 1 ? "hold_touch_" : "hold_touch_r${eco_round}_"}]
 set unit [$block getDbUnitsPerMicron]
+proc touched_before {pin} {
+    foreach net [get_nets -quiet -of_objects $pin] {
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            if {[string match hold_touch_* [get_full_name [get_cells -of_objects $driver]]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
 proc touch_hold {} {
-    global block unit eco_touch_hold_ps eco_touch_setup_ps eco_touch_serial vts
+    global block unit eco_touch_hold_ps eco_touch_setup_ps eco_touch_serial eco_touch_prefix vts
     for {set round 0} {$round < 4} {incr round} {
         set touched 0
         # the endpoints first: an inserted buffer invalidates the timer's path ends
@@ -62,9 +91,13 @@ proc touch_hold {} {
                 puts [format "eco: hold at %s left at %.1f ps, setup slack %.1f ps" $name $hold $setup]
                 continue
             }
+            if {[touched_before $pin]} {
+                puts [format "eco: hold at %s left at %.1f ps, a touch buffer drives it already" $name $hold]
+                continue
+            }
             set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
             lassign [$inst getLocation] x y
-            set buffer hold_touch_$eco_touch_serial
+            set buffer $eco_touch_prefix$eco_touch_serial
             insert_buffer -buffer_cell [cell_name BUFx2 $vts] -load_pins $pin -buffer_name $buffer \
                 -net_name ${buffer}_net -location [list [expr {$x / double($unit)}] [expr {$y / double($unit)}]]
             puts [format "eco: %s in front of %s, hold %.1f ps, setup slack %.1f ps" $buffer $name $hold $setup]
@@ -138,6 +171,31 @@ puts "eco: [llength [slew_violators]] pins over the slew limit left"
 # one round judged a path 44 ps better than its extraction afterwards.
 repair_timing -setup -setup_margin $setup_margin_ps -max_iterations $eco_setup_iterations \
     -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -verbose
+
+# The registers that capture paths still under eco_swap_ps take their faster flavour (RVT to LVT,
+# LVT to SLVT). repair_timing swaps the flavours of the cells along a path but not that of the
+# register at its end, whose setup time counts too: on the clean build of commit 94cdf17 both
+# rounds' sizing left u_source.u_macro to u_list.next_index[7] at -3.9 ps (SDFHx2, RVT), which
+# read +4.1 ps with the register as LVT. The margin covers what the round's reroute moves.
+set eco_swap_ps 3
+set faster {R L L SL}
+set swaps {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $eco_swap_ps] {
+    set pin [$path_end pin]
+    set cell [get_cells -quiet -of_objects $pin]
+    if {![llength $cell]} continue
+    set name [get_full_name $cell]
+    set master [get_property $cell ref_name]
+    if {[regexp {^(S?DF\w+)_ASAP7_75t_(R|L)$} $master -> base flavour]} {
+        dict set swaps $name [list $master ${base}_ASAP7_75t_[dict get $faster $flavour] [get_property $path_end slack]]
+    }
+}
+dict for {name swap} $swaps {
+    lassign $swap from to slack
+    replace_cell $name $to
+    puts [format "eco: %s from %s to %s, setup slack %.1f ps" $name $from $to $slack]
+}
+
 repair_timing -hold -setup_margin $setup_margin_ps -hold_margin $eco_hold_margin_ps \
     -max_buffer_percent $eco_hold_buffer_pct -verbose
 
@@ -191,5 +249,5 @@ write_spef $out/5_3_eco.spef
 foreach corner $repair_corners {
     read_spef -corner $corner $out/5_3_eco.spef
 }
-report_timing_summary 5_3_eco
-report_clock_slew 5_3_eco
+report_timing_summary $eco_report
+report_clock_slew $eco_report

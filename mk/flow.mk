@@ -131,10 +131,18 @@ $(FLOW_OUT)/stamps/detail_route.hash: $(FLOW_OUT)/5_1_grt.odb
 $(FLOW_OUT)/5_2_route.odb: $(FLOW_OUT)/stamps/detail_route.hash
 	$(call flow_stage,5_2_route,$(flow_openroad) flow/detail_route.tcl)
 
+# Two rounds (flow/eco.tcl): the second repairs on the extraction of the first one's result. The
+# first round and its extraction log to 5_3_eco_round1.log, the last round to the stage's log, whose
+# router count make check-router reads.
+eco_round1_log = $(FLOW_OUT)/logs/5_3_eco_round1.log
 $(FLOW_OUT)/stamps/eco.hash: $(FLOW_OUT)/5_2_route.odb
 $(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/stamps/eco.hash
 	$(call flow_stage,5_3_eco,FLOW_EXTRACT_DB=$(FLOW_OUT)/5_2_route.odb FLOW_EXTRACT_SPEF=$(FLOW_OUT)/5_3_eco.before.spef \
-		$(flow_openroad) flow/extract.tcl && $(flow_env) $(flow_openroad) flow/eco.tcl)
+		$(flow_openroad) flow/extract.tcl > $(eco_round1_log) 2>&1 \
+		&& $(flow_env) FLOW_ECO_ROUND=1 FLOW_ECO_ROUNDS=2 $(flow_openroad) flow/eco.tcl >> $(eco_round1_log) 2>&1 \
+		&& $(flow_env) FLOW_EXTRACT_DB=$(FLOW_OUT)/5_3_eco.odb FLOW_EXTRACT_SPEF=$(FLOW_OUT)/5_3_eco.round2.spef \
+			$(flow_openroad) flow/extract.tcl >> $(eco_round1_log) 2>&1 \
+		&& $(flow_env) FLOW_ECO_ROUND=2 FLOW_ECO_ROUNDS=2 $(flow_openroad) flow/eco.tcl)
 
 $(FLOW_OUT)/stamps/final.hash: $(final_source)
 $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/stamps/final.hash
