@@ -64,4 +64,7 @@ insert-replay r14, source clock       ec052ee, r14 placed    final, GDS     -25.
 insert-replay r14, far-load buffer    47b16e0, r14 routed    eco            -35.8   -218     2.5    0         --   --
 insert-replay r15, slice              dc11c92                final, GDS     3.6     0        2.9    0         0    --
 insert-replay r15, leaf buffers       012fcb2, r15 routed    final, GDS     3.7     0        2.9    0         0    --
+eco-shortfall r16, slice              94cdf17                eco, final     -3.9    --       2.9    0         --   --
+two-round-eco r17, slice              2e257be                final, GDS     3.2     0        3.0    0         --   --
+two-round-eco r17, top                2e257be                eco round 3    14.6    --       2.8    0         --   --
 ====================================  =====================  =============  ======  =======  =====  ========  ===  ==========
