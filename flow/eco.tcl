@@ -122,7 +122,8 @@ if {[info exists eco_masters]} {
 }
 
 # Slew: drivers of nets whose loads see more than the Liberty limit on extracted wires move up a
-# buffer size, for a few rounds. Buffering them anew is not possible here (see below).
+# buffer size, for a few rounds. The nets are not rebuffered here (see below), but their far loads
+# can be split off.
 proc slew_violators {} {
     sta::redirect_string_begin
     report_check_types -max_slew -violators
@@ -135,6 +136,48 @@ proc slew_violators {} {
     }
     return $pins
 }
+# A slew that the wire makes cannot be mended by the driver's size. On the clean build of commit
+# 2e257be, net6529 (41 loads over 95 um) read 330 ps at its far loads on the extraction with a
+# BUFx5 at 109 ps, and still 364 ps in sign-off with a BUFx24. Where a load over the limit reads
+# more than eco_slew_wire_ps above its driver, the loads of that net over eco_slew_split_ps get a
+# buffer of their own at their centroid, which the round legalizes and routes and the next round
+# times on its extraction.
+if {[info exists eco_slew_split_ps]} {
+    set split_loads [dict create]
+    foreach name [slew_violators] {
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} continue
+        set net [get_nets -quiet -of_objects $pin]
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} continue
+        if {[get_property $pin slew_max] - [get_property $driver slew_max] < $eco_slew_wire_ps} continue
+        dict set split_loads [get_full_name $net] $driver
+    }
+    set serial 0
+    dict for {net_name driver} $split_loads {
+        set far {}
+        set x 0.0
+        set y 0.0
+        foreach load [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
+            if {[get_property $load slew_max] < $eco_slew_split_ps} continue
+            lappend far $load
+            lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] load_x load_y
+            set x [expr {$x + $load_x}]
+            set y [expr {$y + $load_y}]
+        }
+        set count [llength $far]
+        if {!$count} continue
+        set buffer slew_split_r${eco_round}_$serial
+        set x [expr {$x / $count / double($unit)}]
+        set y [expr {$y / $count / double($unit)}]
+        insert_buffer -buffer_cell [cell_name $eco_slew_split_buffer $vts] -load_pins $far \
+            -buffer_name $buffer -net_name ${buffer}_net -location [list $x $y]
+        puts [format "eco: %s at (%.1f, %.1f) takes %d loads of %s from %s" $buffer $x $y $count \
+            $net_name [get_full_name [get_cells -of_objects $driver]]]
+        incr serial
+    }
+}
+
 for {set round 0} {$round < $eco_slew_rounds} {incr round} {
     set drivers {}
     foreach pin [slew_violators] {
