@@ -67,4 +67,8 @@ insert-replay r15, leaf buffers       012fcb2, r15 routed    final, GDS     3.7 
 eco-shortfall r16, slice              94cdf17                eco, final     -3.9    --       2.9    0         --   --
 two-round-eco r17, slice              2e257be                final, GDS     3.2     0        3.0    0         --   --
 two-round-eco r17, top                2e257be                eco round 3    14.6    --       2.8    0         --   --
+slew-after-repair r18, slice          2e257be                final, GDS     6.8     0        3.6    0         0    --
+slew-after-repair t19, slews again    r18 tree, 4 threads    global route   -48.3   -245     -1.6   0         --   --
+slew-after-repair t20, load split     03d1cc3, r18 routed    final, GDS     6.8     0        3.4    0         0    --
+slew-after-repair r18, top            2e257be                final, GDS     7.6     0        10.0   0         0    --
 ====================================  =====================  =============  ======  =======  =====  ========  ===  ==========

@@ -13,101 +13,65 @@ The design is built as eight hardened slices (`fte_slice`, nine SRAM macros each
 level (`fte_top`), in ASAP7 at 1.1 GHz (909 ps). The specification is in `doc/` (start at
 `doc/index.rst`; the ports, formats and ordering rules are in `doc/interface.rst`).
 
-![The routed top of commit 1681eb7: eight slices as abstracts in two rows, the top's logic in the channel between them and the monitor keep-out right of centre](runs/2026-12-29-slice-repair.png)
+![The routed top of the make signoff of commit 2e257be: eight slices as abstracts in two rows, the top's logic in the channel between them and the monitor keep-out right of centre](runs/2026-12-31-slew-after-repair.png)
 
-The picture is the routed top of commit `1681eb7` ("The slice's two RTL mends laid out again and
-signed off at both levels", `runs/2026-12-29-slice-repair.rst`), with the slices drawn as their
+The picture is the routed top of the make signoff of commit `2e257be` (*The make signoff of
+2e257be on a new machine*, `runs/2026-12-31-slew-after-repair.rst`), with the slices drawn as their
 abstracts.
 
 ## Status
 
-Commit `6d14761` mends the slice's insert rate at its full limit (design review row 23): the slice
-had held every insert there while the insert ahead was in flight, so it took one insert every three
-cycles, updates included. Now only the insert behind a create that asks for the slice's oldest train
-is taken back and issued again once the request is closed. The bench case `full_limit_update_rate`
-(run `limits`) gave 1,333 results in 4,000 cycles at full limit 64 on `6127e62` and gives 2,000 now.
+**The design is not signed off on the current RTL.** No `make signoff` of one commit from a clean
+checkout has yet passed at both levels on it, so the pending list keeps
+`project:top_on_current_slice`. The current RTL is the slice of `6d14761` (with the mends of
+`716da1d`) and the top of `3e8f480`; the RTL changes only for a reason from a report, a review or a
+failing test.
 
-The slice was laid out again from RTL with it, in one `make signoff THREADS=12 SIDE_THREADS=3` from
-a fresh clone of `dc11c92` with an empty build folder (`runs/2026-12-30-insert-replay.rst`, "the
-replay run"). Two flow changes came first, each from a failed attempt on an earlier build: the source
-table's SRAM is clocked from one tree level higher (`ec052ee`), and global route keeps slews 30%
-under the limit instead of 20% (`dc11c92`). Its sign-off failed once on the static drop (VSS 1.02% of
-1.0%, at a clock leaf buffer of the source table); commit `012fcb2` gives the two buffers there a
-smaller size in the slice's ECO stage, and the same build went on from that stage. The sign-off
-command then passed every check on the slice but `record`, which compares the run with
-`runs/signoff.csv`: the new RTL has more cells (cell area +2.4%, wire length +7.5%) and three new
-bench figures. Sign-off with `--record` on the same build (`make signoff-slice-run RECORD=1`, a run of its own)
-then gave `SIGNOFF PASS fte_slice: 28 passed`: setup +3.7 ps at SS (`u_source.u_macro` to
-`u_list.next_index[7]`), hold +2.9 ps at FF (`disp_data[10]` to `u_input.in_word[10]`), static drop
-0.865% on VDD and 0.854% on VSS (estimates), and it wrote the slice's rows of `runs/signoff.csv`.
-The slice's layout thus comes from one make run of `dc11c92` continued from its ECO stage with
-`012fcb2`, not from a single uninterrupted run.
+The flow at the head is that of commit `03d1cc3`. Its one change since the last clean run is in the
+slice's ECO stage: the far loads of a net whose wire makes their slew get a buffer of their own
+before the driver is sized. That run, `make signoff RECORD=1 THREADS=12 SIDE_THREADS=3` from a fresh
+clone of `2e257be` (*The make signoff of 2e257be on a new machine*,
+`runs/2026-12-31-slew-after-repair.rst`), failed the slice's sign-off on slew alone (`net6529`, 363.7 ps against 320 at SS; every other check
+passed, setup +6.8 ps, hold +3.6 ps). The new ECO stage, run on that build from its detailed route
+at the same thread count, gave a slice on which the sign-off command's layout checks passed
+(setup +6.8 ps at SS, hold +3.7 ps at FF, worst slew 280.2 ps; the bench, coverage, mutants and
+rtl checks read only the RTL and were left out of that run), but that is a trial and not the clean
+run that signs off.
 
-The top was not laid out again on this slice. Its flow takes about three hours, so it was stopped at its
-clock tree stage when the slice's ECO stage had to run again, and the top's sign-off, `make signoff-own` (flat timing, scan flush, the top's checks),
-the hand-off, the bus plan's tables and the netlist latency were not made on the current RTL. **The
-design is not signed off on the current RTL**: the top's figures below come from the repair run and
-release 1.0, whose slices had the RTL before this mend (the repair run's slice, `716da1d`, has the
-three-cycle insert rate near the full limit; release 1.0's also has the two faults that the repair
-mended). The pending list names this (`project:top_on_current_slice`).
+The last finished layouts of each level:
 
-The repair run (commits `716da1d` and `1681eb7`) mends two faults of the slice RTL (design review rows 23 and 24): a full-limit
-eviction of the slice's oldest train was still counted in its source slot by a create decided
-before the victim was known, and a create while the wheel held a tick back could time out a tick
-early. Both levels were laid out again from RTL with it (the top's clean-up round needed the mend of
-commit `1681eb7`) and signed off, as `runs/2026-12-29-slice-repair.rst` records ("the repair run"):
+| Level | Layout | Commit, slice RTL | Sign-off |
+|---|---|---|---|
+| `fte_slice` | the replay run: one make run of `dc11c92` continued from its ECO stage with `012fcb2` (`runs/2026-12-30-insert-replay.rst`) | slice RTL of `6d14761` | SIGNOFF PASS, 28 passed (setup +3.7 ps at SS, hold +2.9 ps at FF) |
+| `fte_slice` | the make signoff of `2e257be` (r18) | `2e257be`, slice RTL of `6d14761` | SIGNOFF FAIL on slew (27 passed) |
+| `fte_top` | the make signoff of `2e257be` (r18), on that run's slice | `2e257be`, slice RTL of `6d14761` | SIGNOFF FAIL on `levels` alone, which fails because the slice's report says FAIL (28 passed; setup +5.8 ps at SS, hold +10.0 ps at FF, +9.2 ps in shift mode) |
+| `fte_top`, hand-off, bus plan tables, netlist latency | release 1.0 and the repair run | `f7da66f` (slice RTL before `716da1d`) and `1681eb7` (slice RTL of `716da1d`, three-cycle inserts near the full limit) | SIGNOFF PASS at both levels, `make signoff-own` and `make handoff` passed |
 
-- `SIGNOFF PASS fte_slice: 29 passed`: setup +8.8 ps at SS, hold +3.4 ps at FF.
-- `SIGNOFF PASS fte_top: 30 passed`: setup +17.3 ps at SS (inside the eviction merger), hold +9.2 ps
-  at FF (`cfg_wdata[0]` to `port_wdata[0]`, shift mode), +10.0 ps in function mode.
-- `make signoff-own` passed: flat timing met every endpoint in both modes at SS and FF (setup
-  +11.5 ps, hold +9.2 ps), every port budget in all eight contexts (west feedthrough 274.5 ps of
-  310) and every slice's insert path at 11 cycles; check-final, check-router, scan-flush and the
-  four-state check passed.
-The figures in the table below come from the replay run or the repair run where its Run column names it, and from
-release 1.0 otherwise. The hand-off, the bus plan's segment tables and the netlist latency were not
-made again on this build and are those of release 1.0.
+The same run went on with the top on that slice. The top's flow ended with no overflow and no
+router violation (setup +7.6 ps, hold +10.0 ps at its final stage), `make signoff-own` passed (flat
+timing with setup +5.8 ps at SS and hold +9.2 ps at FF, every port budget in all eight contexts with
+the west feedthrough at 271.9 ps of 310, 11 cycles on every slice's insert path), and
+`make latency-netlist` (11 cycles in every slice) and `make bus-plan` passed on the same build.
+The top's sign-off passed every check but `levels`, which fails because the slice's report does (setup +5.8 ps at SS from `icmp_ready` into the ICMP output queue, static drop 1.49%, an estimate). Since that run's slice fails, none of this is the design's sign-off, and the documents
+keep the hand-off, bus plan and latency figures of release 1.0.
 
-Release 1.0 is commit `f7da66f`. A fresh clone of it, with the specification's lock beside it and an
-empty build folder, ran `make signoff THREADS=13 SIDE_THREADS=2 RELEASE=1` in 3 hours 34 minutes:
-both levels from RTL to GDS, the sign-off command with its release bars at both levels, and every
-own check, and every step passed. `make handoff` followed in the same clone and passed. Its figures
-("the release run") were:
+What remains is one `make signoff` of the head from a clean checkout with an empty build folder,
+through both levels, followed on the same build by `make handoff`, `make bus-plan` and
+`make latency-netlist`. It takes about five hours on 12 + 3 threads.
 
-- `SIGNOFF PASS fte_slice: 29 passed`: setup +8.1 ps at SS, hold +2.7 ps at FF.
-- `SIGNOFF PASS fte_top: 30 passed`: setup +8.9 ps at SS (`icmp_ready` into the ICMP output queue),
-  hold +10.0 ps at FF (inside the ICMP merger).
-- `make flat-timing`: every endpoint met in both modes at SS and FF (setup +8.9 ps, hold +10.0 ps,
-  as in sign-off), every place of every port group within its budget (west feedthrough 269.6 ps of
-  310, inputs from 23.3 ps against 15), every slice's insert path 11 cycles.
-- `make handoff`: its own STA scripts, reading only the hand-off's files and the kit's Liberty,
-  reproduce flat timing and the top's sign-off at SS and FF in both modes (figures in the run record).
+Release 1.0 (commit `f7da66f`, *Release 1.0: make signoff of commit f7da66f from a clean
+checkout*) is the last run made with the sign-off command's release bars. Its slices have the
+three-cycle insert rate near the full limit and the two faults of design review rows 23 and 24,
+which `716da1d` and `6d14761` mend.
 
-Commits after `f7da66f` add the router report's check (`make check-router`, run on the release
-build afterwards and passing at both levels), make the bus plan's sessions count the top's port
-delays as flat timing does (flat timing's own script now shares that procedure and gave the same
-files on a rerun), and bring the documents, the record and this file up to the release run; none of
-them changes a stage of the flow.
+Two study scripts stay in the tree outside make and CI, and no stage needs them:
+`flow/fte_top/grid_study.tcl` (the top's strap pitches against the drop analysis) last ran at
+commit `39ead7c` on that commit's tapcell database of the top, and `flow/fte_top/hold_census.tcl`
+(the first top ECO round's hold endpoints) last ran at commit `d9cb131` on the build of the make
+run of `2efafff`.
 
-The clean run before it, of commit `026ff44` (the release candidate,
-`runs/2026-12-28-release-candidate.rst`), passed at the slice and failed at the top on one slew pin
-(322.5 ps of 320) and in flat timing on four port budgets; commits `eb9a476` to `f8155a9` mended the
-causes in the top's clean-up round.
-
-The RTL was frozen at commit `c687032`. Four changes came after it, each from a report or a failing test: the top's
-scan chains now run through the slices in the RTL (commit `3f2c203`; sign-off's equiv and rtl
-found the slices' scan pins rewired by stitching), the output queues' skid and pin registers
-hold their word by multiplexer instead of a clock gate (commit `7c9f783`; the ready pins missed
-the gates' enables by up to 218 ps on the top's clock tree), the ready pin selects between
-next values computed from registers alone in one AND-OR cell in front of each of those registers
-(commit `25091e1`; synthesis had folded `icmp_ready` into merged enables six gates deep, setup
--111.1 ps after the tree in run r5), and a full-limit create counts a sweep removal decided one
-cycle ahead as gone (commit `f304eff`; `hazards` with Verilator seeds 4 and 5 evicted one train too
-many at the full limit, design review row 18). A fifth came after the sign-off of `254db57`: the
-generation that names a train in results and notices has four bits instead of two (commit
-`3e8f480`, design review row 17), so that a notice still waiting in the slice or the top can never
-name a later train of its position. The RTL is frozen at `3e8f480`; a later change needs a reason
-from a report, a review or a failing test.
+The table gives the figures of the last finished layout of each level that passed sign-off: the
+slice from the replay run and the top from release 1.0 or the repair run, as the Run column names.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -285,11 +249,11 @@ SRAMs, power, IR drop) is an estimate.
   swap. In the release run the slices' mean clock arrivals lie within 21.4 ps and the round swapped
   nothing (west feedthrough 269.6 ps of 310). The at-cause mend, routing the tree's trunks on one
   layer pair at global route, is not made, so the skew depends on how a build's router draws them.
-- The slice's flow is not repeatable run to run from its placement stage on, at a fixed thread
-  count: the release run's slice differs from the candidate's from `3_place.odb` on, with the same
-  netlist and global placement (its figures equal those of the slice of `c35cdea`). The top's
-  clean-up round gave the same database in two runs from the same input. The cause was not looked
-  for.
+- The slice's flow is not repeatable run to run at a fixed thread count: the release run's slice
+  differs from the candidate's from `3_place.odb` on, with the same netlist and global placement,
+  and the make signoff of `2e257be` on a new machine differs from the two clean runs before it
+  (which repeated each other) from global route on. The top's clean-up round gave the same
+  database in two runs from the same input. The cause was not looked for.
 - After a repair has changed nets, OpenROAD times them on other parasitics than the extraction
   (`EST-0027`, wire-load models); the slice's ECO works around it with a touch pass on the
   extraction first, and the cause is not mended.
@@ -346,14 +310,16 @@ SRAMs, power, IR drop) is an estimate.
   kills it yet, and 103 (`fte_slice_insert.sv`, the posted-write buffer's drain order) was not
   examined; the others were not examined again on this draw (`doc/testbench.rst` argues the
   survivors of the release's draw). None is proved equivalent by sign-off.
-- The top has not been laid out again on the replay run's slice (pending list,
-  `project:top_on_current_slice`), so no `make signoff` has yet passed at both levels on the
-  current RTL, and the hand-off, the bus plan's tables and the netlist latency are those of
-  release 1.0.
-- Bank 3's write-data select net (`net6529`, 41 loads over about 70 um) reads 248 ps of slew at
-  global route and up to 368 ps once routed and sized in the ECO, which cost -25.4 ps of setup on
-  one build of the slice; on the replay run's build the same net met. The 30% slew margin at global
-  route did not buffer it, so a placement that routes it as on that build can miss again.
+- No `make signoff` of one commit from a clean checkout has yet passed at both levels on the current
+  RTL (pending list, `project:top_on_current_slice`), and the hand-off, the bus plan's tables and
+  the netlist latency are those of release 1.0 (Status).
+- The setup repair at global route removes buffers without repairing slews after it. On the slice
+  it removes `place6528`, so that bank 3's write-data select (`net6529`) drives 41 loads over
+  95 um, which cost -25.4 ps of setup on one build, read 319.5 ps of 320 in another and 363.7 ps in
+  the make signoff of `2e257be` (`runs/2026-12-31-slew-after-repair.rst`). The slice's ECO now
+  splits the far loads of such a net (`03d1cc3`), which a trial on that build passed; the cause at
+  global route is not mended, since repairing slews again there left global route at -48.3 ps in
+  its trial.
 - `full_limit_create_rate` lowers the bench model's bound to 1,000 combinations, so about 320 of
   its results are not judged (`doc/testbench.rst`).
 - The bench's cases for row 23 judge the victims in creation order among trains of one arrival
